@@ -1,0 +1,152 @@
+Maputo-CTA design review
+========================
+
+The plan was reviewed twice before design work, by reading it against the
+requirements: concrete cases were worked through the data flow, the budgets
+and the modes, and only faults that a failing case showed were kept. Every
+fault below is fixed in the specification. The last column names the test
+or run that covers it; a bench run is named by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The DSP drops ``dsp_result_ready`` while a beat is on the pins; a
+       register-only port sends it twice or loses it, and the real path
+       has 0.40 ns across 257 registers spread over 190 um.
+     - high
+     - ``dsp_result_ready`` enables the hold of the result registers in the
+       same cycle; the registers are grouped within about 100 um of the pin
+       and the path is budgeted at 0.40 ns.
+     - bench run ``test=backpressure`` (ready toggling at random, every beat
+       checked once); placed and routed slack of the ready paths in ``func``
+       at SS
+   * - R2
+     - Full-word writes without a mask lose an ID merged between the
+       association's read and write-back, and a model write between a
+       decoder read and write-back is lost in one copy only.
+     - high
+     - One writer per memory: the association lane merges posted IDs, and
+       each model copy's writer serializes register writes and reference
+       updates with an address interlock.
+     - bench run ``test=cases`` (case ordering: model writes and reference
+       updates in the same cycles as association and projection traffic)
+   * - R3
+     - The decode of frame f overlapped the association of f+1 on one
+       camera, so frame f's observations and scores used f+1 rows.
+     - high
+     - A camera's next association starts only after its previous frame's
+       observations have left; rows carry a frame stamp, poses their frame,
+       and stale rows are counted.
+     - bench run ``test=limits`` (end-of-frame records at the highest rate
+       with poses of the previous frame queued, late and stale counts)
+   * - R4
+     - Per-pose dispatch to one lane gave 192 cycles a hypothesis at any
+       lane count.
+     - high
+     - Every pose goes to all lanes, lane k takes LEDs k, k+N and so on,
+       and the result port sums the partial counts; fixed track-table slots
+       keep the lanes from colliding.
+     - bench run ``test=workload``, figure ``hypothesis_cycles`` against the
+       goal of 192 lane-cycles
+   * - R5
+     - A reset of one domain repeated or invented an AXI access through the
+       request toggle.
+     - high
+     - The handshake registers on both sides clear while either domain is
+       in reset, the slave accepts nothing until the core is initialized,
+       and an access cut by a core reset ends with SLVERR.
+     - bench run ``test=resets`` (each reset alone and both, in each cycle
+       of an access, with an access in the first cycle after release)
+   * - R6
+     - Track tables and model copies kept their contents over a reset, so
+       a pose right after reset scored against old observations, and after
+       power-up the residual count was unknown.
+     - high
+     - An initialization pass clears every track-table and model-copy word
+       after every core reset, with the ports closed until it ends.
+     - bench run ``test=resets`` (a pose in the first accepted cycle scores
+       zero inliers); four-state simulation with no unknown control output
+   * - R7
+     - With a two-stage synchronizer the ready registers were cleared at
+       the same edge as the logic behind them, and BVALID and RVALID stayed
+       high for three cycles after ``aresetn``.
+     - high
+     - Three-stage core reset with the port handshake registers reset one
+       stage early; ``aresetn`` is the AXI domain's synchronous reset.
+     - bench assertions in ``test=resets``: no transfer while the logic
+       behind a port is in reset, BVALID and RVALID low from the first
+       ``aclk`` edge of ``aresetn``
+   * - R8
+     - The 64x256 queue's pin edge could not face north, and a lane beside
+       it left no channel for the wrapper and the 512 data wires.
+     - medium
+     - The queue sits at the east end of the north band, mirrored so its
+       pin edge faces a 12 um channel under the pose pins.
+     - floorplan script; the floorplan and scan target check (pin sides,
+       macro orientation); layout picture
+   * - R9
+     - The track-table read cannot start with the model read, because its
+       address is inside the model word.
+     - medium
+     - Model read at 0, reference at 1, track read at 2 to 5 in the lane's
+       slot, decision at 15, within the bound of 20.
+     - bench run ``test=workload``, figure ``inlier_latency_cycles``
+   * - R10
+     - One feed point per bump gave about 3.3% of drop in the blob-buffer
+       band at 1.9 W/mm2.
+     - medium
+     - The grid is sized for the west band, with feed points along the M9
+       straps under each bump's footprint.
+     - sign-off power and drop run with the feed points, drop map of the
+       west band in the run record
+   * - S1
+     - An on-time pose counted LEDs out of view (references to row 127 or
+       to freed rows) as stale, like a late pose.
+     - high
+     - A row is stale only if it is live, identified and holds the
+       referenced LED; the pose is flagged late when its frame differs from
+       the camera's current association frame at any read.
+     - bench run ``test=cases`` (case stale: an on-time pose with hidden
+       LEDs reports no stale row, a late one reports late and its stale
+       rows)
+   * - S2
+     - An end-of-frame record swapped banks while the other bank still held
+       an unassociated frame, and a 257th blob had no defined outcome.
+     - high
+     - The end-of-frame record waits with ``blob_ready`` low until the
+       camera's other bank has been associated; blobs beyond 256 are taken
+       and discarded and set an event bit.
+     - bench run ``test=limits`` (overflow event, held end-of-frame record)
+   * - S3
+     - Skew between the ``clk`` and ``aclk`` pins was unbounded and missing
+       from every timing check.
+     - high
+     - The integration notes bound the pin-to-pin skew to 50 ps, and the
+       constraints add it to the setup and hold uncertainty between the two
+       clocks in ``func`` and ``bist``.
+     - sign-off timing in ``func`` and ``bist``, which reads the
+       constraints' inter-clock uncertainty
+   * - S4
+     - A track row's position could be read as predicted or as observed,
+       so a perfect pose showed a residual of one frame's motion.
+     - medium
+     - The row holds the predicted position (measured plus velocity,
+       wrapped, not saturated); the projection lanes and the result port
+       subtract the velocity.
+     - bench run ``test=cases`` (case position: an LED moving 12 pixels a
+       frame, a perfect pose with zero residual)
+   * - S5
+     - A frame count kept in the block lost the blink phase at a core reset,
+       and a dropped camera frame misaligned the history halves.
+     - high
+     - The end-of-frame record carries the camera's frame number for the
+       rotation and stamps; the history half toggles per associated frame,
+       and the history shifts by the frame delta.
+     - bench run ``test=cases`` (case dropped_frame)

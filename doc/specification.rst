@@ -1,0 +1,420 @@
+Maputo-CTA specification
+========================
+
+Maputo-CTA is the LED constellation tracking accelerator of the headset
+SoC. It takes blob centroids from the four tracking cameras, keeps a track
+of every blob from frame to frame, decodes each track's blink history into
+an LED ID, and scores the P3P pose hypotheses of the DSP cluster by
+reprojecting the controllers' LED model. The SoC has one instance, and it
+serves all four cameras.
+
+The block is ``maputo_cta``: one flat block on ASAP7 with 19 SRAM macros at
+two projection lanes, clocked at 800 MHz, with memory BIST and full scan.
+What the ports and registers do is specified in the Maputo-CTA interface
+specification. This document gives the architecture, the floorplan, the
+clocking and the budgets from which the implementation is sized.
+
+Data flow
+---------
+
+Blob records enter on the west edge and are written into the fill bank of
+their camera. An end-of-frame record carries the camera's frame number and
+swaps the camera's two banks, once the other bank has been associated. The
+association lane of that camera then matches every live track against the
+settled bank, writes the updated track and appends the frame's on-off bit
+to the track's history. The ID decoder compares each history with the
+codebook and posts the LED ID to the lane, which merges it into the track.
+The result port then sends the camera's identified observations to the DSP,
+which solves P3P. Only then does the camera's next frame start its
+association, so no two steps of one camera touch its track table at once.
+
+Poses enter on the north edge into the hypothesis queue. Every pose goes to
+all projection lanes at once. Lane k of N reprojects the model LEDs k,
+k + N, k + 2N and so on of the named controller into the named camera and
+counts inliers against that camera's identified tracks. The result port
+adds the lanes' partial counts into one score record, and for refinement
+passes it also sends each inlier's residual.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Job
+   * - Blob ingest
+     - ``blob_ingest``
+     - 1
+     - blob stream, bank fill and swap, overflow
+   * - Association lane
+     - ``assoc_lane``
+     - 4
+     - least squared distance inside the gate, track update, history, new
+       tracks, merging of decoded IDs
+   * - ID decoder
+     - ``id_decoder``
+     - 1
+     - codebook, XOR and population count, best and second-best distance
+   * - Hypothesis queue
+     - ``hyp_queue``
+     - 1
+     - pose port, 64-entry queue, broadcast to the lanes
+   * - Projection lane
+     - ``proj_lane``
+     - ``PROJ_LANES``
+     - rotation, translation, reciprocal of depth, projection, residual,
+       inlier decision, model copy and its writer
+   * - Result port
+     - ``result_port``
+     - 1
+     - observation, residual and score beats
+   * - AXI4-Lite slave
+     - ``axi_lite_slave``
+     - 1
+     - one access at a time, handshake to the core
+   * - Registers
+     - ``cta_regs``
+     - 1
+     - configuration, status, events, initialization pass
+   * - BIST controller
+     - ``mbist_ctrl``
+     - 1
+     - March C- over every macro at once
+   * - Memory wrappers
+     - ``sram_256x64``, ``sram_128x64``, ``sram_256x32``, ``sram_64x256``
+     - 19
+     - macro, BIST input multiplexers, read compare
+
+The controllers blink in step with the camera frame counter, so a history
+is rotated by the frame number before the compare and no cyclic search is
+needed. The frame number comes from the camera in the end-of-frame record,
+so a core reset does not lose the blink phase, and a dropped frame shifts
+the history by the frame delta instead of misaligning it.
+
+Memories
+--------
+
+Every memory is single-port. A read's data is registered before any
+further logic except the bank selection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Contents
+   * - Blob buffer
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42.0
+     - two banks per camera
+   * - Track table
+     - ``fakeram7_128x64``
+     - 4
+     - 16.72 x 21.6
+     - 127 tracks per camera; row 127 is never allocated
+   * - Track history
+     - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42.0
+     - two halves, selected by a bit that toggles per associated frame
+   * - Hypothesis queue
+     - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - 64 poses
+   * - LED model
+     - ``fakeram7_128x64``
+     - ``PROJ_LANES``
+     - 16.72 x 21.6
+     - one copy per lane
+
+The macros have no write mask, so every field update is a read and
+write-back of the whole word, and each memory has exactly one writer. The
+association lane writes its track table and history and merges the IDs that
+the decoder posts. Each lane's model writer serializes register writes and
+reference updates with an address interlock. Track tables are read by the
+projection lanes in fixed slots (lane k in slot k of every four cycles) and
+by the association lane, the ID decoder's merges and the result port in the
+remaining slot, so lanes never wait for each other.
+
+A track row stores the predicted position (measured position plus
+velocity, wrapped, never saturated), so the association compares against
+the prediction directly, and the projection lanes and the result port
+recover the measured position by subtracting the velocity exactly. The
+projection pipeline has four spare cycles for that subtraction.
+
+Each track row holds the low four bits of the frame number of its last
+update, and each pose carries the frame number that it was solved from. A
+row counts as stale only when it still holds the LED that the model
+references, so LEDs out of view or references to freed rows never make an
+on-time pose look late. A pose is also flagged late when its frame differs
+from the camera's current association frame at any of its reads.
+
+After every core reset an initialization pass writes every track-table word
+with its flags cleared and every model-copy word with zero geometry and no
+references (128 cycles, all memories in parallel). Until it ends, the blob
+and pose ports are closed and the AXI slave accepts nothing. Blob buffers,
+histories and the queue are read only at addresses written since the
+reset, so they need no initialization.
+
+The 128x64 and 64x256 macros ship no simulation model, so the project keeps
+its own model of every macro type it uses. Their timing rests on the
+single typical-only Liberty view, which carries a 10% derate; every figure
+that depends on it is marked as an estimate.
+
+Pipelines and fixed timings
+---------------------------
+
+The association lane's best-match compare-and-select is a one-cycle loop.
+The saturated squared distance is computed in a pipeline ahead of it, so the
+loop holds only a compare of two 25-bit distances and a select.
+
+A projection lane takes one model LED every four cycles, and all lanes
+share each hypothesis.
+
+.. list-table:: Hypothesis time for 48 LEDs
+   :header-rows: 1
+
+   * - Lanes
+     - LEDs per lane
+     - Cycles
+   * - 1
+     - 48
+     - 192
+   * - 2
+     - 24
+     - 96
+   * - 3
+     - 16
+     - 64
+
+The inlier decision of a model LED comes at most 20 cycles after its model
+read. The pipeline budgets 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - model read
+   * - 1
+     - track reference registered
+   * - 2 to 5
+     - track-table read in the lane's slot, data registered by 6; rotation
+       and translation
+   * - 6 to 9
+     - reciprocal of depth (normalize, seed table, one Newton step)
+   * - 10 and 11
+     - projection
+   * - 12 to 15
+     - measured position, residual, square and compare
+
+Each stage is cut for 1.25 ns at the slow corner with scan flip-flops, clock
+gates, the BIST multiplexers, 5% OCV and 40 ps of uncertainty included.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``clk``
+     - 800 MHz
+     - core clock
+   * - ``aclk``
+     - 400 MHz
+     - divided from ``clk`` by the SoC's clock generator, rising edges
+       aligned with every other ``clk`` rising edge at the pins
+
+Both clocks are timed together, with one time base and no clock groups,
+and paths between them get one ``clk`` period. Only the AXI4-Lite slave,
+the interrupt and the BIST status pins are on ``aclk``. The SoC must deliver
+the two clocks to the pins within 50 ps of each other. That skew is added
+to the uncertainty of every path between the two clocks (90 ps for setup
+and 60 ps for hold), because the block's Liberty model has no check
+between two of its internal registers and chip timing cannot see it. The
+block's two clock trees are matched so that the mean arrivals at their
+registers agree within the hold budget.
+
+``rst_n`` is asynchronous at the pin and passes a two-stage synchronizer
+and one more register. The port handshake registers take their reset from
+the synchronizer, one cycle before the rest of the core, and reopen only
+after the initialization pass. ``aresetn`` is asserted and released on
+``aclk`` edges and is used directly as the synchronous reset of the AXI
+domain. No register has an asynchronous reset, because ASAP7's scan
+flip-flops have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``aclk``
+     - Case analysis
+   * - ``func``
+     - 1.25 ns
+     - 2.5 ns
+     - ``scan_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_mode`` 1, ``scan_en`` 1, ``bist_mode`` 0
+   * - ``bist``
+     - 1.25 ns
+     - 2.5 ns
+     - ``scan_mode`` 0, ``scan_en`` 0, ``bist_mode`` 1
+
+No functional path has an exception beyond its mode's case analysis. The
+only other exception bounds ``rst_n``, an asynchronous input into its
+synchronizer.
+
+Port budgets
+------------
+
+Every DSP and blob input has a register right behind its pin, and every
+output comes straight from a register. The time left inside the block is
+the period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Outside delay
+     - Inside the block
+   * - DSP poses and results
+     - north
+     - ``clk``
+     - 0.81 ns
+     - 1.25 - 0.81 - 0.04 = 0.40 ns
+   * - Blob stream
+     - west
+     - ``clk``
+     - 0.56 ns
+     - 1.25 - 0.56 - 0.04 = 0.65 ns
+   * - AXI4-Lite, interrupt, BIST
+     - south
+     - ``aclk``
+     - 1.25 ns
+     - 2.5 - 1.25 - 0.04 = 1.21 ns
+   * - Scan
+     - south
+     - shift, 10 ns
+     - 4 ns
+     - 10 - 4 - 0.04 = 5.96 ns
+
+The one input that drives logic is ``dsp_result_ready``, which must enable
+the hold of the 257 result output registers in the same cycle. A
+register-only port would send a beat twice or lose it. The result registers
+are therefore grouped within about 100 um of the ready pin, and the path
+(pin, buffer tree, hold multiplexers, setup) has the 0.40 ns above. In
+``func`` and ``bist``, each ``scan_out`` is the chain's last flip-flop
+ANDed with ``scan_mode``, so it is constant under case analysis and is timed
+only in ``shift``. Ports are driven by ``BUFx2_ASAP7_75t_L`` and loaded with
+10 fF.
+
+Test integration
+----------------
+
+Each memory wrapper holds the macro, a two-input multiplexer on every macro
+input (address, write data, write enable, chip enable) selected by
+``bist_mode``, and a compare of the read data with the expected word.
+Functional registers feed the multiplexers directly, so BIST adds no
+register stage to a functional path. BIST commands reach each wrapper
+through a register stage of its own beside the macro, so the broadcast from
+the controller ends at a register and the BIST paths stay short.
+
+``mbist_ctrl`` runs March C- (ten operations a word) with a solid and a
+checkerboard background on all macros at once over 256 addresses, each
+wrapper ignoring addresses beyond its depth: 2 x 10 x 256 = 5,120
+operations plus the pipeline, under the specification's 20,000 core cycles.
+
+Scan replaces every flip-flop with ``SDFHx*`` after the floorplan
+(ASAP7's scan flip-flop has only QN, so chains invert) and stitches 16
+chains by location after global placement, with lengths within 5% of each
+other. A lockup latch (``DLLx1``) sits where a chain passes from one
+clock's tree to the other's, and no chain ends on a synchronizer's first
+stage. Every clock gate's SE pin is ``scan_en``, which gets a buffer tree.
+Macros are not in chains.
+
+Floorplan
+---------
+
+The die is a rectangle 3:2 wide to high at 54% starting utilization of
+cells and macros over the core. Signals use M1 to M7 and the power grid M8
+and M9 above the rails and macro straps. The macros' signal pins all lie on
+M4 along one edge, so macros are placed unrotated or mirrored, never
+turned, with their pin edge facing the logic that drives them.
+
+Planned size: 50,000 cells of about 6,900 um2 and the macros' 10,745 um2
+give 17,645 um2, which at 54% is a core of 32,680 um2, about 222 x 148 um at
+3:2. The outline is recomputed from the trial synthesis and fixed at RTL
+freeze.
+
+North band
+   The hypothesis queue at the east end, mirrored so that its pin edge
+   (all 521 signal pins on one 46.8 um edge, on M4) faces west into a
+   channel about 12 um wide. The pose pins sit on the north edge above that
+   channel, and the channel holds the pose input registers and the queue's
+   wrapper (BIST multiplexers, compare, read registers and hold buffers).
+   The projection lanes and their model copies lie west of the channel,
+   and the result registers are grouped around ``dsp_result_ready`` on the
+   north edge above the lanes.
+
+West band
+   The eight blob buffers in three columns (3, 3 and 2 high, 126 um of the
+   148 um height) next to the west pins, mirrored in pairs so that their
+   pin edges face a shared logic channel.
+
+Centre
+   The four association lanes, each between its camera's blob buffers and
+   its track table and history, and the ID decoder with the codebook
+   between the histories.
+
+South band
+   AXI slave, registers, BIST controller, reset synchronizer, and the
+   scan, BIST, clock and reset pins.
+
+Each pin edge gets a channel wide enough for its pins and about five hold
+buffers on each input. Halos and soft placement blockages keep the
+channels between macros for routing.
+
+The north edge carries 516 DSP pins. At one pin per M5 track pair (0.096
+um) they need about 25 um of each interface's part of the edge, so the pose
+pins fit above the queue channel and the result pins above the lanes.
+
+Power
+-----
+
+One supply (VDD, VSS). M1 and M2 rails, macro straps that cross each
+macro's M4 supply pins, and a mesh on M8 and M9 hold the static drop within
+3% per rail, with each macro taking 2 mW (3 mW for the 64x256) as if
+accessed every cycle. BIST reaches that case, because it accesses all
+macros every cycle. The SoC feeds the block through flip-chip bumps on the
+M9 straps at a 50 um pitch for each rail, and the drop is computed with
+feed points along the straps under each bump's footprint, as the
+integration notes state.
+
+The grid is sized for the densest band, the west band of blob buffers: the
+eight buffers take 16 mW in about 64 x 130 um, about 1.9 W/mm2 from the
+macros alone, against about 1.0 W/mm2 averaged over the core. A measured
+ASAP7 case gave 2.7% of drop at 1.6 W/mm2 with one feed point a bump and
+1.3% with points along the straps under a 16 um pad, so the west band needs
+the strap feed points to stay within 3%.
+
+Size
+----
+
+``PROJ_LANES`` moves the size most. The first estimate is 8,000 cells a
+projection lane, 2,500 an association lane, 11,000 for the ID decoder and
+codebook, 5,000 for BIST and 5,000 for the rest, about 47,000 at synthesis.
+After the first synthesis, ``PROJ_LANES`` is set within 1 to 3 to come
+nearest 50,000 cells. With 1 or 3 lanes the macro count becomes 18 or 20.

@@ -1,0 +1,10 @@
+rtl/mbist_ctrl.sv
+rtl/sram_256x64.sv
+rtl/sram_128x64.sv
+rtl/sram_256x32.sv
+rtl/sram_64x256.sv
+sim/macros/fakeram_256x64.sv
+sim/macros/fakeram7_128x64.sv
+sim/macros/fakeram7_256x32.sv
+sim/macros/fakeram7_64x256.sv
+tests/unit/mbist_unit_tb.sv

@@ -18,10 +18,10 @@ module mbist_ctrl #(
   output logic [MACROS-1:0] fail_flags
 );
 
-  // a command reaches the wrapper's register, the macro, the partial compare
-  // and then the fail flag, so the last flag settles this many cycles after
-  // the last command
-  localparam int DRAIN = 3;
+  // a wrapper registers a command, its macro takes it at the next edge and
+  // the fail flag takes the compare at the one after, so done waits this
+  // many cycles behind the last command
+  localparam int DRAIN = 2;
 
   logic       running;
   logic [1:0] drain;

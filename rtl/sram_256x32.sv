@@ -18,8 +18,6 @@ module sram_256x32 (
   localparam int DEPTH = 256;
   localparam int ADDR_WIDTH = 8;
   localparam int WIDTH = 32;
-  localparam int GROUP_WIDTH = 16;
-  localparam int GROUPS = WIDTH / GROUP_WIDTH;
 
   logic                  in_range;
   logic                  command_ce;
@@ -38,8 +36,10 @@ module sram_256x32 (
   logic                  read_check;
   logic                  expect_even;
   logic                  expect_odd;
-  logic [WIDTH-1:0]      expect_word;
-  logic [GROUPS-1:0]     group_miss;
+  logic [WIDTH/2-1:0]    even_read;
+  logic [WIDTH/2-1:0]    odd_read;
+  logic                  even_miss;
+  logic                  odd_miss;
 
   // bist command stage
   assign in_range = int'(bist_addr) < DEPTH;
@@ -80,20 +80,23 @@ module sram_256x32 (
     expect_odd <= odd_bit;
   end
 
-  assign expect_word = {(WIDTH / 2){expect_odd, expect_even}};
-
-  // the reduction is split over two cycles so that the macro's access time and
-  // the wide xor tree never share one clock period
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_miss[group] <= read_check & (|(rdata[group * GROUP_WIDTH +: GROUP_WIDTH] ^ expect_word[group * GROUP_WIDTH +: GROUP_WIDTH]));
+  always_comb begin
+    for (int pair = 0; pair < WIDTH / 2; pair++) begin
+      even_read[pair] = rdata[2 * pair];
+      odd_read[pair] = rdata[2 * pair + 1];
     end
   end
+
+  // every even bit expects one value and every odd bit the other, so each
+  // half compares as an and or an or, and the expected bits drive two gates
+  // instead of an xor on every bit
+  assign even_miss = expect_even ? !(&even_read) : |even_read;
+  assign odd_miss = expect_odd ? !(&odd_read) : |odd_read;
 
   always_ff @(posedge clk) begin
     if (command_clear) begin
       bist_fail <= 1'b0;
-    end else if (|group_miss) begin
+    end else if (read_check && (even_miss || odd_miss)) begin
       bist_fail <= 1'b1;
     end
   end

@@ -47,7 +47,7 @@ module mbist_unit_tb;
   int                cycle = 0;
   int                last_check = 0;
   int                first_check = -1;
-  int                latency = 4;
+  int                latency = 3;
   logic              seen_fail = 1'b0;
 
   always #0.625 clk = ~clk;
@@ -131,7 +131,8 @@ module mbist_unit_tb;
   );
 
   // compare latency, from the first checked read of address 5 to the flag,
-  // and the last checked read of a run
+  // and the last checked read of a run; runs without a fault take the
+  // latency that the faulty runs measure
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (bist_clear) begin
@@ -158,7 +159,7 @@ module mbist_unit_tb;
   end
 
   task automatic check(input logic condition, input string message);
-    if (!condition) begin
+    if (condition !== 1'b1) begin
       errors++;
       $display("error at %0t: %s", $time, message);
     end
@@ -209,6 +210,8 @@ module mbist_unit_tb;
     repeat (8) @(posedge clk);
     #0.1;
     rst = 1'b0;
+    check(!$isunknown({busy, done, fail_any, fail_flags, bist_ce, bist_we, bist_check, bist_clear}),
+          "control outputs unknown after reset");
     repeat (2) @(posedge clk);
     #0.1;
     pulse_start();

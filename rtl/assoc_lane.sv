@@ -1,0 +1,535 @@
+module assoc_lane
+  import maputo_cta_pkg::*;
+#(
+  parameter int PROJ_LANES = 2
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        init_busy,
+  input  logic [6:0]                  init_addr,
+  input  logic [24:0]                 gate,
+
+  input  logic                        frame_valid,
+  input  logic                        frame_bank,
+  input  logic [8:0]                  frame_count,
+  input  logic [15:0]                 frame_number,
+  output logic                        frame_done,
+
+  output logic                        blob_rd_en,
+  output logic [7:0]                  blob_rd_addr,
+  input  logic [63:0]                 blob_rdata0,
+  input  logic [63:0]                 blob_rdata1,
+
+  output logic                        trk_ce,
+  output logic                        trk_we,
+  output logic [6:0]                  trk_addr,
+  output logic [63:0]                 trk_wdata,
+  input  logic [63:0]                 trk_rdata,
+
+  output logic                        hist_ce,
+  output logic                        hist_we,
+  output logic [7:0]                  hist_addr,
+  output logic [31:0]                 hist_wdata,
+  input  logic [31:0]                 hist_rdata,
+
+  input  logic [PROJ_LANES-1:0]       proj_rd_en,
+  input  logic [PROJ_LANES-1:0][6:0]  proj_rd_addr,
+
+  output logic [15:0]                 cur_frame,
+  output logic                        cur_frame_valid,
+
+  output logic                        decode_req,
+  output logic [15:0]                 decode_frame,
+  output logic                        decode_half,
+  output logic [126:0]                live_map,
+  input  logic                        dec_hist_rd_en,
+  input  logic [6:0]                  dec_hist_rd_addr,
+  input  logic                        post_valid,
+  input  logic [6:0]                  post_row,
+  input  logic [6:0]                  post_led,
+  input  logic                        post_ok,
+  output logic                        post_ready,
+  input  logic                        decode_done,
+
+  output logic                        obs_req,
+  output logic [15:0]                 obs_frame,
+  input  logic                        obs_rd_en,
+  input  logic [6:0]                  obs_rd_addr,
+  input  logic                        obs_done,
+
+  output logic                        track_full_event,
+  output logic                        busy
+);
+
+  typedef enum logic [4:0] {
+    IDLE,
+    ROW_FIND,
+    ROW_SCAN,
+    ROW_FETCH,
+    ROW_VELOCITY,
+    ROW_BUILD,
+    ROW_WRITE,
+    NEW_FIND,
+    NEW_FETCH,
+    NEW_BUILD,
+    NEW_WRITE,
+    MERGE_IDLE,
+    MERGE_READ,
+    MERGE_WAIT,
+    MERGE_BUILD,
+    MERGE_WRITE,
+    OBSERVE
+  } state_t;
+
+  state_t        state;
+  logic [1:0]    slot;
+  logic [1:0]    slot_next;
+  logic          own_now;
+  logic          own_next;
+
+  logic          bank;
+  logic [8:0]    count;
+  logic [5:0]    delta;
+  logic [15:0]   frame_step;
+  logic          half;
+  logic [126:0]  live;
+  logic [255:0]  claimed;
+  logic [6:0]    row;
+  logic [8:0]    blob;
+
+  logic          own_ce;
+  logic          own_we;
+  logic [6:0]    own_addr;
+  logic [63:0]   own_wdata;
+  logic          own_read_done;
+  logic          hist_read_done;
+  logic          blob_read_done;
+
+  logic [63:0]   row_word;
+  logic [31:0]   history;
+  logic [29:0]   blob_word;
+  logic [29:0]   measured;
+
+  logic          scan_valid1;
+  logic          scan_valid2;
+  logic          scan_free1;
+  logic          scan_free2;
+  logic          compare_valid;
+  logic          compare_candidate;
+  logic [24:0]   compare_distance;
+  logic [8:0]    compared;
+  logic          best_valid;
+  logic [24:0]   best_distance;
+  logic [7:0]    best_index;
+
+  logic [17:0]   velocity;
+  logic [63:0]   updated_row;
+  logic [63:0]   created_row;
+  logic [63:0]   merged_row;
+  logic          freed;
+  logic [1:0]    miss_next;
+
+  logic          merge_ok;
+  logic [6:0]    merge_row;
+  logic [6:0]    merge_led;
+  logic          decode_seen;
+
+  logic          proj_hit;
+  logic [6:0]    proj_addr;
+  logic          obs_hit;
+
+  logic          unused_record;
+
+  // upper record bits are not needed by the association
+  assign unused_record = ^{blob_rdata0[63:30], blob_rdata1[63:30]};
+
+  // track-table slots
+  assign slot_next = slot + 2'd1;
+  assign own_now = slot == 2'd3 || int'(slot) >= PROJ_LANES;
+  assign own_next = slot_next == 2'd3 || int'(slot_next) >= PROJ_LANES;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot <= 2'd0;
+    end else begin
+      slot <= slot_next;
+    end
+  end
+
+  // track-table port: own accesses, projection reads and observation reads
+  always_comb begin
+    proj_hit = 1'b0;
+    proj_addr = '0;
+    for (int j = 0; j < PROJ_LANES; j++) begin
+      if (proj_rd_en[j] && slot == 2'(j)) begin
+        proj_hit = 1'b1;
+        proj_addr = proj_addr | proj_rd_addr[j];
+      end
+    end
+  end
+
+  assign obs_hit = obs_rd_en && own_now && state == OBSERVE;
+  assign trk_ce = own_ce | proj_hit | obs_hit;
+  assign trk_we = own_we;
+  assign trk_addr = own_ce ? own_addr : (proj_addr | (obs_hit ? obs_rd_addr : 7'd0));
+  assign trk_wdata = own_wdata;
+
+  // frame delta
+  assign frame_step = frame_number - cur_frame;
+
+  // distance pipeline
+  assign blob_rd_addr = blob[7:0];
+
+  always_ff @(posedge clk) begin
+    blob_read_done <= blob_rd_en;
+    scan_valid1 <= blob_rd_en && state == ROW_SCAN;
+    scan_free1 <= !claimed[blob[7:0]];
+    scan_valid2 <= scan_valid1;
+    scan_free2 <= scan_free1;
+    if (blob_read_done) begin
+      blob_word <= bank ? blob_rdata1[29:0] : blob_rdata0[29:0];
+    end
+  end
+
+  assoc_distance u_distance (
+    .clk(clk),
+    .valid_in(scan_valid2),
+    .usable_in(scan_free2),
+    .blob_x(blob_word[14:0]),
+    .blob_y(blob_word[29:15]),
+    .track_x(row_word[ROW_PX +: 15]),
+    .track_y(row_word[ROW_PY +: 15]),
+    .gate(gate),
+    .valid_out(compare_valid),
+    .candidate(compare_candidate),
+    .distance(compare_distance)
+  );
+
+  // row and history reads
+  always_ff @(posedge clk) begin
+    own_read_done <= own_ce & ~own_we;
+    hist_read_done <= hist_ce & ~hist_we;
+    if (own_read_done) begin
+      row_word <= trk_rdata;
+    end
+    if (hist_read_done) begin
+      history <= hist_rdata;
+    end
+    measured[14:0] <= row_word[ROW_PX +: 15] - {{6{row_word[ROW_VX + 8]}}, row_word[ROW_VX +: 9]};
+    measured[29:15] <= row_word[ROW_PY +: 15] - {{6{row_word[ROW_VY + 8]}}, row_word[ROW_VY +: 9]};
+  end
+
+  // row update
+  function automatic logic [8:0] saturated_velocity(input logic [14:0] position, input logic [14:0] reference);
+    logic [15:0] difference;
+    difference = {1'b0, position} - {1'b0, reference};
+    if (difference[15] && difference[14:8] != 7'h7f) begin
+      return 9'h100;
+    end else if (!difference[15] && difference[14:8] != 7'h00) begin
+      return 9'h0ff;
+    end
+    return difference[8:0];
+  endfunction
+
+  assign miss_next = row_word[ROW_MISS +: 2] + 2'd1;
+  assign freed = !best_valid && miss_next == 2'(MISS_LIMIT);
+
+  always_comb begin
+    logic [14:0] base_x;
+    logic [14:0] base_y;
+    base_x = best_valid ? blob_word[14:0] : row_word[ROW_PX +: 15];
+    base_y = best_valid ? blob_word[29:15] : row_word[ROW_PY +: 15];
+    updated_row = row_word;
+    updated_row[ROW_PX +: 15] = base_x + {{6{velocity[8]}}, velocity[8:0]};
+    updated_row[ROW_PY +: 15] = base_y + {{6{velocity[17]}}, velocity[17:9]};
+    updated_row[ROW_VX +: 9] = velocity[8:0];
+    updated_row[ROW_VY +: 9] = velocity[17:9];
+    updated_row[ROW_ID_VALID] = row_word[ROW_ID_VALID] & ~freed;
+    updated_row[ROW_LIVE] = ~freed;
+    updated_row[ROW_MATCHED] = best_valid;
+    updated_row[ROW_STAMP +: 4] = cur_frame[3:0];
+    updated_row[ROW_MISS +: 2] = best_valid ? 2'd0 : miss_next;
+  end
+
+  always_comb begin
+    created_row = '0;
+    created_row[ROW_PX +: 15] = blob_word[14:0];
+    created_row[ROW_PY +: 15] = blob_word[29:15];
+    created_row[ROW_LIVE] = 1'b1;
+    created_row[ROW_MATCHED] = 1'b1;
+    created_row[ROW_STAMP +: 4] = cur_frame[3:0];
+  end
+
+  always_comb begin
+    merged_row = row_word;
+    merged_row[ROW_ID_VALID] = merge_ok;
+    if (merge_ok) begin
+      merged_row[ROW_LED +: 7] = merge_led;
+    end
+  end
+
+  // sequence
+  // the reset at the end of this block overrides only the control
+  // registers, so the data registers need no reset term
+  always_ff @(posedge clk) begin
+    own_ce <= 1'b0;
+    own_we <= 1'b0;
+    hist_ce <= 1'b0;
+    hist_we <= 1'b0;
+    frame_done <= 1'b0;
+    track_full_event <= 1'b0;
+
+    // best match, one blob a cycle
+    if (compare_valid) begin
+      compared <= compared + 9'd1;
+      if (compare_candidate && compare_distance < best_distance) begin
+        best_valid <= 1'b1;
+        best_distance <= compare_distance;
+        best_index <= compared[7:0];
+      end
+    end
+
+    case (state)
+      IDLE: begin
+        if (frame_valid) begin
+          bank <= frame_bank;
+          count <= frame_count;
+          cur_frame <= frame_number;
+          cur_frame_valid <= 1'b1;
+          if (!cur_frame_valid || frame_step == 16'd0) begin
+            delta <= 6'd1;
+          end else if (frame_step > 16'd32) begin
+            delta <= 6'd32;
+          end else begin
+            delta <= frame_step[5:0];
+          end
+          claimed <= '0;
+          row <= 7'd0;
+          state <= ROW_FIND;
+        end
+      end
+
+      // update step: live rows in order
+      ROW_FIND: begin
+        if (row == 7'(TRACK_ROWS)) begin
+          row <= 7'd0;
+          blob <= 9'd0;
+          state <= NEW_FIND;
+        end else if (!live[row]) begin
+          row <= row + 7'd1;
+        end else if (own_next) begin
+          own_ce <= 1'b1;
+          own_addr <= row;
+          hist_ce <= 1'b1;
+          hist_addr <= {half, row};
+          blob <= 9'd0;
+          blob_rd_en <= count != 9'd0;
+          compared <= 9'd0;
+          best_valid <= 1'b0;
+          best_distance <= '1;
+          state <= ROW_SCAN;
+        end
+      end
+
+      ROW_SCAN: begin
+        if (blob_rd_en) begin
+          if (blob + 9'd1 == count) begin
+            blob_rd_en <= 1'b0;
+          end else begin
+            blob <= blob + 9'd1;
+          end
+        end
+        if (compared == count && !own_ce && !own_read_done) begin
+          if (best_valid) begin
+            claimed[best_index] <= 1'b1;
+            blob <= {1'b0, best_index};
+            blob_rd_en <= 1'b1;
+            state <= ROW_FETCH;
+          end else begin
+            state <= ROW_VELOCITY;
+          end
+        end
+      end
+
+      ROW_FETCH: begin
+        blob_rd_en <= 1'b0;
+        if (blob_read_done) begin
+          state <= ROW_VELOCITY;
+        end
+      end
+
+      ROW_VELOCITY: begin
+        if (best_valid) begin
+          velocity[8:0] <= saturated_velocity(blob_word[14:0], measured[14:0]);
+          velocity[17:9] <= saturated_velocity(blob_word[29:15], measured[29:15]);
+        end else begin
+          velocity <= {row_word[ROW_VY +: 9], row_word[ROW_VX +: 9]};
+        end
+        state <= ROW_BUILD;
+      end
+
+      ROW_BUILD: begin
+        own_wdata <= updated_row;
+        hist_wdata <= (history >> delta) | {best_valid, 31'd0};
+        state <= ROW_WRITE;
+      end
+
+      ROW_WRITE: begin
+        if (own_next) begin
+          own_ce <= 1'b1;
+          own_we <= 1'b1;
+          own_addr <= row;
+          hist_ce <= 1'b1;
+          hist_we <= 1'b1;
+          hist_addr <= {~half, row};
+          live[row] <= ~freed;
+          row <= row + 7'd1;
+          state <= ROW_FIND;
+        end
+      end
+
+      // new tracks: unclaimed blobs in order take the lowest free rows
+      NEW_FIND: begin
+        if (blob == count) begin
+          frame_done <= 1'b1;
+          half <= ~half;
+          decode_seen <= 1'b0;
+          state <= MERGE_IDLE;
+        end else if (claimed[blob[7:0]]) begin
+          blob <= blob + 9'd1;
+        end else if (row == 7'(TRACK_ROWS)) begin
+          track_full_event <= 1'b1;
+          frame_done <= 1'b1;
+          half <= ~half;
+          decode_seen <= 1'b0;
+          state <= MERGE_IDLE;
+        end else if (live[row]) begin
+          row <= row + 7'd1;
+        end else begin
+          blob_rd_en <= 1'b1;
+          state <= NEW_FETCH;
+        end
+      end
+
+      NEW_FETCH: begin
+        blob_rd_en <= 1'b0;
+        if (blob_read_done) begin
+          state <= NEW_BUILD;
+        end
+      end
+
+      NEW_BUILD: begin
+        own_wdata <= created_row;
+        hist_wdata <= 32'h8000_0000;
+        state <= NEW_WRITE;
+      end
+
+      NEW_WRITE: begin
+        if (own_next) begin
+          own_ce <= 1'b1;
+          own_we <= 1'b1;
+          own_addr <= row;
+          hist_ce <= 1'b1;
+          hist_we <= 1'b1;
+          hist_addr <= {~half, row};
+          live[row] <= 1'b1;
+          row <= row + 7'd1;
+          blob <= blob + 9'd1;
+          state <= NEW_FIND;
+        end
+      end
+
+      // decoding: merge each posted id into its row
+      MERGE_IDLE: begin
+        if (decode_seen) begin
+          state <= OBSERVE;
+        end else if (post_valid) begin
+          merge_row <= post_row;
+          merge_led <= post_led;
+          merge_ok <= post_ok;
+          state <= MERGE_READ;
+        end
+      end
+
+      MERGE_READ: begin
+        if (own_next) begin
+          own_ce <= 1'b1;
+          own_addr <= merge_row;
+          state <= MERGE_WAIT;
+        end
+      end
+
+      MERGE_WAIT: begin
+        if (own_read_done) begin
+          state <= MERGE_BUILD;
+        end
+      end
+
+      MERGE_BUILD: begin
+        own_wdata <= merged_row;
+        state <= MERGE_WRITE;
+      end
+
+      MERGE_WRITE: begin
+        if (own_next) begin
+          own_ce <= 1'b1;
+          own_we <= 1'b1;
+          own_addr <= merge_row;
+          state <= MERGE_IDLE;
+        end
+      end
+
+      OBSERVE: begin
+        if (obs_done) begin
+          state <= IDLE;
+        end
+      end
+
+      default: begin
+        state <= IDLE;
+      end
+    endcase
+
+    // the decoder's history reads use the lane's port while it decodes
+    if (state inside {MERGE_IDLE, MERGE_READ, MERGE_WAIT, MERGE_BUILD, MERGE_WRITE}) begin
+      hist_ce <= dec_hist_rd_en;
+      hist_addr <= {half, dec_hist_rd_addr};
+      if (decode_done) begin
+        decode_seen <= 1'b1;
+      end
+    end
+
+    if (init_busy) begin
+      own_ce <= 1'b1;
+      own_we <= 1'b1;
+      own_addr <= init_addr;
+      own_wdata <= '0;
+    end
+
+    if (rst) begin
+      state <= IDLE;
+      live <= '0;
+      half <= 1'b0;
+      cur_frame_valid <= 1'b0;
+      blob_rd_en <= 1'b0;
+      own_ce <= 1'b0;
+      own_we <= 1'b0;
+      hist_ce <= 1'b0;
+      hist_we <= 1'b0;
+      frame_done <= 1'b0;
+      track_full_event <= 1'b0;
+      decode_seen <= 1'b0;
+    end
+  end
+
+  // decoder and result port requests
+  assign decode_req = !decode_seen && state inside {MERGE_IDLE, MERGE_READ, MERGE_WAIT, MERGE_BUILD, MERGE_WRITE};
+  assign decode_frame = cur_frame;
+  assign decode_half = half;
+  assign live_map = live;
+  assign post_ready = !decode_seen && state == MERGE_IDLE;
+  assign obs_req = state == OBSERVE;
+  assign obs_frame = cur_frame;
+  assign busy = frame_valid || state != IDLE;
+
+endmodule

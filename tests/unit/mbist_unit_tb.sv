@@ -49,6 +49,9 @@ module mbist_unit_tb;
   int                first_check = -1;
   int                latency = 3;
   logic              seen_fail = 1'b0;
+  logic [11:0]       march [$];
+  int                step = 0;
+  int                gaps = 0;
 
   always #0.625 clk = ~clk;
 
@@ -130,6 +133,51 @@ module mbist_unit_tb;
     .ce(1'b0), .we(1'b0), .addr('0), .wdata('0), .rdata(), .bist_fail(fail[18]), .*
   );
 
+  // expected commands: write, data value, background and address
+  function automatic void build_march();
+    // element: first write or read value, writes after the read, direction
+    int reads [6] = '{-1, 0, 1, 0, 1, 0};
+    int writes [6] = '{0, 1, 0, 1, 0, -1};
+    bit downs [6] = '{0, 0, 0, 1, 1, 0};
+    march.delete();
+    for (int background = 0; background < 2; background++) begin
+      for (int element = 0; element < 6; element++) begin
+        for (int index = 0; index < 256; index++) begin
+          int address;
+          address = downs[element] ? 255 - index : index;
+          if (reads[element] >= 0) begin
+            march.push_back({1'b0, 1'(reads[element]), 1'(background), 1'b0, 8'(address)});
+          end
+          if (writes[element] >= 0) begin
+            march.push_back({1'b1, 1'(writes[element]), 1'(background), 1'b0, 8'(address)});
+          end
+        end
+      end
+    end
+  endfunction
+
+  // every command of a run in order, one a cycle without a gap; the first
+  // command comes with the clear
+  always @(posedge clk) begin
+    int index;
+    index = bist_clear ? 0 : step;
+    if (bist_ce) begin
+      if (index >= march.size()) begin
+        check(1'b0, "command after the end of the march");
+      end else begin
+        check({bist_we, bist_pattern[0], bist_pattern[1], 1'b0, bist_addr} == march[index] && bist_check == !bist_we,
+              $sformatf("command %0d: we %b value %b background %b address %0d", index, bist_we, bist_pattern[0],
+                        bist_pattern[1], bist_addr));
+      end
+      step <= index + 1;
+    end else begin
+      step <= index;
+      if (busy && index > 0 && index < march.size()) begin
+        gaps <= gaps + 1;
+      end
+    end
+  end
+
   // compare latency, from the first checked read of address 5 to the flag,
   // and the last checked read of a run; runs without a fault take the
   // latency that the faulty runs measure
@@ -189,6 +237,7 @@ module mbist_unit_tb;
       #0.1;
       cycles++;
     end
+    check(step == march.size() && gaps == 0, $sformatf("%0d commands with %0d gaps", step, gaps));
     check(cycle - last_check >= latency, $sformatf("done %0d cycles after the last check", cycle - last_check));
   endtask
 
@@ -196,6 +245,7 @@ module mbist_unit_tb;
     int cycles;
     int second_cycles;
 
+    build_march();
     expected = '0;
     if ($value$plusargs("bist_corrupt=%s", target)) begin
       foreach (NAMES[macro]) begin

@@ -1,0 +1,98 @@
+include = "signoff/maputo_cta.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flow/synth/maputo_cta.v"
+def = "build/flow/results/asap7/maputo_cta/base/6_final.def"
+gds = "build/flow/results/asap7/maputo_cta/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# functional pins during shift, at the budgets that func and bist give them
+[[timing.port]]
+name = "dsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.81]
+output_ns = [0.0, 0.81]
+
+[[timing.port]]
+name = "blob_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "aresetn"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n is asynchronous at the pin and enters the core only through the two-stage synchronizer in u_reset_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["bist_mode"]
+reason = "bist_mode changes only while rst_n holds the core in reset, and each mode fixes it by case analysis"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "a DLLx1 lockup latch sits where a scan chain passes from one clock tree to the other, to hold the shifted bit for half a cycle"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

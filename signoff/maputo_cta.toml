@@ -89,7 +89,7 @@ reason = "bist_mode changes only while rst_n holds the core in reset, and each m
 
 [[allow]]
 what = "latch"
-names = ["*lockup*"]
+names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch sits where a scan chain passes from one clock tree to the other, to hold the shifted bit for half a cycle"
 
 [power]

@@ -836,14 +836,31 @@ module maputo_cta
   );
 
   // led model copies, one per projection lane
-  for (genvar j = 0; j < PROJ_LANES; j++) begin : u_model_mem
-    sram_128x64 u_sram (
+  sram_128x64 u_model_mem_l0 (
+    .clk(clk),
+    .ce(m_ce[0]),
+    .we(m_we[0]),
+    .addr(m_addr[0]),
+    .wdata(m_wdata[0]),
+    .rdata(m_rdata[0]),
+    .bist_mode(bist_mode),
+    .bist_ce(bist_ce),
+    .bist_we(bist_we),
+    .bist_check(bist_check),
+    .bist_addr(bist_addr),
+    .bist_pattern(bist_pattern),
+    .bist_clear(bist_clear),
+    .bist_fail(macro_fail[BIST_MODEL + 0])
+  );
+
+  if (PROJ_LANES > 1) begin : gen_model_l1
+    sram_128x64 u_model_mem_l1 (
       .clk(clk),
-      .ce(m_ce[j]),
-      .we(m_we[j]),
-      .addr(m_addr[j]),
-      .wdata(m_wdata[j]),
-      .rdata(m_rdata[j]),
+      .ce(m_ce[1]),
+      .we(m_we[1]),
+      .addr(m_addr[1]),
+      .wdata(m_wdata[1]),
+      .rdata(m_rdata[1]),
       .bist_mode(bist_mode),
       .bist_ce(bist_ce),
       .bist_we(bist_we),
@@ -851,7 +868,26 @@ module maputo_cta
       .bist_addr(bist_addr),
       .bist_pattern(bist_pattern),
       .bist_clear(bist_clear),
-      .bist_fail(macro_fail[BIST_MODEL + j])
+      .bist_fail(macro_fail[BIST_MODEL + 1])
+    );
+  end
+
+  if (PROJ_LANES > 2) begin : gen_model_l2
+    sram_128x64 u_model_mem_l2 (
+      .clk(clk),
+      .ce(m_ce[2]),
+      .we(m_we[2]),
+      .addr(m_addr[2]),
+      .wdata(m_wdata[2]),
+      .rdata(m_rdata[2]),
+      .bist_mode(bist_mode),
+      .bist_ce(bist_ce),
+      .bist_we(bist_we),
+      .bist_check(bist_check),
+      .bist_addr(bist_addr),
+      .bist_pattern(bist_pattern),
+      .bist_clear(bist_clear),
+      .bist_fail(macro_fail[BIST_MODEL + 2])
     );
   end
 

@@ -171,6 +171,7 @@ module maputo_cta
   logic [255:0]             pose;
   logic                     lanes_ready;
   logic                     result_room;
+  logic [4:0]               result_rows_free;
   logic                     queue_empty;
 
   // projection lanes
@@ -389,6 +390,7 @@ module maputo_cta
   id_decoder u_id_decoder (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .decode_req(decode_req),
     .decode_frame(decode_frame),
     .live_map(live_map),
@@ -434,6 +436,9 @@ module maputo_cta
     .pose(pose),
     .lanes_ready(lanes_ready),
     .result_room(result_room),
+    .result_rows_free(result_rows_free),
+    .led_count0(led_count0),
+    .led_count1(led_count1),
     .queue_empty(queue_empty)
   );
 
@@ -450,8 +455,6 @@ module maputo_cta
       .pose_start(pose_start),
       .pose(pose),
       .ready_for_pose(lane_ready_for_pose[j]),
-      .led_count0(led_count0),
-      .led_count1(led_count1),
       .inlier_thresh(inlier_thresh),
       .focal(focal),
       .centre(centre),
@@ -513,6 +516,7 @@ module maputo_cta
     .res_rv(res_rv),
     .pose_done(pose_done),
     .result_room(result_room),
+    .result_rows_free(result_rows_free),
     .obs_req(obs_req),
     .obs_frame(obs_frame),
     .obs_rd_en(obs_rd_en),

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import math
 import pathlib
 import random
 import sys
@@ -273,7 +274,7 @@ class Scene:
         least = float("inf")
         for k, (u, v) in enumerate(points):
             for p, q in points[k + 1:]:
-                least = min(least, ((u - p) ** 2 + (v - q) ** 2) ** 0.5 / Q4)
+                least = min(least, math.sqrt((u - p) ** 2 + (v - q) ** 2) / Q4)
         return least
 
 

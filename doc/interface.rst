@@ -217,15 +217,17 @@ associated frame; a delta of 0 counts as 1 and a delta above 32 as 32.
    with the least distance is matched (the lowest blob index wins a tie).
 
    * Matched blob b: it becomes claimed. With the measured position
-     ``m = r.p - r.v``, the new velocity is ``sat9(b - m)`` per axis
-     (saturated to -256 to 255), the new ``p`` is ``b + v_new`` wrapped,
+     ``m = r.p - r.v`` (wrapped to 15 bits), the new velocity is
+     ``sat9(b - m)`` per axis, the difference taken as a signed 16-bit
+     value and saturated to -256 to 255, the new ``p`` is ``b + v_new`` wrapped,
      ``matched`` = 1, ``miss`` = 0.
    * No match: ``p`` becomes ``p + v`` wrapped, ``v`` is kept,
      ``matched`` = 0, and ``miss`` is incremented. When it reaches 3, the
      row is freed: ``live`` = 0 and ``id_valid`` = 0.
 
    In both cases ``stamp`` = F[3:0], and ``led_id`` and ``id_valid`` are
-   kept (unless freed). The history word of the row becomes
+   kept (unless freed). A freed row keeps its other fields as updated; none
+   of them is visible until the row is allocated again. The history word of the row becomes
    ``(h >> d) | (matched << 31)``, 32 bits, with h its previous history,
    so bit 31 is frame F and bit 31 - i is frame F - i.
 
@@ -250,9 +252,10 @@ to LED L is the population count of ``w XOR C_L``. Only LEDs with
 The best LED has the least distance (lowest L on a tie), and the second
 distance is the least over the other LEDs taking part (33 when there is
 none). The row is identified as the best LED when the best distance is at
-most ``ID_DECODE.max_distance`` and the second distance exceeds it by at
-least ``ID_DECODE.min_margin``; then ``led_id`` = L and ``id_valid`` = 1.
-Otherwise ``id_valid`` = 0 and ``led_id`` is kept. When identified, the
+most ``ID_DECODE.max_distance`` and the second distance less the best
+distance is at least ``ID_DECODE.min_margin``; then ``led_id`` = L and
+``id_valid`` = 1. Otherwise, and when no LED takes part, ``id_valid`` = 0
+and ``led_id`` is kept. When identified, the
 track reference of camera c in LED L's model word becomes r. References are
 never cleared. If two rows are identified as the same LED in one frame,
 the reference names the higher row.
@@ -337,7 +340,13 @@ is track row ``M_L.ref[c]`` of camera c.
 * ``inlier`` = candidate and the squared residual is at most
   ``INLIER_THRESH``.
 
-The pose's late flag is the OR over its reads.
+The pose's late flag is the OR over its reads. A pose of a controller
+whose LED count is 0 makes no read: its score beat reports 0 inliers, 0
+stale rows and late 0, and it sends no residual beat.
+
+The stamp holds four bits, so a pose exactly a multiple of 16 frames old
+compares equal to the rows' stamps: its inliers are counted, it reports no
+stale rows, and only its late flag shows its age.
 
 Projection arithmetic (every step exact integer arithmetic; ``>>`` on a
 signed value rounds toward minus infinity):
@@ -469,7 +478,11 @@ at a time: it takes a write when both AW and W have been presented (in
 either order or together) and a read on AR. If a complete write and a read
 are waiting in the same cycle, the write goes first. A write honours
 ``s_axi_wstrb`` byte by byte; unmapped addresses read 0 and ignore writes,
-with response OKAY. An access cut by a core reset answers SLVERR (``2'b10``).
+with response OKAY. Address bits [1:0] are ignored. RW registers store
+and read back only their defined fields; WO registers read 0. ``EVENTS``
+clears only bits in strobed bytes, and ``MODEL_WRITE`` and ``BIST_CTRL``
+act only when byte 0 is strobed. An access cut by a core reset answers
+SLVERR (``2'b10``).
 Every access passes to the core, which answers within a bounded time;
 a write to ``MODEL_WRITE`` answers once the LED model writer has taken it.
 
@@ -495,7 +508,9 @@ Registers
      - 0
      - [0] init_done, [1] bist_busy, [2] bist_done, [3] bist_fail,
        [5:4] projection lanes, [9:6] camera busy (a frame between its
-       swap and the end of its observation output), [10] queue empty
+       swap and the end of its observation output), [10] queue empty;
+       0x401 + 16 x lanes once the initialization pass has ended, when
+       idle
    * - 0x008
      - ``EVENTS``
      - W1C
@@ -543,7 +558,9 @@ Registers
      - WO
      -
      - [6:0] LED index; the write stores ``MODEL_XY`` and ``MODEL_Z`` into
-       that LED's word of every model copy, keeping its track references
+       that LED's word of every model copy, keeping its track references.
+       The write has landed in every copy 16 ``clk`` cycles after its
+       response; a pose accepted later sees it
    * - 0x02C
      - ``BIST_CTRL``
      - WO

@@ -107,7 +107,6 @@ module cta_regs
   // address decode
   assign word = req_addr[11:2];
   assign code_hit = req_addr[11:10] == 2'b00 && (req_addr[9] ^ req_addr[8]);
-  assign code_addr = {req_addr[9], req_addr[7:2]};
   assign write_start = req_valid & req_write;
 
   // initialization pass
@@ -255,8 +254,6 @@ module cta_regs
   end
 
   // access sequence
-  // reads and codebook writes wait one cycle for the decoder's registered
-  // code word; a model write waits for every lane's writer
   always_ff @(posedge clk) begin
     if (rst || req_abort) begin
       pending <= 1'b0;
@@ -273,7 +270,10 @@ module cta_regs
     end
   end
 
+  // the codebook lies far from the slave, so its address is registered here;
+  // the one-cycle wait of reads and codebook writes covers this stage
   always_ff @(posedge clk) begin
+    code_addr <= {req_addr[9], req_addr[7:2]};
     if (write_start && word == WORD_MODEL_WRITE) begin
       cfg_led <= req_wdata[6:0];
     end

@@ -131,12 +131,32 @@ module regs_axi_tb;
     .*
   );
 
-  // codebook stand-in with the decoder's registered read port
+  // the decoder's codebook, with a model of its contents
   logic [31:0] codebook [128];
+  logic [3:0]  code_group = '0;
+  logic        code_group_taken;
+  logic [7:0][31:0] code_group_words;
+
+  id_codebook u_codebook (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .code_we(code_we),
+    .code_addr(code_addr),
+    .code_wdata(code_wdata),
+    .code_rdata(code_rdata),
+    .group(code_group),
+    .group_taken(code_group_taken),
+    .group_codes(code_group_words)
+  );
 
   always @(posedge clk) begin
-    code_rdata <= codebook[code_addr];
-    if (code_we) begin
+    code_group <= 4'($urandom);
+    if (rst) begin
+      for (int i = 0; i < 128; i++) begin
+        codebook[i] <= '0;
+      end
+    end else if (code_we) begin
       codebook[code_addr] <= code_wdata;
     end
   end
@@ -649,10 +669,6 @@ module regs_axi_tb;
   end
 
   initial begin
-    for (int i = 0; i < 128; i++) begin
-      codebook[i] = $urandom;
-    end
-
     // power-up with both resets
     repeat (10) after_clk();
     #0.2;
@@ -735,6 +751,12 @@ module regs_axi_tb;
     bist_busy = 1'b0;
 
     // codebook read-modify-write
+    for (int i = 0; i < 128; i += 9) begin
+      write(ADDR_CODE + 12'(4 * i), $urandom);
+    end
+    for (int i = 0; i < 128; i += 9) begin
+      expect_read(ADDR_CODE + 12'(4 * i), codebook[i], "CODE word");
+    end
     value = merge(codebook[127], 32'h1122_3344, 4'b0110);
     write(ADDR_CODE + 12'h1FC, 32'h1122_3344, 4'b0110);
     expect_read(ADDR_CODE + 12'h1FC, value, "CODE[127] after a strobed write");

@@ -2,11 +2,7 @@ package maputo_cta_pkg;
 
   // sizes
   localparam int CAMERAS = 4;
-  localparam int ROWS = 128;
   localparam int TRACK_ROWS = 127;
-  localparam int BANK_DEPTH = 256;
-  localparam int QUEUE_DEPTH = 64;
-  localparam int CODES = 128;
   localparam int MISS_LIMIT = 3;
   localparam int NO_REF = 127;
 
@@ -24,8 +20,6 @@ package maputo_cta_pkg;
 
   // pose word fields
   localparam int POSE_TX = 144;
-  localparam int POSE_TY = 164;
-  localparam int POSE_TZ = 184;
   localparam int POSE_CAMERA = 204;
   localparam int POSE_CONTROLLER = 206;
   localparam int POSE_REFINE = 207;
@@ -33,9 +27,6 @@ package maputo_cta_pkg;
   localparam int POSE_TAG = 224;
 
   // model word fields
-  localparam int MODEL_X = 0;
-  localparam int MODEL_Y = 12;
-  localparam int MODEL_Z = 24;
   localparam int MODEL_REF = 36;
 
   // result beat types

@@ -93,13 +93,13 @@ module hyp_queue
     end
   end
 
-  // ready drops in the cycle before a head read so that the read finds a free cycle, and keeps room for
-  // a pose accepted in the cycle that it falls
+  // ready drops in the cycle before a head read so that the read finds a free cycle; it leaves room for
+  // a pose taken in the cycle that it falls, so at most 64 poses wait in the macro and the head register
   always_ff @(posedge clk) begin
     if (rst_port) begin
       dsp_pose_ready <= 1'b0;
     end else begin
-      dsp_pose_ready <= init_done && stored_next <= 7'd62
+      dsp_pose_ready <= init_done && stored_next + 7'(head_valid_next) + 7'(read_now) <= 7'd62
                         && !(stored_next != 7'd0 && !head_valid_next && !read_now);
     end
   end

@@ -1,0 +1,8 @@
+rtl/maputo_cta_pkg.sv
+rtl/assoc_distance.sv
+rtl/assoc_lane.sv
+rtl/sram_128x64.sv
+rtl/sram_256x32.sv
+sim/macros/fakeram7_128x64.sv
+sim/macros/fakeram7_256x32.sv
+tests/unit/assoc_lane_tb.sv

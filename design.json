@@ -16,11 +16,13 @@
     "rtl/blob_ingest.sv",
     "rtl/assoc_distance.sv",
     "rtl/assoc_lane.sv",
+    "rtl/id_codebook.sv",
     "rtl/id_decoder.sv",
     "rtl/hyp_queue.sv",
     "rtl/proj_recip.sv",
     "rtl/proj_model_writer.sv",
     "rtl/proj_lane.sv",
+    "rtl/result_obs.sv",
     "rtl/result_port.sv",
     "rtl/maputo_cta.sv"
   ],

@@ -1,0 +1,162 @@
+include tools/tools.mk
+
+PROJ_LANES ?= 2
+THREADS = 8
+PYTHON ?= python3
+BUILD ?= build/flow
+STAMPS = $(BUILD)/stamps
+
+RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC ?= constraints/flow.sdc
+CONSTRAINT_FILES = $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
+
+# libraries: slow corner, LVT first for its units, memories last
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+MEMORY_MASTERS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram7_64x256
+SLOW_STANDARD_LIBS = $(foreach vt,LVT SLVT RVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FAST_STANDARD_LIBS = $(subst _SS_,_FF_,$(SLOW_STANDARD_LIBS))
+MEMORY_LIBS = $(foreach m,$(MEMORY_MASTERS),$(LIB_DIR)/$(m).lib)
+MEMORY_LEFS = $(foreach m,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# every flip-flop must map to DFFHQNx*, whose scan twin SDFHx* replaces it after the floorplan
+NO_SCAN_TWIN = DFFHQx4* DFFLQ* DFFASRHQN* SDFL*
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) SDFH* DHL* DLL*
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* $(NO_SCAN_TWIN)
+
+.PHONY: all synth floorplan place cts route final picture views timing ci-flow placed-def clean FORCE
+all: place
+
+# content stamps: a stage runs again only when the bytes of its inputs change
+$(STAMPS)/%.sha: FORCE
+	@$(PYTHON) flow/stamp.py $@ $(STAMP_FILES) -- $(STAMP_WORDS)
+
+# synthesis
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/maputo_cta.v
+SYNTH_SETTINGS = SYNTH_TOP=maputo_cta SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+  SYNTH_LIBS="$(SLOW_STANDARD_LIBS)" SYNTH_MACRO_LIBS="$(MEMORY_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MEMORY_LEFS)" \
+  SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL_FILES)" \
+  SYNTH_INCLUDE=rtl SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff PROJ_LANES=$(PROJ_LANES)
+
+$(STAMPS)/synth.sha: STAMP_FILES = $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/tools.mk flow/cell_report.py flow/outline.py
+$(STAMPS)/synth.sha: STAMP_WORDS = PROJ_LANES=$(PROJ_LANES) $(SYNTH_DONT_USE)
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_SETTINGS) $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(PYTHON) flow/cell_report.py --netlist $(NETLIST) --liberty $(SLOW_STANDARD_LIBS) \
+	  --macro-lef $(MEMORY_LEFS) --json $(SYNTH_DIR)/cells.json --text $(SYNTH_DIR)/cells.txt
+	$(PYTHON) flow/outline.py --cells $(SYNTH_DIR)/cells.json --json $(SYNTH_DIR)/outline.json --tcl $(SYNTH_DIR)/outline.tcl
+	cat $(SYNTH_DIR)/cells.txt
+	cp $< $@
+
+synth: $(STAMPS)/synth.done
+
+# the outline is computed from each synthesis until it is frozen into flow/
+OUTLINE = $(if $(wildcard flow/outline.json),flow,$(SYNTH_DIR))/outline
+outline_box = $(shell $(PYTHON) -c "import json; print(' '.join(str(v) for v in json.load(open('$(OUTLINE).json'))['$(1)']))")
+
+# layout in the flow scripts, one content stamp for each step that a script of flow/ shapes
+ORFS_HOME = $(abspath $(BUILD))
+RESULTS = $(ORFS_HOME)/results/asap7/maputo_cta/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_HOME) NUM_CORES=$(THREADS) \
+  FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  FLOW_OUTLINE=$(abspath $(OUTLINE).tcl) FLOW_SCAN_REPORT=$(abspath $(BUILD)/scan_chains.tsv) \
+  FLOW_DIE_AREA="$(call outline_box,die)" FLOW_CORE_AREA="$(call outline_box,core)" \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(LAYOUT_TOOL) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+ORFS_FILES = flow/config.mk tools/tools.mk $(OUTLINE).json
+ORFS_WORDS = $(LAYOUT_DONT_USE)
+
+# stage name, upstream file, own inputs, steps of the flow
+define stage
+$(STAMPS)/$(1).sha: STAMP_FILES = $(2) $(3) $(ORFS_FILES)
+$(STAMPS)/$(1).sha: STAMP_WORDS = $(ORFS_WORDS)
+$(STAMPS)/$(1).done: $(STAMPS)/$(1).sha
+	$(ORFS) $(4)
+	cp $$< $$@
+endef
+
+$(STAMPS)/netlist.sha: $(STAMPS)/synth.done
+$(STAMPS)/netlist.sha: STAMP_FILES = $(NETLIST) $(CONSTRAINT_FILES) $(ORFS_FILES)
+$(STAMPS)/netlist.sha: STAMP_WORDS = $(ORFS_WORDS)
+$(STAMPS)/netlist.done: $(STAMPS)/netlist.sha
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $< $@
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/netlist.done
+$(eval $(call stage,floorplan,$(RESULTS)/1_synth.odb,flow/pins.tcl flow/geometry.tcl flow/scan_swap.tcl,do-2_1_floorplan))
+$(STAMPS)/macros.sha: $(STAMPS)/floorplan.done
+$(eval $(call stage,macros,$(RESULTS)/2_1_floorplan.odb,flow/macros.tcl flow/geometry.tcl,do-2_2_floorplan_macro))
+$(STAMPS)/tapcell.sha: $(STAMPS)/macros.done
+$(eval $(call stage,tapcell,$(RESULTS)/2_2_floorplan_macro.odb,,do-2_3_floorplan_tapcell))
+$(STAMPS)/pdn.sha: $(STAMPS)/tapcell.done
+$(eval $(call stage,pdn,$(RESULTS)/2_3_floorplan_tapcell.odb,flow/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(STAMPS)/global_place.sha: $(STAMPS)/pdn.done
+$(eval $(call stage,global_place,$(RESULTS)/2_floorplan.odb,flow/scan_stitch.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(STAMPS)/place.sha: $(STAMPS)/global_place.done
+$(eval $(call stage,place,$(RESULTS)/3_3_place_gp.odb,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.done
+$(eval $(call stage,cts,$(RESULTS)/3_place.odb,,do-4_1_cts do-4_cts))
+$(STAMPS)/route.sha: $(STAMPS)/cts.done
+$(eval $(call stage,route,$(RESULTS)/4_cts.odb,,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(STAMPS)/final.sha: $(STAMPS)/route.done
+$(eval $(call stage,final,$(RESULTS)/5_route.odb,,do-finish))
+
+floorplan: $(STAMPS)/pdn.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# DEF copies of the databases, for the checks, the early sign-off run and the pictures
+$(BUILD)/%.def: $(STAMPS)/place.done
+	FLOW_DATABASE=$(RESULTS)/$(DATABASE_$*).odb FLOW_DEF=$@ $(LAYOUT_SHELL) flow/write_def.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
+DATABASE_floorplan = 2_floorplan
+DATABASE_placed = 3_place
+placed-def: $(BUILD)/floorplan.def $(BUILD)/placed.def
+
+# picture of the placed layout
+picture: $(BUILD)/placed.png
+$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(CELL_LEFS) $(MEMORY_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$(abspath $@) \
+	  FLOW_RESOLUTION=0.25 openroad -no_init -exit flow/picture.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
+
+# setup and hold of each mode at placement, slow and fast corners, ideal clocks
+MODES = func shift bist
+timing: $(foreach m,$(MODES),$(BUILD)/timing/$(m).txt)
+$(BUILD)/timing/%.txt: $(STAMPS)/place.done constraints/%.sdc flow/timing.tcl
+	mkdir -p $(dir $@)
+	FLOW_SLOW_LIBS="$(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)" FLOW_FAST_LIBS="$(FAST_STANDARD_LIBS) $(MEMORY_LIBS)" \
+	  FLOW_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl FLOW_DATABASE=$(RESULTS)/3_place.odb FLOW_MODE_SDC=constraints/$*.sdc \
+	  FLOW_TIMING_REPORT=$@ $(LAYOUT_SHELL) flow/timing.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
+	head -3 $@
+
+# continuous integration: synthesis to placement, held to its constraints, macros and supplies
+CHECK_DIR = $(BUILD)/checks
+ci-flow: $(STAMPS)/place.done placed-def
+	mkdir -p $(CHECK_DIR)
+	for sdc in $(FLOW_SDC) $(foreach m,$(MODES),constraints/$(m).sdc); do \
+	  FLOW_SLOW_LIBS="$(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)" FLOW_DATABASE=$(RESULTS)/3_place.odb FLOW_CHECK_SDC=$$sdc \
+	    FLOW_CHECK_DIR=$(CHECK_DIR) $(LAYOUT_SHELL) flow/check_constraints.tcl > $(CHECK_DIR)/$$(basename $$sdc .sdc).log 2>&1 \
+	    || { grep FAIL $(CHECK_DIR)/$$(basename $$sdc .sdc).log; cat $(CHECK_DIR)/$$(basename $$sdc .sdc).setup.txt; exit 1; }; \
+	done
+	FLOW_DATABASE=$(RESULTS)/3_place.odb FLOW_CHECK_DIR=$(CHECK_DIR) $(LAYOUT_SHELL) flow/check_layout.tcl \
+	  > $(CHECK_DIR)/layout.log 2>&1 || { grep FAIL $(CHECK_DIR)/layout.log; exit 1; }
+	cat $(SYNTH_DIR)/cells.txt $(BUILD)/scan_chains.tsv
+
+clean:
+	rm -rf $(BUILD)

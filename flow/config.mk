@@ -1,0 +1,40 @@
+FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME = maputo_cta
+export DESIGN_NICKNAME = maputo_cta
+export PLATFORM = asap7
+
+# netlist and constraints come from the project's own synthesis
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+MEMORY_MASTERS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export DIE_AREA = $(FLOW_DIE_AREA)
+export CORE_AREA = $(FLOW_CORE_AREA)
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# signals stay on M1 to M7 under the M8 and M9 supply mesh
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# every stage keeps its database
+export WRITE_ODB_AND_SDC_EACH_STAGE = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,41 @@
+source $::env(FLOW_OUTLINE)
+lassign [dict get $::outline die] die_x0 die_y0 die_x1 die_y1
+lassign [dict get $::outline core] core_x0 core_y0 core_x1 core_y1
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if { $master eq "NULL" } {
+    utl::error FLW 500 "no master $name"
+  }
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# channel widths; rows shorter than 14 um get no taps, and the rows keep 2 um from each macro
+set pair_channel 18.0
+set lane_channel 24.0
+set decoder_channel 40.0
+set queue_channel 18.0
+set south_band 20.0
+
+# west band
+lassign [master_size fakeram_256x64] blob_w blob_h
+set column_a $core_x0
+set column_b [expr { $column_a + $blob_w + $pair_channel }]
+set column_c [expr { $column_b + $blob_w }]
+set west_band_x1 [expr { $column_c + $blob_w }]
+set west_band_y0 [expr { $core_y1 - 3 * $blob_h }]
+
+# centre
+lassign [master_size fakeram7_128x64] table_w table_h
+lassign [master_size fakeram7_256x32] history_w history_h
+set table_x [expr { $west_band_x1 + $lane_channel }]
+set history_left [expr { $table_x + $table_w }]
+set history_right [expr { $history_left + $history_w + $decoder_channel }]
+set centre_y0 [expr { $core_y0 + $south_band }]
+
+# north band
+lassign [master_size fakeram7_64x256] queue_w queue_h
+set queue_x [expr { $core_x1 - $queue_w }]
+set queue_y [expr { $core_y1 - $queue_h }]
+set lanes_x0 [expr { $west_band_x1 + $lane_channel }]
+set lanes_x1 [expr { $queue_x - $queue_channel }]

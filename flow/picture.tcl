@@ -1,0 +1,11 @@
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+read_def $::env(FLOW_DEF)
+
+# cells, macros, pins and signal wires, without the supply mesh and the physical cells
+save_image -resolution $::env(FLOW_RESOLUTION) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(FLOW_PICTURE)

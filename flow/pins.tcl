@@ -1,0 +1,60 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+proc span {centre width low high} {
+  set x0 [expr { max($low, $centre - $width / 2.0) }]
+  set x1 [expr { min($high, $x0 + $width) }]
+  set x0 [expr { $x1 - $width }]
+  format "%.3f-%.3f" $x0 $x1
+}
+
+set edge_low [expr { $die_x0 + 2.0 }]
+set edge_high [expr { $die_x1 - 2.0 }]
+
+# north: poses over the queue channel, results over the lanes with ready in the middle
+set pose_pins [list dsp_pose_valid dsp_pose_ready {*}[bus dsp_pose_data 256]]
+set pose_centre [expr { $queue_x - $queue_channel / 2.0 }]
+set_io_pin_constraint -pin_names $pose_pins -region top:[span $pose_centre 30.0 $edge_low $edge_high]
+set_io_pin_constraint -pin_names $pose_pins -group -order
+
+set result_data [bus dsp_result_data 256]
+set result_pins [list {*}[lrange $result_data 0 127] dsp_result_valid dsp_result_ready {*}[lrange $result_data 128 end]]
+set result_centre [expr { ($lanes_x0 + $lanes_x1) / 2.0 }]
+set_io_pin_constraint -pin_names $result_pins -region top:[span $result_centre 48.0 $edge_low $edge_high]
+set_io_pin_constraint -pin_names $result_pins -group -order
+
+# west: blob stream beside the shared channel of the buffer columns
+set blob_pins [list blob_valid blob_ready {*}[bus blob_camera 2] {*}[bus blob_data 64]]
+set blob_centre [expr { ($west_band_y0 + $core_y1) / 2.0 }]
+set_io_pin_constraint -pin_names $blob_pins -region left:[span $blob_centre 40.0 $edge_low [expr { $die_y1 - 2.0 }]]
+set_io_pin_constraint -pin_names $blob_pins -group -order
+
+# south: clocks and resets in the middle, bist to the west of them, axi to the east
+set south_centre [expr { ($die_x0 + $die_x1) / 2.0 }]
+set_io_pin_constraint -pin_names {clk aclk rst_n aresetn} -region bottom:[span $south_centre 4.0 $edge_low $edge_high]
+set_io_pin_constraint -pin_names {bist_mode bist_done bist_fail} -region bottom:[span [expr { $south_centre - 12.0 }] 6.0 $edge_low $edge_high]
+set axi_pins {}
+foreach port [get_ports s_axi_*] {
+  lappend axi_pins [get_name $port]
+}
+lappend axi_pins irq
+set_io_pin_constraint -pin_names $axi_pins -region bottom:[format "%.3f-%.3f" [expr { $south_centre + 8.0 }] [expr { $edge_high - 8.0 }]]
+
+# scan: one chain per vertical strip of the die, so each chain starts and ends below its strip
+set chains 16
+set strip [expr { ($die_x1 - $die_x0) / $chains }]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set centre [expr { $die_x0 + ($chain + 0.5) * $strip }]
+  set_io_pin_constraint -pin_names "scan_in\[$chain\]" -region bottom:[span [expr { $centre - 2.0 }] 1.0 $edge_low $edge_high]
+  set_io_pin_constraint -pin_names "scan_out\[$chain\]" -region bottom:[span [expr { $centre + 2.0 }] 1.0 $edge_low $edge_high]
+}
+set_io_pin_constraint -pin_names {scan_en scan_mode} -region bottom:[span [expr { $south_centre - 20.0 }] 4.0 $edge_low $edge_high]
+
+place_pins -hor_layers M6 -ver_layers M5

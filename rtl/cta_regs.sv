@@ -245,7 +245,7 @@ module cta_regs
               read_value = centre[c];
             end
             if (word == WORD_FRAME + 10'(c)) begin
-              read_value = {15'd0, cur_frame_valid[c], cur_frame[c]};
+              read_value = {15'd0, cur_frame_valid[c], cur_frame_valid[c] ? cur_frame[c] : 16'd0};
             end
           end
         end

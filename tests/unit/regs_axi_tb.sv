@@ -746,6 +746,8 @@ module regs_axi_tb;
     cur_frame_valid[2] = 1'b1;
     expect_read(ADDR_STATUS, 32'h0000_02A3, "STATUS with camera busy");
     expect_read(ADDR_FRAME + 12'h8, 32'h0001_BEEF, "FRAME[2]");
+    cur_frame[1] = 16'h1234;
+    expect_read(ADDR_FRAME + 12'h4, 32'h0, "FRAME[1] before any association");
     camera_busy = '0;
     queue_empty = 1'b1;
     bist_busy = 1'b0;

@@ -32,7 +32,7 @@ module result_port
 
   localparam int POSE_COUNT = 240;
   localparam int HEADERS = 4;
-  localparam int ROWS_HELD = 13;
+  localparam int ROWS_HELD = 14;
   localparam int PER_ROW = 5;
   localparam int ENTRY_BITS = 39;
 
@@ -48,6 +48,7 @@ module result_port
     logic [1:0]  camera;
     logic        controller;
     logic        refine;
+    logic [6:0]  count;
     logic [3:0]  reserve;
     logic [6:0]  inliers;
     logic [6:0]  stale;
@@ -78,8 +79,12 @@ module result_port
   logic [3:0]                               row_read;
   logic [2:0]                               column;
   logic [3:0]                               rows_sent;
-  logic [4:0]                               committed;
-  logic [4:0]                               committed_next;
+  logic [3:0]                               rows_closed;
+  logic [6:0]                               decided;
+  logic [3:0]                               input_rows;
+  logic [5:0]                               waiting_rows;
+  logic [5:0]                               committed;
+  logic [2:0]                               in_flight;
 
   logic                                     result_seen;
   logic                                     result_inlier;
@@ -237,6 +242,7 @@ module result_port
       header[header_write[1:0]].camera <= pose[POSE_CAMERA +: 2];
       header[header_write[1:0]].controller <= pose[POSE_CONTROLLER];
       header[header_write[1:0]].refine <= pose[POSE_REFINE];
+      header[header_write[1:0]].count <= pose[POSE_COUNT +: 7];
       header[header_write[1:0]].reserve <= reserve_new;
       header[header_write[1:0]].done <= 1'b0;
       header[header_write[1:0]].rows <= 4'd0;
@@ -264,28 +270,39 @@ module result_port
     end
   end
 
-  // reserved rows: a refinement pose reserves its worst case at the start and returns what it did not use
-  always_comb begin
-    committed_next = committed;
-    if (started) begin
-      committed_next = committed_next + 5'(reserve_new);
-    end
-    if (taken && group_state == POSE_GROUP && offer_residual) begin
-      committed_next = committed_next - 5'd1;
-    end
-    if (complete) begin
-      committed_next = committed_next - 5'(header[in_index].reserve) + 5'(header[in_index].rows) + 5'(row_close);
+  // rows a started pose may still need: the input pose's undecided LEDs and its open row, then the whole
+  // reservation of every pose behind it; the sum never grows but at a start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_closed <= 4'd0;
+      decided <= 7'd0;
+    end else begin
+      rows_closed <= rows_closed + 4'(row_close) - 4'(taken && group_state == POSE_GROUP && offer_residual);
+      decided <= complete ? 7'd0 : decided + 7'(result_seen);
     end
   end
 
+  assign in_flight = header_write - header_in;
+  assign input_rows = in_flight != 3'd0 && header[in_index].refine
+                      ? rows_for(header[in_index].count - decided + 7'(column)) : 4'd0;
+
+  always_comb begin
+    waiting_rows = 6'd0;
+    for (int k = 1; k < HEADERS; k++) begin
+      if (3'(k) < in_flight) begin
+        waiting_rows = waiting_rows + 6'(header[2'(in_index + 2'(k))].reserve);
+      end
+    end
+  end
+
+  assign committed = 6'(rows_closed) + 6'(input_rows) + waiting_rows;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      committed <= 5'd0;
       result_rows_free <= 5'd0;
       result_room <= 1'b0;
     end else begin
-      committed <= committed_next;
-      result_rows_free <= 5'(ROWS_HELD) - committed_next;
+      result_rows_free <= committed >= 6'(ROWS_HELD) ? 5'd0 : 5'(6'(ROWS_HELD) - committed);
       result_room <= header_write + 3'(started) - header_out != 3'(HEADERS);
     end
   end

@@ -1,0 +1,9 @@
+rtl/maputo_cta_pkg.sv
+rtl/hyp_queue.sv
+rtl/proj_recip.sv
+rtl/proj_model_writer.sv
+rtl/proj_lane.sv
+rtl/result_obs.sv
+rtl/result_port.sv
+tests/unit/proj_score_pkg.sv
+tests/unit/result_port_tb.sv

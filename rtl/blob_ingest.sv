@@ -42,7 +42,9 @@ module blob_ingest (
   logic             take;
   logic             pin_leaves;
   logic             skid_next;
-  logic             pin_next;
+  logic             head_held;
+  logic             pin_held;
+  logic             held_next;
 
   logic [3:0]       fill_bank;
   logic [3:0][8:0]  fill_count;
@@ -63,10 +65,6 @@ module blob_ingest (
   assign pin_leaves = pin_valid && (!skid_valid || take);
   assign skid_next = skid_valid ? !take || pin_valid : pin_valid && !take;
 
-  // ready assumes a record arrives whenever ready is high, so that no pin
-  // reaches the ready register
-  assign pin_next = blob_ready || (pin_valid && !pin_leaves);
-
   // pin and skid registers
   always_ff @(posedge clk) begin
     if (blob_ready) begin
@@ -86,11 +84,18 @@ module blob_ingest (
     end
   end
 
+  // records back up only behind a held end-of-frame record, so ready falls
+  // when the next head is one; a record arriving in the same cycle is the one
+  // that the skid register holds, and no pin reaches the ready register
+  assign head_held = head_valid && !take;
+  assign pin_held = pin_valid && pin_data[63] && (frame_valid[pin_camera] || (head_end && head_camera == pin_camera));
+  assign held_next = head_held || (skid_valid && take && pin_held);
+
   always_ff @(posedge clk) begin
     if (rst_port) begin
       blob_ready <= 1'b0;
     end else begin
-      blob_ready <= init_done && !(skid_next && pin_next);
+      blob_ready <= init_done && !held_next;
     end
   end
 

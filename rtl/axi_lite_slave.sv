@@ -74,8 +74,8 @@ module axi_lite_slave (
   assign w_take = s_axi_wvalid & s_axi_wready;
   assign ar_take = s_axi_arvalid & s_axi_arready;
 
-  // a complete write goes ahead of a waiting read; an access that a core
-  // reset has cut is answered here without reaching the core
+  // a complete write goes ahead of a waiting read. an access that a core
+  // reset has cut is answered here without reaching the core.
   assign idle = ~req & ~s_axi_bvalid & ~s_axi_rvalid;
   assign write_go = idle & aw_full & w_full;
   assign read_go = idle & ~(aw_full & w_full) & ar_full;

@@ -78,6 +78,7 @@ module cta_regs
   logic [9:0]            word;
   logic                  code_hit;
   logic                  write_start;
+  logic                  model_command;
   logic                  pending;
   logic [EVENT_BITS-1:0] events;
   logic [EVENT_BITS-1:0] event_set;
@@ -108,6 +109,7 @@ module cta_regs
   assign word = req_addr[11:2];
   assign code_hit = req_addr[11:10] == 2'b00 && (req_addr[9] ^ req_addr[8]);
   assign write_start = req_valid & req_write;
+  assign model_command = write_start && word == WORD_MODEL_WRITE && req_wstrb[0];
 
   // initialization pass
   always_ff @(posedge clk) begin
@@ -263,18 +265,22 @@ module cta_regs
       bist_start <= 1'b0;
     end else begin
       pending <= req_valid && (!req_write || code_hit);
-      cfg_valid <= cfg_valid ? !cfg_ready : write_start && word == WORD_MODEL_WRITE && req_wstrb[0];
-      resp_valid <= (pending || (cfg_valid && cfg_ready) || (write_start && !code_hit && !(word == WORD_MODEL_WRITE && req_wstrb[0])));
+      cfg_valid <= cfg_valid ? !cfg_ready : model_command;
+      resp_valid <= pending || (cfg_valid && cfg_ready) || (write_start && !code_hit && !model_command);
       code_we <= pending && req_write;
       bist_start <= write_start && word == WORD_BIST_CTRL && req_wstrb[0] && req_wdata[0];
     end
   end
 
-  // the codebook lies far from the slave, so its address is registered here;
-  // the one-cycle wait of reads and codebook writes covers this stage
+  // the codebook lies far from the slave, so its address is registered here.
+  // the one-cycle wait of reads and codebook writes covers this stage.
   always_ff @(posedge clk) begin
     code_addr <= {req_addr[9], req_addr[7:2]};
-    if (write_start && word == WORD_MODEL_WRITE) begin
+  end
+
+  // answer and command words
+  always_ff @(posedge clk) begin
+    if (model_command) begin
       cfg_led <= req_wdata[6:0];
     end
     if (pending) begin

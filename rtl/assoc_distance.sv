@@ -6,9 +6,8 @@ module assoc_distance (
   input  logic [14:0] blob_y,
   input  logic [14:0] track_x,
   input  logic [14:0] track_y,
-  input  logic [24:0] gate,
   output logic        valid_out,
-  output logic        candidate,
+  output logic        usable_out,
   output logic [24:0] distance
 );
 
@@ -16,11 +15,6 @@ module assoc_distance (
   logic        offset_usable;
   logic [11:0] offset_x;
   logic [11:0] offset_y;
-  logic        square_valid;
-  logic        square_usable;
-  logic [23:0] square_x;
-  logic [23:0] square_y;
-  logic [24:0] sum;
 
   // both differences are formed at once so that the magnitude needs no
   // negation after the borrow is known
@@ -34,6 +28,17 @@ module assoc_distance (
     return |magnitude[14:12] ? 12'hfff : magnitude[11:0];
   endfunction
 
+  // a square needs only the partial products on and above the diagonal:
+  // bit i contributes 2^(2i) and twice every product with a higher bit
+  function automatic logic [24:0] square(input logic [11:0] value);
+    logic [24:0] total;
+    total = '0;
+    for (int i = 0; i < 12; i++) begin
+      total = total + ((((25'(value) >> (i + 1)) << 2) | 25'd1) << (2 * i) & {25{value[i]}});
+    end
+    return total;
+  endfunction
+
   // offsets
   always_ff @(posedge clk) begin
     offset_valid <= valid_in;
@@ -42,21 +47,11 @@ module assoc_distance (
     offset_y <= saturated_offset(blob_y, track_y);
   end
 
-  // squares
+  // sum of squares in one tree
   always_ff @(posedge clk) begin
-    square_valid <= offset_valid;
-    square_usable <= offset_usable;
-    square_x <= offset_x * offset_x;
-    square_y <= offset_y * offset_y;
-  end
-
-  // sum and gate
-  assign sum = {1'b0, square_x} + {1'b0, square_y};
-
-  always_ff @(posedge clk) begin
-    valid_out <= square_valid;
-    candidate <= square_valid & square_usable & (sum < gate);
-    distance <= sum;
+    valid_out <= offset_valid;
+    usable_out <= offset_usable;
+    distance <= square(offset_x) + square(offset_y);
   end
 
 endmodule

@@ -94,6 +94,10 @@ module assoc_lane
   logic          half;
   logic [126:0]  live;
   logic [255:0]  claimed;
+  logic [255:0]  blob_select;
+  logic          blob_claimed;
+  logic [126:0]  row_select;
+  logic          row_live;
   logic [6:0]    row;
   logic [8:0]    blob;
 
@@ -108,14 +112,13 @@ module assoc_lane
   logic [63:0]   row_word;
   logic [31:0]   history;
   logic [29:0]   blob_word;
-  logic [29:0]   measured;
 
   logic          scan_valid1;
   logic          scan_valid2;
   logic          scan_free1;
   logic          scan_free2;
   logic          compare_valid;
-  logic          compare_candidate;
+  logic          compare_usable;
   logic [24:0]   compare_distance;
   logic [8:0]    compared;
   logic          best_valid;
@@ -174,6 +177,12 @@ module assoc_lane
   assign trk_addr = own_ce ? own_addr : (proj_addr | (obs_hit ? obs_rd_addr : 7'd0));
   assign trk_wdata = own_wdata;
 
+  // bitmaps: one decoder each serves the lookup and the update
+  assign blob_select = 256'(1) << blob[7:0];
+  assign blob_claimed = |(claimed & blob_select);
+  assign row_select = 127'(1) << row;
+  assign row_live = |(live & row_select);
+
   // frame delta
   assign frame_step = frame_number - cur_frame;
 
@@ -183,7 +192,7 @@ module assoc_lane
   always_ff @(posedge clk) begin
     blob_read_done <= blob_rd_en;
     scan_valid1 <= blob_rd_en && state == ROW_SCAN;
-    scan_free1 <= !claimed[blob[7:0]];
+    scan_free1 <= !blob_claimed;
     scan_valid2 <= scan_valid1;
     scan_free2 <= scan_free1;
     if (blob_read_done) begin
@@ -199,9 +208,8 @@ module assoc_lane
     .blob_y(blob_word[29:15]),
     .track_x(row_word[ROW_PX +: 15]),
     .track_y(row_word[ROW_PY +: 15]),
-    .gate(gate),
     .valid_out(compare_valid),
-    .candidate(compare_candidate),
+    .usable_out(compare_usable),
     .distance(compare_distance)
   );
 
@@ -215,14 +223,15 @@ module assoc_lane
     if (hist_read_done) begin
       history <= hist_rdata;
     end
-    measured[14:0] <= row_word[ROW_PX +: 15] - {{6{row_word[ROW_VX + 8]}}, row_word[ROW_VX +: 9]};
-    measured[29:15] <= row_word[ROW_PY +: 15] - {{6{row_word[ROW_VY + 8]}}, row_word[ROW_VY +: 9]};
   end
 
   // row update
-  function automatic logic [8:0] saturated_velocity(input logic [14:0] position, input logic [14:0] reference);
+  function automatic logic [8:0] saturated_velocity(input logic [14:0] position, input logic [14:0] predicted,
+                                                    input logic [8:0] rate);
+    logic [14:0] measured;
     logic [15:0] difference;
-    difference = {1'b0, position} - {1'b0, reference};
+    measured = predicted - {{6{rate[8]}}, rate};
+    difference = {1'b0, position} - {1'b0, measured};
     if (difference[15] && difference[14:8] != 7'h7f) begin
       return 9'h100;
     end else if (!difference[15] && difference[14:8] != 7'h00) begin
@@ -279,10 +288,11 @@ module assoc_lane
     frame_done <= 1'b0;
     track_full_event <= 1'b0;
 
-    // best match, one blob a cycle
+    // best match, one blob a cycle; the gate compare does not depend on the
+    // loop and sits beside it
     if (compare_valid) begin
       compared <= compared + 9'd1;
-      if (compare_candidate && compare_distance < best_distance) begin
+      if (compare_usable && compare_distance < gate && compare_distance < best_distance) begin
         best_valid <= 1'b1;
         best_distance <= compare_distance;
         best_index <= compared[7:0];
@@ -315,7 +325,7 @@ module assoc_lane
           row <= 7'd0;
           blob <= 9'd0;
           state <= NEW_FIND;
-        end else if (!live[row]) begin
+        end else if (!row_live) begin
           row <= row + 7'd1;
         end else if (own_next) begin
           own_ce <= 1'b1;
@@ -341,7 +351,6 @@ module assoc_lane
         end
         if (compared == count && !own_ce && !own_read_done) begin
           if (best_valid) begin
-            claimed[best_index] <= 1'b1;
             blob <= {1'b0, best_index};
             blob_rd_en <= 1'b1;
             state <= ROW_FETCH;
@@ -353,6 +362,7 @@ module assoc_lane
 
       ROW_FETCH: begin
         blob_rd_en <= 1'b0;
+        claimed <= claimed | blob_select;
         if (blob_read_done) begin
           state <= ROW_VELOCITY;
         end
@@ -360,8 +370,8 @@ module assoc_lane
 
       ROW_VELOCITY: begin
         if (best_valid) begin
-          velocity[8:0] <= saturated_velocity(blob_word[14:0], measured[14:0]);
-          velocity[17:9] <= saturated_velocity(blob_word[29:15], measured[29:15]);
+          velocity[8:0] <= saturated_velocity(blob_word[14:0], row_word[ROW_PX +: 15], row_word[ROW_VX +: 9]);
+          velocity[17:9] <= saturated_velocity(blob_word[29:15], row_word[ROW_PY +: 15], row_word[ROW_VY +: 9]);
         end else begin
           velocity <= {row_word[ROW_VY +: 9], row_word[ROW_VX +: 9]};
         end
@@ -382,7 +392,7 @@ module assoc_lane
           hist_ce <= 1'b1;
           hist_we <= 1'b1;
           hist_addr <= {~half, row};
-          live[row] <= ~freed;
+          live <= freed ? live & ~row_select : live | row_select;
           row <= row + 7'd1;
           state <= ROW_FIND;
         end
@@ -395,7 +405,7 @@ module assoc_lane
           half <= ~half;
           decode_seen <= 1'b0;
           state <= MERGE_IDLE;
-        end else if (claimed[blob[7:0]]) begin
+        end else if (blob_claimed) begin
           blob <= blob + 9'd1;
         end else if (row == 7'(TRACK_ROWS)) begin
           track_full_event <= 1'b1;
@@ -403,7 +413,7 @@ module assoc_lane
           half <= ~half;
           decode_seen <= 1'b0;
           state <= MERGE_IDLE;
-        end else if (live[row]) begin
+        end else if (row_live) begin
           row <= row + 7'd1;
         end else begin
           blob_rd_en <= 1'b1;
@@ -432,7 +442,7 @@ module assoc_lane
           hist_ce <= 1'b1;
           hist_we <= 1'b1;
           hist_addr <= {~half, row};
-          live[row] <= 1'b1;
+          live <= live | row_select;
           row <= row + 7'd1;
           blob <= blob + 9'd1;
           state <= NEW_FIND;

@@ -17,6 +17,7 @@ module id_codebook #(
 
   localparam int CODES = 128;
   localparam int SLOT_BITS = $clog2(UNITS);
+  localparam int GROUPS = CODES / UNITS;
 
   logic [CODES-1:0][31:0]        words;
   logic [31:0]                   load_data;
@@ -24,6 +25,7 @@ module id_codebook #(
   logic                          write_seen;
   logic                          serve;
   logic [6-SLOT_BITS:0]          select;
+  logic [GROUPS-1:0]             select_line;
 
   // code words, one clock gate a word; a reset loads zero into every word
   assign load_data = rst ? 32'd0 : code_wdata;
@@ -54,9 +56,16 @@ module id_codebook #(
   assign select = serve ? code_addr[6:SLOT_BITS] : group;
   assign group_taken = !serve;
 
+  // one-hot and-or multiplexer
   always_comb begin
-    for (int k = 0; k < UNITS; k++) begin
-      group_codes[k] = words[{select, SLOT_BITS'(k)}];
+    for (int g = 0; g < GROUPS; g++) begin
+      select_line[g] = select == (7 - SLOT_BITS)'(g);
+    end
+    group_codes = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int k = 0; k < UNITS; k++) begin
+        group_codes[k] = group_codes[k] | (words[g * UNITS + k] & {32{select_line[g]}});
+      end
     end
   end
 

@@ -40,7 +40,6 @@ module assoc_lane
 
   output logic                        decode_req,
   output logic [15:0]                 decode_frame,
-  output logic                        decode_half,
   output logic [126:0]                live_map,
   input  logic                        dec_hist_rd_en,
   input  logic [6:0]                  dec_hist_rd_addr,
@@ -535,7 +534,6 @@ module assoc_lane
   // decoder and result port requests
   assign decode_req = !decode_seen && state inside {MERGE_IDLE, MERGE_READ, MERGE_WAIT, MERGE_BUILD, MERGE_WRITE};
   assign decode_frame = cur_frame;
-  assign decode_half = half;
   assign live_map = live;
   assign post_ready = !decode_seen && state == MERGE_IDLE;
   assign obs_req = state == OBSERVE;

@@ -38,7 +38,6 @@ module assoc_lane_tb;
   logic                       cur_frame_valid;
   logic                       decode_req;
   logic [15:0]                decode_frame;
-  logic                       decode_half;
   logic [126:0]               live_map;
   logic                       dec_hist_rd_en = 1'b0;
   logic [6:0]                 dec_hist_rd_addr = '0;
@@ -108,7 +107,6 @@ module assoc_lane_tb;
     .cur_frame_valid(cur_frame_valid),
     .decode_req(decode_req),
     .decode_frame(decode_frame),
-    .decode_half(decode_half),
     .live_map(live_map),
     .dec_hist_rd_en(dec_hist_rd_en),
     .dec_hist_rd_addr(dec_hist_rd_addr),
@@ -443,10 +441,9 @@ module assoc_lane_tb;
       end
     end
     live_expect = model_live();
-    if (decode_frame !== 16'(frame) || decode_half !== model_half || live_map !== live_expect) begin
+    if (decode_frame !== 16'(frame) || live_map !== live_expect) begin
       errors++;
-      $display("frame %0d: decode request frame %0d half %b live %h, expected half %b live %h", frame, decode_frame, decode_half,
-               live_map, model_half, live_expect);
+      $display("frame %0d: decode request frame %0d live %h, expected live %h", frame, decode_frame, live_map, live_expect);
     end
     start = 0;
     for (int r = 0; r < ROWS; r++) begin

@@ -1,0 +1,2073 @@
+module maputo_cta_tb;
+
+  // register map
+  localparam logic [11:0] REG_VERSION = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_EVENTS = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h00c;
+  localparam logic [11:0] REG_GATE = 12'h010;
+  localparam logic [11:0] REG_INLIER_THRESH = 12'h014;
+  localparam logic [11:0] REG_ID_DECODE = 12'h018;
+  localparam logic [11:0] REG_LED_COUNT = 12'h01c;
+  localparam logic [11:0] REG_MODEL_XY = 12'h020;
+  localparam logic [11:0] REG_MODEL_Z = 12'h024;
+  localparam logic [11:0] REG_MODEL_WRITE = 12'h028;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h02c;
+  localparam logic [11:0] REG_BIST_FAIL = 12'h030;
+  localparam logic [11:0] REG_FOCAL = 12'h040;
+  localparam logic [11:0] REG_CENTRE = 12'h044;
+  localparam logic [11:0] REG_FRAME = 12'h060;
+  localparam logic [11:0] REG_CODE = 12'h100;
+
+  localparam logic [31:0] VERSION_VALUE = 32'h43540100;
+  localparam logic [31:0] GATE_RESET = 32'd102400;
+  localparam logic [31:0] INLIER_THRESH_RESET = 32'd2304;
+  localparam logic [31:0] ID_DECODE_RESET = 32'h0000_0404;
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_0401;
+  localparam logic [31:0] STATUS_IDLE_MASK = 32'h0000_07cf;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 4;
+  localparam int INIT_CYCLES = 128;
+  localparam int ERROR_LIMIT = 20;
+  localparam int AXI_TIMEOUT = 4000;
+  localparam int CASE_TIMEOUT = 400000;
+
+  // inlier, stale and late fields of a score beat
+  localparam logic [255:0] SCORE_RESULT_FIELDS = {200'd0, 17'h1ffff, 39'd0};
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_MOSTLY = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_LOW = 3;
+
+  // ports
+  logic         clk;
+  logic         aclk;
+  logic         rst_n;
+  logic         aresetn;
+  logic         dsp_pose_valid;
+  logic         dsp_pose_ready;
+  logic [255:0] dsp_pose_data;
+  logic         dsp_result_valid;
+  logic         dsp_result_ready;
+  logic [255:0] dsp_result_data;
+  logic         blob_valid;
+  logic         blob_ready;
+  logic [1:0]   blob_camera;
+  logic [63:0]  blob_data;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         irq;
+  logic         bist_mode;
+  logic         bist_done;
+  logic         bist_fail;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         scan_en;
+  logic         scan_mode;
+
+  maputo_cta dut (
+    .clk(clk),
+    .aclk(aclk),
+    .rst_n(rst_n),
+    .aresetn(aresetn),
+    .dsp_pose_valid(dsp_pose_valid),
+    .dsp_pose_ready(dsp_pose_ready),
+    .dsp_pose_data(dsp_pose_data),
+    .dsp_result_valid(dsp_result_valid),
+    .dsp_result_ready(dsp_result_ready),
+    .dsp_result_data(dsp_result_data),
+    .blob_valid(blob_valid),
+    .blob_ready(blob_ready),
+    .blob_camera(blob_camera),
+    .blob_data(blob_data),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .irq(irq),
+    .bist_mode(bist_mode),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode)
+  );
+
+  // run settings
+  real   period_ns = 1.25;
+  string test_name = "workload";
+  string part_name = "";
+  string case_dir = "tests/cases";
+  int    errors = 0;
+  string first_error = "";
+
+  // stimulus state
+  int unsigned random_state = 32'h2545f491;
+  int          blob_gap_percent = 20;
+  int          pose_gap_percent = 20;
+  int          pose_phase = -1;
+  int          ready_mode = READY_HIGH;
+  bit          axi_random_delays = 1'b0;
+  bit          scramble_inputs = 1'b0;
+  logic [65:0] blob_queue [$];
+  logic [255:0] pose_queue [$];
+
+  // expected and received beats
+  logic [255:0] expected_observations [4][$];
+  logic [255:0] expected_poses [$];
+  logic [255:0] expected_pose_masks [$];
+  bit          observation_done [int];
+  int          scores_received = 0;
+  int          beats_received = 0;
+  int          open_group = 0;
+  int          open_camera = 0;
+  bit          repeat_check = 1'b0;
+  bit          repeat_reference_valid = 1'b0;
+  logic [16:0] repeat_reference = '0;
+  real         pose_accept_ns [$];
+  real         score_ns [$];
+
+  // case bookkeeping
+  bit          case_abort = 1'b0;
+  int          case_expected_scores = 0;
+  logic [255:0] case_last_pose = '0;
+  logic [31:0] case_led_count = '0;
+  bit          case_frame_seen [4];
+  logic [15:0] case_frame_last [4];
+
+  // monitor state
+  int          clk_edges = 0;
+  int          low_edges = 0;
+  int          high_edges = 0;
+  bit          core_reset_acted = 1'b0;
+  bit          ports_closed = 1'b0;
+  bit          axi_closed = 1'b0;
+  bit          axi_reset_acted = 1'b0;
+  bit          axi_reset_before = 1'b0;
+  logic        aresetn_sampled = 1'b0;
+  bit          settled = 1'b0;
+  bit          blob_taken = 1'b0;
+  bit          pose_taken = 1'b0;
+  bit          result_stalled = 1'b0;
+  logic [255:0] result_stalled_data = '0;
+  bit          b_stalled = 1'b0;
+  logic [1:0]  b_stalled_resp = '0;
+  bit          r_stalled = 1'b0;
+  logic [33:0] r_stalled_beat = '0;
+  int          aw_open = 0;
+  int          w_open = 0;
+  int          ar_open = 0;
+  logic [31:0] irq_enable_shadow = '0;
+  int          irq_settle = 0;
+  bit          awaiting_ready = 1'b0;
+  real         ready_rise_ns = 0.0;
+
+  // axi master state
+  bit          axi_busy = 1'b0;
+  real         axi_accept_ns = 0.0;
+  real         axi_present_ns = 0.0;
+  bit          case_waiting = 1'b0;
+  bit          case_running = 1'b0;
+  real         core_release_ns = 0.0;
+
+  // helpers
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
+    if (errors == 1) begin
+      first_error = message;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    end
+    $finish;
+  endtask
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic int cycles_between(real earlier, real later);
+    return int'((later - earlier) / period_ns);
+  endfunction
+
+  function automatic logic [255:0] score_beat(logic [255:0] pose, int inliers, int stale, bit late);
+    logic [255:0] beat;
+    beat = '0;
+    beat[3:0] = 4'd2;
+    beat[5:4] = pose[205:204];
+    beat[6] = pose[206];
+    beat[22:7] = pose[223:208];
+    beat[38:23] = pose[239:224];
+    beat[46:39] = 8'(inliers);
+    beat[54:47] = 8'(stale);
+    beat[55] = late;
+    beat[56] = pose[207];
+    return beat;
+  endfunction
+
+  function automatic logic [255:0] empty_observation_beat(int camera, logic [15:0] frame);
+    logic [255:0] beat;
+    beat = '0;
+    beat[3:0] = 4'd1;
+    beat[5:4] = 2'(camera);
+    beat[21:6] = frame;
+    beat[22] = 1'b1;
+    return beat;
+  endfunction
+
+  function automatic logic [63:0] random_blob();
+    logic [63:0] record;
+    record = {random_word(), random_word()};
+    record[63] = 1'b0;
+    return record;
+  endfunction
+
+  function automatic logic [63:0] end_of_frame(logic [15:0] frame);
+    logic [63:0] record;
+    record = '0;
+    record[63] = 1'b1;
+    record[15:0] = frame;
+    return record;
+  endfunction
+
+  function automatic bit expectations_empty();
+    for (int camera = 0; camera < 4; camera++) begin
+      if (expected_observations[camera].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return expected_poses.size() == 0;
+  endfunction
+
+  function automatic void clear_expectations();
+    for (int camera = 0; camera < 4; camera++) begin
+      expected_observations[camera].delete();
+    end
+    expected_poses.delete();
+    expected_pose_masks.delete();
+    observation_done.delete();
+    scores_received = 0;
+    open_group = 0;
+    repeat_check = 1'b0;
+    repeat_reference_valid = 1'b0;
+  endfunction
+
+  function automatic void expect_pose_beat(logic [255:0] beat, logic [255:0] mask);
+    expected_poses.push_back(beat);
+    expected_pose_masks.push_back(mask);
+  endfunction
+
+  // clocks
+  initial begin : clocks
+    clk = 1'b0;
+    aclk = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = !aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // result beats
+  function automatic void receive_beat(logic [255:0] beat);
+    logic [255:0] expected;
+    logic [255:0] mask;
+    int camera;
+    beats_received++;
+    case (beat[3:0])
+      4'd1: begin
+        camera = int'(beat[5:4]);
+        if (open_group == 2 || (open_group == 1 && open_camera != camera)) begin
+          fail($sformatf("observation beat of camera %0d inside another group", camera));
+        end
+        open_group = beat[22] ? 0 : 1;
+        open_camera = camera;
+        if (expected_observations[camera].size() == 0) begin
+          fail($sformatf("unexpected observation beat of camera %0d: %h", camera, beat));
+        end else begin
+          expected = expected_observations[camera].pop_front();
+          if (beat !== expected) begin
+            fail($sformatf("observation beat of camera %0d differs\n  expected %h\n  received %h", camera, expected, beat));
+          end
+        end
+        if (beat[22]) begin
+          observation_done[camera * 65536 + int'(beat[21:6])] = 1'b1;
+        end
+      end
+      4'd2, 4'd3: begin
+        if (open_group == 1) begin
+          fail("pose beat inside an observation group");
+        end
+        open_group = beat[3:0] == 4'd3 ? 2 : 0;
+        if (beat[3:0] == 4'd2) begin
+          scores_received++;
+          score_ns.push_back($realtime);
+        end
+        if (expected_poses.size() == 0) begin
+          fail($sformatf("unexpected pose beat: %h", beat));
+        end else begin
+          expected = expected_poses.pop_front();
+          mask = expected_pose_masks.pop_front();
+          if ((beat & mask) !== (expected & mask)) begin
+            fail($sformatf("pose beat differs\n  expected %h\n  received %h", expected, beat));
+          end
+          if (repeat_check && beat[3:0] == 4'd2) begin
+            if (!repeat_reference_valid) begin
+              repeat_reference = beat[55:39];
+              repeat_reference_valid = 1'b1;
+            end else if (beat[55:39] !== repeat_reference) begin
+              fail($sformatf("a repeated pose scored %h, the first copy %h", beat[55:39], repeat_reference));
+            end
+          end
+        end
+      end
+      default: begin
+        fail($sformatf("result beat of unknown type: %h", beat));
+      end
+    endcase
+  endfunction
+
+  // monitors on the clk edge; every other clk edge is an aclk edge
+  always @(posedge clk) begin : monitor
+    bit aclk_edge;
+    clk_edges++;
+    aclk_edge = clk_edges[0];
+
+    // core reset window
+    if (rst_n !== 1'b1) begin
+      low_edges++;
+      high_edges = 0;
+      if (low_edges >= 4) begin
+        core_reset_acted = 1'b1;
+      end
+    end else begin
+      low_edges = 0;
+      if (high_edges < 1000000) begin
+        high_edges++;
+      end
+    end
+    ports_closed = core_reset_acted && ((rst_n !== 1'b1 && low_edges >= 4) || (rst_n === 1'b1 && high_edges <= INIT_CYCLES));
+    axi_closed = core_reset_acted && ((rst_n !== 1'b1 && low_edges >= CORE_RESET_CYCLES) || (rst_n === 1'b1 && high_edges <= INIT_CYCLES));
+    if (rst_n !== 1'b1 && low_edges == 4) begin
+      irq_enable_shadow = '0;
+      irq_settle = 0;
+    end
+
+    // data ports closed in reset and initialization
+    if (ports_closed) begin
+      assert (blob_ready === 1'b0) else fail("blob_ready high while the core is in reset or initializing");
+      assert (dsp_pose_ready === 1'b0) else fail("dsp_pose_ready high while the core is in reset or initializing");
+      assert (dsp_result_valid === 1'b0) else fail("dsp_result_valid high while the core is in reset or initializing");
+    end
+
+    // result port
+    if (core_reset_acted && !ports_closed) begin
+      if (result_stalled) begin
+        assert (dsp_result_valid === 1'b1 && dsp_result_data === result_stalled_data)
+          else fail("dsp_result_valid or dsp_result_data changed while dsp_result_ready was low");
+      end
+      if (dsp_result_valid === 1'b1 && dsp_result_ready === 1'b1) begin
+        receive_beat(dsp_result_data);
+      end
+    end
+    result_stalled = core_reset_acted && dsp_result_valid === 1'b1 && dsp_result_ready === 1'b0;
+    result_stalled_data = dsp_result_data;
+
+    // data input handshakes
+    blob_taken = blob_valid === 1'b1 && blob_ready === 1'b1;
+    pose_taken = dsp_pose_valid === 1'b1 && dsp_pose_ready === 1'b1;
+    if (pose_taken) begin
+      pose_accept_ns.push_back($realtime);
+    end
+    if (rst_n !== 1'b1 && low_edges == 4) begin
+      awaiting_ready = 1'b1;
+    end else if (awaiting_ready && rst_n === 1'b1 && dsp_pose_ready === 1'b1) begin
+      ready_rise_ns = $realtime;
+      awaiting_ready = 1'b0;
+    end
+
+    // four-state check of the control outputs
+    if (settled) begin
+      assert (!$isunknown({blob_ready, dsp_pose_ready, dsp_result_valid})) else fail("a data port control output is unknown");
+      if (dsp_result_valid === 1'b1) begin
+        assert (!$isunknown(dsp_result_data)) else fail("dsp_result_data is unknown while valid");
+      end
+    end
+
+    if (aclk_edge) begin
+      aresetn_sampled = aresetn;
+      if (aresetn !== 1'b1) begin
+        axi_reset_acted = 1'b1;
+      end
+
+      if (settled) begin
+        assert (!$isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq, bist_done, bist_fail}))
+          else fail("an AXI, interrupt or BIST control output is unknown");
+        if (s_axi_bvalid === 1'b1) begin
+          assert (!$isunknown(s_axi_bresp)) else fail("BRESP is unknown while BVALID");
+        end
+        if (s_axi_rvalid === 1'b1) begin
+          assert (!$isunknown({s_axi_rresp, s_axi_rdata})) else fail("RDATA or RRESP is unknown while RVALID");
+        end
+      end
+
+      if (axi_reset_acted && core_reset_acted) begin
+        if (axi_reset_before) begin
+          assert (s_axi_bvalid === 1'b0) else fail("BVALID high after an aclk edge that sampled aresetn low");
+          assert (s_axi_rvalid === 1'b0) else fail("RVALID high after an aclk edge that sampled aresetn low");
+          assert (irq === 1'b0) else fail("irq high after an aclk edge that sampled aresetn low");
+        end else begin
+          if (b_stalled) begin
+            assert (s_axi_bvalid === 1'b1 && s_axi_bresp === b_stalled_resp) else fail("BVALID or BRESP changed while BREADY was low");
+          end
+          if (r_stalled) begin
+            assert (s_axi_rvalid === 1'b1 && {s_axi_rresp, s_axi_rdata} === r_stalled_beat) else fail("RVALID, RDATA or RRESP changed while RREADY was low");
+          end
+          if (s_axi_bvalid === 1'b1 && (aw_open == 0 || w_open == 0)) begin
+            fail("BVALID without an accepted write");
+          end
+          if (s_axi_rvalid === 1'b1 && ar_open == 0) begin
+            fail("RVALID without an accepted read");
+          end
+        end
+        if (axi_closed) begin
+          assert (s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0)
+            else fail("the AXI slave is ready while the core is in reset or initializing");
+        end
+        if (aresetn === 1'b1 && irq_enable_shadow == 0 && irq_settle >= 8) begin
+          assert (irq === 1'b0) else fail("irq high with IRQ_ENABLE zero");
+        end
+      end
+
+      // open accesses
+      if (aresetn !== 1'b1) begin
+        aw_open = 0;
+        w_open = 0;
+        ar_open = 0;
+        b_stalled = 1'b0;
+        r_stalled = 1'b0;
+      end else begin
+        if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) begin
+          aw_open++;
+        end
+        if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+          w_open++;
+        end
+        if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+          ar_open++;
+        end
+        if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1 && aw_open > 0 && w_open > 0) begin
+          aw_open--;
+          w_open--;
+        end
+        if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1 && ar_open > 0) begin
+          ar_open--;
+        end
+        b_stalled = s_axi_bvalid === 1'b1 && s_axi_bready !== 1'b1;
+        b_stalled_resp = s_axi_bresp;
+        r_stalled = s_axi_rvalid === 1'b1 && s_axi_rready !== 1'b1;
+        r_stalled_beat = {s_axi_rresp, s_axi_rdata};
+      end
+      axi_reset_before = aresetn !== 1'b1;
+      if (irq_settle < 1000000) begin
+        irq_settle++;
+      end
+    end
+  end
+
+  // blob and pose drivers
+  always @(negedge clk) begin : blob_driver
+    if (scramble_inputs) begin
+      blob_valid = random_word() % 2 == 0;
+      blob_camera = 2'(random_word());
+      blob_data = {random_word(), random_word()};
+    end else if (blob_valid !== 1'b1 || blob_taken) begin
+      if (blob_queue.size() != 0 && !chance(blob_gap_percent)) begin
+        {blob_camera, blob_data} = blob_queue.pop_front();
+        blob_valid = 1'b1;
+      end else begin
+        blob_valid = 1'b0;
+        blob_camera = 2'(random_word());
+        blob_data = {random_word(), random_word()};
+      end
+    end
+  end
+
+  always @(negedge clk) begin : pose_driver
+    if (scramble_inputs) begin
+      dsp_pose_valid = random_word() % 2 == 0;
+      dsp_pose_data = {8{random_word()}};
+    end else if (dsp_pose_valid !== 1'b1 || pose_taken) begin
+      if (pose_queue.size() != 0 && !chance(pose_gap_percent) && (pose_phase < 0 || (clk_edges + 1) % 4 == pose_phase)) begin
+        dsp_pose_data = pose_queue.pop_front();
+        dsp_pose_valid = 1'b1;
+      end else begin
+        dsp_pose_valid = 1'b0;
+        dsp_pose_data = {8{random_word()}};
+      end
+    end
+  end
+
+  always @(negedge clk) begin : result_ready_driver
+    case (ready_mode)
+      READY_MOSTLY: dsp_result_ready = !chance(4);
+      READY_RANDOM: dsp_result_ready = chance(50);
+      READY_LOW: dsp_result_ready = 1'b0;
+      default: dsp_result_ready = 1'b1;
+    endcase
+    if (scramble_inputs) begin
+      dsp_result_ready = random_word() % 2 == 0;
+    end
+  end
+
+  // waits
+  task automatic next_drive_point();
+    do begin
+      @(negedge clk);
+    end while (aclk !== 1'b1);
+  endtask
+
+  task automatic wait_clk(int count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // axi4-lite master
+  task automatic axi_acquire();
+    while (axi_busy) begin
+      @(posedge clk);
+    end
+    axi_busy = 1'b1;
+    next_drive_point();
+  endtask
+
+  task automatic axi_release();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_busy = 1'b0;
+  endtask
+
+  // An access is lost when aresetn is sampled low after its first valid;
+  // before that, it waits for the first drive point after a sampled-high edge.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit answered);
+    int aw_wait;
+    int w_wait;
+    bit aw_done;
+    bit w_done;
+    bit started;
+    int waited;
+    axi_acquire();
+    aw_wait = axi_random_delays ? random_range(0, 3) : 0;
+    w_wait = axi_random_delays ? random_range(0, 3) : 0;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    started = 1'b0;
+    answered = 1'b0;
+    response = 2'b11;
+    waited = 0;
+    axi_accept_ns = 0.0;
+    if (address == REG_IRQ_ENABLE) begin
+      irq_settle = 0;
+    end
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    forever begin
+      if (aresetn !== 1'b1 || aresetn_sampled !== 1'b1) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        if (started) begin
+          break;
+        end
+      end else begin
+        s_axi_awvalid = !aw_done && aw_wait == 0;
+        s_axi_wvalid = !w_done && w_wait == 0;
+        s_axi_bready = axi_random_delays ? chance(60) : 1'b1;
+        if (!started && (s_axi_awvalid || s_axi_wvalid)) begin
+          axi_present_ns = $realtime;
+        end
+        started = started || s_axi_awvalid || s_axi_wvalid;
+      end
+      @(posedge aclk);
+      if (aresetn !== 1'b1 && started) begin
+        next_drive_point();
+        break;
+      end
+      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) begin
+        aw_done = 1'b1;
+      end
+      if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+        w_done = 1'b1;
+      end
+      if (aw_done && w_done && axi_accept_ns == 0.0) begin
+        axi_accept_ns = $realtime;
+      end
+      if (s_axi_bready === 1'b1 && s_axi_bvalid === 1'b1 && axi_accept_ns != 0.0 && axi_accept_ns != $realtime) begin
+        response = s_axi_bresp;
+        answered = 1'b1;
+      end
+      aw_wait = aw_wait > 0 ? aw_wait - 1 : 0;
+      w_wait = w_wait > 0 ? w_wait - 1 : 0;
+      next_drive_point();
+      if (answered) begin
+        break;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("write of %h to %h not answered", data, address));
+        break;
+      end
+    end
+    if (answered && response == OKAY && address == REG_IRQ_ENABLE) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (strobe[lane]) begin
+          irq_enable_shadow[8 * lane +: 8] = data[8 * lane +: 8];
+        end
+      end
+      irq_settle = 0;
+    end
+    axi_release();
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit answered);
+    int ar_wait;
+    bit ar_done;
+    bit started;
+    int waited;
+    axi_acquire();
+    ar_wait = axi_random_delays ? random_range(0, 3) : 0;
+    ar_done = 1'b0;
+    started = 1'b0;
+    answered = 1'b0;
+    response = 2'b11;
+    data = '0;
+    waited = 0;
+    axi_accept_ns = 0.0;
+    s_axi_araddr = address;
+    forever begin
+      if (aresetn !== 1'b1 || aresetn_sampled !== 1'b1) begin
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        if (started) begin
+          break;
+        end
+      end else begin
+        s_axi_arvalid = !ar_done && ar_wait == 0;
+        s_axi_rready = axi_random_delays ? chance(60) : 1'b1;
+        if (!started && s_axi_arvalid) begin
+          axi_present_ns = $realtime;
+        end
+        started = started || s_axi_arvalid;
+      end
+      @(posedge aclk);
+      if (aresetn !== 1'b1 && started) begin
+        next_drive_point();
+        break;
+      end
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+        ar_done = 1'b1;
+        axi_accept_ns = $realtime;
+      end else if (s_axi_rready === 1'b1 && s_axi_rvalid === 1'b1 && ar_done) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        answered = 1'b1;
+      end
+      ar_wait = ar_wait > 0 ? ar_wait - 1 : 0;
+      next_drive_point();
+      if (answered) begin
+        break;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of %h not answered", address));
+        break;
+      end
+    end
+    axi_release();
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bit answered;
+    axi_write(address, data, 4'hf, response, answered);
+    if (answered && response !== OKAY) begin
+      fail($sformatf("write of %h to %h answered %b", data, address, response));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit answered;
+    axi_read(address, data, response, answered);
+    if (answered && response !== OKAY) begin
+      fail($sformatf("read of %h answered %b", address, response));
+    end
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+    end
+  endtask
+
+  // resets
+  task automatic flush_drivers();
+    blob_queue.delete();
+    pose_queue.delete();
+  endtask
+
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(period_ns * (0.1 + 0.8 * real'(random_word() % 1000) / 1000.0));
+    rst_n = 1'b0;
+  endtask
+
+  task automatic assert_axi_reset();
+    aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 50);
+    if (status[0] !== 1'b1) begin
+      fail("STATUS.init_done never rose after the core reset");
+    end
+  endtask
+
+  // both resets at their minimum lengths, then the initialization pass
+  task automatic reset_both();
+    case_abort = 1'b0;
+    flush_drivers();
+    next_drive_point();
+    assert_axi_reset();
+    #(period_ns * (0.1 + 0.3 * real'(random_word() % 1000) / 1000.0));
+    rst_n = 1'b0;
+    #(period_ns * CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+    next_drive_point();
+    aresetn = 1'b1;
+    clear_expectations();
+    wait_init();
+    settled = 1'b1;
+  endtask
+
+  task automatic power_on(bit scramble);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_araddr = '0;
+    scan_in = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    if (scramble) begin
+      // leave the design in an arbitrary state before the first reset
+      rst_n = 1'b1;
+      aresetn = 1'b1;
+      scramble_inputs = 1'b1;
+      repeat (random_range(20, 60)) begin
+        @(negedge clk);
+        s_axi_awvalid = random_word() % 2 == 0;
+        s_axi_wvalid = random_word() % 2 == 0;
+        s_axi_arvalid = random_word() % 2 == 0;
+        s_axi_bready = random_word() % 2 == 0;
+        s_axi_rready = random_word() % 2 == 0;
+        s_axi_awaddr = 12'(random_word());
+        s_axi_araddr = 12'(random_word());
+        s_axi_wdata = random_word();
+        s_axi_wstrb = 4'(random_word());
+      end
+      assert_core_reset();
+      scramble_inputs = 1'b0;
+      blob_valid = 1'b0;
+      dsp_pose_valid = 1'b0;
+      next_drive_point();
+      assert_axi_reset();
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      wait_clk(random_range(CORE_RESET_CYCLES, 3 * CORE_RESET_CYCLES));
+      #(period_ns * (0.1 + 0.8 * real'(random_word() % 1000) / 1000.0));
+    end else begin
+      wait_clk(2 * CORE_RESET_CYCLES);
+      #(period_ns * 0.3);
+    end
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+    next_drive_point();
+    aresetn = 1'b1;
+    wait_init();
+    settled = 1'b1;
+    check_reset_values();
+  endtask
+
+  // register map after a reset
+  task automatic check_reset_values();
+    logic [31:0] status;
+    check_register(REG_VERSION, VERSION_VALUE, '1);
+    read_register(REG_STATUS, status);
+    if (status[31:6] !== 26'h10 || status[3:0] !== 4'h1 || status[5:4] == 2'd0) begin
+      fail($sformatf("STATUS after reset reads %h", status));
+    end
+    check_register(REG_EVENTS, '0, '1);
+    check_register(REG_IRQ_ENABLE, '0, '1);
+    check_register(REG_GATE, GATE_RESET, '1);
+    check_register(REG_INLIER_THRESH, INLIER_THRESH_RESET, '1);
+    check_register(REG_ID_DECODE, ID_DECODE_RESET, '1);
+    check_register(REG_LED_COUNT, '0, '1);
+    check_register(REG_MODEL_XY, '0, '1);
+    check_register(REG_MODEL_Z, '0, '1);
+    check_register(REG_MODEL_WRITE, '0, '1);
+    check_register(REG_BIST_CTRL, '0, '1);
+    check_register(REG_BIST_FAIL, '0, '1);
+    for (int camera = 0; camera < 4; camera++) begin
+      check_register(REG_FOCAL + 12'(8 * camera), '0, '1);
+      check_register(REG_CENTRE + 12'(8 * camera), '0, '1);
+      check_register(REG_FRAME + 12'(4 * camera), '0, '1);
+    end
+    check_register(REG_CODE, '0, '1);
+    check_register(REG_CODE + 12'(4 * random_range(1, 126)), '0, '1);
+    check_register(REG_CODE + 12'(4 * 127), '0, '1);
+    check_register(12'h034, '0, '1);
+    check_register(12'h07c, '0, '1);
+    check_register(12'hffc, '0, '1);
+    assert (bist_done === 1'b0 && bist_fail === 1'b0 && irq === 1'b0) else fail("bist_done, bist_fail or irq high after reset");
+  endtask
+
+  // case files
+  task automatic load_expected(input string name);
+    int file;
+    string line;
+    string kind;
+    int camera;
+    logic [255:0] beat;
+    int fields;
+    file = $fopen({case_dir, "/", name, ".exp"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s/%s.exp", case_dir, name));
+      return;
+    end
+    case_expected_scores = 0;
+    while ($fgets(line, file) != 0) begin
+      kind = "";
+      fields = $sscanf(line, "%s", kind);
+      if (fields < 1 || kind.len() == 0 || kind[0] == "#") begin
+        continue;
+      end
+      if (kind == "obs") begin
+        fields = $sscanf(line, "%s %h %h", kind, camera, beat);
+        if (fields != 3 || camera > 3) begin
+          fail($sformatf("bad line in %s.exp: %s", name, line));
+        end else begin
+          expected_observations[camera].push_back(beat);
+        end
+      end else if (kind == "pose") begin
+        fields = $sscanf(line, "%s %h", kind, beat);
+        if (fields != 2) begin
+          fail($sformatf("bad line in %s.exp: %s", name, line));
+        end else begin
+          expect_pose_beat(beat, '1);
+          if (beat[3:0] == 4'd2) begin
+            case_expected_scores++;
+          end
+        end
+      end else begin
+        fail($sformatf("bad line in %s.exp: %s", name, line));
+      end
+    end
+    $fclose(file);
+  endtask
+
+  task automatic wait_observation(input int camera, input int frame);
+    int waited;
+    waited = 0;
+    while (!observation_done.exists(camera * 65536 + frame) && !case_abort) begin
+      @(posedge clk);
+      waited++;
+      if (waited > CASE_TIMEOUT) begin
+        fail($sformatf("observations of camera %0d frame %h never completed", camera, frame));
+        case_abort = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic wait_scores(input int count);
+    int waited;
+    waited = 0;
+    while (scores_received < count && !case_abort) begin
+      @(posedge clk);
+      waited++;
+      if (waited > CASE_TIMEOUT) begin
+        fail($sformatf("only %0d of %0d score beats arrived", scores_received, count));
+        case_abort = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic wait_drained();
+    int waited;
+    waited = 0;
+    while (!expectations_empty() && !case_abort) begin
+      @(posedge clk);
+      waited++;
+      if (waited > CASE_TIMEOUT) begin
+        fail($sformatf("%0d pose beats and observation beats of cameras %0d %0d %0d %0d never arrived", expected_poses.size(),
+                       expected_observations[0].size(), expected_observations[1].size(), expected_observations[2].size(),
+                       expected_observations[3].size()));
+        case_abort = 1'b1;
+      end
+    end
+  endtask
+
+  // end of a case: nothing missing, nothing extra, the block idle
+  task automatic finish_case(input string name);
+    logic [31:0] status;
+    wait_drained();
+    if (case_abort) begin
+      return;
+    end
+    wait_clk(64);
+    read_register(REG_STATUS, status);
+    if ((status & STATUS_IDLE_MASK) !== STATUS_IDLE) begin
+      fail($sformatf("STATUS reads %h at the end of case %s, not idle", status, name));
+    end
+    for (int camera = 0; camera < 4; camera++) begin
+      check_register(REG_FRAME + 12'(4 * camera), {15'd0, case_frame_seen[camera], case_frame_last[camera]}, 32'h1ffff);
+    end
+  endtask
+
+  task automatic play_case(input string name);
+    int file;
+    string line;
+    string command;
+    int fields;
+    int line_number;
+    bit ended;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit answered;
+    int camera;
+    int number;
+    logic [63:0] record;
+    logic [255:0] pose;
+    clear_expectations();
+    load_expected(name);
+    file = $fopen({case_dir, "/", name, ".stim"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s/%s.stim", case_dir, name));
+      return;
+    end
+    $display("case %s at %0.3f ns", name, $realtime);
+    for (int index = 0; index < 4; index++) begin
+      case_frame_seen[index] = 1'b0;
+      case_frame_last[index] = '0;
+    end
+    case_led_count = '0;
+    line_number = 0;
+    ended = 1'b0;
+    case_running = 1'b1;
+    while (!ended && !case_abort && $fgets(line, file) != 0) begin
+      line_number++;
+      command = "";
+      fields = $sscanf(line, "%s", command);
+      if (fields < 1 || command.len() == 0 || command[0] == "#") begin
+        continue;
+      end
+      if (command == "reg" || command == "chk") begin
+        while (axi_busy && !case_abort) begin
+          @(posedge clk);
+        end
+        if (case_abort) begin
+          break;
+        end
+      end
+      if (command == "reg") begin
+        fields = $sscanf(line, "%s %h %h", command, address, data);
+        axi_write(address, data, 4'hf, response, answered);
+        if (address == REG_LED_COUNT) begin
+          case_led_count = data;
+        end
+        if (!case_abort && (!answered || response !== OKAY)) begin
+          fail($sformatf("%s.stim line %0d: write answered %b", name, line_number, response));
+        end
+      end else if (command == "chk") begin
+        fields = $sscanf(line, "%s %h %h", command, address, data);
+        axi_read(address, value, response, answered);
+        if (!case_abort && (!answered || response !== OKAY || value !== data)) begin
+          fail($sformatf("%s.stim line %0d: register %h reads %h (%b), expected %h", name, line_number, address, value, response, data));
+        end
+      end else if (command == "blob") begin
+        fields = $sscanf(line, "%s %h %h", command, camera, record);
+        blob_queue.push_back({2'(camera), record});
+        if (record[63]) begin
+          case_frame_seen[camera] = 1'b1;
+          case_frame_last[camera] = record[15:0];
+        end
+      end else if (command == "pose") begin
+        fields = $sscanf(line, "%s %h", command, pose);
+        pose_queue.push_back(pose);
+        case_last_pose = pose;
+      end else if (command == "wait_obs") begin
+        fields = $sscanf(line, "%s %h %h", command, camera, number);
+        case_waiting = 1'b1;
+        wait_observation(camera, number);
+        case_waiting = 1'b0;
+      end else if (command == "wait_scores") begin
+        fields = $sscanf(line, "%s %h", command, number);
+        case_waiting = 1'b1;
+        wait_scores(number);
+        case_waiting = 1'b0;
+      end else if (command == "idle") begin
+        fields = $sscanf(line, "%s %h", command, number);
+        case_waiting = 1'b1;
+        repeat (number) begin
+          if (!case_abort) begin
+            @(posedge clk);
+          end
+        end
+        case_waiting = 1'b0;
+      end else if (command == "end") begin
+        finish_case(name);
+        ended = 1'b1;
+      end else begin
+        fail($sformatf("%s.stim line %0d: unknown command %s", name, line_number, command));
+      end
+      if (errors >= ERROR_LIMIT) begin
+        finish_run();
+      end
+    end
+    $fclose(file);
+    case_running = 1'b0;
+    case_waiting = 1'b0;
+    if (!ended && !case_abort) begin
+      fail($sformatf("%s.stim has no end command", name));
+    end
+  endtask
+
+  function automatic void split_list(input string text, ref string items [$]);
+    int start;
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        if (index > start) begin
+          items.push_back(text.substr(start, index - 1));
+        end
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  // poses of the bench's own, checked by their header fields
+  task automatic send_poses(input logic [255:0] pose, input int count, input int first_tag);
+    logic [255:0] word;
+    for (int index = 0; index < count; index++) begin
+      word = pose;
+      word[239:224] = 16'(first_tag + index);
+      pose_queue.push_back(word);
+      expect_pose_beat(score_beat(word, 0, 0, 1'b0), ~SCORE_RESULT_FIELDS);
+    end
+  endtask
+
+  task automatic wait_blobs_sent();
+    while (blob_queue.size() != 0 || blob_valid === 1'b1) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_pose_beats();
+    case_abort = 1'b0;
+    wait_drained();
+    wait_clk(32);
+  endtask
+
+  // throughput and latency at the ports
+  //
+  // The bench sees no model read, so both figures come from pose acceptance
+  // and score beats, with dsp_result_ready held high and poses of equal size,
+  // which score with equal latency. A lone pose is taken at each of the four
+  // phases of the track-table slots, because its first read waits for the
+  // lane's slot.
+  //
+  // hypothesis_cycles is the worse of two spans. The single-pose span is the
+  // growth of a lone pose's acceptance-to-score latency from N LEDs (one read
+  // a lane) to 48 LEDs at the same phase, worst phase, plus the score spacing
+  // of two N-LED poses sent back to back (the read slot of the small pose and
+  // any gap before the next), and at least the score spacing of two 48-LED
+  // poses. The steady-state span is the mean score spacing over a
+  // back-to-back stream of 16 poses, rounded up.
+  //
+  // inlier_latency_cycles is an upper bound. A model read comes at least one
+  // cycle after the pose is taken, and a decision at least one cycle before
+  // its score leaves the output register. With N LEDs every lane makes one
+  // read, so a lone pose's latency less 2 bounds every read at every phase,
+  // and the best phase gives the tightest bound. For 48 LEDs the last read
+  // comes at least 4 * (ceil(48 / N) - 1) cycles after the first, at the
+  // specified rate of one model read every 4 cycles. The larger of the two
+  // bounds is printed. It includes the queue, the lane sum and the result
+  // port.
+  task automatic lone_pose(input logic [255:0] pose, input int phase, input int tag, output int latency);
+    pose_accept_ns.delete();
+    score_ns.delete();
+    pose_phase = phase;
+    send_poses(pose, 1, tag);
+    wait_pose_beats();
+    pose_phase = -1;
+    latency = cycles_between(pose_accept_ns[0], score_ns[0]);
+  endtask
+
+  task automatic pose_pair(input logic [255:0] pose, input int tag, output int spacing);
+    pose_accept_ns.delete();
+    score_ns.delete();
+    send_poses(pose, 2, tag);
+    wait_pose_beats();
+    spacing = cycles_between(score_ns[0], score_ns[1]);
+  endtask
+
+  task automatic measure_hypotheses();
+    logic [31:0] status;
+    logic [255:0] pose;
+    int lanes;
+    int reads;
+    int latency_small [4];
+    int latency_full [4];
+    int spacing_small;
+    int spacing_full;
+    int stream_span;
+    int single_span;
+    int steady_span;
+    int hypothesis;
+    int bound_small;
+    int bound_full;
+    ready_mode = READY_HIGH;
+    pose_gap_percent = 0;
+    read_register(REG_STATUS, status);
+    lanes = int'(status[5:4]);
+    if (lanes < 1) begin
+      fail("STATUS shows no projection lane");
+      lanes = 1;
+    end
+    $display("FIGURE projection_lanes %0d", lanes);
+    reads = (48 + lanes - 1) / lanes;
+    pose = case_last_pose;
+    pose[207] = 1'b0;
+
+    write_register(REG_LED_COUNT, 32'(lanes) | (32'(lanes) << 8));
+    wait_pose_beats();
+    for (int phase = 0; phase < 4; phase++) begin
+      lone_pose(pose, phase, 16'h7000 + phase, latency_small[phase]);
+    end
+    pose_pair(pose, 16'h7010, spacing_small);
+
+    write_register(REG_LED_COUNT, 32'h0000_3030);
+    wait_pose_beats();
+    for (int phase = 0; phase < 4; phase++) begin
+      lone_pose(pose, phase, 16'h7100 + phase, latency_full[phase]);
+    end
+    pose_pair(pose, 16'h7110, spacing_full);
+
+    pose_accept_ns.delete();
+    score_ns.delete();
+    send_poses(pose, 16, 16'h7200);
+    wait_pose_beats();
+    stream_span = cycles_between(score_ns[0], score_ns[15]);
+
+    single_span = spacing_full;
+    bound_small = latency_small[0];
+    bound_full = latency_full[0];
+    for (int phase = 0; phase < 4; phase++) begin
+      if (latency_full[phase] - latency_small[phase] + spacing_small > single_span) begin
+        single_span = latency_full[phase] - latency_small[phase] + spacing_small;
+      end
+      bound_small = latency_small[phase] < bound_small ? latency_small[phase] : bound_small;
+      bound_full = latency_full[phase] < bound_full ? latency_full[phase] : bound_full;
+    end
+    bound_small = bound_small - 2;
+    bound_full = bound_full - 2 - 4 * (reads - 1);
+    steady_span = (stream_span + 14) / 15;
+    hypothesis = single_span > steady_span ? single_span : steady_span;
+    $display("lone pose latency at %0d LEDs %0d %0d %0d %0d and at 48 LEDs %0d %0d %0d %0d cycles by phase",
+             lanes, latency_small[0], latency_small[1], latency_small[2], latency_small[3],
+             latency_full[0], latency_full[1], latency_full[2], latency_full[3]);
+    $display("score spacing of two poses %0d at %0d LEDs and %0d at 48; stream of 16 over %0d cycles",
+             spacing_small, lanes, spacing_full, stream_span);
+    $display("FIGURE hypothesis_cycles %0d", hypothesis);
+    $display("FIGURE inlier_latency_cycles %0d", bound_small > bound_full ? bound_small : bound_full);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    real start_ns;
+    blob_gap_percent = 10;
+    pose_gap_percent = 10;
+    ready_mode = READY_MOSTLY;
+    start_ns = $realtime;
+    play_case("workload");
+    $display("FIGURE workload_start_ns %0d", int'(start_ns));
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    measure_hypotheses();
+  endtask
+
+  task automatic run_cases(input string list);
+    string names [$];
+    split_list(list, names);
+    if (names.size() == 0) begin
+      fail("no case named in +cases");
+    end
+    foreach (names[index]) begin
+      if (index > 0) begin
+        reset_both();
+      end
+      play_case(names[index]);
+    end
+  endtask
+
+  function automatic bit has_prefix(input string name, input string prefix);
+    return name.len() > prefix.len() && name.substr(0, prefix.len() - 1) == prefix;
+  endfunction
+
+  function automatic int bist_index(input string name);
+    string rest;
+    if (has_prefix(name, "u_blob_mem_c")) begin
+      rest = name.substr(12, name.len() - 1);
+      if (rest.len() == 4 && rest.substr(1, 2) == "_b") begin
+        return 2 * rest.substr(0, 0).atoi() + rest.substr(3, 3).atoi();
+      end
+    end
+    if (has_prefix(name, "u_track_mem_c")) begin
+      return 8 + name.substr(13, name.len() - 1).atoi();
+    end
+    if (has_prefix(name, "u_hist_mem_c")) begin
+      return 12 + name.substr(12, name.len() - 1).atoi();
+    end
+    if (has_prefix(name, "u_model_mem_l")) begin
+      return 17 + name.substr(13, name.len() - 1).atoi();
+    end
+    if (name == "u_queue_mem") begin
+      return 16;
+    end
+    return -1;
+  endfunction
+
+  task automatic run_bist();
+    string corrupt;
+    int index;
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [31:0] value;
+    real start_ns;
+    int waited;
+    bit busy_seen;
+    logic [1:0] response;
+    bit answered;
+    expected = '0;
+    if ($value$plusargs("bist_corrupt=%s", corrupt)) begin
+      index = bist_index(corrupt);
+      if (index < 0) begin
+        fail($sformatf("+bist_corrupt=%s names no memory", corrupt));
+      end
+    end else begin
+      index = -1;
+    end
+    read_register(REG_STATUS, status);
+    if (index >= 0 && index < 17 + int'(status[5:4])) begin
+      expected[index] = 1'b1;
+    end
+    check_register(REG_BIST_FAIL, '0, '1);
+    write_register(REG_IRQ_ENABLE, 32'h100);
+
+    axi_write(REG_BIST_CTRL, 32'h1, 4'b1110, response, answered);
+    wait_clk(64);
+    read_register(REG_STATUS, status);
+    if (status[2:1] !== 2'b00 || bist_done !== 1'b0) begin
+      fail("BIST_CTRL.start acted without byte 0 strobed");
+    end
+
+    write_register(REG_BIST_CTRL, 32'h1);
+    start_ns = axi_accept_ns;
+    busy_seen = 1'b0;
+    read_register(REG_STATUS, status);
+    busy_seen = status[1] === 1'b1 && status[2] === 1'b0;
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bist_done !== 1'b1) begin
+      fail("bist_done never rose");
+      return;
+    end
+    $display("FIGURE bist_cycles %0d", cycles_between(start_ns, $realtime));
+    if (!busy_seen) begin
+      fail($sformatf("STATUS read %h during the march, not busy", status));
+    end
+    wait_clk(4);
+    if (bist_fail !== |expected) begin
+      fail($sformatf("bist_fail is %b, expected %b", bist_fail, |expected));
+    end
+    read_register(REG_STATUS, status);
+    if (status[3:1] !== {|expected, 2'b10}) begin
+      fail($sformatf("STATUS reads %h after the march", status));
+    end
+    check_register(REG_BIST_FAIL, expected, '1);
+    check_register(REG_EVENTS, 32'h100, 32'h1ff);
+    wait_clk(8);
+    if (irq !== 1'b1) begin
+      fail("irq low with EVENTS.bist_done and its enable set");
+    end
+    write_register(REG_EVENTS, 32'h100);
+    check_register(REG_EVENTS, 32'h0, 32'h1ff);
+    wait_clk(8);
+    if (irq !== 1'b0 || bist_done !== 1'b1) begin
+      fail("irq still high after EVENTS.bist_done was cleared, or bist_done fell with it");
+    end
+
+    // back to functional mode
+    assert_core_reset();
+    @(negedge clk);
+    bist_mode = 1'b0;
+    wait_clk(CORE_RESET_CYCLES);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+    wait_init();
+    wait_clk(8);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+      fail("bist_done or bist_fail still high after a core reset");
+    end
+    read_register(REG_STATUS, status);
+    if ((status & STATUS_IDLE_MASK) !== STATUS_IDLE) begin
+      fail($sformatf("STATUS reads %h after the core reset that ends BIST", status));
+    end
+    check_register(REG_BIST_FAIL, '0, '1);
+  endtask
+
+  // a core reset pulse at its minimum length, asserted and released between clk edges
+  task automatic pulse_core_reset();
+    assert_core_reset();
+    #(period_ns * CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+  endtask
+
+  task automatic pulse_axi_reset();
+    next_drive_point();
+    assert_axi_reset();
+    repeat (AXI_RESET_CYCLES) begin
+      @(posedge aclk);
+    end
+    next_drive_point();
+    aresetn = 1'b1;
+  endtask
+
+  task automatic pulse_both_resets();
+    next_drive_point();
+    assert_axi_reset();
+    #(period_ns * (0.1 + 0.3 * real'(random_word() % 1000) / 1000.0));
+    rst_n = 1'b0;
+    #(period_ns * CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+    next_drive_point();
+    aresetn = 1'b1;
+  endtask
+
+  // An access that was taken after the core reset ended must have been held
+  // through the initialization pass and taken with the data ports' reopening.
+  task automatic check_reopening(input real present_ns, input real accept_ns);
+    if (accept_ns > core_release_ns && present_ns < ready_rise_ns && accept_ns - ready_rise_ns > 4.5 * period_ns) begin
+      fail($sformatf("an AXI access waiting through the initialization pass was taken %0d clk cycles after the data ports reopened",
+                     cycles_between(ready_rise_ns, accept_ns)));
+    end
+  endtask
+
+  // One reset (core, AXI or both) asserted at offset clk cycles after an access
+  // to GATE begins, or before it for a negative offset.
+  task automatic reset_in_access(input bit use_core, input bit use_axi, input bit is_write, input int offset,
+                                 inout int cut_count, inout int lost_count);
+    logic [31:0] before_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit answered;
+    real accept_ns;
+    real present_ns;
+    string what;
+    if (use_core && use_axi) begin
+      what = "both resets";
+    end else if (use_core) begin
+      what = "core reset";
+    end else begin
+      what = "AXI reset";
+    end
+    if (offset < 0) begin
+      what = $sformatf("%s %0d clk cycles before a", what, -offset);
+    end else begin
+      what = $sformatf("%s %0d clk cycles into a", what, offset);
+    end
+    if (is_write) begin
+      what = {what, " write"};
+    end else begin
+      what = {what, " read"};
+    end
+    before_value = 32'(random_range(1, 32'h00ff_ffff)) << 1;
+    new_value = before_value ^ 32'h0155_5555;
+    write_register(REG_GATE, before_value);
+    core_release_ns = 0.0;
+    next_drive_point();
+    fork
+      begin
+        if (offset < 0) begin
+          wait_clk(-offset);
+        end
+        if (is_write) begin
+          axi_write(REG_GATE, new_value, 4'hf, response, answered);
+        end else begin
+          axi_read(use_axi && !use_core ? REG_VERSION : REG_GATE, data, response, answered);
+        end
+        accept_ns = axi_accept_ns;
+        present_ns = axi_present_ns;
+      end
+      begin
+        if (offset > 0) begin
+          wait_clk(offset);
+        end
+        if (use_core && use_axi) begin
+          pulse_both_resets();
+        end else if (use_core) begin
+          pulse_core_reset();
+        end else begin
+          pulse_axi_reset();
+        end
+      end
+    join
+    if (use_core) begin
+      wait_init();
+    end
+
+    if (use_core) begin
+      if (!use_axi && !answered) begin
+        fail({what, ": never answered"});
+      end
+      if (answered && response !== OKAY && response !== SLVERR) begin
+        fail($sformatf("%s: answered %b", what, response));
+      end
+      if (answered && response === SLVERR) begin
+        cut_count++;
+      end
+      if (!answered) begin
+        lost_count++;
+      end
+      if (answered && accept_ns > core_release_ns) begin
+        check_reopening(present_ns, accept_ns);
+        if (response !== OKAY) begin
+          fail($sformatf("%s: taken after the reset, answered %b", what, response));
+        end
+        if (!is_write && data !== GATE_RESET) begin
+          fail($sformatf("%s: taken after the reset, read %h", what, data));
+        end
+        check_register(REG_GATE, is_write ? new_value : GATE_RESET, '1);
+      end else begin
+        if (answered && !is_write && response === OKAY && data !== before_value) begin
+          fail($sformatf("%s: answered OKAY with %h, the register held %h", what, data, before_value));
+        end
+        check_register(REG_GATE, GATE_RESET, '1);
+      end
+    end else begin
+      if (answered) begin
+        if (response !== OKAY) begin
+          fail($sformatf("%s: answered %b", what, response));
+        end
+        if (!is_write && data !== VERSION_VALUE) begin
+          fail($sformatf("%s: read %h", what, data));
+        end
+      end else begin
+        lost_count++;
+      end
+      read_register(REG_GATE, value);
+      if (is_write && answered && value !== new_value) begin
+        fail($sformatf("%s: answered, but GATE reads %h", what, value));
+      end else if (is_write && accept_ns == 0.0 && value !== before_value) begin
+        fail($sformatf("%s: never taken, but GATE reads %h", what, value));
+      end else if (value !== before_value && value !== new_value) begin
+        fail($sformatf("%s: GATE reads %h, neither %h nor %h", what, value, before_value, new_value));
+      end
+      wait_clk(40);
+      check_register(REG_GATE, value, '1);
+    end
+  endtask
+
+  task automatic run_reset_cycles();
+    int cut_writes;
+    int cut_reads;
+    int lost;
+    cut_writes = 0;
+    cut_reads = 0;
+    lost = 0;
+    for (int offset = -6; offset <= 22; offset++) begin
+      reset_in_access(1'b1, 1'b0, 1'b1, offset, cut_writes, lost);
+      reset_in_access(1'b1, 1'b0, 1'b0, offset, cut_reads, lost);
+    end
+    if (cut_writes == 0 || cut_reads == 0) begin
+      fail($sformatf("no core reset cut an access (%0d writes, %0d reads answered SLVERR)", cut_writes, cut_reads));
+    end
+    $display("core reset in each cycle: %0d writes and %0d reads answered SLVERR", cut_writes, cut_reads);
+    lost = 0;
+    for (int offset = -6; offset <= 22; offset += 2) begin
+      reset_in_access(1'b0, 1'b1, 1'b1, offset, cut_writes, lost);
+      reset_in_access(1'b0, 1'b1, 1'b0, offset, cut_writes, lost);
+    end
+    if (lost == 0) begin
+      fail("no AXI reset cut an access");
+    end
+    $display("AXI reset in each cycle: %0d accesses lost", lost);
+    for (int offset = -6; offset <= 22; offset += 2) begin
+      reset_in_access(1'b1, 1'b1, 1'b1, offset, cut_writes, lost);
+      reset_in_access(1'b1, 1'b1, 1'b0, offset, cut_writes, lost);
+    end
+  endtask
+
+  // wait for a point in the case where its script makes no AXI access
+  task automatic wait_case_progress(input int scores);
+    while (case_running && !(scores_received >= scores && case_waiting && !axi_busy)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // The first pose after a core reset scores with LED_COUNT at zero, so it
+  // reads nothing and is neither late nor stale.
+  task automatic core_reset_in_case(input string name, input bit with_axi);
+    logic [31:0] before_value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    real accept_ns;
+    bit held_blob;
+    logic [1:0] held_camera;
+    logic [63:0] held_record;
+    bit held_pose;
+    logic [255:0] held_word;
+    logic [255:0] probe;
+    int reads;
+    bit late;
+    bit reset_done;
+    int camera;
+    logic [31:0] events;
+
+    before_value = 32'h0000_1234;
+    reset_done = 1'b0;
+    fork
+      play_case(name);
+      begin
+        wait_case_progress(case_expected_scores / 2);
+        if (case_running) begin
+          write_register(REG_GATE, before_value);
+          fork
+            begin
+              if (with_axi) begin
+                axi_read(REG_GATE, data, response, answered);
+              end else begin
+                axi_write(REG_GATE, 32'h0000_5678, 4'hf, response, answered);
+              end
+              accept_ns = axi_accept_ns;
+            end
+            begin
+              wait_clk(random_range(0, 8));
+              flush_drivers();
+              case_abort = 1'b1;
+              if (with_axi) begin
+                pulse_both_resets();
+              end else begin
+                pulse_core_reset();
+              end
+
+              // what the drivers hold on the pins through the reset
+              held_blob = blob_valid === 1'b1;
+              held_camera = blob_camera;
+              held_record = blob_data;
+              held_pose = dsp_pose_valid === 1'b1;
+              held_word = dsp_pose_data;
+              clear_expectations();
+              blob_gap_percent = 0;
+              pose_gap_percent = 0;
+              ready_mode = READY_HIGH;
+              probe = case_last_pose;
+              if (held_pose) begin
+                expect_pose_beat(score_beat(held_word, 0, 0, 1'b0), '1);
+              end
+              pose_queue.push_back(probe);
+              expect_pose_beat(score_beat(probe, 0, 0, 1'b0), '1);
+              if (held_blob && held_record[63]) begin
+                expected_observations[held_camera].push_back(empty_observation_beat(int'(held_camera), held_record[15:0]));
+              end
+            end
+          join
+          reset_done = 1'b1;
+        end
+      end
+    join
+    if (!reset_done) begin
+      fail($sformatf("case %s ended before the reset", name));
+      return;
+    end
+    if (with_axi) begin
+      $display("both resets in the middle of case %s", name);
+    end else begin
+      $display("core reset in the middle of case %s", name);
+    end
+    $display("held through the reset: blob %0d %h, pose %0d %h", held_blob, held_record, held_pose, held_word[239:204]);
+    case_abort = 1'b0;
+    wait_init();
+    if (!with_axi && !answered) begin
+      fail("the AXI access cut by the core reset was never answered");
+    end else if (!with_axi && accept_ns > core_release_ns) begin
+      check_register(REG_GATE, 32'h0000_5678, '1);
+    end else begin
+      check_register(REG_GATE, GATE_RESET, '1);
+    end
+    wait_pose_beats();
+
+    // the model copies and track tables were cleared: no inlier, no stale row
+    write_register(REG_LED_COUNT, case_led_count);
+    reads = probe[206] ? int'(case_led_count[14:8]) : int'(case_led_count[6:0]);
+    late = reads > 0 && !(held_blob && held_record[63] && held_camera == probe[205:204] && held_record[15:0] == probe[223:208]);
+    pose_queue.push_back(probe);
+    expect_pose_beat(score_beat(probe, 0, 0, late), '1);
+    wait_pose_beats();
+
+    // the fill count restarted: 256 blobs fit, the 257th overflows
+    camera = held_blob && !held_record[63] ? (int'(held_camera) + 1) % 4 : 0;
+    repeat (256) begin
+      blob_queue.push_back({2'(camera), random_blob()});
+    end
+    wait_blobs_sent();
+    wait_clk(40);
+    check_register(REG_EVENTS, '0, 32'h1ff);
+    blob_queue.push_back({2'(camera), random_blob()});
+    wait_blobs_sent();
+    wait_clk(40);
+    check_register(REG_EVENTS, 32'(1) << camera, 32'h1ff);
+    read_register(REG_EVENTS, events);
+    write_register(REG_EVENTS, events);
+    check_register(REG_EVENTS, '0, 32'h1ff);
+  endtask
+
+  task automatic axi_reset_in_case(input string name);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    bit reset_done;
+    reset_done = 1'b0;
+    fork
+      play_case(name);
+      begin
+        wait_case_progress(case_expected_scores / 3);
+        if (case_running) begin
+          fork
+            axi_read(REG_VERSION, data, response, answered);
+            begin
+              wait_clk(2 * random_range(0, 4));
+              pulse_axi_reset();
+            end
+          join
+          reset_done = 1'b1;
+          $display("AXI reset in the middle of case %s", name);
+        end
+      end
+    join
+    if (!reset_done) begin
+      fail($sformatf("case %s ended before the AXI reset", name));
+    end
+  endtask
+
+  task automatic run_reset_traffic(input string name);
+    blob_gap_percent = 20;
+    pose_gap_percent = 20;
+    ready_mode = READY_RANDOM;
+    axi_reset_in_case(name);
+    reset_both();
+    blob_gap_percent = 20;
+    pose_gap_percent = 20;
+    ready_mode = READY_RANDOM;
+    core_reset_in_case(name, 1'b0);
+    reset_both();
+    blob_gap_percent = 20;
+    pose_gap_percent = 20;
+    ready_mode = READY_RANDOM;
+    core_reset_in_case(name, 1'b1);
+  endtask
+
+  // register access types
+  task automatic check_read_write(input logic [11:0] address, input logic [31:0] mask);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [3:0] strobe;
+    logic [1:0] response;
+    bit answered;
+    logic [31:0] expected;
+    first = random_word();
+    second = random_word();
+    strobe = 4'(random_range(1, 14));
+    write_register(address, first);
+    check_register(address, first & mask, '1);
+    axi_write(address | 12'(random_range(0, 3)), second, strobe, response, answered);
+    expected = first;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (strobe[lane]) begin
+        expected[8 * lane +: 8] = second[8 * lane +: 8];
+      end
+    end
+    check_register(address | 12'(random_range(0, 3)), expected & mask, '1);
+  endtask
+
+  task automatic check_access_types();
+    logic [31:0] status;
+    check_read_write(REG_IRQ_ENABLE, 32'h1ff);
+    write_register(REG_IRQ_ENABLE, '0);
+    check_read_write(REG_GATE, 32'h1ffffff);
+    check_read_write(REG_INLIER_THRESH, 32'h1ffffff);
+    check_read_write(REG_ID_DECODE, 32'h3f3f);
+    check_read_write(REG_LED_COUNT, 32'h7f7f);
+    check_read_write(REG_MODEL_XY, 32'hffffff);
+    check_read_write(REG_MODEL_Z, 32'hfff);
+    for (int camera = 0; camera < 4; camera++) begin
+      check_read_write(REG_FOCAL + 12'(8 * camera), '1);
+      check_read_write(REG_CENTRE + 12'(8 * camera), 32'h7fff7fff);
+    end
+    check_read_write(REG_CODE, '1);
+    check_read_write(REG_CODE + 12'(4 * random_range(1, 126)), '1);
+    check_read_write(REG_CODE + 12'(4 * 127), '1);
+
+    // read-only, write-one-to-clear and unmapped
+    write_register(REG_VERSION, random_word());
+    check_register(REG_VERSION, VERSION_VALUE, '1);
+    write_register(REG_STATUS, random_word());
+    read_register(REG_STATUS, status);
+    if ((status & STATUS_IDLE_MASK) !== STATUS_IDLE) begin
+      fail($sformatf("STATUS reads %h after a write to it", status));
+    end
+    write_register(REG_BIST_FAIL, random_word());
+    check_register(REG_BIST_FAIL, '0, '1);
+    for (int camera = 0; camera < 4; camera++) begin
+      write_register(REG_FRAME + 12'(4 * camera), random_word());
+      check_register(REG_FRAME + 12'(4 * camera), '0, 32'h1ffff);
+    end
+    write_register(REG_EVENTS, '1);
+    check_register(REG_EVENTS, '0, '1);
+    check_register(REG_MODEL_WRITE, '0, '1);
+    write_register(12'h038, random_word());
+    check_register(12'h038, '0, '1);
+    write_register(12'h800, random_word());
+    check_register(12'h800, '0, '1);
+
+    // BIST_CTRL.start is ignored outside bist_mode
+    write_register(REG_IRQ_ENABLE, 32'h100);
+    write_register(REG_BIST_CTRL, 32'h1);
+    wait_clk(200);
+    read_register(REG_STATUS, status);
+    if (status[3:1] !== 3'b000 || bist_done !== 1'b0 || irq !== 1'b0) begin
+      fail($sformatf("BIST_CTRL.start acted outside bist_mode (STATUS %h)", status));
+    end
+    check_register(REG_EVENTS, '0, 32'h1ff);
+    write_register(REG_IRQ_ENABLE, '0);
+  endtask
+
+  // a complete write and a read waiting in the same cycle: the write goes first
+  task automatic write_and_read_together();
+    logic [31:0] value;
+    bit b_done;
+    bit r_done;
+    bit aw_taken;
+    bit w_taken;
+    bit ar_taken;
+    logic [31:0] data;
+    int waited;
+    value = 32'(random_range(1, 32'h01ff_ffff));
+    axi_acquire();
+    s_axi_awaddr = REG_INLIER_THRESH;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hf;
+    s_axi_araddr = REG_INLIER_THRESH;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    b_done = 1'b0;
+    r_done = 1'b0;
+    waited = 0;
+    while (!(b_done && r_done) && waited < AXI_TIMEOUT) begin
+      @(posedge aclk);
+      aw_taken = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_taken = s_axi_wvalid && s_axi_wready === 1'b1;
+      ar_taken = s_axi_arvalid && s_axi_arready === 1'b1;
+      if (s_axi_bvalid === 1'b1) begin
+        b_done = 1'b1;
+        if (s_axi_bresp !== OKAY) begin
+          fail("the write beside a read was not answered OKAY");
+        end
+      end
+      if (s_axi_rvalid === 1'b1) begin
+        r_done = 1'b1;
+        data = s_axi_rdata;
+        if (s_axi_rresp !== OKAY) begin
+          fail("the read beside a write was not answered OKAY");
+        end
+      end
+      next_drive_point();
+      if (aw_taken) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (w_taken) begin
+        s_axi_wvalid = 1'b0;
+      end
+      if (ar_taken) begin
+        s_axi_arvalid = 1'b0;
+      end
+      if (b_done) begin
+        s_axi_bready = 1'b0;
+      end
+      if (r_done) begin
+        s_axi_rready = 1'b0;
+      end
+      waited++;
+    end
+    axi_release();
+    if (!(b_done && r_done)) begin
+      fail("a write and a read presented together were not both answered");
+    end else if (data[24:0] !== value[24:0]) begin
+      fail($sformatf("a read presented with a write to the same register read %h, not the written %h", data, value));
+    end
+  endtask
+
+  task automatic run_backpressure(input string name);
+    axi_random_delays = 1'b1;
+    check_access_types();
+    repeat (4) begin
+      write_and_read_together();
+    end
+    reset_both();
+    blob_gap_percent = 40;
+    pose_gap_percent = 40;
+    ready_mode = READY_RANDOM;
+    play_case(name);
+  endtask
+
+  // the queue fills while the result port is held, and no beat is lost
+  task automatic fill_queue();
+    logic [255:0] pose;
+    int stalled;
+    int waited;
+    ready_mode = READY_LOW;
+    pose_gap_percent = 0;
+    pose = case_last_pose;
+    pose[207] = 1'b0;
+    pose_accept_ns.delete();
+    repeat_check = 1'b1;
+    repeat_reference_valid = 1'b0;
+    send_poses(pose, 80, 16'h6000);
+    stalled = 0;
+    waited = 0;
+    while (stalled < 200 && waited < CASE_TIMEOUT) begin
+      @(posedge clk);
+      stalled = dsp_pose_valid === 1'b1 && dsp_pose_ready === 1'b0 ? stalled + 1 : 0;
+      waited++;
+    end
+    if (stalled < 200) begin
+      fail("dsp_pose_ready never stayed low with the result port held");
+    end else if (pose_accept_ns.size() < 64) begin
+      fail($sformatf("only %0d poses were taken before dsp_pose_ready stayed low", pose_accept_ns.size()));
+    end
+    $display("%0d poses taken with dsp_result_ready held low", pose_accept_ns.size());
+    ready_mode = READY_RANDOM;
+    wait_pose_beats();
+    repeat_check = 1'b0;
+  endtask
+
+  task automatic check_irq(input logic [31:0] enable, input logic [31:0] events);
+    write_register(REG_IRQ_ENABLE, enable);
+    wait_clk(12);
+    if (irq !== |(enable[8:0] & events[8:0])) begin
+      fail($sformatf("irq is %b with EVENTS %h and IRQ_ENABLE %h", irq, events, enable));
+    end
+  endtask
+
+  // overflow and track_full on one camera, then irq against EVENTS and IRQ_ENABLE
+  task automatic overflow_camera(input int camera);
+    logic [31:0] both;
+    logic [15:0] frame;
+    frame = 16'h0010;
+    ready_mode = READY_HIGH;
+    blob_gap_percent = 0;
+    repeat (257) begin
+      blob_queue.push_back({2'(camera), random_blob()});
+    end
+    blob_queue.push_back({2'(camera), end_of_frame(frame)});
+    expected_observations[camera].push_back(empty_observation_beat(camera, frame));
+    wait_observation(camera, int'(frame));
+    wait_clk(16);
+    both = (32'(1) << camera) | (32'(1) << (4 + camera));
+    check_register(REG_EVENTS, both, 32'h1ff);
+    check_irq(32'h1ff, both);
+    check_irq(32'(1) << camera, both);
+    check_irq(32'h1ff & ~both, both);
+    check_irq('0, both);
+    write_register(REG_EVENTS, 32'(1) << camera);
+    check_register(REG_EVENTS, 32'(1) << (4 + camera), 32'h1ff);
+    check_irq(32'(1) << camera, 32'(1) << (4 + camera));
+    check_irq(32'(1) << (4 + camera), 32'(1) << (4 + camera));
+    write_register(REG_EVENTS, 32'h1ff);
+    check_register(REG_EVENTS, '0, 32'h1ff);
+    check_irq(32'h1ff, '0);
+    check_register(REG_FRAME + 12'(4 * camera), {15'd0, 1'b1, frame}, 32'h1ffff);
+  endtask
+
+  task automatic run_limits(input string name);
+    blob_gap_percent = 5;
+    pose_gap_percent = 5;
+    ready_mode = READY_MOSTLY;
+    play_case(name);
+    fill_queue();
+    reset_both();
+    overflow_camera(random_range(0, 3));
+  endtask
+
+  initial begin : main
+    string cases;
+    string case_name;
+    int unsigned seed;
+    bist_mode = 1'b0;
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    blob_valid = 1'b0;
+    dsp_pose_valid = 1'b0;
+    dsp_result_ready = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("part=%s", part_name));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    case_name = "workload";
+    if (test_name == "limits") begin
+      case_name = "limits";
+    end
+    void'($value$plusargs("case=%s", case_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
+    end
+    if (test_name == "bist" || test_name == "bist_fault") begin
+      bist_mode = 1'b1;
+    end
+    power_on(test_name == "resets");
+    case (test_name)
+      "workload": run_workload();
+      "bist", "bist_fault": run_bist();
+      "resets": begin
+        if (part_name == "cycles") begin
+          run_reset_cycles();
+        end else begin
+          run_reset_traffic(case_name);
+        end
+      end
+      "backpressure": run_backpressure(case_name);
+      "limits": run_limits(case_name);
+      "cases": begin
+        cases = "stale,position,dropped_frame,ordering";
+        void'($value$plusargs("cases=%s", cases));
+        run_cases(cases);
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin : watchdog
+    real limit_us;
+    limit_us = 2000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run took over %0.0f us", limit_us));
+    finish_run();
+  end
+
+endmodule

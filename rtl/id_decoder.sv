@@ -75,8 +75,7 @@ module id_decoder (
 
   logic                         stage1_valid;
   logic [GROUP_BITS-1:0]        stage1_group;
-  logic [UNITS-1:0][4:0]        stage1_low;
-  logic [UNITS-1:0][4:0]        stage1_high;
+  logic [UNITS-1:0][3:0][3:0]   stage1_bytes;
   logic [UNITS-1:0]             stage1_part;
   logic                         stage2_valid;
   logic [GROUP_BITS-1:0]        stage2_group;
@@ -96,11 +95,11 @@ module id_decoder (
   logic                         post_accept;
   logic                         ref_accept;
 
-  function automatic logic [4:0] popcount16(input logic [15:0] bits);
-    logic [4:0] total;
+  function automatic logic [3:0] popcount8(input logic [7:0] bits);
+    logic [3:0] total;
     total = '0;
-    for (int b = 0; b < 16; b++) begin
-      total = total + 5'(bits[b]);
+    for (int b = 0; b < 8; b++) begin
+      total = total + 4'(bits[b]);
     end
     return total;
   endfunction
@@ -140,7 +139,9 @@ module id_decoder (
     .group_codes(group_codes)
   );
 
-  // distances, as two half-word counts
+  // distances, as four byte counts; the register port's address reaches
+  // the multiplexer select in this stage, so the counts are finished in the
+  // next one
   always_ff @(posedge clk) begin
     stage1_valid <= state == COMPARE && group_taken;
     stage1_group <= group;
@@ -149,8 +150,9 @@ module id_decoder (
       logic [6:0] led;
       difference = history ^ group_codes[k];
       led = {group, SLOT_BITS'(k)};
-      stage1_low[k] <= popcount16(difference[15:0]);
-      stage1_high[k] <= popcount16(difference[31:16]);
+      for (int b = 0; b < 4; b++) begin
+        stage1_bytes[k][b] <= popcount8(difference[8 * b +: 8]);
+      end
       stage1_part[k] <= {1'b0, led[5:0]} < (led[6] ? led_count1 : led_count0);
     end
   end
@@ -158,7 +160,9 @@ module id_decoder (
   // best and second of each group
   always_comb begin
     for (int k = 0; k < UNITS; k++) begin
-      leaf[k].best = stage1_part[k] ? 6'(stage1_low[k]) + 6'(stage1_high[k]) : NONE;
+      logic [5:0] count;
+      count = 6'(stage1_bytes[k][0]) + 6'(stage1_bytes[k][1]) + 6'(stage1_bytes[k][2]) + 6'(stage1_bytes[k][3]);
+      leaf[k].best = stage1_part[k] ? count : NONE;
       leaf[k].index = '0;
       leaf[k].second = NONE;
     end

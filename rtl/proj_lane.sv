@@ -63,16 +63,15 @@ module proj_lane
   logic [3:0]               token_valid;
   logic [3:0]               token_last;
   logic [3:0][6:0]          token_led;
-  logic [2:0][1:0]          token_camera;
+  logic [3:0][1:0]          token_camera;
   logic [15:0]              token_frame;
   logic [3:0]               token_stamp;
   logic [2:0]               token_late;
 
-  logic [8:0][15:0]         rotation;
+  logic [2:0][47:0]         rotation;
   logic [2:0][19:0]         translation;
   logic [35:0]              geometry;
   logic [6:0]               reference;
-  logic [1:0]               row;
   logic [2:0][27:0]         product;
   logic signed [19:0]       offset;
   logic signed [21:0]       camera_sum;
@@ -106,12 +105,18 @@ module proj_lane
   logic [31:0]              focal_select;
   logic [14:0]              centre_x;
   logic [14:0]              centre_y;
-  logic signed [33:0]       u_offset;
-  logic signed [33:0]       v_offset;
+  logic signed [25:0]       u_low;
+  logic signed [25:0]       u_high;
+  logic signed [25:0]       v_low;
+  logic signed [25:0]       v_high;
+  logic signed [20:0]       u_offset;
+  logic signed [20:0]       v_offset;
   logic signed [21:0]       u_residual;
   logic signed [21:0]       v_residual;
-  logic signed [12:0]       u_clamped;
-  logic signed [12:0]       v_clamped;
+  logic [11:0]              u_negative;
+  logic [11:0]              v_negative;
+  logic [11:0]              u_size;
+  logic [11:0]              v_size;
   logic signed [15:0]       u_out;
   logic signed [15:0]       v_out;
   logic signed [15:0]       u_out_hold;
@@ -206,18 +211,22 @@ module proj_lane
   always_ff @(posedge clk) begin
     if (decide) begin
       token_led <= {token_led[2:0], pose[POSE_CONTROLLER], led_index[5:0]};
-      token_camera <= {token_camera[1:0], pose[POSE_CAMERA +: 2]};
+      token_camera <= {token_camera[2:0], pose[POSE_CAMERA +: 2]};
       token_frame <= pose[POSE_FRAME +: 16];
       token_stamp <= token_frame[3:0];
       token_late <= {token_late[1:0], token_frame != cur_frame[token_camera[0]] || !cur_frame_valid[token_camera[0]]};
     end
   end
 
-  // cycle 0: the pose's rotation and translation are kept for cycles 2 to 4
+  // cycle 0: the pose's rows are kept in the order of use (2, 0, 1) and step on after cycles 2 and 3,
+  // so the multipliers read a fixed row
   always_ff @(posedge clk) begin
     if (phase == 2'd0 && token_valid[0]) begin
-      rotation <= pose[143:0];
-      translation <= pose[POSE_TX +: 60];
+      rotation <= {pose[95:48], pose[47:0], pose[143:96]};
+      translation <= {pose[POSE_TX + 20 +: 20], pose[POSE_TX +: 20], pose[POSE_TX + 40 +: 20]};
+    end else if (phase == 2'd2 || phase == 2'd3) begin
+      rotation <= {rotation[0], rotation[2:1]};
+      translation <= {translation[0], translation[2:1]};
     end
   end
 
@@ -244,19 +253,11 @@ module proj_lane
   end
 
   // cycles 2 to 4: rotation products of rows 2, 0 and 1, so Z is ready first
-  always_comb begin
-    case (phase)
-      2'd2: row = 2'd2;
-      2'd3: row = 2'd0;
-      default: row = 2'd1;
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      product[k] <= 28'($signed(rotation[3 * row + 2'(k)])) * 28'($signed(geometry[12 * k +: 12]));
+      product[k] <= 28'($signed(rotation[0][16 * k +: 16])) * 28'($signed(geometry[12 * k +: 12]));
     end
-    offset <= $signed(translation[row]);
+    offset <= $signed(translation[0]);
   end
 
   // cycles 3 to 5: Z, X, Y
@@ -338,34 +339,43 @@ module proj_lane
     focal_select <= focal[token_camera[2]];
   end
 
-  // cycle 11: focal length products
+  // cycles 11 and 12: focal length products in halves of the focal length, then their sum
   always_ff @(posedge clk) begin
-    u_offset <= 34'($signed({1'b0, focal_select[15:0]})) * 34'(x_norm);
-    v_offset <= 34'($signed({1'b0, focal_select[31:16]})) * 34'(y_norm);
-    centre_x <= centre[token_camera[2]][14:0];
-    centre_y <= centre[token_camera[2]][30:16];
+    u_low <= 26'(x_norm) * $signed({1'b0, focal_select[7:0]});
+    u_high <= 26'(x_norm) * $signed({1'b0, focal_select[15:8]});
+    v_low <= 26'(y_norm) * $signed({1'b0, focal_select[23:16]});
+    v_high <= 26'(y_norm) * $signed({1'b0, focal_select[31:24]});
   end
 
-  // cycle 12: residual against the measured position
-  assign u_residual = 22'($signed({1'b0, centre_x})) + 22'(u_offset >>> 14) - 22'($signed({1'b0, measured_x[1]}));
-  assign v_residual = 22'($signed({1'b0, centre_y})) + 22'(v_offset >>> 14) - 22'($signed({1'b0, measured_y[1]}));
+  always_ff @(posedge clk) begin
+    u_offset <= 21'((35'(u_low) + (35'(u_high) <<< 8)) >>> 14);
+    v_offset <= 21'((35'(v_low) + (35'(v_high) <<< 8)) >>> 14);
+    centre_x <= centre[token_camera[3]][14:0];
+    centre_y <= centre[token_camera[3]][30:16];
+  end
+
+  // cycle 13: residual both ways round, so its size needs no negation
+  assign u_residual = 22'($signed({1'b0, centre_x})) + 22'(u_offset) - 22'($signed({1'b0, measured_x[1]}));
+  assign v_residual = 22'($signed({1'b0, centre_y})) + 22'(v_offset) - 22'($signed({1'b0, measured_y[1]}));
+  assign u_negative = 12'(measured_x[1]) - 12'(centre_x) - 12'(u_offset);
+  assign v_negative = 12'(measured_y[1]) - 12'(centre_y) - 12'(v_offset);
 
   always_ff @(posedge clk) begin
-    u_clamped <= clamp13(u_residual);
-    v_clamped <= clamp13(v_residual);
+    u_size <= size12(u_residual, u_negative);
+    v_size <= size12(v_residual, v_negative);
     u_out <= clamp16(u_residual);
     v_out <= clamp16(v_residual);
   end
 
-  // cycle 13: squares
+  // cycle 14: squares
   always_ff @(posedge clk) begin
-    u_square <= 24'(26'(u_clamped) * 26'(u_clamped));
-    v_square <= 24'(26'(v_clamped) * 26'(v_clamped));
+    u_square <= u_size * u_size;
+    v_square <= v_size * v_size;
     u_out_hold <= u_out;
     v_out_hold <= v_out;
   end
 
-  // cycle 14: inlier decision, visible in cycle 15
+  // cycle 15: inlier decision, visible in cycle 16
   assign inlier = candidate[1] && 25'(u_square) + 25'(v_square) <= inlier_thresh;
 
   always_ff @(posedge clk) begin
@@ -373,8 +383,8 @@ module proj_lane
       res_valid <= 1'b0;
       pose_done <= 1'b0;
     end else begin
-      res_valid <= phase == 2'd2 && token_valid[3];
-      pose_done <= phase == 2'd2 && token_last[3];
+      res_valid <= decide && token_valid[3];
+      pose_done <= decide && token_last[3];
     end
   end
 
@@ -387,14 +397,11 @@ module proj_lane
     res_rv <= v_out_hold;
   end
 
-  function automatic logic signed [12:0] clamp13(input logic signed [21:0] value);
-    if (value > 22'sd4095) begin
-      return 13'sd4095;
+  function automatic logic [11:0] size12(input logic signed [21:0] value, input logic [11:0] negated);
+    if (value > 22'sd4095 || value < -22'sd4095) begin
+      return 12'd4095;
     end
-    if (value < -22'sd4095) begin
-      return -13'sd4095;
-    end
-    return value[12:0];
+    return value[21] ? negated : value[11:0];
   endfunction
 
   function automatic logic signed [15:0] clamp16(input logic signed [21:0] value);

@@ -16,11 +16,24 @@ module proj_recip (
     return table_bits;
   endfunction
 
+  // m * y0 - 2^31 for the lowest mantissa of each seed interval, so that only the low nine bits of m
+  // need a product
+  function automatic logic [SEED_ENTRIES*25-1:0] base_table();
+    logic [SEED_ENTRIES*25-1:0] table_bits;
+    for (int i = 0; i < SEED_ENTRIES; i++) begin
+      table_bits[25 * i +: 25] = 25'(longint'(32768 + 512 * i) * ((longint'(1) << 23) / longint'(129 + 2 * i))
+                                     - (longint'(1) << 31));
+    end
+    return table_bits;
+  endfunction
+
   localparam logic [SEED_ENTRIES*16-1:0] SEED = seed_table();
+  localparam logic [SEED_ENTRIES*25-1:0] BASE = base_table();
 
   logic [4:0]         top_bit;
-  logic [15:0]        mantissa;
-  logic [15:0]        mantissa_seed;
+  logic [14:0]        mantissa;
+  logic [8:0]         mantissa_low;
+  logic [24:0]        base;
   logic [15:0]        seed;
   logic [15:0]        seed_error;
   logic signed [24:0] error;
@@ -42,7 +55,7 @@ module proj_recip (
   end
 
   always_ff @(posedge clk) begin
-    mantissa <= 16'((depth[20:0] << (5'd20 - top_bit)) >> 5);
+    mantissa <= 15'((depth[20:0] << (5'd20 - top_bit)) >> 5);
     shift <= top_bit + 5'd2;
     positive <= !depth[21] && |depth[20:0];
   end
@@ -50,12 +63,13 @@ module proj_recip (
   // seed
   always_ff @(posedge clk) begin
     seed <= SEED[16 * mantissa[14:9] +: 16];
-    mantissa_seed <= mantissa;
+    base <= BASE[25 * mantissa[14:9] +: 25];
+    mantissa_low <= mantissa[8:0];
   end
 
-  // m * y0 lies within 2^24 of 2^31, so its low 25 bits are m * y0 - 2^31
+  // m * y0 lies within 2^24 of 2^31, so m * y0 - 2^31 fits 25 bits
   always_ff @(posedge clk) begin
-    error <= 25'(mantissa_seed * seed);
+    error <= base + 25'(mantissa_low * seed);
     seed_error <= seed;
   end
 

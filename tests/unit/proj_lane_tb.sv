@@ -7,7 +7,7 @@ module proj_lane_tb #(
 
   localparam int POSE_COUNT = 240;
   localparam logic [63:0] INIT_WORD = {{CAMERAS{7'(NO_REF)}}, 36'd0};
-  localparam int LATENCY = 15;
+  localparam int LATENCY = 16;
 
 
   logic clk = 1'b0;

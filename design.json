@@ -35,7 +35,24 @@
   "more_resets": [
     {"port": "aresetn", "active": "low", "sync": true}
   ],
-  "bench": null,
+  "bench": {
+    "top": "maputo_cta_tb",
+    "files": ["tb/maputo_cta_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_fault +bist_corrupt=u_hist_mem_c2",
+      "+test=resets +part=traffic +seed=1",
+      "+test=resets +part=cycles",
+      "+test=backpressure +seed=2",
+      "+test=limits",
+      "+test=cases"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/cta_model.py",
   "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32", "fakeram7_64x256"],

@@ -3,6 +3,7 @@ module result_obs
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic [1:0]        slot,
   input  logic              start,
   input  logic [1:0]        camera,
@@ -26,6 +27,7 @@ module result_obs
   logic                              row_valid;
   logic [63:0]                       row;
   logic                              row_used;
+  logic                              row_kept;
   logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry;
   logic [2:0]                        count;
   logic                              full_wait;
@@ -95,13 +97,32 @@ module result_obs
   assign row_used = row_valid && (!(row[ROW_LIVE] && row[ROW_MATCHED] && row[ROW_ID_VALID]) || count != 3'(ENTRIES));
   assign full_wait = row_valid && !row_used;
 
+  assign row_kept = row_used && row[ROW_LIVE] && row[ROW_MATCHED] && row[ROW_ID_VALID];
+
   always_ff @(posedge clk) begin
     if (start || (taken && beat_valid)) begin
       count <= 3'd0;
-    end else if (row_used && row[ROW_LIVE] && row[ROW_MATCHED] && row[ROW_ID_VALID]) begin
-      entry[count] <= row_entry;
+    end else if (row_kept) begin
       count <= count + 3'd1;
     end
+  end
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_entry
+    logic                  entry_clock;
+    logic [ENTRY_BITS-1:0] kept;
+
+    cta_clock_gate u_gate (
+      .clk(clk),
+      .en(row_kept && count == 3'(k)),
+      .se(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      kept <= row_entry;
+    end
+
+    assign entry[k] = kept;
   end
 
   // beats

@@ -6,6 +6,7 @@ module result_port
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         rst_port,
+  input  logic                         scan_en,
   input  logic                         init_done,
   output logic                         dsp_result_valid,
   input  logic                         dsp_result_ready,
@@ -80,11 +81,15 @@ module result_port
   logic [2:0]                               column;
   logic [3:0]                               rows_sent;
   logic [3:0]                               rows_closed;
-  logic [6:0]                               decided;
-  logic [3:0]                               input_rows;
   logic [5:0]                               waiting_rows;
+  logic [6:0]                               span;
+  logic                                     input_refine;
+  logic                                     residual_sent;
   logic [5:0]                               committed;
   logic [2:0]                               in_flight;
+  logic [1:0]                               next_index;
+  logic                                     next_waits;
+  logic                                     new_waits;
 
   logic                                     result_seen;
   logic                                     result_inlier;
@@ -170,30 +175,31 @@ module result_port
   assign out_index = header_out[1:0];
   assign reserve_new = pose[POSE_REFINE] ? rows_for(pose[POSE_COUNT +: 7]) : 4'd0;
 
-  // lane results: lanes decide in different cycles, so at most one result and one pose_done arrive at once
-  always_comb begin
-    result_seen = 1'b0;
-    result_inlier = 1'b0;
-    result_stale = 1'b0;
-    result_late = 1'b0;
-    result_entry = '0;
-    done_seen = 1'b0;
+  // lane results, registered on arrival: lanes decide in different cycles, so at most one result and one
+  // pose_done come at once
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_seen <= 1'b0;
+      done_seen <= 1'b0;
+    end else begin
+      result_seen <= |res_valid;
+      done_seen <= |pose_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int j = 0; j < PROJ_LANES; j++) begin
       if (res_valid[j]) begin
-        result_seen = 1'b1;
-        result_inlier = res_inlier[j];
-        result_stale = res_stale[j];
-        result_late = res_late[j];
-        result_entry = {res_rv[j], res_ru[j], res_led[j]};
-      end
-      if (pose_done[j]) begin
-        done_seen = 1'b1;
+        result_inlier <= res_inlier[j];
+        result_stale <= res_stale[j];
+        result_late <= res_late[j];
+        result_entry <= {res_rv[j], res_ru[j], res_led[j]};
       end
     end
   end
 
   assign complete = done_seen && dones == 2'(PROJ_LANES - 1);
-  assign entry_write = result_seen && result_inlier && header[in_index].refine;
+  assign entry_write = result_seen && result_inlier && input_refine;
   assign column_after = column + 3'(entry_write);
   assign row_close = column_after == 3'(PER_ROW) || (complete && column_after != 3'd0);
   assign inliers_after = inliers_sum + 7'(result_seen && result_inlier);
@@ -216,14 +222,42 @@ module result_port
     end
   end
 
-  // residual rows of five entries, written in LED order and read as whole beats
-  always_ff @(posedge clk) begin
-    if (entry_write) begin
-      row_entry[row_write][column] <= result_entry;
+  // residual rows of five entries, written in LED order and read as whole beats; each entry and count has
+  // a clock gate in place of a load multiplexer on every bit
+  for (genvar r = 0; r < ROWS_HELD; r++) begin : gen_row
+    logic       count_clock;
+    logic [2:0] count;
+
+    for (genvar k = 0; k < PER_ROW; k++) begin : gen_entry
+      logic                  entry_clock;
+      logic [ENTRY_BITS-1:0] entry;
+
+      cta_clock_gate u_gate (
+        .clk(clk),
+        .en(entry_write && row_write == 4'(r) && column == 3'(k)),
+        .se(scan_en),
+        .gclk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry <= result_entry;
+      end
+
+      assign row_entry[r][k] = entry;
     end
-    if (row_close) begin
-      row_count[row_write] <= column_after;
+
+    cta_clock_gate u_count_gate (
+      .clk(clk),
+      .en(row_close && row_write == 4'(r)),
+      .se(scan_en),
+      .gclk(count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      count <= column_after;
     end
+
+    assign row_count[r] = count;
   end
 
   always_ff @(posedge clk) begin
@@ -270,32 +304,42 @@ module result_port
     end
   end
 
-  // rows a started pose may still need: the input pose's undecided LEDs and its open row, then the whole
-  // reservation of every pose behind it; the sum never grows but at a start
+  // rows that started poses may still need: the closed rows not yet sent, the input pose's open row and
+  // undecided LEDs (span), and the whole reservation of every pose behind it; the sum never grows but at a
+  // start, and each term is a register so that the room is ready a cycle after the pose word
+  assign in_flight = header_write - header_in;
+  assign next_index = 2'(in_index + 2'd1);
+  assign next_waits = in_flight > 3'd1;
+  assign new_waits = in_flight > 3'(complete);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rows_closed <= 4'd0;
-      decided <= 7'd0;
+      waiting_rows <= 6'd0;
+      span <= 7'd0;
+      input_refine <= 1'b0;
+      residual_sent <= 1'b0;
     end else begin
-      rows_closed <= rows_closed + 4'(row_close) - 4'(taken && group_state == POSE_GROUP && offer_residual);
-      decided <= complete ? 7'd0 : decided + 7'(result_seen);
-    end
-  end
-
-  assign in_flight = header_write - header_in;
-  assign input_rows = in_flight != 3'd0 && header[in_index].refine
-                      ? rows_for(header[in_index].count - decided + 7'(column)) : 4'd0;
-
-  always_comb begin
-    waiting_rows = 6'd0;
-    for (int k = 1; k < HEADERS; k++) begin
-      if (3'(k) < in_flight) begin
-        waiting_rows = waiting_rows + 6'(header[2'(in_index + 2'(k))].reserve);
+      residual_sent <= group_state == POSE_GROUP && offer_residual;
+      rows_closed <= rows_closed + 4'(row_close) - 4'(taken && residual_sent);
+      waiting_rows <= waiting_rows + (started && new_waits ? 6'(reserve_new) : 6'd0)
+                      - (complete && next_waits ? 6'(header[next_index].reserve) : 6'd0);
+      if (complete && next_waits) begin
+        span <= header[next_index].count;
+        input_refine <= header[next_index].refine;
+      end else if (started && !new_waits) begin
+        span <= pose[POSE_COUNT +: 7];
+        input_refine <= pose[POSE_REFINE];
+      end else if (complete) begin
+        span <= 7'd0;
+        input_refine <= 1'b0;
+      end else begin
+        span <= span - 7'(result_seen && !entry_write) - (column_after == 3'(PER_ROW) ? 7'(PER_ROW) : 7'd0);
       end
     end
   end
 
-  assign committed = 6'(rows_closed) + 6'(input_rows) + waiting_rows;
+  assign committed = 6'(rows_closed) + (input_refine ? 6'(rows_for(span)) : 6'd0) + waiting_rows;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -401,6 +445,7 @@ module result_port
   result_obs u_obs (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .slot(slot),
     .start(obs_start),
     .camera(obs_camera),
@@ -431,6 +476,8 @@ module result_port
       offer_valid = 1'b0;
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst) committed <= 6'(ROWS_HELD));
 
   function automatic logic [3:0] rows_for(logic [6:0] count);
     logic [3:0] rows;

@@ -144,6 +144,7 @@ module result_port_tb #(
     .clk(clk),
     .rst(rst),
     .rst_port(rst_port),
+    .scan_en(1'b0),
     .init_done(init_done),
     .dsp_result_valid(dsp_result_valid),
     .dsp_result_ready(dsp_result_ready),

@@ -574,8 +574,7 @@ module assoc_lane_tb;
   // watchdog
   initial begin
     #2ms;
-    $display("FAIL: watchdog");
-    $fatal(1, "watchdog");
+    $fatal(1, "FAIL: assoc_lane_tb, watchdog");
   end
 
   initial begin
@@ -650,12 +649,12 @@ module assoc_lane_tb;
     run_frame(150, 1, bank, 1'b0);
 
     // closed gate: every row misses, some rows are freed
-    gate <= 25'd0;
+    gate = 25'd0;
     bank = 1'b1;
     place(bank, 0, 1800, 1620);
     place(bank, 1, 10000, 10000);
     run_frame(151, 2, bank, 1'b1);
-    gate <= 25'(DEFAULT_GATE);
+    gate = 25'(DEFAULT_GATE);
 
     // full table: 140 separate blobs, then a full bank of 256
     bank = 1'b0;
@@ -690,10 +689,10 @@ module assoc_lane_tb;
       bank = 1'(f % 2);
       frame = frame + 1 + (f == 9 ? 3 : 0);
       if (f == 5) begin
-        gate <= 25'd20000;
+        gate = 25'd20000;
       end
       if (f == 10) begin
-        gate <= 25'h1ffffff;
+        gate = 25'h1ffffff;
       end
       for (int k = 0; k < 64; k++) begin
         if ($urandom_range(15) == 0) begin
@@ -709,11 +708,10 @@ module assoc_lane_tb;
     if (proj_checks == 0) begin
       errors++;
     end
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL: %0d errors", errors);
+    if (errors != 0) begin
+      $fatal(1, "FAIL: assoc_lane_tb, %0d errors", errors);
     end
+    $display("PASS: assoc_lane_tb");
     $finish;
   end
 

@@ -305,8 +305,7 @@ module blob_ingest_tb;
   // watchdog
   initial begin
     #2ms;
-    $display("FAIL: watchdog");
-    $fatal(1, "watchdog");
+    $fatal(1, "FAIL: blob_ingest_tb, watchdog");
   end
 
   initial begin
@@ -395,11 +394,10 @@ module blob_ingest_tb;
     if (held_cycles == 0) begin
       errors++;
     end
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL: %0d errors", errors);
+    if (errors != 0) begin
+      $fatal(1, "FAIL: blob_ingest_tb, %0d errors", errors);
     end
+    $display("PASS: blob_ingest_tb");
     $finish;
   end
 

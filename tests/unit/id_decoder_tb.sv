@@ -324,8 +324,7 @@ module id_decoder_tb;
   // watchdog
   initial begin
     #2ms;
-    $display("FAIL: watchdog");
-    $fatal(1, "watchdog");
+    $fatal(1, "FAIL: id_decoder_tb, watchdog");
   end
 
   initial begin
@@ -398,47 +397,47 @@ module id_decoder_tb;
     // no live row, then a lone LED taking part (second distance 33)
     lane(2, 5, '0, 2);
     $display("no live row: %0d cycles", decode_cycles[2]);
-    led_count0 <= 7'd1;
-    led_count1 <= 7'd0;
-    max_distance <= 6'd32;
-    min_margin <= 6'd1;
+    led_count0 = 7'd1;
+    led_count1 = 7'd0;
+    max_distance = 6'd32;
+    min_margin = 6'd1;
     fill_histories(1, 31, 32);
     lane(1, 31, random_live(70), 0);
-    min_margin <= 6'd28;
+    min_margin = 6'd28;
     for (int r = 0; r < 128; r++) begin
       histories[1][r] = history_of(0, 32, 0) ^ rotate_left(32'((64'd1 << (r % 8)) - 1) << (r % 3), 31);
     end
     lane(1, 32, random_live(70) | 127'hff, 0);
 
     // no LED taking part, then every LED with a count above 64
-    led_count0 <= 7'd0;
+    led_count0 = 7'd0;
     lane(3, 9, random_live(40), 0);
-    led_count0 <= 7'd100;
-    led_count1 <= 7'd64;
-    max_distance <= 6'd8;
-    min_margin <= 6'd0;
+    led_count0 = 7'd100;
+    led_count1 = 7'd64;
+    max_distance = 6'd8;
+    min_margin = 6'd0;
     fill_histories(0, 65535, 3);
     histories[0][0] = history_of(5, 65535, 0);
     lane(0, 65535, random_live(80) | 127'h1, 0);
 
     // margin and distance limits at their extremes
-    max_distance <= 6'd63;
-    min_margin <= 6'd63;
+    max_distance = 6'd63;
+    min_margin = 6'd63;
     fill_histories(2, 123, 8);
     lane(2, 123, random_live(50), 0);
-    max_distance <= 6'd0;
-    min_margin <= 6'd2;
-    led_count0 <= 7'd20;
-    led_count1 <= 7'd33;
+    max_distance = 6'd0;
+    min_margin = 6'd2;
+    led_count0 = 7'd20;
+    led_count1 = 7'd33;
     fill_histories(3, 400, 1);
     lane(3, 400, random_live(90), 0);
 
     // random thresholds and counts, requests overlapping
     for (int round = 0; round < 6; round++) begin
-      max_distance <= 6'($urandom_range(10));
-      min_margin <= 6'($urandom_range(6));
-      led_count0 <= 7'($urandom_range(64));
-      led_count1 <= 7'($urandom_range(64));
+      max_distance = 6'($urandom_range(10));
+      min_margin = 6'($urandom_range(6));
+      led_count0 = 7'($urandom_range(64));
+      led_count1 = 7'($urandom_range(64));
       for (int c = 0; c < 4; c++) begin
         fill_histories(c, 200 * round + c, 7);
       end
@@ -456,11 +455,10 @@ module id_decoder_tb;
     end
     address_traffic = 1'b0;
     $display("register reads checked: %0d", code_reads);
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL: %0d errors", errors);
+    if (errors != 0) begin
+      $fatal(1, "FAIL: id_decoder_tb, %0d errors", errors);
     end
+    $display("PASS: id_decoder_tb");
     $finish;
   end
 

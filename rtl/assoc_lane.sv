@@ -158,7 +158,9 @@ module assoc_lane
     end
   end
 
-  // track-table port: own accesses, projection reads and observation reads
+  // track-table port: own accesses, projection reads and observation reads;
+  // the other units' reads reach the macro without a register here, because
+  // they take the data straight from the macro in the next cycle
   always_comb begin
     proj_hit = 1'b0;
     proj_addr = '0;
@@ -276,8 +278,7 @@ module assoc_lane
     end
   end
 
-  // sequence
-  // the reset at the end of this block overrides only the control
+  // sequence; the reset at the end of this block overrides only the control
   // registers, so the data registers need no reset term
   always_ff @(posedge clk) begin
     own_ce <= 1'b0;

@@ -6,6 +6,7 @@ module proj_lane
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              init_busy,
   input  logic [6:0]        init_addr,
   input  logic              pose_start,
@@ -49,6 +50,11 @@ module proj_lane
   localparam int POSE_COUNT = 240;
 
   logic [1:0]               slot;
+  logic                     stage_clock;
+  logic                     rows_clock;
+  logic                     word_clock;
+  logic                     track_clock;
+  logic                     y_clock;
   logic [1:0]               phase;
   logic                     start_seen;
   logic                     busy;
@@ -197,6 +203,42 @@ module proj_lane
     .m_rdata(m_rdata)
   );
 
+  // clock gates of the registers that load once an LED, in place of a hold multiplexer on every bit
+  cta_clock_gate u_stage_gate (
+    .clk(clk),
+    .en(decide),
+    .se(scan_en),
+    .gclk(stage_clock)
+  );
+
+  cta_clock_gate u_rows_gate (
+    .clk(clk),
+    .en((phase == 2'd0 && token_valid[0]) || phase == 2'd2 || phase == 2'd3),
+    .se(scan_en),
+    .gclk(rows_clock)
+  );
+
+  cta_clock_gate u_word_gate (
+    .clk(clk),
+    .en(phase == 2'd1),
+    .se(scan_en),
+    .gclk(word_clock)
+  );
+
+  cta_clock_gate u_track_gate (
+    .clk(clk),
+    .en(phase == 2'd0),
+    .se(scan_en),
+    .gclk(track_clock)
+  );
+
+  cta_clock_gate u_depth_gate (
+    .clk(clk),
+    .en(phase == 2'd2),
+    .se(scan_en),
+    .gclk(y_clock)
+  );
+
   // per-LED fields advance one stage every four cycles: stage k covers cycles 4k to 4k + 3
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -208,34 +250,30 @@ module proj_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      token_led <= {token_led[2:0], pose[POSE_CONTROLLER], led_index[5:0]};
-      token_camera <= {token_camera[2:0], pose[POSE_CAMERA +: 2]};
-      token_frame <= pose[POSE_FRAME +: 16];
-      token_stamp <= token_frame[3:0];
-      token_late <= {token_late[1:0], token_frame != cur_frame[token_camera[0]] || !cur_frame_valid[token_camera[0]]};
-    end
+  always_ff @(posedge stage_clock) begin
+    token_led <= {token_led[2:0], pose[POSE_CONTROLLER], led_index[5:0]};
+    token_camera <= {token_camera[2:0], pose[POSE_CAMERA +: 2]};
+    token_frame <= pose[POSE_FRAME +: 16];
+    token_stamp <= token_frame[3:0];
+    token_late <= {token_late[1:0], token_frame != cur_frame[token_camera[0]] || !cur_frame_valid[token_camera[0]]};
   end
 
   // cycle 0: the pose's rows are kept in the order of use (2, 0, 1) and step on after cycles 2 and 3,
   // so the multipliers read a fixed row
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0 && token_valid[0]) begin
+  always_ff @(posedge rows_clock) begin
+    if (phase == 2'd0) begin
       rotation <= {pose[95:48], pose[47:0], pose[143:96]};
       translation <= {pose[POSE_TX + 20 +: 20], pose[POSE_TX +: 20], pose[POSE_TX + 40 +: 20]};
-    end else if (phase == 2'd2 || phase == 2'd3) begin
+    end else begin
       rotation <= {rotation[0], rotation[2:1]};
       translation <= {translation[0], translation[2:1]};
     end
   end
 
   // cycle 1: model word, track reference of the pose's camera
-  always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
-      geometry <= m_rdata[35:0];
-      reference <= m_rdata[MODEL_REF + 7 * token_camera[0] +: 7];
-    end
+  always_ff @(posedge word_clock) begin
+    geometry <= m_rdata[35:0];
+    reference <= m_rdata[MODEL_REF + 7 * token_camera[0] +: 7];
   end
 
   // cycle 2: track-table read, issued in slot LANE
@@ -265,13 +303,12 @@ module proj_lane
     camera_sum <= 22'(((30'($signed(product[0])) + 30'($signed(product[1])) + 30'($signed(product[2]))) >>> 14) + 30'(offset));
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
-      camera_x <= camera_sum;
-    end
-    if (phase == 2'd2) begin
-      camera_y <= camera_sum;
-    end
+  always_ff @(posedge word_clock) begin
+    camera_x <= camera_sum;
+  end
+
+  always_ff @(posedge y_clock) begin
+    camera_y <= camera_sum;
   end
 
   // cycles 4 to 8: reciprocal of the depth
@@ -283,34 +320,29 @@ module proj_lane
     .recip(recip)
   );
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
-      shift_hold <= recip_shift;
-      positive_hold <= recip_positive;
-    end
-    if (decide) begin
-      shift_stage <= shift_hold;
-      positive_stage <= positive_hold;
-    end
+  always_ff @(posedge word_clock) begin
+    shift_hold <= recip_shift;
+    positive_hold <= recip_positive;
+  end
+
+  always_ff @(posedge stage_clock) begin
+    shift_stage <= shift_hold;
+    positive_stage <= positive_hold;
   end
 
   // cycles 4 and 7: track row registered with the camera selection, then checked
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      track <= trk_rdata[token_camera[1]];
-    end
+  always_ff @(posedge track_clock) begin
+    track <= trk_rdata[token_camera[1]];
   end
 
   assign known = track[ROW_LIVE] && track[ROW_ID_VALID] && track[ROW_LED +: 7] == token_led[1];
   assign stale = known && track[ROW_STAMP +: 4] != token_stamp;
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      candidate <= {candidate[0] && positive_stage, known && track[ROW_MATCHED] && !stale};
-      stale_flag <= {stale_flag[0], stale};
-      measured_x <= {measured_x[0], track[ROW_PX +: 15] - 15'($signed(track[ROW_VX +: 9]))};
-      measured_y <= {measured_y[0], track[ROW_PY +: 15] - 15'($signed(track[ROW_VY +: 9]))};
-    end
+  always_ff @(posedge stage_clock) begin
+    candidate <= {candidate[0] && positive_stage, known && track[ROW_MATCHED] && !stale};
+    stale_flag <= {stale_flag[0], stale};
+    measured_x <= {measured_x[0], track[ROW_PX +: 15] - 15'($signed(track[ROW_VX +: 9]))};
+    measured_y <= {measured_y[0], track[ROW_PY +: 15] - 15'($signed(track[ROW_VY +: 9]))};
   end
 
   // cycle 9: X * y1 and Y * y1 in halves of y1

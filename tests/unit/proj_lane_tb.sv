@@ -60,6 +60,7 @@ module proj_lane_tb #(
     ) u_lane (
       .clk(clk),
       .rst(rst),
+      .scan_en(1'b0),
       .init_busy(init_busy),
       .init_addr(init_addr),
       .pose_start(pose_start),

@@ -1,10 +1,10 @@
 rtl/maputo_cta_pkg.sv
 rtl/hyp_queue.sv
+rtl/cta_clock_gate.sv
+sim/cells/ICGx1_ASAP7_75t_R.sv
 rtl/proj_recip.sv
 rtl/proj_model_writer.sv
 rtl/proj_lane.sv
-rtl/cta_clock_gate.sv
-sim/cells/ICGx1_ASAP7_75t_R.sv
 rtl/result_obs.sv
 rtl/result_port.sv
 tests/unit/proj_score_pkg.sv

@@ -234,8 +234,7 @@ module hyp_queue_tb;
 
   initial begin
     #400000;
-    $display("FAIL: hyp_queue watchdog");
-    $finish;
+    $fatal(1, "FAIL: hyp_queue_tb, watchdog");
   end
 
   initial begin
@@ -343,7 +342,7 @@ module hyp_queue_tb;
     if (errors == 0) begin
       $display("PASS: hyp_queue");
     end else begin
-      $display("FAIL: hyp_queue, %0d errors", errors);
+      $fatal(1, "FAIL: hyp_queue_tb, %0d errors", errors);
     end
     $finish;
   end

@@ -441,8 +441,7 @@ module proj_lane_tb #(
   // watchdog
   initial begin
     #200000;
-    $display("FAIL: proj_lane watchdog");
-    $finish;
+    $fatal(1, "FAIL: proj_lane_tb, watchdog");
   end
 
   initial begin
@@ -569,7 +568,7 @@ module proj_lane_tb #(
       $display("PASS: proj_lane, %0d lanes, model read to decision %0d cycles, 48-LED pose every %0d cycles", LANES, worst_latency,
                4 * ((48 + LANES - 1) / LANES));
     end else begin
-      $display("FAIL: proj_lane, %0d errors", errors);
+      $fatal(1, "FAIL: proj_lane_tb, %0d errors", errors);
     end
     $finish;
   end

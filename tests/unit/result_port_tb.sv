@@ -559,8 +559,7 @@ module result_port_tb #(
 
   initial begin
     #1000000;
-    $display("FAIL: result_port watchdog");
-    $finish;
+    $fatal(1, "FAIL: result_port_tb, watchdog");
   end
 
   initial begin
@@ -712,7 +711,7 @@ module result_port_tb #(
     if (errors == 0) begin
       $display("PASS: result_port");
     end else begin
-      $display("FAIL: result_port, %0d errors", errors);
+      $fatal(1, "FAIL: result_port_tb, %0d errors", errors);
     end
     $finish;
   end

@@ -138,7 +138,6 @@ module maputo_cta
   logic [3:0]               camera_busy;
   logic [3:0]               decode_req;
   logic [3:0][15:0]         decode_frame;
-  logic [3:0]               decode_half;
   logic [3:0][126:0]        live_map;
   logic [3:0]               dec_hist_rd_en;
   logic [6:0]               dec_hist_rd_addr;
@@ -366,7 +365,6 @@ module maputo_cta
       .cur_frame_valid(cur_frame_valid[c]),
       .decode_req(decode_req[c]),
       .decode_frame(decode_frame[c]),
-      .decode_half(decode_half[c]),
       .live_map(live_map[c]),
       .dec_hist_rd_en(dec_hist_rd_en[c]),
       .dec_hist_rd_addr(dec_hist_rd_addr),
@@ -452,6 +450,7 @@ module maputo_cta
       .rst(rst),
       .init_busy(init_busy),
       .init_addr(init_addr),
+      .scan_en(scan_en),
       .pose_start(pose_start),
       .pose(pose),
       .ready_for_pose(lane_ready_for_pose[j]),
@@ -502,6 +501,7 @@ module maputo_cta
     .rst(rst),
     .rst_port(rst_port),
     .init_done(init_done),
+    .scan_en(scan_en),
     .dsp_result_valid(dsp_result_valid),
     .dsp_result_ready(dsp_result_ready),
     .dsp_result_data(dsp_result_data),

@@ -1616,9 +1616,12 @@ module maputo_cta_tb;
   endtask
 
   // The first pose after a core reset scores with LED_COUNT at zero, so it
-  // reads nothing and is neither late nor stale.
+  // reads nothing and is neither late nor stale. The access cut by the reset
+  // goes to MODEL_XY, which nothing reads until the next MODEL_WRITE.
   task automatic core_reset_in_case(input string name, input bit with_axi);
     logic [31:0] before_value;
+    logic [31:0] new_value;
+    real present_ns;
     logic [31:0] data;
     logic [1:0] response;
     bit answered;
@@ -1635,32 +1638,41 @@ module maputo_cta_tb;
     int camera;
     logic [31:0] events;
 
-    before_value = 32'h0000_1234;
     reset_done = 1'b0;
     fork
       play_case(name);
       begin
         wait_case_progress(case_expected_scores / 2);
         if (case_running) begin
-          write_register(REG_GATE, before_value);
+          // records and poses still queued when the reset comes, so the drivers hold one of each on the pins
+          camera = random_range(0, 3);
+          repeat (random_range(40, 60)) begin
+            blob_queue.push_back({2'(camera), random_blob()});
+          end
+          repeat (random_range(20, 30)) begin
+            pose_queue.push_back(case_last_pose);
+          end
+          read_register(REG_MODEL_XY, before_value);
+          new_value = (before_value ^ 32'h005a_a5a5) & 32'h00ff_ffff;
           fork
             begin
               if (with_axi) begin
-                axi_read(REG_GATE, data, response, answered);
+                axi_read(REG_MODEL_XY, data, response, answered);
               end else begin
-                axi_write(REG_GATE, 32'h0000_5678, 4'hf, response, answered);
+                axi_write(REG_MODEL_XY, new_value, 4'hf, response, answered);
               end
               accept_ns = axi_accept_ns;
+              present_ns = axi_present_ns;
             end
             begin
               wait_clk(random_range(0, 8));
-              flush_drivers();
               case_abort = 1'b1;
               if (with_axi) begin
                 pulse_both_resets();
               end else begin
                 pulse_core_reset();
               end
+              flush_drivers();
 
               // what the drivers hold on the pins through the reset
               held_blob = blob_valid === 1'b1;
@@ -1701,10 +1713,16 @@ module maputo_cta_tb;
     wait_init();
     if (!with_axi && !answered) begin
       fail("the AXI access cut by the core reset was never answered");
-    end else if (!with_axi && accept_ns > core_release_ns) begin
-      check_register(REG_GATE, 32'h0000_5678, '1);
+    end else if (answered && response !== OKAY && response !== SLVERR) begin
+      fail($sformatf("the AXI access cut by the reset answered %b", response));
+    end else if (with_axi && answered && response === OKAY && data !== before_value) begin
+      fail($sformatf("the read cut by the resets answered OKAY with %h, the register held %h", data, before_value));
+    end
+    if (!with_axi && accept_ns > core_release_ns) begin
+      check_reopening(present_ns, accept_ns);
+      check_register(REG_MODEL_XY, new_value, '1);
     end else begin
-      check_register(REG_GATE, GATE_RESET, '1);
+      check_register(REG_MODEL_XY, '0, '1);
     end
     wait_pose_beats();
 

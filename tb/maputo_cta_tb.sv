@@ -34,7 +34,7 @@ module maputo_cta_tb;
   localparam int INIT_CYCLES = 128;
   localparam int ERROR_LIMIT = 20;
   localparam int AXI_TIMEOUT = 4000;
-  localparam int CASE_TIMEOUT = 400000;
+  localparam int CASE_TIMEOUT = 100000;
 
   // inlier, stale and late fields of a score beat
   localparam logic [255:0] SCORE_RESULT_FIELDS = {200'd0, 17'h1ffff, 39'd0};
@@ -2081,7 +2081,7 @@ module maputo_cta_tb;
 
   initial begin : watchdog
     real limit_us;
-    limit_us = 2000.0;
+    limit_us = 1000.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run took over %0.0f us", limit_us));

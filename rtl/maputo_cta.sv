@@ -1,7 +1,7 @@
 module maputo_cta
   import maputo_cta_pkg::*;
 #(
-  parameter int PROJ_LANES = 2
+  parameter int PROJ_LANES = 1
 ) (
   input  logic         clk,
   input  logic         aclk,

@@ -194,6 +194,8 @@ module maputo_cta_tb;
   logic [31:0] irq_enable_shadow = '0;
   int          irq_settle = 0;
   bit          awaiting_ready = 1'b0;
+  int          reopenings = 0;
+  int          latest_reopening = -100;
   real         ready_rise_ns = 0.0;
 
   // axi master state
@@ -1455,9 +1457,15 @@ module maputo_cta_tb;
   // An access that was taken after the core reset ended must have been held
   // through the initialization pass and taken with the data ports' reopening.
   task automatic check_reopening(input real present_ns, input real accept_ns);
-    if (accept_ns > core_release_ns && present_ns < ready_rise_ns && accept_ns - ready_rise_ns > 4.5 * period_ns) begin
-      fail($sformatf("an AXI access waiting through the initialization pass was taken %0d clk cycles after the data ports reopened",
-                     cycles_between(ready_rise_ns, accept_ns)));
+    if (accept_ns > core_release_ns && present_ns < ready_rise_ns) begin
+      reopenings++;
+      if (cycles_between(ready_rise_ns, accept_ns) > latest_reopening) begin
+        latest_reopening = cycles_between(ready_rise_ns, accept_ns);
+      end
+      if (accept_ns - ready_rise_ns > 4.5 * period_ns) begin
+        fail($sformatf("an AXI access waiting through the initialization pass was taken %0d clk cycles after the data ports reopened",
+                       cycles_between(ready_rise_ns, accept_ns)));
+      end
     end
   endtask
 
@@ -1585,7 +1593,7 @@ module maputo_cta_tb;
     cut_writes = 0;
     cut_reads = 0;
     lost = 0;
-    for (int offset = -6; offset <= 22; offset++) begin
+    for (int offset = -12; offset <= 22; offset++) begin
       reset_in_access(1'b1, 1'b0, 1'b1, offset, cut_writes, lost);
       reset_in_access(1'b1, 1'b0, 1'b0, offset, cut_reads, lost);
     end
@@ -1593,6 +1601,11 @@ module maputo_cta_tb;
       fail($sformatf("no core reset cut an access (%0d writes, %0d reads answered SLVERR)", cut_writes, cut_reads));
     end
     $display("core reset in each cycle: %0d writes and %0d reads answered SLVERR", cut_writes, cut_reads);
+    $display("%0d accesses waited through the initialization pass, taken at most %0d clk cycles after the data ports reopened",
+             reopenings, latest_reopening);
+    if (reopenings == 0) begin
+      fail("no access waited through the initialization pass");
+    end
     lost = 0;
     for (int offset = -6; offset <= 22; offset += 2) begin
       reset_in_access(1'b0, 1'b1, 1'b1, offset, cut_writes, lost);

@@ -6,7 +6,7 @@ PYTHON ?= python3
 BUILD ?= build/flow
 STAMPS = $(BUILD)/stamps
 
-RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_SDC ?= constraints/flow.sdc
 CONSTRAINT_FILES = $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
 
@@ -128,6 +128,9 @@ $(BUILD)/%.def: $(STAMPS)/place.done
 DATABASE_floorplan = 2_floorplan
 DATABASE_placed = 3_place
 placed-def: $(BUILD)/floorplan.def $(BUILD)/placed.def
+FLOORPLAN_DEF = $(BUILD)/floorplan.def
+PLACED_DEF = $(BUILD)/placed.def
+CHAIN_REPORT = $(BUILD)/scan_chains.tsv
 
 # picture of the placed layout
 picture: $(BUILD)/placed.png
@@ -157,6 +160,9 @@ ci-flow: $(STAMPS)/place.done placed-def
 	FLOW_DATABASE=$(RESULTS)/3_place.odb FLOW_CHECK_DIR=$(CHECK_DIR) $(LAYOUT_SHELL) flow/check_layout.tcl \
 	  > $(CHECK_DIR)/layout.log 2>&1 || { grep FAIL $(CHECK_DIR)/layout.log; exit 1; }
 	cat $(SYNTH_DIR)/cells.txt $(BUILD)/scan_chains.tsv
+
+print-%:
+	@echo $($*)
 
 clean:
 	rm -rf $(BUILD)

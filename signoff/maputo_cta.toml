@@ -1,4 +1,4 @@
-include = "signoff/maputo_cta.limits.toml"
+include = ["signoff/maputo_cta.limits.toml", "signoff/maputo_cta.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 

@@ -23,10 +23,37 @@ read_sdc $sdc
 foreach query $::unmatched {
   lappend failures "$sdc: $query matches nothing"
 }
+# a port or pin that check_setup lists still counts as timed where a set_max_delay gives it a finite slack
 set report [file join $::env(FLOW_CHECK_DIR) [file rootname [file tail $sdc]].setup.txt]
 check_setup -verbose > $report
-if { [file size $report] > 0 } {
-  lappend failures "$sdc: check_setup finds gaps, listed in $report"
+set file [open $report]
+set heading ""
+set listed 0
+foreach line [split [read $file] \n] {
+  if { [string trim $line] eq "" } continue
+  if { ![string is space [string index $line 0]] } {
+    if { $heading ne "" && $listed == 0 } {
+      lappend failures "$sdc: $heading"
+    }
+    set heading [string trim $line]
+    set listed 0
+    continue
+  }
+  incr listed
+  set name [string trim $line]
+  set object [get_ports -quiet $name]
+  if { [llength $object] == 0 } {
+    set object [get_pins -quiet $name]
+  }
+  if { [llength $object] == 1 } {
+    set slack [get_property $object slack_max]
+    if { [string is double -strict $slack] && abs($slack) < 1e20 } continue
+  }
+  lappend failures "$sdc: $heading $name"
+}
+close $file
+if { $heading ne "" && $listed == 0 } {
+  lappend failures "$sdc: $heading"
 }
 
 

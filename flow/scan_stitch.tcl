@@ -171,7 +171,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   set first [lindex $order 0 0]
   set last [lindex $order end 0]
-  lappend report [list $chain $length [$first getName] [$last getName] \
+  # names as the netlist writes them, without the database's escapes
+  lappend report [list $chain $length [string map {\\ ""} [$first getName]] [string map {\\ ""} [$last getName]] \
     [expr { $lockup eq "" ? "-" : [$lockup getName] }] [expr { $length % 2 ? "inverting" : "non-inverting" }]]
 }
 

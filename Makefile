@@ -62,6 +62,9 @@ synth: $(STAMPS)/synth.done
 
 # the outline is computed from each synthesis until it is frozen into flow/
 OUTLINE = $(if $(wildcard flow/outline.json),flow,$(SYNTH_DIR))/outline
+.PHONY: freeze-outline
+freeze-outline: $(STAMPS)/synth.done
+	cp $(SYNTH_DIR)/outline.json $(SYNTH_DIR)/outline.tcl flow/
 outline_box = $(shell $(PYTHON) -c "import json; print(' '.join(str(v) for v in json.load(open('$(OUTLINE).json'))['$(1)']))")
 
 # layout in the flow scripts, one content stamp for each step that a script of flow/ shapes
@@ -110,7 +113,7 @@ $(STAMPS)/place.sha: $(STAMPS)/global_place.done
 $(eval $(call stage,place,$(RESULTS)/3_3_place_gp.odb,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done
-$(eval $(call stage,cts,$(RESULTS)/3_place.odb,,do-4_1_cts do-4_cts))
+$(eval $(call stage,cts,$(RESULTS)/3_place.odb,flow/cts_pre.tcl flow/cts_post.tcl,do-4_1_cts do-4_cts))
 $(STAMPS)/route.sha: $(STAMPS)/cts.done
 $(eval $(call stage,route,$(RESULTS)/4_cts.odb,,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(STAMPS)/final.sha: $(STAMPS)/route.done

@@ -35,6 +35,11 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# clock tree, with the timing repair after it
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+
 # every stage keeps its database
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 export SKIP_REPORT_METRICS = 1

@@ -13,6 +13,7 @@ estimate_parasitics -placement
 set report $::env(FLOW_TIMING_REPORT)
 report_tns -digits 1 > $report
 report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_checks -path_delay max -digits 1 -fields {fanout capacitance slew} >> $report

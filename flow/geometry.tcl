@@ -16,6 +16,8 @@ set lane_channel 24.0
 set decoder_channel 40.0
 set queue_channel 18.0
 set south_band 20.0
+# stacked macros keep a gap, or the router cannot reach the corner pin beside the next macro's obstruction
+set stack_gap 1.0
 
 # west band
 lassign [master_size fakeram_256x64] blob_w blob_h
@@ -23,7 +25,7 @@ set column_a $core_x0
 set column_b [expr { $column_a + $blob_w + $pair_channel }]
 set column_c [expr { $column_b + $blob_w }]
 set west_band_x1 [expr { $column_c + $blob_w }]
-set west_band_y0 [expr { $core_y1 - 3 * $blob_h }]
+set west_band_y0 [expr { $core_y1 - 3 * $blob_h - 2 * $stack_gap }]
 
 # centre
 lassign [master_size fakeram7_128x64] table_w table_h

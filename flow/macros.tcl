@@ -55,22 +55,22 @@ proc keep_pin_access {inst} {
 # west band: camera buffers in three columns, the first two facing a shared channel
 set blob_master fakeram_256x64
 foreach {camera row} {0 1 1 2 2 3} {
-  set y [expr { $core_y1 - $row * $blob_h }]
+  set y [expr { $core_y1 - $row * $blob_h - ($row - 1) * $stack_gap }]
   put [memory u_blob_mem_c${camera}_b0 $blob_master] $column_a $y MY
   put [memory u_blob_mem_c${camera}_b1 $blob_master] $column_b $y R0
 }
 foreach {bank row} {0 2 1 3} {
-  put [memory u_blob_mem_c3_b$bank $blob_master] $column_c [expr { $core_y1 - $row * $blob_h }] MY
+  put [memory u_blob_mem_c3_b$bank $blob_master] $column_c [expr { $core_y1 - $row * $blob_h - ($row - 1) * $stack_gap }] MY
 }
 
 # centre: track tables face the association lanes, histories face the decoder between them
 set table_master fakeram7_128x64
 set history_master fakeram7_256x32
 for {set camera 0} {$camera < 4} {incr camera} {
-  put [memory u_track_mem_c$camera $table_master] $table_x [expr { $centre_y0 + (3 - $camera) * $table_h }] R0
+  put [memory u_track_mem_c$camera $table_master] $table_x [expr { $centre_y0 + (3 - $camera) * ($table_h + $stack_gap) }] R0
 }
 foreach {camera x orient row} [list 0 $history_left MY 1 1 $history_left MY 0 2 $history_right R0 1 3 $history_right R0 0] {
-  put [memory u_hist_mem_c$camera $history_master] $x [expr { $centre_y0 + $row * $history_h }] $orient
+  put [memory u_hist_mem_c$camera $history_master] $x [expr { $centre_y0 + $row * ($history_h + $stack_gap) }] $orient
 }
 
 # north band: queue in the north-east corner facing west, model copies flush north between lanes

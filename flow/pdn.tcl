@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set strap_pitch [dict get $::outline strap_pitch]
 set strap_width [dict get $::outline strap_width]
 set strap_spacing [expr { $strap_pitch / 2.0 - $strap_width }]
-# the M9 offsets place a strap of each rail under every bump; they count from the die, pdngen from the core
+# the M9 offsets put the centre of a strap of each rail under every bump; they count from the die, pdngen from the core
 set m9_offset [expr { fmod([dict get $::outline strap_offset_vdd] - $core_x0 + $strap_pitch, $strap_pitch) }]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr { $m9_offset - $strap_width / 2.0 }]
+  -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # wider cut pitches than pdngen's own keep the stacked V6 and the V8 arrays within the deck's spacing

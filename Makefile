@@ -117,7 +117,7 @@ $(eval $(call stage,cts,$(RESULTS)/3_place.odb,flow/cts_pre.tcl flow/cts_post.tc
 $(STAMPS)/route.sha: $(STAMPS)/cts.done
 $(eval $(call stage,route,$(RESULTS)/4_cts.odb,,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(STAMPS)/final.sha: $(STAMPS)/route.done
-$(eval $(call stage,final,$(RESULTS)/5_route.odb,,do-finish))
+$(eval $(call stage,final,$(RESULTS)/5_route.odb,flow/final_pre.tcl,do-finish))
 
 floorplan: $(STAMPS)/pdn.done
 place: $(STAMPS)/place.done

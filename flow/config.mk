@@ -40,6 +40,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
+
 # every stage keeps its database
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 export SKIP_REPORT_METRICS = 1

@@ -85,7 +85,7 @@ define stage
 $(STAMPS)/$(1).sha: STAMP_FILES = $(2) $(3) $(ORFS_FILES)
 $(STAMPS)/$(1).sha: STAMP_WORDS = $(ORFS_WORDS)
 $(STAMPS)/$(1).done: $(STAMPS)/$(1).sha
-	$(ORFS) $(4)
+	$$(ORFS) $(4)
 	cp $$< $$@
 endef
 

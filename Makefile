@@ -31,7 +31,7 @@ NO_SCAN_TWIN = DFFHQx4* DFFLQ* DFFASRHQN* SDFL*
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) SDFH* DHL* DLL*
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* $(NO_SCAN_TWIN)
 
-.PHONY: all synth floorplan place cts route final picture views timing ci-flow placed-def clean FORCE
+.PHONY: all synth floorplan place cts route final picture timing freeze-outline ci-flow placed-def clean FORCE
 all: place
 
 # content stamps: a stage runs again only when the bytes of its inputs change
@@ -62,7 +62,7 @@ synth: $(STAMPS)/synth.done
 
 # the outline is computed from each synthesis until it is frozen into flow/
 OUTLINE = $(if $(wildcard flow/outline.json),flow,$(SYNTH_DIR))/outline
-.PHONY: freeze-outline
+
 freeze-outline: $(STAMPS)/synth.done
 	cp $(SYNTH_DIR)/outline.json $(SYNTH_DIR)/outline.tcl flow/
 outline_box = $(shell $(PYTHON) -c "import json; print(' '.join(str(v) for v in json.load(open('$(OUTLINE).json'))['$(1)']))")

@@ -6,7 +6,7 @@ read_db $::env(FLOW_DATABASE)
 set block [ord::get_db_block]
 set failures {}
 
-# constraints: every query matches something, and check_setup finds no gap
+# queries that match nothing
 set ::unmatched {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query unchecked_$query

@@ -2,7 +2,7 @@ read_db $::env(FLOW_DATABASE)
 set block [ord::get_db_block]
 set failures {}
 
-# macros: inside the core, on the manufacturing grid, unrotated or mirrored, and legally placed with the cells
+# macros
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
@@ -26,7 +26,7 @@ if { [catch { check_placement -verbose -report_file_name [file join $::env(FLOW_
   lappend failures "check_placement: $message"
 }
 
-# supplies: every supply pin on its net, and each net's grid connected
+# supplies
 set loose 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

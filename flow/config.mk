@@ -4,7 +4,7 @@ export DESIGN_NAME = maputo_cta
 export DESIGN_NICKNAME = maputo_cta
 export PLATFORM = asap7
 
-# netlist and constraints come from the project's own synthesis
+# synthesized netlist and constraints
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
 
@@ -26,7 +26,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
-# signals stay on M1 to M7 under the M8 and M9 supply mesh
+# routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -35,7 +35,7 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# clock tree, with the timing repair after it
+# clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
@@ -43,6 +43,6 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
 
-# every stage keeps its database
+# databases of every stage
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 export SKIP_REPORT_METRICS = 1

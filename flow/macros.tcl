@@ -22,7 +22,6 @@ proc memory {wrapper master} {
   return $inst
 }
 
-# every pin edge lies on the west side of an unmirrored macro, so MY turns it east
 # place_macro puts the pins on M4 tracks by rounding y to the nearest track, which can push a macro out of the core, so
 # y is rounded down first
 proc put {inst x y orient} {
@@ -52,7 +51,7 @@ proc keep_pin_access {inst} {
   $blockage setSoft
 }
 
-# west band: camera buffers in three columns, the first two facing a shared channel
+# west band
 set blob_master fakeram_256x64
 foreach {camera row} {0 1 1 2 2 3} {
   set y [expr { $core_y1 - $row * $blob_h - ($row - 1) * $stack_gap }]
@@ -63,7 +62,7 @@ foreach {bank row} {0 2 1 3} {
   put [memory u_blob_mem_c3_b$bank $blob_master] $column_c [expr { $core_y1 - $row * $blob_h - ($row - 1) * $stack_gap }] MY
 }
 
-# centre: track tables face the association lanes, histories face the decoder between them
+# centre
 set table_master fakeram7_128x64
 set history_master fakeram7_256x32
 for {set camera 0} {$camera < 4} {incr camera} {
@@ -73,7 +72,7 @@ foreach {camera x orient row} [list 0 $history_left MY 1 1 $history_left MY 0 2 
   put [memory u_hist_mem_c$camera $history_master] $x [expr { $centre_y0 + $row * ($history_h + $stack_gap) }] $orient
 }
 
-# north band: queue in the north-east corner facing west, model copies flush north between lanes
+# north band
 put [memory u_queue_mem fakeram7_64x256] $queue_x $queue_y R0
 
 set models [lsort -dictionary [lsearch -all -inline [dict keys $::memories] u_model_mem_l*]]

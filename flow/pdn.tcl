@@ -7,7 +7,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, M5 straps over cells and macros, and the M8/M9 mesh that the bumps feed
+# rails, M5 straps and the M8/M9 mesh
 set strap_pitch [dict get $::outline strap_pitch]
 set strap_width [dict get $::outline strap_width]
 set strap_spacing [expr { $strap_pitch / 2.0 - $strap_width }]
@@ -27,6 +27,6 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# the core's M5 straps run over every macro and pick up its M4 supply pins
+# M5 straps over the macros' M4 supply pins
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid memories -layers {M4 M5}

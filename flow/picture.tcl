@@ -3,7 +3,7 @@ foreach lef $::env(FLOW_LEFS) {
 }
 read_def $::env(FLOW_DEF)
 
-# cells, macros, pins and signal wires, without the supply mesh and the physical cells
+# without the supply mesh and physical cells
 save_image -resolution $::env(FLOW_RESOLUTION) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

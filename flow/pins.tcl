@@ -18,7 +18,7 @@ proc span {centre width low high} {
 set edge_low [expr { $die_x0 + 2.0 }]
 set edge_high [expr { $die_x1 - 2.0 }]
 
-# north: poses over the queue channel, results over the lanes with ready in the middle
+# north edge: poses over the queue channel, results over the lanes
 set pose_pins [list dsp_pose_valid dsp_pose_ready {*}[bus dsp_pose_data 256]]
 set pose_centre [expr { $queue_x - $queue_channel / 2.0 }]
 set_io_pin_constraint -pin_names $pose_pins -region top:[span $pose_centre 30.0 $edge_low $edge_high]
@@ -30,13 +30,13 @@ set result_centre [expr { ($lanes_x0 + $lanes_x1) / 2.0 }]
 set_io_pin_constraint -pin_names $result_pins -region top:[span $result_centre 48.0 $edge_low $edge_high]
 set_io_pin_constraint -pin_names $result_pins -group -order
 
-# west: blob stream beside the shared channel of the buffer columns
+# west edge: blob stream
 set blob_pins [list blob_valid blob_ready {*}[bus blob_camera 2] {*}[bus blob_data 64]]
 set blob_centre [expr { ($west_band_y0 + $core_y1) / 2.0 }]
 set_io_pin_constraint -pin_names $blob_pins -region left:[span $blob_centre 40.0 $edge_low [expr { $die_y1 - 2.0 }]]
 set_io_pin_constraint -pin_names $blob_pins -group -order
 
-# south: clocks and resets in the middle, bist to the west of them, axi to the east
+# south edge: clocks, resets, bist and axi
 set south_centre [expr { ($die_x0 + $die_x1) / 2.0 }]
 set_io_pin_constraint -pin_names {clk aclk rst_n aresetn} -region bottom:[span $south_centre 4.0 $edge_low $edge_high]
 set_io_pin_constraint -pin_names {bist_mode bist_done bist_fail} -region bottom:[span [expr { $south_centre - 12.0 }] 6.0 $edge_low $edge_high]
@@ -47,7 +47,7 @@ foreach port [get_ports s_axi_*] {
 lappend axi_pins irq
 set_io_pin_constraint -pin_names $axi_pins -region bottom:[format "%.3f-%.3f" [expr { $south_centre + 8.0 }] [expr { $edge_high - 8.0 }]]
 
-# scan: one chain per vertical strip of the die, so each chain starts and ends below its strip
+# scan pins below their chain's strip of the die
 set chains 16
 set strip [expr { ($die_x1 - $die_x0) / $chains }]
 for {set chain 0} {$chain < $chains} {incr chain} {

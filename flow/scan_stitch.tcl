@@ -41,7 +41,7 @@ proc new_cell {master name x y} {
   return $inst
 }
 
-# the tie cells and buffers that held scan_out low go once nothing reads them
+# tie cells and buffers left without readers
 proc remove_unread {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -65,7 +65,7 @@ proc remove_unread {inst} {
   }
 }
 
-# the clock port at the root of a register's tree, through buffers, inverters and clock gates
+# clock port behind a register
 proc clock_root {net} {
   if { [info exists ::clock_roots($net)] } {
     return $::clock_roots($net)
@@ -90,12 +90,12 @@ proc clock_root {net} {
   return $root
 }
 
-# a chain must not end on the first stage of a synchronizer
+# synchronizer first stages
 proc first_stage {inst} {
   regexp {(^|\.)first_stage(\\\[[0-9]+\\\])?(\$|$)} [$inst getName]
 }
 
-# scan flip-flops with their place and clock
+# scan flip-flops
 set registers {}
 foreach inst [$::scan_block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } continue
@@ -110,7 +110,7 @@ if { $total < $chains } {
   utl::error FLW 703 "only $total scan flip-flops"
 }
 
-# chains: equal shares of the registers sorted by x, each a loop up its strip and back down
+# chains by location, each up its strip and back down
 set registers [lsort -integer -index 1 $registers]
 set report {}
 set start 0
@@ -143,7 +143,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach entry $order {
     lassign $entry inst x y clock
     if { $previous_clock ne "" && $clock ne $previous_clock } {
-      # the latch holds the last bit of the launching tree through its high phase
+      # lockup latch on the launching clock
       set launcher [lindex $order [expr { [lsearch -exact -index 0 $order $inst] - 1 }] 0]
       set lockup [new_cell $lockup_master "scan_lockup_$chain" {*}[centre $launcher]]
       [$lockup findITerm D] connect $previous
@@ -155,7 +155,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_clock $clock
   }
 
-  # scan_out shows the chain only in scan mode
+  # scan_out gated by scan_mode
   set out_net [port_net "scan_out\[$chain\]"]
   foreach iterm [$out_net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -176,7 +176,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [expr { $lockup eq "" ? "-" : [$lockup getName] }] [expr { $length % 2 ? "inverting" : "non-inverting" }]]
 }
 
-# lengths within 5% of each other
+# lengths within 5%
 set lengths [lmap row $report { lindex $row 1 }]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
@@ -184,7 +184,7 @@ if { $longest > 1.05 * $shortest } {
   utl::error FLW 705 "chain lengths run from $shortest to $longest"
 }
 
-# scan_en reaches every scan and clock-gate enable through a buffer tree placed by location
+# scan_en buffer tree
 set enable [port_net scan_en]
 set loads {}
 foreach iterm [$enable getITerms] {
@@ -237,7 +237,7 @@ foreach item $loads {
 }
 global_connect
 
-# chain report for the pin map
+# chain report
 set file [open $::env(FLOW_SCAN_REPORT) w]
 puts $file "chain\tlength\tfirst\tlast\tlockup\tparity"
 foreach row $report {

@@ -1,6 +1,6 @@
 read_db $::env(FLOW_DATABASE)
 
-# taps, fill and decap cells hold no logic
+# no physical cells
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-PROJ_LANES ?= 2
+PROJ_LANES ?= 1
 THREADS = 8
 PYTHON ?= python3
 BUILD ?= build/flow

@@ -1,0 +1,94 @@
+# the project's own checks of what sign-off does not measure, and the scan and BIST pin map
+.PHONY: scan-sim xcheck xcheck-rtl xcheck-synth bist-paths vt-share pin-map scripts-cases \
+  scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case
+
+SCRIPTS_DIR = build/scripts
+SCRIPTS_THREADS = 3
+SIMULATE ?= tools/simulate.sh
+MACRO_MODELS = $(sort $(wildcard sim/macros/*.sv))
+RTL_CELL_MODELS = $(sort $(wildcard sim/cells/*.sv))
+CELL_MODELS = $(SCRIPTS_DIR)/cells/asap7_cells.v
+LEF_OPTIONS = $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS))
+
+# eight blob buffers, four track tables, four histories, the queue and a model copy a lane
+MACRO_COUNT = $(shell expr 17 + $(PROJ_LANES))
+SLVT_MAX_PCT = 35
+
+# the final netlist and DEF once the flow has written them, else the placed ones
+FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_DEF = $(RESULTS)/6_final.def
+PLACED_NETLIST = $(SCRIPTS_DIR)/placed.v
+LAYOUT_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
+LAYOUT_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
+
+$(PLACED_NETLIST): private THREADS = $(SCRIPTS_THREADS)
+$(PLACED_NETLIST): $(STAMPS)/place.done flow/write_netlist.tcl
+	mkdir -p $(dir $@)
+	FLOW_DATABASE=$(RESULTS)/3_place.odb FLOW_NETLIST=$@ $(LAYOUT_SHELL) flow/write_netlist.tcl > $@.log 2>&1 \
+	  || (tail $@.log; exit 1)
+
+# run-time copy of the kit's cell models, one set for each threshold flavour
+$(CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --kit-dir $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+# scan shift through every chain, both clocks at the shift period
+scan-sim: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	$(PYTHON) scripts/scan_shift.py --netlist $(LAYOUT_NETLIST) --chains $(CHAIN_REPORT) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/scan_shift \
+	  --threads $(SCRIPTS_THREADS)
+
+# no control output unknown after reset, in four states from an unknown start
+xcheck: xcheck-rtl xcheck-synth
+
+xcheck-rtl:
+	$(PYTHON) scripts/xcheck.py --label rtl --files $(RTL_FILES) $(RTL_CELL_MODELS) $(MACRO_MODELS) \
+	  --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/xcheck --threads $(SCRIPTS_THREADS)
+
+xcheck-synth: $(STAMPS)/synth.done $(CELL_MODELS)
+	$(PYTHON) scripts/xcheck.py --label synth --files $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
+	  --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/xcheck --threads $(SCRIPTS_THREADS)
+
+# functional memory paths without a register stage of BIST
+bist-paths: $(LAYOUT_NETLIST)
+	$(PYTHON) scripts/bist_paths.py $(LAYOUT_NETLIST) --macros $(MACRO_COUNT) --bist-scope u_mbist $(LEF_OPTIONS)
+
+vt-share: $(LAYOUT_NETLIST)
+	$(PYTHON) scripts/vt_share.py $(LAYOUT_NETLIST) --max-slvt-pct $(SLVT_MAX_PCT)
+
+pin-map: $(LAYOUT_DEF)
+	$(PYTHON) scripts/pin_map.py --chains $(CHAIN_REPORT) --def $(LAYOUT_DEF) --output doc/pin_map.rst
+
+# each check on a small faulty input, where it must fail and name the fault
+scripts-cases: scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case
+
+CASE_LOGS = $(SCRIPTS_DIR)/cases
+
+scan-sim-case: $(CELL_MODELS)
+	scripts/expect_failure.sh $(CASE_LOGS)/scan_shift.log "CHAIN 2 FAIL" "reads as length 2" \
+	  "CHAIN 9 FAIL" "stream of scan_in[10]" "CHAIN 10 FAIL" "CHAIN 12 FAIL" "length 3, non-inverting" \
+	  "CHAIN 5 PASS" "12 of 16 chains passed" -- \
+	  $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift_faults/maputo_cta.sv \
+	  --chains tests/cases/scan_shift_faults/chains.tsv --models $(CELL_MODELS) --simulator "$(SIMULATE)" \
+	  --work $(CASE_LOGS)/scan_shift --threads 1
+
+xcheck-case:
+	scripts/expect_failure.sh $(CASE_LOGS)/xcheck.log "XCHECK FAIL irq unknown" \
+	  "XCHECK FAIL dsp_result_data while dsp_result_valid unknown" -- \
+	  $(PYTHON) scripts/xcheck.py --label unreset --files tests/cases/xcheck_unreset/maputo_cta.sv \
+	  --simulator "$(SIMULATE)" --work $(CASE_LOGS)/xcheck --threads 1
+
+bist-paths-case:
+	scripts/expect_failure.sh $(CASE_LOGS)/bist_paths.log "PASS u_good_mem.u_macro" \
+	  "FAIL u_staged_mem.u_macro (fakeram7_256x32): register u_staged_mem.address_stage" \
+	  "register u_staged_mem.read_stage stands between u_unit.staged_data and rd_out[0]" \
+	  "FAIL u_bare_mem.u_macro (fakeram7_256x32): no bist_mode multiplexer" -- \
+	  $(PYTHON) scripts/bist_paths.py tests/cases/bist_paths_staged.v --macros 3 --bist-scope u_mbist $(LEF_OPTIONS)
+
+vt-share-case:
+	scripts/expect_failure.sh $(CASE_LOGS)/vt_share.log "FAIL slvt_share: 40.0% of 5 cells" -- \
+	  $(PYTHON) scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v --max-slvt-pct $(SLVT_MAX_PCT)
+
+pin-map-case:
+	scripts/expect_failure.sh $(CASE_LOGS)/pin_map.log "pins without a location in the DEF: scan_out[7]" -- \
+	  $(PYTHON) scripts/pin_map.py --chains tests/cases/pin_map_missing_pin/chains.tsv \
+	  --def tests/cases/pin_map_missing_pin/layout.def --output $(CASE_LOGS)/pin_map.rst

@@ -169,3 +169,4 @@ print-%:
 
 clean:
 	rm -rf $(BUILD)
+include scripts/scripts.mk

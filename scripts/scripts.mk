@@ -1,5 +1,5 @@
 # the project's own checks of what sign-off does not measure, and the scan and BIST pin map
-.PHONY: scan-sim xcheck xcheck-rtl xcheck-synth bist-paths vt-share pin-map scripts-cases \
+.PHONY: scan-sim xcheck xcheck-rtl xcheck-synth xcheck-layout bist-paths vt-share pin-map scripts-cases \
   scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case
 
 SCRIPTS_DIR = build/scripts
@@ -46,6 +46,10 @@ xcheck-rtl:
 
 xcheck-synth: $(STAMPS)/synth.done $(CELL_MODELS)
 	$(PYTHON) scripts/xcheck.py --label synth --files $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
+	  --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/xcheck --threads $(SCRIPTS_THREADS)
+
+xcheck-layout: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	$(PYTHON) scripts/xcheck.py --label layout --files $(LAYOUT_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
 	  --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/xcheck --threads $(SCRIPTS_THREADS)
 
 # functional memory paths without a register stage of BIST

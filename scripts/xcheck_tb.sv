@@ -320,8 +320,9 @@ module xcheck_tb;
       listed = {listed, ", ", names[index]};
     end
     if (failed == 0) begin
-      $display("XCHECK PASS %s and scan_out[15:0] known in every cycle from %0d to %0d after release, data buses while valid; %0d result beats",
-               listed, CHECK_FROM_CYCLES, cycle, beats);
+      $display("XCHECK PASS %s and scan_out[15:0] known in every cycle from %0d to %0d after release, %s; %0d result beats",
+               listed, CHECK_FROM_CYCLES, cycle,
+               "dsp_result_data, s_axi_rdata, s_axi_rresp and s_axi_bresp while their valid is high", beats);
     end else begin
       $display("XCHECK FAIL %0d outputs unknown after release", failed);
     end

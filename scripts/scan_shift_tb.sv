@@ -55,7 +55,7 @@ module scan_shift_tb;
   int    cycles;
   real   period_ns;
 
-  // shift mode: both clocks at the shift period with aligned rising edges
+  // both clocks at the shift period, rising edges aligned
   initial begin
     clk = 1'b0;
     aclk = 1'b0;
@@ -206,7 +206,7 @@ module scan_shift_tb;
     scan_en = 1'b1;
     scan_in = '0;
 
-    // inputs change on falling edges; the output of the last rising edge is read first
+    // inputs change on falling edges, after the output of the last rising edge is read
     for (int index = 0; index < cycles; index++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin

@@ -2,10 +2,13 @@ include = ["signoff/maputo_cta.limits.toml", "signoff/maputo_cta.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/maputo_cta.v"
-def = "build/flow/results/asap7/maputo_cta/base/6_final.def"
-gds = "build/flow/results/asap7/maputo_cta/base/6_final.gds"
+synth = "$flow/synth/maputo_cta.v"
+def = "$flow/results/asap7/maputo_cta/base/6_final.def"
+gds = "$flow/results/asap7/maputo_cta/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,3 +1,4 @@
+from collections import Counter
 from dataclasses import dataclass, field
 
 CAMERAS = 4
@@ -324,6 +325,7 @@ class CtaModel:
 
     def __init__(self, lanes=2, bist_mode=0):
         self.lanes = lanes
+        self.saturations = Counter()
         self.core_reset(bist_mode)
 
     # resets
@@ -520,6 +522,9 @@ class CtaModel:
                 mx, my = row.measured()
                 row.vx = sat_signed(bx - mx, 9)
                 row.vy = sat_signed(by - my, 9)
+                for rate, step in ((row.vx, bx - mx), (row.vy, by - my)):
+                    if rate != step:
+                        self.saturations["velocity up" if step > 0 else "velocity down"] += 1
                 row.px = wrap15(bx + row.vx)
                 row.py = wrap15(by + row.vy)
                 row.matched = 1
@@ -611,6 +616,11 @@ class CtaModel:
                 score.inlier = squared <= self.inlier_thresh
                 score.ru = sat_signed(ru, 16)
                 score.rv = sat_signed(rv, 16)
+                for residual, reported in ((ru, score.ru), (rv, score.rv)):
+                    if abs(residual) > 4095:
+                        self.saturations["squared residual"] += 1
+                    if score.inlier and reported != residual:
+                        self.saturations["reported residual"] += 1
             results.append(score)
         return results
 

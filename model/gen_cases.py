@@ -576,6 +576,21 @@ def case_limits(directory):
         stream(case, scene, codes, [0], step, start + step, junk=True, overlap=True)
     case.wait_scores()
     settle(case, [0], start + 13)
+
+    case.comment("the largest inlier bound: every candidate is an inlier once its residual saturates")
+    case.reg(ADDR_INLIER_THRESH, 0x1FFFFFF)
+    before = case.model.saturations.copy()
+    for shift_mm in (400.0, 2400.0):
+        tag += 1
+        word = pose_word(placement, 13, 0, start + 13, tag, refine=1, ignored=rng.getrandbits(16),
+                         shift_mm=(shift_mm, 0.0, 0.0))
+        result = case.pose(word, "pose %d mm off" % shift_mm)
+        expect(result["inliers"] > 0, "limits: far pose without inliers")
+    saturated = case.model.saturations - before
+    expect(saturated["squared residual"] > 0 and saturated["reported residual"] > 0, "limits: no residual saturated")
+    case.wait_scores()
+    case.reg(ADDR_INLIER_THRESH, 2304)
+
     for camera in range(4):
         case.chk(ADDR_FRAME + 4 * camera)
     case.chk(ADDR_EVENTS)
@@ -660,7 +675,8 @@ def case_position(directory):
     first = Controller(0, 48, 60, rng)
     speed_mm = 12 * 300 / 500
     placement = Placement(first, (0.9, 0.1, 0.3, -0.2), (-140, 10, 300), (speed_mm, 0.0, 0.0))
-    scene = Scene(rng, cameras, [[placement], [], [], []], 16, noise_px=0.0)
+    returning = Placement(first, (0.9, 0.1, 0.3, -0.2), (140, 10, 300), (-speed_mm, 0.0, 0.0))
+    scene = Scene(rng, cameras, [[placement], [returning], [], []], 16, noise_px=0.0)
     scene.exact = True
     start = 0x0040
     codes = make_codebook(list(range(48)), start % 32, rng, length=11, weight=6, prefix="11")
@@ -672,9 +688,9 @@ def case_position(directory):
         tag += 1
         return case.pose(pose_word(placement, step, 0, start + frame_step, tag, refine), note)
 
-    case.comment("controller moving 12 pixels a frame")
+    case.comment("controller moving 12 pixels a frame, the other way in camera 1")
     for step in range(14):
-        stream(case, scene, codes, [0], step, start + step)
+        stream(case, scene, codes, [0, 1], step, start + step)
         if step >= 11:
             case.wait_obs(0, start + step)
             result = score(step, step, "perfect pose")
@@ -683,6 +699,20 @@ def case_position(directory):
             result = score(step + 1, step, "pose of the next frame, where the prediction points")
             expect(result["inliers"] == 0, "position: predicted positions match")
             case.wait_scores()
+
+    # the controller jumps 8 pixels further along its motion, so the velocity
+    # of a track lit in both frames exceeds 16 pixels and saturates; a track
+    # dark in the next frame finds its blob two frames on only because the
+    # saturated velocity predicts it within the gate
+    case.comment("a jump of 8 pixels that saturates the velocity both ways")
+    before = case.model.saturations.copy()
+    for step in (14, 15, 16):
+        for camera, offset in ((0, 8), (1, -8)):
+            blobs = [(x + offset * Q4, y, led) for x, y, led in scene.blobs(camera, step, start + step, codes)]
+            case.send_frame(camera, start + step, blobs)
+    settle(case, [0, 1], start + 16)
+    saturated = case.model.saturations - before
+    expect(saturated["velocity up"] > 0 and saturated["velocity down"] > 0, "position: no velocity saturated")
     case.finish(directory)
     return case, scene
 
@@ -695,7 +725,7 @@ def case_dropped_frame(directory):
     placements = [[], [], [Placement(first, (0.3, 0.6, -0.2, 0.7), (-110, -20, 460), (0.2, 0.2, 0.0), (0.001, 0.0, 0.001)),
                            Placement(second, (0.8, -0.4, 0.1, 0.3), (120, 30, 480), (-0.2, 0.0, 0.1), (0.0, 0.001, 0.0))],
                   []]
-    scene = Scene(rng, cameras, placements, 6, spurious=1)
+    scene = Scene(rng, cameras, placements, 6, spurious=6)
     start = 0xFFF0
     leds = list(range(48)) + list(range(64, 112))
     codes = make_codebook(leds, start % 32, rng)

@@ -46,6 +46,8 @@
       "+test=workload",
       "+test=bist",
       "+test=bist_fault +bist_corrupt=u_hist_mem_c2",
+      "+test=bist_fault +bist_corrupt=all",
+      "+test=bist_fault +bist_bridge=u_queue_mem",
       "+test=resets +part=traffic +seed=1",
       "+test=resets +part=cycles",
       "+test=backpressure +seed=2",

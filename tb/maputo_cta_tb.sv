@@ -31,7 +31,17 @@ module maputo_cta_tb;
 
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES = 4;
-  localparam int INIT_CYCLES = 128;
+  // edges after a core reset, edge 0 being the first clk edge that samples
+  // rst_n high: the data ports' ready registers load 1 at READY_EDGE, and the
+  // AXI slave's at the first aclk edge from AXI_OPEN_EDGE on
+  localparam int READY_EDGE = 133;
+  localparam int AXI_OPEN_EDGE = 134;
+  // fixed latencies of the pose path: from the edge that takes a pose to the
+  // first lane's first model read, and from a pose's last inlier decision to
+  // the edge that transfers its score beat
+  localparam int ACCEPT_TO_READ = 7;
+  localparam int DECISION_TO_SCORE = 4;
+
   localparam int ERROR_LIMIT = 20;
   localparam int AXI_TIMEOUT = 4000;
   localparam int CASE_TIMEOUT = 100000;
@@ -176,6 +186,8 @@ module maputo_cta_tb;
   bit          core_reset_acted = 1'b0;
   bit          ports_closed = 1'b0;
   bit          axi_closed = 1'b0;
+  bit          axi_opened = 1'b0;
+  real         axi_open_ns = 0.0;
   bit          axi_reset_acted = 1'b0;
   bit          axi_reset_before = 1'b0;
   logic        aresetn_sampled = 1'b0;
@@ -404,8 +416,11 @@ module maputo_cta_tb;
         high_edges++;
       end
     end
-    ports_closed = core_reset_acted && ((rst_n !== 1'b1 && low_edges >= 4) || (rst_n === 1'b1 && high_edges <= INIT_CYCLES));
-    axi_closed = core_reset_acted && ((rst_n !== 1'b1 && low_edges >= CORE_RESET_CYCLES) || (rst_n === 1'b1 && high_edges <= INIT_CYCLES));
+    ports_closed = core_reset_acted && ((rst_n !== 1'b1 && low_edges >= 4) || (rst_n === 1'b1 && high_edges <= READY_EDGE + 1));
+    if (rst_n !== 1'b1) begin
+      axi_opened = 1'b0;
+    end
+    axi_closed = core_reset_acted && ((rst_n !== 1'b1 && low_edges >= CORE_RESET_CYCLES) || (rst_n === 1'b1 && !axi_opened));
     if (rst_n !== 1'b1 && low_edges == 4) begin
       irq_enable_shadow = '0;
       irq_settle = 0;
@@ -416,6 +431,10 @@ module maputo_cta_tb;
       assert (blob_ready === 1'b0) else fail("blob_ready high while the core is in reset or initializing");
       assert (dsp_pose_ready === 1'b0) else fail("dsp_pose_ready high while the core is in reset or initializing");
       assert (dsp_result_valid === 1'b0) else fail("dsp_result_valid high while the core is in reset or initializing");
+    end
+    if (core_reset_acted && rst_n === 1'b1 && high_edges == READY_EDGE + 2) begin
+      assert (blob_ready === 1'b1 && dsp_pose_ready === 1'b1)
+        else fail($sformatf("blob_ready or dsp_pose_ready not high in the cycle after edge %0d of the release", READY_EDGE));
     end
 
     // result port
@@ -491,6 +510,10 @@ module maputo_cta_tb;
         if (axi_closed) begin
           assert (s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0)
             else fail("the AXI slave is ready while the core is in reset or initializing");
+        end
+        if (rst_n === 1'b1 && !axi_opened && high_edges > AXI_OPEN_EDGE) begin
+          axi_opened = 1'b1;
+          axi_open_ns = $realtime;
         end
         if (aresetn === 1'b1 && irq_enable_shadow == 0 && irq_settle >= 8) begin
           assert (irq === 1'b0) else fail("irq high with IRQ_ENABLE zero");
@@ -796,16 +819,16 @@ module maputo_cta_tb;
     s_axi_arvalid = 1'b0;
   endtask
 
+  // a read presented during the initialization pass is taken at the first
+  // aclk edge after the slave opens, and finds init_done set
   task automatic wait_init();
     logic [31:0] status;
-    int polls;
-    polls = 0;
-    do begin
-      read_register(REG_STATUS, status);
-      polls++;
-    end while (status[0] !== 1'b1 && polls < 50);
+    read_register(REG_STATUS, status);
     if (status[0] !== 1'b1) begin
-      fail("STATUS.init_done never rose after the core reset");
+      fail($sformatf("STATUS reads %h in the first access after a core reset", status));
+    end
+    if (axi_present_ns < axi_open_ns && (axi_accept_ns < axi_open_ns + 1.75 * period_ns || axi_accept_ns > axi_open_ns + 2.25 * period_ns)) begin
+      fail($sformatf("a read held through the initialization pass was taken %0.3f ns after the AXI slave opened", axi_accept_ns - axi_open_ns));
     end
   endtask
 
@@ -1179,15 +1202,12 @@ module maputo_cta_tb;
   // poses. The steady-state span is the mean score spacing over a
   // back-to-back stream of 16 poses, rounded up.
   //
-  // inlier_latency_cycles is an upper bound. A model read comes at least one
-  // cycle after the pose is taken, and a decision at least one cycle before
-  // its score leaves the output register. With N LEDs every lane makes one
-  // read, so a lone pose's latency less 2 bounds every read at every phase,
-  // and the best phase gives the tightest bound. For 48 LEDs the last read
-  // comes at least 4 * (ceil(48 / N) - 1) cycles after the first, at the
-  // specified rate of one model read every 4 cycles. The larger of the two
-  // bounds is printed. It includes the queue, the lane sum and the result
-  // port.
+  // inlier_latency_cycles is the lanes' own latency. With N LEDs every lane
+  // makes one read, lane j one cycle after lane j - 1, so at the phase that
+  // needs no slot wait the last read comes ACCEPT_TO_READ + N - 1 cycles
+  // after the pose is taken, and its score DECISION_TO_SCORE cycles after
+  // its decision. The least latency over the four phases, less those three
+  // terms, is the model read to decision latency.
   task automatic lone_pose(input logic [255:0] pose, input int phase, input int tag, output int latency);
     pose_accept_ns.delete();
     score_ns.delete();
@@ -1210,7 +1230,6 @@ module maputo_cta_tb;
     logic [31:0] status;
     logic [255:0] pose;
     int lanes;
-    int reads;
     int latency_small [4];
     int latency_full [4];
     int spacing_small;
@@ -1219,8 +1238,7 @@ module maputo_cta_tb;
     int single_span;
     int steady_span;
     int hypothesis;
-    int bound_small;
-    int bound_full;
+    int least_small;
     ready_mode = READY_HIGH;
     pose_gap_percent = 0;
     read_register(REG_STATUS, status);
@@ -1230,7 +1248,6 @@ module maputo_cta_tb;
       lanes = 1;
     end
     $display("FIGURE projection_lanes %0d", lanes);
-    reads = (48 + lanes - 1) / lanes;
     pose = case_last_pose;
     pose[207] = 1'b0;
 
@@ -1255,17 +1272,13 @@ module maputo_cta_tb;
     stream_span = cycles_between(score_ns[0], score_ns[15]);
 
     single_span = spacing_full;
-    bound_small = latency_small[0];
-    bound_full = latency_full[0];
+    least_small = latency_small[0];
     for (int phase = 0; phase < 4; phase++) begin
       if (latency_full[phase] - latency_small[phase] + spacing_small > single_span) begin
         single_span = latency_full[phase] - latency_small[phase] + spacing_small;
       end
-      bound_small = latency_small[phase] < bound_small ? latency_small[phase] : bound_small;
-      bound_full = latency_full[phase] < bound_full ? latency_full[phase] : bound_full;
+      least_small = latency_small[phase] < least_small ? latency_small[phase] : least_small;
     end
-    bound_small = bound_small - 2;
-    bound_full = bound_full - 2 - 4 * (reads - 1);
     steady_span = (stream_span + 14) / 15;
     hypothesis = single_span > steady_span ? single_span : steady_span;
     $display("lone pose latency at %0d LEDs %0d %0d %0d %0d and at 48 LEDs %0d %0d %0d %0d cycles by phase",
@@ -1274,7 +1287,7 @@ module maputo_cta_tb;
     $display("score spacing of two poses %0d at %0d LEDs and %0d at 48; stream of 16 over %0d cycles",
              spacing_small, lanes, spacing_full, stream_span);
     $display("FIGURE hypothesis_cycles %0d", hypothesis);
-    $display("FIGURE inlier_latency_cycles %0d", bound_small > bound_full ? bound_small : bound_full);
+    $display("FIGURE inlier_latency_cycles %0d", least_small - ACCEPT_TO_READ - (lanes - 1) - DECISION_TO_SCORE);
   endtask
 
   // runs
@@ -1331,9 +1344,34 @@ module maputo_cta_tb;
     return -1;
   endfunction
 
-  task automatic run_bist();
-    string corrupt;
+  // BIST_FAIL bits of the macros that a fault plusarg names: a comma list of
+  // wrapper instances, or all
+  task automatic add_faulty_macros(input string plusarg, input int macros, inout logic [31:0] expected);
+    string list;
+    string names [$];
     int index;
+    if (!$value$plusargs({plusarg, "=%s"}, list)) begin
+      return;
+    end
+    split_list(list, names);
+    if (names.size() == 0) begin
+      fail($sformatf("+%s names no memory", plusarg));
+    end
+    foreach (names[item]) begin
+      if (names[item] == "all") begin
+        expected |= (32'(1) << macros) - 1;
+        continue;
+      end
+      index = bist_index(names[item]);
+      if (index < 0) begin
+        fail($sformatf("+%s=%s names no memory", plusarg, names[item]));
+      end else if (index < macros) begin
+        expected[index] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic run_bist();
     logic [31:0] expected;
     logic [31:0] status;
     logic [31:0] value;
@@ -1343,18 +1381,10 @@ module maputo_cta_tb;
     logic [1:0] response;
     bit answered;
     expected = '0;
-    if ($value$plusargs("bist_corrupt=%s", corrupt)) begin
-      index = bist_index(corrupt);
-      if (index < 0) begin
-        fail($sformatf("+bist_corrupt=%s names no memory", corrupt));
-      end
-    end else begin
-      index = -1;
-    end
     read_register(REG_STATUS, status);
-    if (index >= 0 && index < 17 + int'(status[5:4])) begin
-      expected[index] = 1'b1;
-    end
+    add_faulty_macros("bist_corrupt", 17 + int'(status[5:4]), expected);
+    add_faulty_macros("bist_bridge", 17 + int'(status[5:4]), expected);
+    $display("BIST_FAIL expected %h", expected);
     check_register(REG_BIST_FAIL, '0, '1);
     write_register(REG_IRQ_ENABLE, 32'h100);
 
@@ -1952,12 +1982,78 @@ module maputo_cta_tb;
     end
   endtask
 
+  // two writes, the second presented while the first waits for its response,
+  // so that the slave takes them at its full rate
+  task automatic write_pair(input logic [11:0] first_address, input logic [31:0] first_data,
+                            input logic [11:0] second_address, input logic [31:0] second_data);
+    int presented;
+    bit aw_done;
+    bit w_done;
+    int responses;
+    int waited;
+    axi_acquire();
+    s_axi_awaddr = first_address;
+    s_axi_wdata = first_data;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    presented = 1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    responses = 0;
+    waited = 0;
+    while (responses < 2 && waited < AXI_TIMEOUT) begin
+      @(posedge aclk);
+      aw_done = aw_done || (s_axi_awvalid && s_axi_awready === 1'b1);
+      w_done = w_done || (s_axi_wvalid && s_axi_wready === 1'b1);
+      if (s_axi_bvalid === 1'b1) begin
+        responses++;
+        if (s_axi_bresp !== OKAY) begin
+          fail($sformatf("write %0d of a pair answered %b", responses, s_axi_bresp));
+        end
+      end
+      next_drive_point();
+      s_axi_awvalid = s_axi_awvalid && !aw_done;
+      s_axi_wvalid = s_axi_wvalid && !w_done;
+      if (aw_done && w_done && presented == 1) begin
+        s_axi_awaddr = second_address;
+        s_axi_wdata = second_data;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        presented = 2;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+      end
+      waited++;
+    end
+    axi_release();
+    if (responses < 2) begin
+      fail("a pair of writes was not answered twice");
+    end
+  endtask
+
+  // a model write, whose answer waits for the model writer, followed at full
+  // rate by a register write that must land
+  task automatic model_write_then_gate();
+    logic [31:0] value;
+    for (int phase = 0; phase < 8; phase++) begin
+      value = 32'(random_range(1, 32'h01ff_ffff));
+      repeat (phase) begin
+        @(posedge aclk);
+      end
+      write_pair(REG_MODEL_WRITE, 32'(random_range(0, 127)), REG_GATE, value);
+      check_register(REG_GATE, value, '1);
+    end
+  endtask
+
   task automatic run_backpressure(input string name);
     axi_random_delays = 1'b1;
     check_access_types();
     repeat (4) begin
       write_and_read_together();
     end
+    model_write_then_gate();
     reset_both();
     blob_gap_percent = 40;
     pose_gap_percent = 40;

@@ -4,6 +4,13 @@ module hyp_queue_tb;
 
   localparam int POSE_COUNT = 240;
 
+  // a pose taken into an empty queue, with the lanes idle and room in the
+  // result port, reaches lane 0's first model read ACCEPT_TO_READ cycles
+  // after the edge that takes it when no slot wait is needed; the lane reads
+  // START_TO_READ cycles after pose_start, as the lane's bench checks
+  localparam int ACCEPT_TO_READ = 7;
+  localparam int START_TO_READ = 2;
+
   logic clk = 1'b0;
 
   always #0.625 clk = ~clk;
@@ -77,6 +84,13 @@ module hyp_queue_tb;
   logic [6:0]   count_held0;
   logic [6:0]   count_held1;
   logic [4:0]   rows_held;
+  int           accept_to_read;
+  bit           lone_watch;
+  bit           lone_pending;
+  int           lone_accept;
+  int           lone_start;
+  int           lone_checked;
+  int           lone_unwaited;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -96,6 +110,28 @@ module hyp_queue_tb;
       end
       sent.push_back(dsp_pose_data);
       accepted++;
+      if (lone_watch && queue_empty && lanes_ready && result_room) begin
+        lone_accept = cycle;
+        lone_start = cycle + accept_to_read - START_TO_READ;
+        while (2'(int'(slot) + lone_start - cycle) != 2'd3) begin
+          lone_start++;
+        end
+        if (lone_start == cycle + accept_to_read - START_TO_READ) begin
+          lone_unwaited++;
+        end
+        lone_pending = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pose_start && lone_pending) begin
+      lone_pending = 1'b0;
+      lone_checked++;
+      if (cycle != lone_start) begin
+        $display("ERROR: a lone pose started %0d cycles after it was taken, expected %0d", cycle - lone_accept, lone_start - lone_accept);
+        errors++;
+      end
     end
   end
 
@@ -250,6 +286,12 @@ module hyp_queue_tb;
     check_pose = 1'b0;
     gap_chance = 0;
     gap_left = 0;
+    accept_to_read = ACCEPT_TO_READ;
+    void'($value$plusargs("accept_to_read=%d", accept_to_read));
+    lone_watch = 1'b0;
+    lone_pending = 1'b0;
+    lone_checked = 0;
+    lone_unwaited = 0;
 
     // the port stays closed through reset and the initialization pass
     repeat (4) @(negedge clk);
@@ -317,6 +359,23 @@ module hyp_queue_tb;
     result_rows_free = 5'd13;
     result_room = 1'b1;
 
+    // lone poses at every slot phase
+    lone_watch = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      repeat (k) @(negedge clk);
+      offer(random_pose());
+      wait_sent();
+      while (!queue_empty || sent.size() > 0) begin
+        @(negedge clk);
+      end
+      repeat (8) @(negedge clk);
+    end
+    lone_watch = 1'b0;
+    if (lone_checked != 8 || lone_pending || lone_unwaited == 0) begin
+      $display("ERROR: %0d of 8 lone poses checked, %0d without a slot wait", lone_checked, lone_unwaited);
+      errors++;
+    end
+
     // reset in mid-traffic drops the queued poses
     force lanes_ready = 1'b0;
     for (int k = 0; k < 10; k++) begin
@@ -327,7 +386,7 @@ module hyp_queue_tb;
     reset_block();
     release lanes_ready;
     repeat (40) @(negedge clk);
-    if (!queue_empty || started_count != 465) begin
+    if (!queue_empty || started_count != 473) begin
       $display("ERROR: poses survived the reset (%0d started)", started_count);
       errors++;
     end
@@ -338,7 +397,8 @@ module hyp_queue_tb;
     end
     repeat (10) @(negedge clk);
 
-    $display("poses taken %0d, started %0d, cycles with ready low %0d", accepted, started_count, ready_low);
+    $display("poses taken %0d, started %0d, cycles with ready low %0d, lone poses started %0d cycles after acceptance",
+             accepted, started_count, ready_low, accept_to_read - START_TO_READ);
     if (errors == 0) begin
       $display("PASS: hyp_queue");
     end else begin

@@ -7,8 +7,10 @@ module proj_lane_tb #(
 
   localparam int POSE_COUNT = 240;
   localparam logic [63:0] INIT_WORD = {{CAMERAS{7'(NO_REF)}}, 36'd0};
+  // model read to inlier decision, and pose_start to lane j's first model
+  // read (START_TO_READ + j)
   localparam int LATENCY = 16;
-
+  localparam int START_TO_READ = 2;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -146,8 +148,18 @@ module proj_lane_tb #(
 
   assign pose_start = !rst && slot == 2'd3 && poses_waiting > 0 && &ready_for_pose;
 
+  int           first_expected [LANES];
+  int           starts_checked;
+
   always @(posedge clk) begin
     if (pose_start) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (first_expected[j] >= 0) begin
+          $display("ERROR: lane %0d made no model read for the pose before", j);
+          errors = errors + 1;
+        end
+        first_expected[j] = pose_fifo[0][POSE_COUNT +: 7] > 7'(j) ? cycle + START_TO_READ + j : -1;
+      end
       pose <= pose_fifo.pop_front();
       poses_waiting = poses_waiting - 1;
     end
@@ -163,6 +175,7 @@ module proj_lane_tb #(
   int           read_head [LANES];
   int           read_tail [LANES];
   int           worst_latency;
+  int           read_to_decision;
   int           results;
   int           candidates;
   int           clipped;
@@ -198,6 +211,14 @@ module proj_lane_tb #(
         if (m_ce[j] && !m_we[j] && slot != 2'd0) begin
           read_time[j][read_tail[j] % 8] = cycle;
           read_tail[j] = read_tail[j] + 1;
+          if (first_expected[j] >= 0) begin
+            starts_checked = starts_checked + 1;
+            if (cycle != first_expected[j]) begin
+              $display("ERROR: lane %0d: first model read %0d cycles after pose_start", j, cycle - first_expected[j] + START_TO_READ + j);
+              errors = errors + 1;
+            end
+            first_expected[j] = -1;
+          end
           if (j == 0 && !pose_seen) begin
             first_read.push_back(cycle);
             pose_seen = 1'b1;
@@ -233,7 +254,7 @@ module proj_lane_tb #(
     if (latency > worst_latency) begin
       worst_latency = latency;
     end
-    if (latency != LATENCY) begin
+    if (latency != read_to_decision) begin
       $display("ERROR: lane %0d: decision %0d cycles after the model read", lane, latency);
       errors = errors + 1;
     end
@@ -452,6 +473,12 @@ module proj_lane_tb #(
     logic [255:0] word;
 
     corrupt = $test$plusargs("corrupt");
+    read_to_decision = LATENCY;
+    void'($value$plusargs("read_to_decision=%d", read_to_decision));
+    starts_checked = 0;
+    for (int j = 0; j < LANES; j++) begin
+      first_expected[j] = -1;
+    end
     poses_waiting = 0;
     pose_seen = 1'b0;
     errors = 0;
@@ -560,6 +587,10 @@ module proj_lane_tb #(
     $display("results %0d, candidates %0d, inliers %0d, stale %0d, late %0d, clipped to 18 bits %0d, to 16 bits %0d",
              results, candidates, inliers, stales, lates, clipped, wide);
     $display("poses %0d, worst latency %0d", expect_count.size(), worst_latency);
+    if (starts_checked < 60) begin
+      $display("ERROR: only %0d first model reads checked against pose_start", starts_checked);
+      errors++;
+    end
     if (inliers < 50 || stales == 0 || lates == 0 || clipped == 0 || wide == 0) begin
       $display("ERROR: the random poses did not reach every outcome");
       errors++;

@@ -8,6 +8,14 @@ module result_port_tb #(
   localparam int POSE_COUNT = 240;
   localparam logic [24:0] THRESH = 25'd2304;
 
+  // fixed latencies of the pose path: from the edge that takes a pose into an
+  // empty queue to lane 0's first model read when no slot wait is needed, and
+  // from the last lane's decision to the edge that transfers the score beat.
+  // pose_start falls in slot 3, START_TO_READ cycles ahead of that read.
+  localparam int ACCEPT_TO_READ = 7;
+  localparam int DECISION_TO_SCORE = 4;
+  localparam int START_TO_READ = 2;
+
   logic clk = 1'b0;
 
   always #0.625 clk = ~clk;
@@ -465,6 +473,56 @@ module result_port_tb #(
     end
   end
 
+  // latency of lone poses: taken into an empty queue with the lanes idle, the
+  // port idle and the pins ready, the pose's first read and its score beat
+  // come at fixed edges
+  int accept_to_read;
+  int decision_to_score;
+  bit lone_watch;
+  bit read_pending;
+  int accept_cycle;
+  int start_expected;
+  int unwaited;
+  int read_expected;
+  int decision_cycle;
+  int lone_reads;
+  int lone_scores;
+
+  always @(posedge clk) begin
+    if (lone_watch && dsp_pose_valid && dsp_pose_ready && queue_empty && &ready_for_pose) begin
+      accept_cycle = cycle;
+      start_expected = cycle + accept_to_read - START_TO_READ;
+      while (2'(int'(slot) + start_expected - cycle) != 2'd3) begin
+        start_expected++;
+      end
+      if (start_expected == cycle + accept_to_read - START_TO_READ) begin
+        unwaited++;
+      end
+      read_expected = start_expected + START_TO_READ;
+      read_pending = 1'b1;
+    end
+    if (read_pending && m_ce[0] && !m_we[0]) begin
+      read_pending = 1'b0;
+      lone_reads++;
+      if (cycle != read_expected) begin
+        $display("ERROR: a lone pose's first model read came %0d cycles after it was taken, expected %0d", cycle - accept_cycle,
+                 read_expected - accept_cycle);
+        errors++;
+      end
+    end
+    if (|res_valid || |pose_done) begin
+      decision_cycle = cycle;
+    end
+    if (lone_watch && dsp_result_valid && dsp_result_ready && dsp_result_data[3:0] == BEAT_SCORE) begin
+      lone_scores++;
+      if (cycle - decision_cycle != decision_to_score) begin
+        $display("ERROR: a lone pose's score beat left %0d cycles after its last decision, expected %0d", cycle - decision_cycle,
+                 decision_to_score);
+        errors++;
+      end
+    end
+  end
+
   function automatic logic [255:0] make_pose(int camera, int controller, bit refine, int tag);
     logic [255:0] word;
     word = '0;
@@ -567,6 +625,16 @@ module result_port_tb #(
     int           spacing;
 
     corrupt = $test$plusargs("corrupt");
+    accept_to_read = ACCEPT_TO_READ;
+    decision_to_score = DECISION_TO_SCORE;
+    void'($value$plusargs("accept_to_read=%d", accept_to_read));
+    void'($value$plusargs("decision_to_score=%d", decision_to_score));
+    lone_watch = 1'b0;
+    read_pending = 1'b0;
+    decision_cycle = 0;
+    lone_reads = 0;
+    unwaited = 0;
+    lone_scores = 0;
     errors = 0;
     cycle = 0;
     poses_sent = 0;
@@ -654,6 +722,28 @@ module result_port_tb #(
       errors++;
     end
 
+    // lone poses of one and of 48 LEDs at every slot phase, scoring passes only
+    lone_watch = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      logic [255:0] word;
+      led_count0 = p < 4 ? 7'(LANES) : 7'd48;
+      word = base[1];
+      word[POSE_CONTROLLER] = 1'b0;
+      word[POSE_REFINE] = 1'b0;
+      word[POSE_TAG +: 16] = 16'(500 + p);
+      repeat (p) @(negedge clk);
+      send_pose(word);
+      wait_idle(5000);
+      repeat (8) @(negedge clk);
+    end
+    lone_watch = 1'b0;
+    led_count0 = 7'd48;
+    if (lone_reads != 8 || lone_scores != 8 || unwaited == 0) begin
+      $display("ERROR: %0d first reads and %0d score beats of 8 lone poses checked, %0d without a slot wait", lone_reads, lone_scores,
+               unwaited);
+      errors++;
+    end
+
     // mixed traffic with observation groups and random back-pressure
     obs_enable = 1'b1;
     for (int p = 0; p < 300; p++) begin
@@ -704,6 +794,8 @@ module result_port_tb #(
 
     $display("poses %0d, beats %0d (residual %0d, score %0d, observation %0d), cycles with ready low %0d",
              poses_sent, beats_seen, residual_beats, score_beats, obs_beats, ready_low);
+    $display("lone poses: first model read %0d cycles after acceptance, score beat %0d cycles after the last decision",
+             accept_to_read, decision_to_score);
     if (score_beats != poses_sent || obs_beats < 50) begin
       $display("ERROR: %0d score beats for %0d poses, %0d observation beats", score_beats, poses_sent, obs_beats);
       errors++;

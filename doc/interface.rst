@@ -74,9 +74,15 @@ Both resets
 Initialization pass
    After every core reset, the core writes every track-table word with
    zero (no live track) and every LED model word with zero geometry and
-   track reference 127 in every camera field. The pass takes 128 ``clk``
-   cycles plus a few cycles of pipeline. ``STATUS.init_done`` is 1 from its
-   end. The first transfer can be accepted in the first cycle after it.
+   track reference 127 in every camera field, one address a cycle in all
+   memories at once. Its timing is counted in ``clk`` edges from edge 0,
+   the first rising edge that samples ``rst_n`` high. ``STATUS.init_done``
+   becomes 1 at edge 132. ``blob_ready`` and ``dsp_pose_ready`` rise at
+   edge 133, so a record or a pose can first be taken at edge 134.
+   With ``aresetn`` high and no response waiting, ``s_axi_awready``,
+   ``s_axi_wready`` and ``s_axi_arready`` stay low up to the first ``aclk``
+   edge from edge 134 on and rise at that edge, so an access can first be
+   taken at the next ``aclk`` edge, and it reads ``STATUS.init_done`` as 1.
 
 Blob stream
 -----------
@@ -372,8 +378,32 @@ signed value rounds toward minus infinity):
 Results and latency: a lane issues one model read every 4 cycles, so a
 hypothesis of n LEDs takes ``4 * ceil(n / N)`` cycles of model reads, and
 the next pose's reads follow without a gap when it is queued and the result
-port has room. A model LED's inlier decision comes at most 20 cycles after
-its model read.
+port has room. Latencies are counted in ``clk`` edges. A model read is at
+the edge at which the lane's model copy samples it, and an inlier decision
+at the edge at which the result port takes the lane's result. A model
+LED's inlier decision comes at most 20 cycles after its model read. The
+path around the lanes has two fixed latencies:
+
+.. list-table:: Fixed latencies of the pose path
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - From
+     - To
+     - Cycles
+   * - the edge that takes a pose, with the queue empty, every lane idle
+       and room in the result port
+     - lane 0's first model read, when the pose needs no wait for its slot
+     - 7
+   * - the last inlier decision of a pose
+     - the edge that transfers its score beat, with ``dsp_result_ready``
+       high, no other group on the port and no residual beat of the pose
+       left to send
+     - 4
+
+A pose starts only in every fourth cycle, in step with the track-table
+slots, so its first read comes 7 to 10 cycles after the pose is taken.
+Lane j reads j cycles after lane 0.
 
 Result port
 -----------

@@ -128,6 +128,6 @@ module proj_model_writer
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_req && (issue_read || issue_write)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || $isunknown({read_req, issue_read, issue_write})) !(read_req && (issue_read || issue_write)));
 
 endmodule

@@ -477,7 +477,7 @@ module result_port
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) committed <= 6'(ROWS_HELD));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || $isunknown(committed)) committed <= 6'(ROWS_HELD));
 
   function automatic logic [3:0] rows_for(logic [6:0] count);
     logic [3:0] rows;

@@ -95,6 +95,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch sits where a scan chain passes from one clock tree to the other, to hold the shifted bit for half a cycle"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, and the interface specification ignores the byte address bits of every access"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

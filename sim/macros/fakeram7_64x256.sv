@@ -32,7 +32,8 @@ module fakeram7_64x256 (
     end
     for (int start = 0; start + span < path.len(); start++) begin
       if (path.substr(start, start + span - 1) == name && (path[start + span] == "." || path[start + span] == "/")) begin
-        if (start == 0 || path[start - 1] == "." || path[start - 1] == "/" || path[start - 1] == "\\") begin
+        // a flattened netlist may escape the path and prefix it, as in \u_u_queue_mem.u_macro
+        if (start == 0 || path[start - 1] == "." || path[start - 1] == "/" || path[start - 1] == "\\" || path[start - 1] == "_") begin
           return 1'b1;
         end
       end

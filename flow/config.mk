@@ -35,7 +35,8 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# clock tree
+# clock tree, in SLVT buffers for a shorter insertion delay and so less on-chip variation at the ports
+export CTS_BUF_LIST = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl

@@ -31,7 +31,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 

@@ -2,7 +2,7 @@ set ::scan_block [ord::get_db_block]
 set db [ord::get_db]
 set chains 16
 set fanout 16
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set ::buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 
@@ -184,6 +184,39 @@ if { $longest > 1.05 * $shortest } {
   utl::error FLW 705 "chain lengths run from $shortest to $longest"
 }
 
+# a buffer at each scan input and output, as the flow gives the other ports before the chains exist
+proc buffer_port {name} {
+  set bterm [$::scan_block findBTerm $name]
+  set outer [$bterm getNet]
+  set label [string map {[ _ ] ""} $name]
+  set inner [odb::dbNet_create $::scan_block "${label}_port"]
+  set buffer [odb::dbInst_create $::scan_block $::buffer_master "${label}_port_buffer"]
+  foreach iterm [$outer getITerms] {
+    if { [$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal] } {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $outer
+  }
+  set core [$::scan_block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  buffer_port "scan_in\[$chain\]"
+  buffer_port "scan_out\[$chain\]"
+}
+buffer_port scan_mode
+
 # scan_en buffer tree
 set enable [port_net scan_en]
 set loads {}
@@ -220,7 +253,7 @@ while { [llength $loads] > $fanout } {
   foreach cluster [clusters $loads $fanout] {
     set x [expr { round([tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / double([llength $cluster])) }]
     set y [expr { round([tcl::mathop::+ {*}[lmap item $cluster { lindex $item 2 }]] / double([llength $cluster])) }]
-    set buffer [new_cell $buffer_master "scan_en_buffer_${level}_$index" $x $y]
+    set buffer [new_cell $::buffer_master "scan_en_buffer_${level}_$index" $x $y]
     set net [odb::dbNet_create $::scan_block "scan_en_tree_${level}_$index"]
     [$buffer findITerm Y] connect $net
     foreach item $cluster {

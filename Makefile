@@ -30,8 +30,10 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 NO_SCAN_TWIN = DFFHQx4* DFFLQ* DFFASRHQN* SDFL*
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) SDFH* DHL* DLL*
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* $(NO_SCAN_TWIN)
+# fillers without the decap cells, which can break spacing to wires when they are placed after routing
+FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
-.PHONY: all synth floorplan place cts route final picture timing freeze-outline ci-flow placed-def clean FORCE
+.PHONY: all synth floorplan place cts grt route final picture timing freeze-outline ci-flow placed-def clean FORCE
 all: place
 
 # content stamps: a stage runs again only when the bytes of its inputs change
@@ -75,10 +77,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   FLOW_OUTLINE=$(abspath $(OUTLINE).tcl) FLOW_SCAN_REPORT=$(abspath $(BUILD)/scan_chains.tsv) \
   FLOW_DIE_AREA="$(call outline_box,die)" FLOW_CORE_AREA="$(call outline_box,core)" \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(LAYOUT_TOOL) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(FILL_CELLS)" $(LAYOUT_TOOL) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 ORFS_FILES = flow/config.mk tools/tools.mk $(OUTLINE).json
-ORFS_WORDS = $(LAYOUT_DONT_USE)
+ORFS_WORDS = $(LAYOUT_DONT_USE) $(FILL_CELLS)
 
 # stage name, upstream file, own inputs, steps of the flow
 define stage
@@ -114,14 +116,17 @@ $(eval $(call stage,place,$(RESULTS)/3_3_place_gp.odb,,do-3_4_place_resized do-3
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done
 $(eval $(call stage,cts,$(RESULTS)/3_place.odb,flow/cts_pre.tcl flow/cts_post.tcl,do-4_1_cts do-4_cts))
-$(STAMPS)/route.sha: $(STAMPS)/cts.done
-$(eval $(call stage,route,$(RESULTS)/4_cts.odb,,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(STAMPS)/grt.sha: $(STAMPS)/cts.done
+$(eval $(call stage,grt,$(RESULTS)/4_cts.odb,flow/grt_pre.tcl,do-5_1_grt))
+$(STAMPS)/route.sha: $(STAMPS)/grt.done
+$(eval $(call stage,route,$(RESULTS)/5_1_grt.odb,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(STAMPS)/final.sha: $(STAMPS)/route.done
-$(eval $(call stage,final,$(RESULTS)/5_route.odb,flow/final_pre.tcl,do-finish))
+$(eval $(call stage,final,$(RESULTS)/5_route.odb,flow/final_pre.tcl,do-finish do-gds))
 
 floorplan: $(STAMPS)/pdn.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
@@ -141,15 +146,26 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(CELL_LEFS) $(MEMORY_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$(abspath $@) \
 	  FLOW_RESOLUTION=0.25 openroad -no_init -exit flow/picture.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
 
-# setup and hold of each mode at placement, slow and fast corners, ideal clocks
+# setup and hold of each mode and corner at a stage: ideal clocks at placement, estimated or extracted wires
 MODES = func shift bist
-timing: $(foreach m,$(MODES),$(BUILD)/timing/$(m).txt)
-$(BUILD)/timing/%.txt: $(STAMPS)/place.done constraints/%.sdc flow/timing.tcl
-	mkdir -p $(dir $@)
+RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+define timing_stage
+$(BUILD)/timing/$(1)/%.txt: $(STAMPS)/$(1).done constraints/%.sdc flow/timing.tcl
+	mkdir -p $$(dir $$@)
 	FLOW_SLOW_LIBS="$(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)" FLOW_FAST_LIBS="$(FAST_STANDARD_LIBS) $(MEMORY_LIBS)" \
-	  FLOW_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl FLOW_DATABASE=$(RESULTS)/3_place.odb FLOW_MODE_SDC=constraints/$*.sdc \
-	  FLOW_TIMING_REPORT=$@ $(LAYOUT_SHELL) flow/timing.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
-	head -3 $@
+	  FLOW_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl FLOW_RC_RULES=$(RC_RULES) FLOW_GUIDES=$(RESULTS)/route.guide \
+	  FLOW_STAGE=$(1) FLOW_DATABASE=$(RESULTS)/$(2).odb FLOW_MODE_SDC=constraints/$$*.sdc \
+	  FLOW_TIMING_REPORT=$$@ $(LAYOUT_SHELL) flow/timing.tcl > $$@.log 2>&1 || (tail $$@.log; exit 1)
+	head -5 $$@
+timing-$(1): $(foreach m,$(MODES),$(BUILD)/timing/$(1)/$(m).txt)
+.PHONY: timing-$(1)
+endef
+$(eval $(call timing_stage,place,3_place))
+$(eval $(call timing_stage,cts,4_cts))
+$(eval $(call timing_stage,grt,5_1_grt))
+$(eval $(call timing_stage,route,5_route))
+$(eval $(call timing_stage,final,6_final))
+timing: timing-place
 
 # continuous integration: synthesis to placement, held to its constraints, macros and supplies
 CHECK_DIR = $(BUILD)/checks
@@ -170,3 +186,4 @@ print-%:
 clean:
 	rm -rf $(BUILD)
 include scripts/scripts.mk
+include scripts/targets.mk

@@ -40,6 +40,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
 

@@ -27,3 +27,13 @@ says otherwise; a dash means the figure does not exist at that stage.
      - \-
      - 8,496.5 (1 lane)
      - trial_synthesis.rst
+   * - F1
+     - 177401e
+     - sign-off of the first one-lane GDS
+     - +43.7
+     - 0
+     - +2.8
+     - 0
+     - 576 (M6.W.2)
+     - 10,317
+     - signoff_1.rst

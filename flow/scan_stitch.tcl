@@ -95,6 +95,14 @@ proc first_stage {inst} {
   regexp {(^|\.)first_stage(\\\[[0-9]+\\\])?(\$|$)} [$inst getName]
 }
 
+# the second stage of a synchronizer, which must follow its first stage in the chain
+proc second_stage_name {inst} {
+  if { ![regsub {(^|\.)first_stage((\\\[[0-9]+\\\])?(\$|$))} [$inst getName] {\1q\2} partner] } {
+    return ""
+  }
+  return $partner
+}
+
 # scan flip-flops
 set registers {}
 foreach inst [$::scan_block getInsts] {
@@ -106,6 +114,18 @@ foreach inst [$::scan_block getInsts] {
   lappend registers [list $inst {*}[centre $inst] $clock]
 }
 set total [llength $registers]
+
+# a second stage takes its first stage's place, so that both fall in one strip
+foreach entry $registers {
+  set partner [second_stage_name [lindex $entry 0]]
+  if { $partner ne "" } {
+    set second_index [lsearch -exact -index 0 $registers [$::scan_block findInst $partner]]
+    if { $second_index < 0 } {
+      utl::error FLW 705 "no scan flip-flop $partner after [[lindex $entry 0] getName]"
+    }
+    set registers [lreplace $registers $second_index $second_index [lreplace [lindex $registers $second_index] 1 2 {*}[lrange $entry 1 2]]]
+  }
+}
 if { $total < $chains } {
   utl::error FLW 703 "only $total scan flip-flops"
 }
@@ -125,6 +145,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # core clock first, then the axi clock, so that a chain changes trees at most once
   set order [concat [lsearch -all -inline -exact -index 3 $order clk] [lsearch -all -inline -exact -index 3 $order aclk]]
+
+  # a synchronizer's first stage feeds its second stage and nothing else, so the second stage follows it
+  foreach entry $order {
+    set partner [second_stage_name [lindex $entry 0]]
+    if { $partner eq "" } continue
+    set second_index [lsearch -exact -index 0 $order [$::scan_block findInst $partner]]
+    if { $second_index < 0 } {
+      utl::error FLW 706 "chain $chain holds [[lindex $entry 0] getName] but not its second stage $partner"
+    }
+    set second [lindex $order $second_index]
+    set order [lreplace $order $second_index $second_index]
+    set order [linsert $order [expr { [lsearch -exact -index 0 $order [lindex $entry 0]] + 1 }] $second]
+  }
   if { [first_stage [lindex $order end 0]] } {
     for {set index [expr { [llength $order] - 2 }]} {$index >= 0} {incr index -1} {
       if { ![first_stage [lindex $order $index 0]] && [lindex $order $index 3] eq [lindex $order end 3] } break

@@ -23,8 +23,10 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
   -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# wider cut pitches than pdngen's own keep the stacked V6 and the V8 arrays within the deck's spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# wider cut pitches than pdngen's own keep the stacked V6 and the V8 arrays within the deck's spacing.
+# four rows at most keep the stack's M6 landing under the deck's 0.64 um height for an M6 shape (rule M6.W.2);
+# a full array under the 1.6 um M8 strap left 1.5 um tall M6 pads at every crossing
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M5 straps over the macros' M4 supply pins

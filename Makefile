@@ -30,8 +30,9 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 NO_SCAN_TWIN = DFFHQx4* DFFLQ* DFFASRHQN* SDFL*
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) SDFH* DHL* DLL*
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* $(NO_SCAN_TWIN)
-# fillers without the decap cells, which can break spacing to wires when they are placed after routing
-FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# fillers of each threshold flavour, without the decap cells, which can break spacing to wires when they are
+# placed after routing
+FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 .PHONY: all synth floorplan place cts grt route final picture timing freeze-outline ci-flow placed-def clean FORCE
 all: place

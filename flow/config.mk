@@ -34,6 +34,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# timing repair: ends that already meet hold get no padding, which took 1,639 buffers at global route for five
+# ends that missed; the ECO mends what the sign-off parasitics still show
+export HOLD_SLACK_MARGIN = -0.1
+
 # clock tree, in SLVT buffers for a shorter insertion delay and so less on-chip variation at the ports
 export CTS_BUF_LIST = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl

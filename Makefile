@@ -34,7 +34,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* $(NO_SCAN_TWIN)
 # placed after routing
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-.PHONY: all synth floorplan place cts grt route final picture timing freeze-outline ci-flow placed-def clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco views picture picture-placed test signoff timing freeze-outline ci-flow placed-def clean FORCE
 all: place
 
 # content stamps: a stage runs again only when the bytes of its inputs change
@@ -141,11 +141,17 @@ FLOORPLAN_DEF = $(BUILD)/floorplan.def
 PLACED_DEF = $(BUILD)/placed.def
 CHAIN_REPORT = $(BUILD)/scan_chains.tsv
 
-# picture of the placed layout
-picture: $(BUILD)/placed.png
+# pictures: the placed layout while working, and the routed one for the documents
+picture-placed: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(CELL_LEFS) $(MEMORY_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$(abspath $@) \
 	  FLOW_RESOLUTION=0.25 openroad -no_init -exit flow/picture.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
+
+picture: doc/layout.png
+doc/layout.png: $(STAMPS)/final.done flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(CELL_LEFS) $(MEMORY_LEFS)" FLOW_DEF=$(RESULTS)/6_final.def \
+	  FLOW_PICTURE=$(abspath $@) FLOW_RESOLUTION=0.4 openroad -no_init -exit flow/picture.tcl > $(BUILD)/layout.png.log 2>&1 \
+	  || (tail $(BUILD)/layout.png.log; exit 1)
 
 # setup and hold of each mode and corner at a stage: ideal clocks at placement, estimated or extracted wires
 MODES = func shift bist
@@ -167,6 +173,103 @@ $(eval $(call timing_stage,grt,5_1_grt))
 $(eval $(call timing_stage,route,5_route))
 $(eval $(call timing_stage,final,6_final))
 timing: timing-place
+
+# ECO on the final database, timed on the parasitics that sign-off extracts from it; the result is a flow variant
+# of its own, whose final report and GDS the flow writes as for the base layout
+SIGNOFF_SUBSET = build/signoff/flow_slack
+ECO_PARASITICS = $(SIGNOFF_SUBSET)/parasitics
+ECO_RESULTS = $(ORFS_HOME)/results/asap7/maputo_cta/eco
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+
+# the subset may fail on the misses that the ECO is there to repair, so only missing parasitics stop it
+$(ECO_PARASITICS)/SS.spef: $(STAMPS)/final.done
+	signoff run signoff/maputo_cta.toml -D flow=$(BUILD) --only slack,electrical,clocks -j 4 --out $(SIGNOFF_SUBSET) \
+	  || test $@ -nt $<
+
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(ECO_PARASITICS)/SS.spef flow/eco.tcl
+	$(PYTHON) -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+	  digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	  sys.exit(0 if digest in inputs.values() else "the sign-off parasitics are not those of " + sys.argv[2])' \
+	  $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	FLOW_SLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_FAST_LIBS="$(CORNER_LIBS_fast)" FLOW_DATABASE=$(RESULTS)/6_final.odb \
+	  FLOW_SDC=$(FLOW_SDC) FLOW_PARASITICS=$(ECO_PARASITICS) FLOW_FILL_CELLS="$(FILL_CELLS)" \
+	  FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) FLOW_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  FLOW_ECO_DRC=$(ECO_RESULTS)/eco_drc.rpt FLOW_ECO_DATABASE=$(ECO_RESULTS)/6_1_fill.odb \
+	  FLOW_ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc $(LAYOUT_SHELL) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
+	  || (tail $(BUILD)/eco.log; exit 1)
+	grep FLW-09 $(BUILD)/eco.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+# hand-off views of the final layout; each Liberty view in a session with one corner, from constraints
+# without the driving cells, which the model would otherwise count into every arc
+VIEWS = build/views
+VIEW_LOGS = $(BUILD)/views
+CORNER_LIBS_slow = $(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)
+CORNER_LIBS_fast = $(FAST_STANDARD_LIBS) $(MEMORY_LIBS)
+views: $(VIEWS)/views.done
+$(VIEWS)/views.done: $(STAMPS)/final.done $(CONSTRAINT_FILES) flow/view_layout.tcl flow/view_liberty.tcl flow/view_sdc.tcl
+	rm -rf $(VIEWS) $(VIEW_LOGS)
+	mkdir -p $(VIEWS) $(VIEW_LOGS)/constraints
+	cp $(RESULTS)/6_final.gds $(VIEWS)/maputo_cta.gds
+	cp $(CHAIN_REPORT) $(VIEWS)/scan_chains.tsv
+	FLOW_DATABASE=$(RESULTS)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_RC_RULES=$(RC_RULES) \
+	  $(LAYOUT_SHELL) flow/view_layout.tcl > $(VIEW_LOGS)/layout.log 2>&1 || (tail $(VIEW_LOGS)/layout.log; exit 1)
+	for mode in $(MODES); do \
+	  FLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_DATABASE=$(RESULTS)/6_final.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
+	    FLOW_VIEW_SDC=$(VIEWS)/maputo_cta_$$mode.sdc $(LAYOUT_SHELL) flow/view_sdc.tcl > $(VIEW_LOGS)/$$mode.sdc.log 2>&1 \
+	    || { tail $(VIEW_LOGS)/$$mode.sdc.log; exit 1; }; \
+	done
+	for sdc in $(CONSTRAINT_FILES); do grep -v '^set_driving_cell' $$sdc > $(VIEW_LOGS)/constraints/$$(basename $$sdc); done
+	for mode in $(MODES); do for corner in slow fast; do \
+	  libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
+	  FLOW_LIBS="$$libs" FLOW_DATABASE=$(RESULTS)/6_final.odb FLOW_MODE_SDC=$(VIEW_LOGS)/constraints/$$mode.sdc \
+	    FLOW_SPEF=$(VIEWS)/maputo_cta_$$corner.spef FLOW_VIEW_NAME=maputo_cta_$${mode}_$$corner \
+	    FLOW_LIBERTY=$(VIEWS)/maputo_cta_$${mode}_$$corner.lib $(LAYOUT_SHELL) flow/view_liberty.tcl \
+	    > $(VIEW_LOGS)/$${mode}_$$corner.lib.log 2>&1 || { tail $(VIEW_LOGS)/$${mode}_$$corner.lib.log; exit 1; }; \
+	done; done
+	ls $(VIEWS)
+	touch $@
+
+# quick checks: each unit testbench, the reference model's tests and the faulty layouts that the target check
+# must reject; every one counts, and a check that cannot run counts as failed
+UNIT_BENCHES = $(basename $(notdir $(wildcard tests/unit/*.f)))
+TEST_LOGS = $(BUILD)/test
+test:
+	@mkdir -p $(TEST_LOGS); passed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  log=$(TEST_LOGS)/$$bench.log; \
+	  if $(SIMULATE) $${bench}_tb tests/unit/$$bench.f > $$log 2>&1 \
+	    && grep -E '^(PASS|FAIL)' $$log | tail -1 | grep -q '^PASS'; then \
+	    echo "pass $$bench"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$bench, see $$log"; failed=$$((failed + 1)); fi; \
+	done; \
+	log=$(TEST_LOGS)/model.log; $(PYTHON) tests/model/run_tests.py > $$log 2>&1; status=$$?; \
+	counts=$$(tail -1 $$log | sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p'); \
+	if [ -n "$$counts" ]; then set -- $$counts; else set -- 0 1; fi; \
+	if [ $$status -ne 0 ] && [ $$2 -eq 0 ]; then set -- $$1 1; fi; \
+	echo "model: $$1 passed, $$2 failed, see $$log"; passed=$$((passed + $$1)); failed=$$((failed + $$2)); \
+	log=$(TEST_LOGS)/targets.log; $(MAKE) --no-print-directory -s check-targets-cases > $$log 2>&1; status=$$?; \
+	good=$$(grep -c '^pass ' $$log); bad=$$(grep -c '^FAIL ' $$log); \
+	if [ $$status -ne 0 ] && [ $$bad -eq 0 ]; then bad=1; fi; \
+	echo "layout target cases: $$good passed, $$bad failed, see $$log"; passed=$$((passed + good)); failed=$$((failed + bad)); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# sign-off: every stage, the ECO and the views, then the command and the project's own checks of what it does not
+# measure; a check is added to the run by adding its make target to SIGNOFF_SCRIPTS
+SIGNOFF_SCRIPTS = scan-sim xcheck xcheck-layout bist-paths vt-share
+signoff: $(STAMPS)/eco.done $(VIEWS)/views.done
+	status=0; \
+	signoff run signoff/maputo_cta.toml -D flow=$(BUILD) || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # continuous integration: synthesis to placement, held to its constraints, macros and supplies
 CHECK_DIR = $(BUILD)/checks

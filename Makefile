@@ -174,11 +174,12 @@ $(eval $(call timing_stage,route,5_route))
 $(eval $(call timing_stage,final,6_final))
 timing: timing-place
 
-# ECO on the final database, timed on the parasitics that sign-off extracts from it; the result is a flow variant
-# of its own, whose final report and GDS the flow writes as for the base layout
+# ECO on the final database, timed on the parasitics that sign-off extracts from it. Its result is a flow folder of
+# its own, laid out as the base one, so that sign-off and the views take it by the folder's name.
 SIGNOFF_SUBSET = build/signoff/flow_slack
 ECO_PARASITICS = $(SIGNOFF_SUBSET)/parasitics
-ECO_RESULTS = $(ORFS_HOME)/results/asap7/maputo_cta/eco
+ECO = $(BUILD)/eco
+ECO_RESULTS = $(abspath $(ECO))/results/asap7/maputo_cta/base
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
 
@@ -193,42 +194,43 @@ $(STAMPS)/eco.done: $(ECO_PARASITICS)/SS.spef flow/eco.tcl
 	  digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
 	  sys.exit(0 if digest in inputs.values() else "the sign-off parasitics are not those of " + sys.argv[2])' \
 	  $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
+	rm -rf $(ECO)
+	mkdir -p $(ECO_RESULTS) $(ECO)/synth
+	cp $(NETLIST) $(ECO)/synth/
 	FLOW_SLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_FAST_LIBS="$(CORNER_LIBS_fast)" FLOW_DATABASE=$(RESULTS)/6_final.odb \
 	  FLOW_SDC=$(FLOW_SDC) FLOW_PARASITICS=$(ECO_PARASITICS) FLOW_FILL_CELLS="$(FILL_CELLS)" \
 	  FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) FLOW_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  FLOW_ECO_DRC=$(ECO_RESULTS)/eco_drc.rpt FLOW_ECO_DATABASE=$(ECO_RESULTS)/6_1_fill.odb \
-	  FLOW_ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc $(LAYOUT_SHELL) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
-	  || (tail $(BUILD)/eco.log; exit 1)
-	grep FLW-09 $(BUILD)/eco.log
+	  FLOW_ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc $(LAYOUT_SHELL) flow/eco.tcl > $(ECO)/eco.log 2>&1 \
+	  || (tail $(ECO)/eco.log; exit 1)
+	grep FLW-09 $(ECO)/eco.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(subst WORK_HOME=$(ORFS_HOME),WORK_HOME=$(abspath $(ECO)),$(ORFS)) do-6_report do-gds
 	touch $@
 
-# hand-off views of the final layout; each Liberty view in a session with one corner, from constraints
+# hand-off views of the layout after the ECO; each Liberty view in a session with one corner, from constraints
 # without the driving cells, which the model would otherwise count into every arc
 VIEWS = build/views
 VIEW_LOGS = $(BUILD)/views
 CORNER_LIBS_slow = $(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)
 CORNER_LIBS_fast = $(FAST_STANDARD_LIBS) $(MEMORY_LIBS)
 views: $(VIEWS)/views.done
-$(VIEWS)/views.done: $(STAMPS)/final.done $(CONSTRAINT_FILES) flow/view_layout.tcl flow/view_liberty.tcl flow/view_sdc.tcl
+$(VIEWS)/views.done: $(STAMPS)/eco.done $(CONSTRAINT_FILES) flow/view_layout.tcl flow/view_liberty.tcl flow/view_sdc.tcl
 	rm -rf $(VIEWS) $(VIEW_LOGS)
 	mkdir -p $(VIEWS) $(VIEW_LOGS)/constraints
-	cp $(RESULTS)/6_final.gds $(VIEWS)/maputo_cta.gds
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/maputo_cta.gds
 	cp $(CHAIN_REPORT) $(VIEWS)/scan_chains.tsv
-	FLOW_DATABASE=$(RESULTS)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_RC_RULES=$(RC_RULES) \
+	FLOW_DATABASE=$(ECO_RESULTS)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_RC_RULES=$(RC_RULES) \
 	  $(LAYOUT_SHELL) flow/view_layout.tcl > $(VIEW_LOGS)/layout.log 2>&1 || (tail $(VIEW_LOGS)/layout.log; exit 1)
 	for mode in $(MODES); do \
-	  FLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_DATABASE=$(RESULTS)/6_final.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
+	  FLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_DATABASE=$(ECO_RESULTS)/6_final.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
 	    FLOW_VIEW_SDC=$(VIEWS)/maputo_cta_$$mode.sdc $(LAYOUT_SHELL) flow/view_sdc.tcl > $(VIEW_LOGS)/$$mode.sdc.log 2>&1 \
 	    || { tail $(VIEW_LOGS)/$$mode.sdc.log; exit 1; }; \
 	done
 	for sdc in $(CONSTRAINT_FILES); do grep -v '^set_driving_cell' $$sdc > $(VIEW_LOGS)/constraints/$$(basename $$sdc); done
 	for mode in $(MODES); do for corner in slow fast; do \
 	  libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
-	  FLOW_LIBS="$$libs" FLOW_DATABASE=$(RESULTS)/6_final.odb FLOW_MODE_SDC=$(VIEW_LOGS)/constraints/$$mode.sdc \
+	  FLOW_LIBS="$$libs" FLOW_DATABASE=$(ECO_RESULTS)/6_final.odb FLOW_MODE_SDC=$(VIEW_LOGS)/constraints/$$mode.sdc \
 	    FLOW_SPEF=$(VIEWS)/maputo_cta_$$corner.spef FLOW_VIEW_NAME=maputo_cta_$${mode}_$$corner \
 	    FLOW_LIBERTY=$(VIEWS)/maputo_cta_$${mode}_$$corner.lib $(LAYOUT_SHELL) flow/view_liberty.tcl \
 	    > $(VIEW_LOGS)/$${mode}_$$corner.lib.log 2>&1 || { tail $(VIEW_LOGS)/$${mode}_$$corner.lib.log; exit 1; }; \
@@ -260,16 +262,15 @@ test:
 	echo "layout target cases: $$good passed, $$bad failed, see $$log"; passed=$$((passed + good)); failed=$$((failed + bad)); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# sign-off: every stage, the ECO and the views, then the command and the project's own checks of what it does not
-# measure; a check is added to the run by adding its make target to SIGNOFF_SCRIPTS
+# sign-off of the layout after the ECO: every stage, the ECO and the views, then the command and the project's own
+# checks of what it does not measure; a check is added to the run by adding its make target to SIGNOFF_SCRIPTS
 SIGNOFF_SCRIPTS = scan-sim xcheck xcheck-layout bist-paths vt-share
+SIGNOFF_FAILED = $(BUILD)/signoff.failed
 signoff: $(STAMPS)/eco.done $(VIEWS)/views.done
-	status=0; \
-	signoff run signoff/maputo_cta.toml -D flow=$(BUILD) || status=1; \
-	for check in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	exit $$status
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/maputo_cta.toml -D flow=$(ECO) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_DEF=$(ECO_RESULTS)/6_final.def
+	test ! -e $(SIGNOFF_FAILED)
 
 # continuous integration: synthesis to placement, held to its constraints, macros and supplies
 CHECK_DIR = $(BUILD)/checks

@@ -37,3 +37,73 @@ says otherwise; a dash means the figure does not exist at that stage.
      - 576 (M6.W.2)
      - 10,317
      - signoff_1.rst
+   * - L1
+     - 01747b5
+     - detailed route (the flow's extraction)
+     - +30.2
+     - 0
+     - +4.9 (FF)
+     - 10
+     - 0
+     - 10,779.1
+     - one_lane_route.rst
+   * - L2
+     - db83e70
+     - GDS (sign-off subset)
+     - +43.7
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 10,316.8
+     - one_lane_route.rst
+   * - L3
+     - f52ba56
+     - GDS (sign-off subset)
+     - +44.6
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 10,212.8
+     - one_lane_route.rst
+   * - L4
+     - 45822b4
+     - GDS (sign-off subset)
+     - +29.8
+     - 0
+     - -1.0 (FF)
+     - 0
+     - 0
+     - 10,225.8
+     - one_lane_route.rst
+   * - L4e
+     - 45822b4
+     - ECO of L4 (sign-off subset)
+     - +29.8
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 10,226.0
+     - one_lane_route.rst
+   * - L5
+     - 24b2617
+     - ECO of the frozen-outline layout (sign-off subset)
+     - +29.8
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 10,226.0
+     - one_lane_route.rst
+   * - F2
+     - 40ad4b2
+     - sign-off of the GDS after the scan and grid fixes
+     - +29.8
+     - 0
+     - -0.97 (FF)
+     - 0
+     - 0
+     - 10,225.8
+     - signoff_2.rst

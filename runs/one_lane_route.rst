@@ -71,10 +71,14 @@ base layout missed hold by 1.0 ps on two ends between the clocks:
 them with no violation, and the same sign-off subset then passed on the
 ECO's layout. L5 is the same flow with the outline frozen into ``flow/``
 and the ECO written as a flow folder of its own (``build/flow/eco``),
-rebuilt from an empty build folder: it gave the same DEF as L4, byte
-for byte, and the same ECO. A hold margin on the global routes was tried instead: the
-repair there pads every end that meets it, 2,127 buffers for 18 ends under
-3 ps, so the margin is left to the ECO.
+rebuilt from an empty build folder. It gave the same DEF as L4, byte for
+byte, and the same ECO. The sign-off subset on L5's ECO layout passed
+every slack, electrical and clock item; its one failing item is the
+pending row for L4's hold miss, under which nothing fails any more.
+
+A hold margin on the global routes was tried instead of the ECO. The
+repair there pads every end that meets the margin, 2,127 buffers for 18
+ends under 3 ps, so the margin is left to the ECO.
 
 Results
 -------

@@ -107,3 +107,13 @@ says otherwise; a dash means the figure does not exist at that stage.
      - 0
      - 10,225.8
      - signoff_2.rst
+   * - F4
+     - 24b2617
+     - sign-off of the ECO layout: SIGNOFF PASS
+     - +29.8
+     - 0
+     - +0.34 (FF)
+     - 0
+     - 0
+     - 10,226.0
+     - signoff_4.rst

@@ -8,8 +8,8 @@ an LED ID, and scores the P3P pose hypotheses of the DSP cluster by
 reprojecting the controllers' LED model. The SoC has one instance, and it
 serves all four cameras.
 
-The block is ``maputo_cta``: one flat block on ASAP7 with 19 SRAM macros at
-two projection lanes, clocked at 800 MHz, with memory BIST and full scan.
+The block is ``maputo_cta``: one flat block on ASAP7 with 18 SRAM macros at
+one projection lane, clocked at 800 MHz, with memory BIST and full scan.
 What the ports and registers do is specified in the Maputo-CTA interface
 specification. This document gives the architecture, the floorplan, the
 clocking and the budgets from which the implementation is sized.
@@ -418,3 +418,13 @@ projection lane, 2,500 an association lane, 11,000 for the ID decoder and
 codebook, 5,000 for BIST and 5,000 for the rest, about 47,000 at synthesis.
 After the first synthesis, ``PROJ_LANES`` is set within 1 to 3 to come
 nearest 50,000 cells. With 1 or 3 lanes the macro count becomes 18 or 20.
+
+The trial synthesis at the slow corner gave 53,154 cells at one lane,
+64,246 at two and 74,152 at three, so the block has one projection lane and
+18 macros. A 48-LED hypothesis then takes 192 cycles. The association
+lanes (about 5,400 cells each) and the result port's residual store (about
+7,700) were larger than the first estimate.
+
+The outline is fixed at RTL freeze from that synthesis: die 238.302 x
+159.030 um, core 236.142 x 156.870 um with a 1.08 um margin, 53.9% start
+utilization of 9,591 um2 of cells and 10,384 um2 of macros.

@@ -14,8 +14,8 @@ EQUIVALENCE_DIR = $(BUILD)/eqcheck
 EQUIVALENCE_BUDGET_S = 900
 
 # the placed netlist, scan chains stitched, against the rtl
-.PHONY: eqcheck
-eqcheck: place
+.PHONY: equivalence
+equivalence: place
 	FLOW_DATABASE=$(RESULTS)/3_place.odb FLOW_NETLIST=$(BUILD)/placed.v $(LAYOUT_SHELL) flow/write_netlist.tcl \
 	  > $(BUILD)/placed.v.log 2>&1 || (tail $(BUILD)/placed.v.log; exit 1)
 	EQ_LIBS="$(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)" PROJ_LANES=$(PROJ_LANES) THREADS=$(THREADS) \

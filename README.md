@@ -20,7 +20,7 @@ checkout before it runs the command and those checks, has not yet been run
 end to end; F4 judged a saved copy of the folder that its targets build.
 Nothing is pending in `signoff/pending`.
 
-The RTL is frozen, with the outline fixed in `flow/outline.json`: die
+The RTL is frozen (a later change needs a reason from a report, a review or a failing test), with the outline fixed in `flow/outline.json`: die
 238.302 x 159.030 um, core 236.142 x 156.870 um, 53.9% start utilization at
 3:2. The block has one projection lane, the count within one to three that
 comes nearest 50,000 cells (53,136 at synthesis; run S1). The block is flat,

@@ -93,3 +93,9 @@ max = 20
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# outline fixed at rtl freeze: die 238.302 x 159.030 um, 3:2, 54% start utilization
+[[goal]]
+figure = "die_area_um2"
+min = 37896
+max = 37898

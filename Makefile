@@ -141,18 +141,6 @@ FLOORPLAN_DEF = $(BUILD)/floorplan.def
 PLACED_DEF = $(BUILD)/placed.def
 CHAIN_REPORT = $(BUILD)/scan_chains.tsv
 
-# pictures: the placed layout while working, and the routed one for the documents
-picture-placed: $(BUILD)/placed.png
-$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(CELL_LEFS) $(MEMORY_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$(abspath $@) \
-	  FLOW_RESOLUTION=0.25 openroad -no_init -exit flow/picture.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
-
-picture: doc/layout.png
-doc/layout.png: $(STAMPS)/final.done flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(CELL_LEFS) $(MEMORY_LEFS)" FLOW_DEF=$(RESULTS)/6_final.def \
-	  FLOW_PICTURE=$(abspath $@) FLOW_RESOLUTION=0.4 openroad -no_init -exit flow/picture.tcl > $(BUILD)/layout.png.log 2>&1 \
-	  || (tail $(BUILD)/layout.png.log; exit 1)
-
 # setup and hold of each mode and corner at a stage: ideal clocks at placement, estimated or extracted wires
 MODES = func shift bist
 RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -208,35 +196,9 @@ $(STAMPS)/eco.done: $(ECO_PARASITICS)/SS.spef flow/eco.tcl
 	$(subst WORK_HOME=$(ORFS_HOME),WORK_HOME=$(abspath $(ECO)),$(ORFS)) do-6_report do-gds
 	touch $@
 
-# hand-off views of the layout after the ECO; each Liberty view in a session with one corner, from constraints
-# without the driving cells, which the model would otherwise count into every arc
-VIEWS = build/views
-VIEW_LOGS = $(BUILD)/views
+# libraries of one corner, for the sessions that load a single corner
 CORNER_LIBS_slow = $(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)
 CORNER_LIBS_fast = $(FAST_STANDARD_LIBS) $(MEMORY_LIBS)
-views: $(VIEWS)/views.done
-$(VIEWS)/views.done: $(STAMPS)/eco.done $(CONSTRAINT_FILES) flow/view_layout.tcl flow/view_liberty.tcl flow/view_sdc.tcl
-	rm -rf $(VIEWS) $(VIEW_LOGS)
-	mkdir -p $(VIEWS) $(VIEW_LOGS)/constraints
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/maputo_cta.gds
-	cp $(CHAIN_REPORT) $(VIEWS)/scan_chains.tsv
-	FLOW_DATABASE=$(ECO_RESULTS)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_RC_RULES=$(RC_RULES) \
-	  $(LAYOUT_SHELL) flow/view_layout.tcl > $(VIEW_LOGS)/layout.log 2>&1 || (tail $(VIEW_LOGS)/layout.log; exit 1)
-	for mode in $(MODES); do \
-	  FLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_DATABASE=$(ECO_RESULTS)/6_final.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
-	    FLOW_VIEW_SDC=$(VIEWS)/maputo_cta_$$mode.sdc $(LAYOUT_SHELL) flow/view_sdc.tcl > $(VIEW_LOGS)/$$mode.sdc.log 2>&1 \
-	    || { tail $(VIEW_LOGS)/$$mode.sdc.log; exit 1; }; \
-	done
-	for sdc in $(CONSTRAINT_FILES); do grep -v '^set_driving_cell' $$sdc > $(VIEW_LOGS)/constraints/$$(basename $$sdc); done
-	for mode in $(MODES); do for corner in slow fast; do \
-	  libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
-	  FLOW_LIBS="$$libs" FLOW_DATABASE=$(ECO_RESULTS)/6_final.odb FLOW_MODE_SDC=$(VIEW_LOGS)/constraints/$$mode.sdc \
-	    FLOW_SPEF=$(VIEWS)/maputo_cta_$$corner.spef FLOW_VIEW_NAME=maputo_cta_$${mode}_$$corner \
-	    FLOW_LIBERTY=$(VIEWS)/maputo_cta_$${mode}_$$corner.lib $(LAYOUT_SHELL) flow/view_liberty.tcl \
-	    > $(VIEW_LOGS)/$${mode}_$$corner.lib.log 2>&1 || { tail $(VIEW_LOGS)/$${mode}_$$corner.lib.log; exit 1; }; \
-	done; done
-	ls $(VIEWS)
-	touch $@
 
 # quick checks: each unit testbench, the reference model's tests and the faulty layouts that the target check
 # must reject; every one counts, and a check that cannot run counts as failed
@@ -290,5 +252,8 @@ print-%:
 
 clean:
 	rm -rf $(BUILD)
+include flow/picture.mk
+include flow/views.mk
+include scripts/tables.mk
 include scripts/scripts.mk
 include scripts/targets.mk

@@ -1,0 +1,59 @@
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+read_def $::env(FLOW_DEF)
+
+set block [ord::get_db_block]
+set out [open $::env(FLOW_FLOORPLAN_DATA) w]
+
+proc microns {rect} {
+  set values {}
+  foreach dbu [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
+    lappend values [format %.3f [ord::dbu_to_microns $dbu]]
+  }
+  return $values
+}
+
+puts $out "design [$block getName]"
+puts $out "die [microns [$block getDieArea]]"
+puts $out "core [microns [$block getCoreArea]]"
+
+# macros, with the box of their signal pins to tell the pin edge
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ne "BLOCK" } continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } continue
+    set box [$iterm getBBox]
+    if { $pins eq {} } {
+      set pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $pins x0 y0 x1 y1
+      set pins [list [expr { min($x0, [$box xMin]) }] [expr { min($y0, [$box yMin]) }] \
+        [expr { max($x1, [$box xMax]) }] [expr { max($y1, [$box yMax]) }]]
+    }
+  }
+  set pin_box [odb::Rect]
+  $pin_box init {*}$pins
+  puts $out "macro [$inst getName] [$master getName] [$inst getOrient] [microns [$inst getBBox]] [microns $pin_box]"
+}
+
+foreach blockage [$block getBlockages] {
+  puts $out "blockage [expr { [$blockage isSoft] ? "soft" : "hard" }] [microns [$blockage getBBox]]"
+}
+
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } continue
+  puts $out "pin [$bterm getName] [microns [$bterm getBBox]]"
+}
+
+# standard cells that carry logic, without fillers and well taps, each with the top scope of its name
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} } continue
+  set scope -
+  regexp {^([^.]+)\.} [$inst getName] -> scope
+  puts $out "cell [microns [$inst getBBox]] $scope"
+}
+
+close $out

@@ -34,7 +34,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* $(NO_SCAN_TWIN)
 # placed after routing
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-.PHONY: all synth floorplan place cts grt route final eco views picture picture-placed test signoff timing freeze-outline ci-flow placed-def clean FORCE
+.PHONY: eco-margin all synth floorplan place cts grt route final eco views picture picture-placed test signoff timing freeze-outline ci-flow placed-def clean FORCE
 all: place
 
 # content stamps: a stage runs again only when the bytes of its inputs change
@@ -164,24 +164,30 @@ timing: timing-place
 
 # ECO on the final database, timed on the parasitics that sign-off extracts from it. Its result is a flow folder of
 # its own, laid out as the base one, so that sign-off and the views take it by the folder's name.
-SIGNOFF_SUBSET = build/signoff/flow_slack
+SIGNOFF_SUBSET = $(BUILD)/signoff_subset
 ECO_PARASITICS = $(SIGNOFF_SUBSET)/parasitics
 ECO = $(BUILD)/eco
 ECO_RESULTS = $(abspath $(ECO))/results/asap7/maputo_cta/base
-ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
 
-# the subset may fail on the misses that the ECO is there to repair, so only missing parasitics stop it
-$(ECO_PARASITICS)/SS.spef: $(STAMPS)/final.done
-	signoff run signoff/maputo_cta.toml -D flow=$(BUILD) --only slack,electrical,clocks -j 4 --out $(SIGNOFF_SUBSET) \
-	  || test $@ -nt $<
+# repair targets in ps: the flow's own extraction's optimism against sign-off's on the worst ends of every clock
+# pair (5.2 ps of setup at SS, 4.4 ps of hold at FF), plus 3 ps to keep at sign-off, as make eco-margin derives
+ECO_SETUP_MARGIN = 9
+ECO_HOLD_MARGIN = 8
 
+$(STAMPS)/eco.sha: $(STAMPS)/final.done
+$(STAMPS)/eco.sha: STAMP_FILES = $(RESULTS)/6_final.def $(NETLIST) flow/eco.tcl $(FLOW_SDC) $(CONSTRAINT_FILES) \
+  signoff/maputo_cta.limits.toml $(ORFS_FILES)
+$(STAMPS)/eco.sha: STAMP_WORDS = setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) $(ORFS_WORDS)
+
+# the subset runs once a layout, and may fail on the misses that the ECO is there to repair, so only parasitics
+# that are missing or not those of this layout stop it
 eco: $(STAMPS)/eco.done
-$(STAMPS)/eco.done: $(ECO_PARASITICS)/SS.spef flow/eco.tcl
-	$(PYTHON) -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
-	  digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
-	  sys.exit(0 if digest in inputs.values() else "the sign-off parasitics are not those of " + sys.argv[2])' \
-	  $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def
+$(STAMPS)/eco.done: $(STAMPS)/eco.sha
+	$(PYTHON) flow/parasitics_of.py $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def 2>/dev/null \
+	  || signoff run signoff/maputo_cta.toml -D flow=$(BUILD) --only slack,electrical,clocks -j 4 --out $(SIGNOFF_SUBSET) \
+	  > $(BUILD)/signoff_subset.log 2>&1 || tail -1 $(BUILD)/signoff_subset.log
+	$(PYTHON) flow/parasitics_of.py $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def
+	test -s $(ECO_PARASITICS)/SS.spef -a -s $(ECO_PARASITICS)/FF.spef
 	rm -rf $(ECO)
 	mkdir -p $(ECO_RESULTS) $(ECO)/synth
 	cp $(NETLIST) $(ECO)/synth/
@@ -194,7 +200,31 @@ $(STAMPS)/eco.done: $(ECO_PARASITICS)/SS.spef flow/eco.tcl
 	grep FLW-09 $(ECO)/eco.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(subst WORK_HOME=$(ORFS_HOME),WORK_HOME=$(abspath $(ECO)),$(ORFS)) do-6_report do-gds
-	touch $@
+	cp $< $@
+
+# the flow's extraction against sign-off's on the twenty worst ends of each clock pair, mode and corner of a
+# layout that sign-off has judged
+MARGIN_LAYOUT = $(ECO_RESULTS)
+MARGIN_PARASITICS = build/signoff/maputo_cta/parasitics
+MARGIN_DIR = $(BUILD)/margin
+eco-margin:
+	rm -rf $(MARGIN_DIR)
+	mkdir -p $(MARGIN_DIR)
+	for mode in $(MODES); do for corner in slow fast; do for delay in min max; do \
+	  tag=$${mode}_$${corner}_$$delay; libs="$(CORNER_LIBS_slow)"; spef=SS; \
+	  [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)" && spef=FF; \
+	  FLOW_LIBS="$$libs" FLOW_DATABASE=$(MARGIN_LAYOUT)/6_final.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
+	    FLOW_SPEF=$(MARGIN_PARASITICS)/$$spef.spef FLOW_END_COUNT=20 FLOW_PATH_DELAY=$$delay \
+	    FLOW_ENDS_REPORT=$(MARGIN_DIR)/$${tag}_signoff.tsv $(LAYOUT_SHELL) flow/slack_ends.tcl \
+	    > $(MARGIN_DIR)/$${tag}_signoff.log 2>&1 || { tail $(MARGIN_DIR)/$${tag}_signoff.log; exit 1; }; \
+	  FLOW_LIBS="$$libs" FLOW_DATABASE=$(MARGIN_LAYOUT)/6_final.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
+	    FLOW_SPEF=$(MARGIN_LAYOUT)/6_final.spef FLOW_END_COUNT=20 FLOW_PATH_DELAY=$$delay \
+	    FLOW_ENDS_REPORT=$(MARGIN_DIR)/$${tag}_flow.tsv FLOW_ENDS_LIST=$(MARGIN_DIR)/$${tag}_signoff.tsv \
+	    FLOW_ENDS_LISTED=$(MARGIN_DIR)/$${tag}_flow_at_signoff.tsv $(LAYOUT_SHELL) flow/slack_ends.tcl \
+	    > $(MARGIN_DIR)/$${tag}_flow.log 2>&1 || { tail $(MARGIN_DIR)/$${tag}_flow.log; exit 1; }; \
+	done; done; done
+	$(PYTHON) scripts/extraction_margin.py $(MARGIN_DIR) > $(MARGIN_DIR)/margin.txt; status=$$?; \
+	  cat $(MARGIN_DIR)/margin.txt; exit $$status
 
 # libraries of one corner, for the sessions that load a single corner
 CORNER_LIBS_slow = $(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)
@@ -228,9 +258,10 @@ test:
 # checks of what it does not measure; a check is added to the run by adding its make target to SIGNOFF_SCRIPTS
 SIGNOFF_SCRIPTS = scan-sim xcheck xcheck-layout bist-paths vt-share
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
+SIGNOFF_JOBS = 8
 signoff: $(STAMPS)/eco.done $(VIEWS)/views.done
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/maputo_cta.toml -D flow=$(ECO) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/maputo_cta.toml -D flow=$(ECO) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_DEF=$(ECO_RESULTS)/6_final.def
 	test ! -e $(SIGNOFF_FAILED)
 

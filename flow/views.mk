@@ -1,27 +1,55 @@
-# hand-off views of the layout after the ECO; each Liberty view in a session with one corner, from constraints
-# without the driving cells, which the model would otherwise count into every arc
-VIEWS = build/views
-VIEW_LOGS = $(BUILD)/views
+# hand-off views of a routed layout, by default the one after the ECO; each Liberty view in a session with one corner,
+# from constraints without the driving cells, which the model would otherwise count into every arc
+VIEWS ?= build/views
+VIEW_LAYOUT ?= $(ECO_RESULTS)
+VIEW_CHAINS ?= $(CHAIN_REPORT)
+VIEW_LOGS = $(VIEWS)/logs
+VIEW_THREADS = 4
+VIEW_CORNERS = slow fast
+VIEW_LIBERTY = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),maputo_cta_$(mode)_$(corner).lib))
+VIEW_SDC = $(foreach mode,$(MODES),maputo_cta_$(mode).sdc)
+COMMITTED_VIEWS = maputo_cta.lef $(VIEW_LIBERTY) $(VIEW_SDC)
+
+.PHONY: views views-commit
 views: $(VIEWS)/views.done
-$(VIEWS)/views.done: $(STAMPS)/eco.done $(CONSTRAINT_FILES) flow/view_layout.tcl flow/view_liberty.tcl flow/view_sdc.tcl
-	rm -rf $(VIEWS) $(VIEW_LOGS)
-	mkdir -p $(VIEWS) $(VIEW_LOGS)/constraints
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/maputo_cta.gds
-	cp $(CHAIN_REPORT) $(VIEWS)/scan_chains.tsv
-	FLOW_DATABASE=$(ECO_RESULTS)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_RC_RULES=$(RC_RULES) \
+
+# content stamp of the layout, the chain report, the constraints and the scripts; the ECO layout is built first when it
+# is the one asked for
+$(VIEWS)/views.sha: $(if $(filter $(ECO_RESULTS),$(VIEW_LAYOUT)),$(STAMPS)/eco.done) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(foreach file,odb gds def,$(VIEW_LAYOUT)/6_final.$(file)) $(VIEW_CHAINS) \
+	  $(CONSTRAINT_FILES) $(wildcard flow/view_*.tcl) flow/views.mk tools/tools.mk \
+	  scripts/pin_map.py scripts/bench_run.py scripts/layout_files.py \
+	  -- $(MODES) $(VIEW_CORNERS) $(CORNER_LIBS_slow) $(CORNER_LIBS_fast) $(RC_RULES)
+
+$(VIEWS)/views.done: private THREADS = $(VIEW_THREADS)
+$(VIEWS)/views.done: $(VIEWS)/views.sha
+	find $(VIEWS) -mindepth 1 -not -name views.sha -delete
+	mkdir -p $(VIEW_LOGS)/constraints
+	cp $(VIEW_LAYOUT)/6_final.gds $(VIEWS)/maputo_cta.gds
+	cp $(VIEW_CHAINS) $(VIEWS)/scan_chains.tsv
+	$(PYTHON) scripts/pin_map.py --chains $(VIEW_CHAINS) --def $(VIEW_LAYOUT)/6_final.def \
+	  --output $(VIEWS)/pin_map.rst --command "make views"
+	FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_RC_RULES=$(RC_RULES) \
 	  $(LAYOUT_SHELL) flow/view_layout.tcl > $(VIEW_LOGS)/layout.log 2>&1 || (tail $(VIEW_LOGS)/layout.log; exit 1)
 	for mode in $(MODES); do \
-	  FLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_DATABASE=$(ECO_RESULTS)/6_final.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
+	  FLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
 	    FLOW_VIEW_SDC=$(VIEWS)/maputo_cta_$$mode.sdc $(LAYOUT_SHELL) flow/view_sdc.tcl > $(VIEW_LOGS)/$$mode.sdc.log 2>&1 \
 	    || { tail $(VIEW_LOGS)/$$mode.sdc.log; exit 1; }; \
 	done
 	for sdc in $(CONSTRAINT_FILES); do grep -v '^set_driving_cell' $$sdc > $(VIEW_LOGS)/constraints/$$(basename $$sdc); done
-	for mode in $(MODES); do for corner in slow fast; do \
+	for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
 	  libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
-	  FLOW_LIBS="$$libs" FLOW_DATABASE=$(ECO_RESULTS)/6_final.odb FLOW_MODE_SDC=$(VIEW_LOGS)/constraints/$$mode.sdc \
+	  FLOW_LIBS="$$libs" FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_MODE_SDC=$(VIEW_LOGS)/constraints/$$mode.sdc \
 	    FLOW_SPEF=$(VIEWS)/maputo_cta_$$corner.spef FLOW_VIEW_NAME=maputo_cta_$${mode}_$$corner \
 	    FLOW_LIBERTY=$(VIEWS)/maputo_cta_$${mode}_$$corner.lib $(LAYOUT_SHELL) flow/view_liberty.tcl \
 	    > $(VIEW_LOGS)/$${mode}_$$corner.lib.log 2>&1 || { tail $(VIEW_LOGS)/$${mode}_$$corner.lib.log; exit 1; }; \
 	done; done
 	ls $(VIEWS)
-	touch $@
+	cp $< $@
+
+# the committed copies of the views and the pin map, refreshed from a finished build
+views-commit: $(VIEWS)/views.done
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	cp $(VIEWS)/pin_map.rst doc/pin_map.rst
+	git status --short views doc/pin_map.rst

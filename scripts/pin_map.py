@@ -95,7 +95,7 @@ def main():
     parser.add_argument("--chains", required=True, help="the flow's chain report")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the placed or final layout")
     parser.add_argument("--output", required=True)
-    parser.add_argument("--command", default="make pin-map", help="command named in the generated file")
+    parser.add_argument("--command", default="make views", help="command named in the generated file")
     args = parser.parse_args()
 
     for path in (args.chains, args.def_path):

@@ -1,5 +1,5 @@
-# the project's own checks of what sign-off does not measure, and the scan and BIST pin map
-.PHONY: scan-sim xcheck xcheck-rtl xcheck-synth xcheck-layout bist-paths vt-share pin-map scripts-cases \
+# the project's own checks of what sign-off does not measure
+.PHONY: scan-sim xcheck xcheck-rtl xcheck-synth xcheck-layout bist-paths vt-share scripts-cases \
   scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case
 
 SCRIPTS_DIR = build/scripts
@@ -58,9 +58,6 @@ bist-paths: $(LAYOUT_NETLIST)
 
 vt-share: $(LAYOUT_NETLIST)
 	$(PYTHON) scripts/vt_share.py $(LAYOUT_NETLIST) --max-slvt-pct $(SLVT_MAX_PCT)
-
-pin-map: $(LAYOUT_DEF)
-	$(PYTHON) scripts/pin_map.py --chains $(CHAIN_REPORT) --def $(LAYOUT_DEF) --output doc/pin_map.rst
 
 # each check on a small faulty input, where it must fail and name the fault
 scripts-cases: scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case

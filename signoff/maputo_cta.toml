@@ -104,3 +104,20 @@ reason = "registers are 32-bit words, and the interface specification ignores th
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# hand-off views and the pin map, committed from make views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "doc/pin_map.rst"
+built = "build/views/pin_map.rst"

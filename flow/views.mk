@@ -10,14 +10,14 @@ VIEW_LIBERTY = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),maputo_c
 VIEW_SDC = $(foreach mode,$(MODES),maputo_cta_$(mode).sdc)
 COMMITTED_VIEWS = maputo_cta.lef $(VIEW_LIBERTY) $(VIEW_SDC)
 
-.PHONY: views views-commit
+.PHONY: views views-readback views-commit views-readback-case
 views: $(VIEWS)/views.done
 
 # content stamp of the layout, the chain report, the constraints and the scripts; the ECO layout is built first when it
 # is the one asked for
 $(VIEWS)/views.sha: $(if $(filter $(ECO_RESULTS),$(VIEW_LAYOUT)),$(STAMPS)/eco.done) FORCE
 	@$(PYTHON) flow/stamp.py $@ $(foreach file,odb gds def,$(VIEW_LAYOUT)/6_final.$(file)) $(VIEW_CHAINS) \
-	  $(CONSTRAINT_FILES) $(wildcard flow/view_*.tcl) flow/views.mk tools/tools.mk \
+	  $(CONSTRAINT_FILES) $(foreach step,header layout liberty sdc,flow/view_$(step).tcl) flow/views.mk tools/tools.mk \
 	  scripts/pin_map.py scripts/bench_run.py scripts/layout_files.py \
 	  -- $(MODES) $(VIEW_CORNERS) $(CORNER_LIBS_slow) $(CORNER_LIBS_fast) $(RC_RULES)
 
@@ -47,9 +47,35 @@ $(VIEWS)/views.done: $(VIEWS)/views.sha
 	ls $(VIEWS)
 	cp $< $@
 
-# the committed copies of the views and the pin map, refreshed from a finished build
+# the views timed from the soc's side: the abstract and each liberty view around a wrapper of the block, with clocks
+# at its pins and the port budgets of the integration notes; a miss fails the target once its report is written
+READBACK = $(VIEWS)/readback
+READBACK_OPTIONS = --wrapper flow/view_readback.v --script flow/view_readback.tcl --tool "$(LAYOUT_SHELL)" \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --libs-slow "$(SLOW_STANDARD_LIBS)" \
+  --libs-fast "$(FAST_STANDARD_LIBS)" --modes $(MODES)
+READBACK_RUN = $(PYTHON) scripts/view_readback.py --views $(VIEWS) --budgets doc/integration.rst $(READBACK_OPTIONS) \
+  --work $(READBACK) --report $(READBACK)/readback.txt --table $(READBACK)/readback.rst
+
+views-readback: private THREADS = $(VIEW_THREADS)
+views-readback: $(VIEWS)/views.done
+	$(READBACK_RUN)
+
+# the committed copies of the views and the pin map, and the read-back table of the integration notes, refreshed from
+# a finished build; the table is written even when a group misses its budget, and says so
+views-commit: private THREADS = $(VIEW_THREADS)
 views-commit: $(VIEWS)/views.done
+	rm -f $(READBACK)/readback.rst
+	-$(READBACK_RUN)
+	$(PYTHON) scripts/view_readback.py --splice doc/integration.rst --table $(READBACK)/readback.rst
 	mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 	cp $(VIEWS)/pin_map.rst doc/pin_map.rst
-	git status --short views doc/pin_map.rst
+	git status --short views doc/pin_map.rst doc/integration.rst
+
+# the read-back of the committed views against budgets that they cannot meet
+views-readback-case: private THREADS = $(VIEW_THREADS)
+views-readback-case:
+	scripts/expect_failure.sh $(CASE_LOGS)/view_readback.log "MISS DSP result ready in func at slow: setup slack" \
+	  "MISS Scan controls in shift at slow: not held constant" "of 76 group checks meet their budgets" -- \
+	  $(PYTHON) scripts/view_readback.py --views views --budgets tests/cases/view_readback_tight/budgets.rst \
+	  $(READBACK_OPTIONS) --work $(CASE_LOGS)/view_readback --report $(CASE_LOGS)/view_readback/readback.txt

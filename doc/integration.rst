@@ -1,79 +1,553 @@
 Maputo-CTA integration notes
 ============================
 
-These notes give what the SoC must provide around ``maputo_cta`` and what
-the hand-off views contain. Ports and registers are specified in the
-Maputo-CTA interface specification.
+``maputo_cta`` is one flat ASAP7 block of 238.302 x 159.030 um with 18 SRAM
+macros. Its core runs on ``clk`` at 800 MHz and its AXI4-Lite slave on
+``aclk`` at 400 MHz. These notes give what the SoC must provide around the
+block and what the hand-off views contain. Ports, registers and their
+behaviour are specified in the Maputo-CTA interface specification, and the
+budgets are derived in the Maputo-CTA specification (section Port budgets).
 
 Clocks
 ------
 
-``clk`` (800 MHz) and ``aclk`` (400 MHz) come from the SoC's clock
-generator, ``aclk`` divided from ``clk``, with every ``aclk`` rising edge
-on a ``clk`` rising edge. The block times paths between the two clocks as
-synchronous, with one ``clk`` period, so the two clocks must arrive at the
-block's pins within 50 ps of each other, at every corner. The block's
-constraints already add those 50 ps to the setup and hold uncertainty
-between the two clocks. A larger skew at the pins breaks internal paths
-that no check of the block's Liberty model can show, so chip timing must
-hold the pin-to-pin skew itself.
+``clk`` and ``aclk`` come from the SoC's clock generator, with ``aclk``
+divided from ``clk`` by two. Every rising edge of ``aclk`` must reach its pin
+within 50 ps of a rising edge of ``clk`` at its pin, at every corner. The
+block times paths between the two clocks as synchronous, with one ``clk``
+period, and its constraints add those 50 ps to the uncertainty of every such
+path (90 ps for setup, 60 ps for hold). A larger skew at the pins breaks
+paths inside the block that no check of its Liberty views can show, so chip
+timing must hold the pin-to-pin skew itself.
 
-In the shift mode both clocks run at 10 ns from the tester, with the same
-alignment.
+The block's two clock trees are matched. The mean arrival of each clock at
+its registers, counted from the block's pin, is given in the library comment
+of every Liberty view and in the read-back table below. The SoC must clock
+its registers on the block's ports at that arrival, because every port
+budget counts from it.
+
+In the ``shift`` mode both clocks run at 10 ns from the tester, with the
+same alignment.
 
 Resets
 ------
 
-``rst_n`` may be asserted and released at any time; it is synchronized
-inside. ``aresetn`` must be asserted and released on ``aclk`` rising edges
-and meets the AXI input budget. Minimum lengths are 8 ``clk`` cycles for
-``rst_n`` and 4 ``aclk`` cycles for ``aresetn``. After ``rst_n`` the block
-runs its initialization pass (about 130 ``clk`` cycles) before any port
-accepts a transfer; software then loads the codebook, the LED model, the
+``rst_n`` is asynchronous at the pin and is synchronized inside.
+``aresetn`` is asserted and released on ``aclk`` rising edges and meets the
+AXI input budget. The minimum lengths and the behaviour of a reset of one
+domain alone are specified in the Maputo-CTA interface specification,
+section Clocks and resets, and are summarized here.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Alone, the other reset high
+   * - ``rst_n``
+     - 8 ``clk`` cycles low
+     - ``blob_ready``, ``dsp_pose_ready`` and ``dsp_result_valid`` fall
+       within 3 ``clk`` cycles. All core state is cleared, and the codebook
+       and LED model must be loaded again. An AXI access that the core had
+       not answered ends with SLVERR, and the AXI slave takes no new access
+       until the initialization pass has ended.
+   * - ``aresetn``
+     - 4 ``aclk`` cycles low
+     - ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low from the first
+       ``aclk`` edge that samples the reset. No access is repeated or
+       invented after the release. A register write that the core had
+       already performed stays performed, and its response is lost. Core
+       state and the data ports are not affected.
+
+After every core reset the block runs its initialization pass.
+``STATUS.init_done`` becomes 1 at the 132nd ``clk`` edge after the first
+edge that samples ``rst_n`` high, and the first record or pose can be taken
+two edges later. Software then loads the codebook, the LED model, the
 camera intrinsics and the thresholds.
 
-``bist_mode`` and ``scan_mode`` are static: change them only while
-``rst_n`` is low.
+``bist_mode`` is static. It may change only while ``rst_n`` holds the core
+in reset, from the third ``clk`` cycle after ``rst_n`` falls until ``rst_n``
+rises, and it stays constant until the next reset. ``scan_mode`` follows the
+same rule when the block leaves or enters the test modes.
 
-Power
------
+Pins
+----
 
-One supply, VDD and VSS, on M9 straps. The SoC feeds the block through
-flip-chip bumps on the M9 straps at a 50 um pitch for each rail, VDD and VSS
-interleaved on a 25 um checkerboard, with a 16 um footprint each (35 bumps
-per rail on the outline of the two-lane trial layout; the count follows
-the frozen outline). The static drop inside the block is computed with feed
-points every 2 um along the M9 straps under each bump's footprint. The
-block's share of the 3% drop budget is what remains after the SoC's own
-grid and bumps, so the chip's drop analysis must add the two.
+Every signal pin is a rectangle on the die edge. Locations are along the
+edge in um from the lower left corner of the die, and the scan and BIST pins
+are listed one by one in the Maputo-CTA scan and BIST pin map.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Along the edge
+   * - ``dsp_result_valid``, ``dsp_result_ready``, ``dsp_result_data``
+     - north
+     - M5
+     - x 115.7 to 140.4
+   * - ``dsp_pose_valid``, ``dsp_pose_ready``, ``dsp_pose_data``
+     - north
+     - M5
+     - x 181.6 to 206.3
+   * - ``blob_*``
+     - west
+     - M4
+     - y 100.2 to 106.7
+   * - ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+     - south
+     - M5
+     - x 120.8 to 121.1
+   * - ``s_axi_*``, ``irq``
+     - south
+     - M5
+     - x 127.2 to 228.1
+   * - ``bist_mode``, ``bist_done``, ``bist_fail``, ``scan_en``,
+       ``scan_mode``
+     - south
+     - M5
+     - x 97.2 to 110.1
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 5.0 to 233.0, in pairs
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - straps over the whole block
+
+Signals use M1 to M7 inside the block and the power grid M8 and M9. The
+LEF abstract blocks every metal layer from M1 to M9 over the whole block,
+so SoC signals route around it.
+
+Port budgets
+------------
+
+Each budget is the time that the SoC may use outside the block, counted
+from the clock edge at the SoC's registers on the port, which are clocked at
+the block's mean register arrival. An input launched at an edge may arrive
+as late as its outside delay after that edge, and changes no earlier than
+the edge. An output changes no earlier than the edge that launches it and
+is valid its outside delay before the next edge. The block meets each
+budget with 40 ps of setup uncertainty and 10 ps of hold uncertainty on top.
+Ports are modelled as driven by ``BUFx2_ASAP7_75t_L`` and
+loaded with 10 fF. ``rst_n`` is asynchronous and has no budget, and the byte
+address bits ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not read.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Clock
+     - Outside delay
+     - Modes
+   * - DSP poses in
+     - ``dsp_pose_valid``, ``dsp_pose_data[255:0]``
+     - ``clk``
+     - 0.81 ns
+     - ``func``, ``bist``, ``shift``
+   * - DSP pose ready
+     - ``dsp_pose_ready``
+     - ``clk``
+     - 0.81 ns
+     - ``func``, ``bist``, ``shift``
+   * - DSP results out
+     - ``dsp_result_valid``, ``dsp_result_data[255:0]``
+     - ``clk``
+     - 0.81 ns
+     - ``func``, ``bist``, ``shift``
+   * - DSP result ready
+     - ``dsp_result_ready``
+     - ``clk``
+     - 0.81 ns
+     - ``func``, ``bist``, ``shift``
+   * - Blob stream in
+     - ``blob_valid``, ``blob_camera[1:0]``, ``blob_data[63:0]``
+     - ``clk``
+     - 0.56 ns
+     - ``func``, ``bist``, ``shift``
+   * - Blob stream out
+     - ``blob_ready``
+     - ``clk``
+     - 0.56 ns
+     - ``func``, ``bist``, ``shift``
+   * - AXI in
+     - ``s_axi_awvalid``, ``s_axi_awaddr[11:2]``, ``s_axi_wvalid``,
+       ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bready``,
+       ``s_axi_arvalid``, ``s_axi_araddr[11:2]``, ``s_axi_rready``,
+       ``aresetn``
+     - ``aclk``
+     - 1.25 ns
+     - ``func``, ``bist``, ``shift``
+   * - AXI out
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_bresp[1:0]``, ``s_axi_arready``, ``s_axi_rvalid``,
+       ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - ``aclk``
+     - 1.25 ns
+     - ``func``, ``bist``, ``shift``
+   * - Interrupt
+     - ``irq``
+     - ``aclk``
+     - 1.25 ns
+     - ``func``, ``bist``, ``shift``
+   * - BIST status
+     - ``bist_done``, ``bist_fail``
+     - ``aclk``
+     - 1.25 ns
+     - ``func``, ``bist``, ``shift``
+   * - BIST mode
+     - ``bist_mode``
+     - none
+     - static
+     - ``func``, ``bist``, ``shift``
+   * - Scan in
+     - ``scan_in[15:0]``
+     - ``clk``
+     - 4 ns
+     - ``shift``
+   * - Scan out
+     - ``scan_out[15:0]``
+     - ``clk``
+     - 4 ns
+     - ``shift``
+   * - Scan controls
+     - ``scan_en``, ``scan_mode``
+     - none
+     - static
+     - ``func``, ``bist``, ``shift``
+
+``make views-readback`` checks the views against this table. It reads the
+LEF abstract and each Liberty view into a timing session around a wrapper of
+the block. The clocks are defined at the block's pins, the uncertainty, case
+analysis, drivers and loads come from the mode's SDC view, and the budgets
+above are applied from the SoC's side. It reports, for every group, mode and
+corner, the setup and hold time at the pins of an input or the longest and
+shortest clock-to-output of an output, and the slack against the budget.
+The table below gives the worst of each over the modes, and the least slack.
+It is written by ``make views-commit`` from the read-back of the committed
+views, which come from the layout of sign-off run F4.
+
+.. begin read-back table, written by make views-commit; edit scripts/view_readback.py, not the table
+
+.. list-table:: Mean clock arrival at the registers
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Fast
+   * - ``clk``
+     - 196.0 ps
+     - 125.8 ps
+   * - ``aclk``
+     - 201.9 ps
+     - 129.9 ps
+
+.. list-table:: Port timing of the views
+   :header-rows: 1
+
+   * - Group
+     - Outside delay
+     - Slow: setup or longest output
+     - Slow: hold or shortest output
+     - Fast: setup or longest output
+     - Fast: hold or shortest output
+     - Least slack
+     - Result
+   * - DSP poses in
+     - 0.81 ns
+     - -19 ps
+     - 132 ps
+     - -43 ps
+     - 102 ps
+     - 18 ps
+     - meets
+   * - DSP pose ready
+     - 0.81 ns
+     - 378 ps
+     - 345 ps
+     - 214 ps
+     - 203 ps
+     - 67 ps
+     - meets
+   * - DSP results out
+     - 0.81 ns
+     - 415 ps
+     - 322 ps
+     - 228 ps
+     - 194 ps
+     - 59 ps
+     - meets
+   * - DSP result ready
+     - 0.81 ns
+     - 100 ps
+     - 133 ps
+     - 27 ps
+     - 96 ps
+     - 21 ps
+     - meets
+   * - Blob stream in
+     - 0.56 ns
+     - -21 ps
+     - 144 ps
+     - -42 ps
+     - 106 ps
+     - 14 ps
+     - meets
+   * - Blob stream out
+     - 0.56 ns
+     - 598 ps
+     - 546 ps
+     - 317 ps
+     - 299 ps
+     - 163 ps
+     - meets
+   * - AXI in
+     - 1.25 ns
+     - 179 ps
+     - 160 ps
+     - 65 ps
+     - 110 ps
+     - 12 ps
+     - meets
+   * - AXI out
+     - 1.25 ns
+     - 422 ps
+     - 346 ps
+     - 230 ps
+     - 200 ps
+     - 60 ps
+     - meets
+   * - Interrupt
+     - 1.25 ns
+     - 414 ps
+     - 398 ps
+     - 226 ps
+     - 219 ps
+     - 79 ps
+     - meets
+   * - BIST status
+     - 1.25 ns
+     - 378 ps
+     - 351 ps
+     - 211 ps
+     - 202 ps
+     - 62 ps
+     - meets
+   * - BIST mode
+     - static
+     - -
+     - -
+     - -
+     - -
+     - -
+     - static
+   * - Scan in
+     - 4 ns
+     - -23 ps
+     - 142 ps
+     - -46 ps
+     - 104 ps
+     - 13 ps
+     - meets
+   * - Scan out
+     - 4 ns
+     - 486 ps
+     - 343 ps
+     - 263 ps
+     - 198 ps
+     - 48 ps
+     - meets
+   * - Scan controls
+     - static
+     - -
+     - -
+     - -
+     - -
+     - -
+     - static
+
+.. end read-back table
+
+A tool that times the views with ideal clocks takes the Liberty's shortest
+clock tree path for capture and its longest for launch, in place of the
+mean arrival. For ``clk`` at the slow corner these are 163 and 218 ps
+against a mean of 196 ps, so such a run reads up to 33 ps less slack than
+the table.
 
 Memory BIST
 -----------
 
-1. Hold ``rst_n`` low, set ``bist_mode`` high, release ``rst_n``.
-2. Wait for ``STATUS.init_done``, then write 1 to ``BIST_CTRL.start``.
-3. Wait for the ``bist_done`` pin (fewer than 20,000 ``clk`` cycles).
-4. ``bist_fail`` low means every macro passed; ``BIST_FAIL`` names each
-   failing macro.
-5. Reset the block before functional use: BIST overwrites every memory.
+BIST runs March C- with a solid and a checkerboard background on all 18
+macros at once. It is controlled through the registers of the Maputo-CTA
+interface specification (sections Registers and Memory BIST).
+
+1. Hold ``rst_n`` low, set ``bist_mode`` high, and release ``rst_n``.
+2. Wait for ``STATUS.init_done`` (0x004, bit 0).
+3. Write 1 to ``BIST_CTRL.start`` (0x02C, bit 0, with byte 0 strobed).
+   The write is taken only while ``bist_mode`` is high.
+4. ``STATUS.bist_busy`` is 1 during the run. The run takes 5,120 operations
+   and a short pipeline. In the testbench's BIST run of sign-off run F4,
+   ``bist_done`` rose 5,129 ``clk`` cycles after the start write was taken,
+   against a limit of 20,000.
+5. ``bist_done`` rises at the end, with ``STATUS.bist_done`` and
+   ``EVENTS.bist_done`` (``irq`` when ``IRQ_ENABLE`` bit 8 is set).
+   ``bist_fail`` high means that a macro read a wrong word, and
+   ``BIST_FAIL`` (0x030) has a bit for each failing macro in the order of
+   the interface specification's memory map.
+6. BIST overwrites every memory, so the block must be reset, with
+   ``bist_mode`` low, before functional use.
+
+``bist_done`` and ``bist_fail`` come from registers on ``aclk``.
 
 Scan
 ----
 
-Sixteen chains shift on ``clk`` and ``aclk`` at 10 ns with ``scan_mode``
-and ``scan_en`` high. Every chain inverts an odd or even number of times,
-because ASAP7's scan flip-flop has only an inverted output; the pin map
-gives each chain's length and inversion parity. It is generated by the flow
-from the stitched netlist.
+The block has 16 scan chains of 938 and 939 flip-flops. In the ``shift``
+mode ``scan_mode`` and ``scan_en`` are high and ``bist_mode`` is low, all
+three static, and both clocks run at 10 ns with their rising edges aligned
+as in functional use. ``scan_in[i]`` feeds chain i and is sampled at the
+rising edges. ``scan_out[i]`` shows the chain's last flip-flop ANDed with
+``scan_mode``, so it is 0 outside the test mode. ASAP7's scan flip-flop has
+only an inverted output, so a chain of odd length inverts (chain 0 in the
+pin map).
+
+Chains 5, 7, 8 and 9 pass from registers on ``clk`` to registers on
+``aclk``. A lockup latch (``DLLx1``) on ``clk`` sits at each crossing. It is
+open while ``clk`` is low, so it adds no cycle to the chain. Chain lengths,
+parity, lockup latches and pin locations are listed in the Maputo-CTA scan
+and BIST pin map.
+
+Capture runs with ``scan_en`` low and ``scan_mode`` high at the shift
+period. No at-speed capture mode is signed off, and the sign-off modes hold
+``scan_en`` and ``scan_mode`` constant, so their changes between shift and
+capture are not timed. The tester should change them with both clocks
+stopped.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. Its pins are the M9 straps, 1.6 um
+wide and upright, 10 um apart on each rail (VDD at x = 9.151 + 10k um, VSS at
+x = 4.151 + 10k um). The SoC feeds the block through flip-chip bumps with a
+16 um footprint. The drop analysis of the block assumed 27 bumps on each
+rail, in six rows 25 um apart with bumps 50 um apart in each row, VDD and
+VSS alternating along each row and from row to row.
+
+.. list-table:: Bump centres (um)
+   :header-rows: 1
+
+   * - Row y
+     - VDD bumps at x
+     - VSS bumps at x
+   * - 17.015, 67.015, 117.015
+     - 19.151, 69.151, 119.151, 169.151, 219.151
+     - 44.151, 94.151, 144.151, 194.151
+   * - 42.015, 92.015, 142.015
+     - 44.151, 94.151, 144.151, 194.151
+     - 19.151, 69.151, 119.151, 169.151, 219.151
+
+The supply was applied at feed points every 2 um along each M9 strap of the
+bump's rail under its footprint, 351 points on VDD and 378 on VSS. The flow
+writes them into the sign-off configuration with ``scripts/power_sources.py``
+from the bump array of the frozen outline. A bump plan with other positions
+or a smaller footprint needs the drop analysis run again.
+
+The static IR drop limit is 3% per rail from the supply to the cells, and
+the drops of the block and of the SoC add. In sign-off run F4 the block's
+own drop from the bumps was 1.12% on VDD (7.85 mV) and 1.22% on VSS
+(8.52 mV) at 0.7 V. The block therefore takes 1.22% of the limit on its
+worse rail, and the SoC's grid, bumps and package may take 1.78% per rail
+at most. The analysis took
+each instance's power from the sustained workload, with each macro at its
+Liberty power plus the 2 mW (3 mW for the 64x256 queue) of an access every
+cycle.
+
+.. list-table:: Power on the sustained workload (run F4, typical corner, 0.7 V, 25 C)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Macros (estimate)
+     - 78.1 mW
+   * - Registers
+     - 7.7 mW
+   * - Clock network
+     - 4.0 mW
+   * - Other logic
+     - 1.5 mW
+   * - Total
+     - 91.3 mW
+
+The figures are averages over the 95,030 ns of the testbench's sustained
+workload. Leakage is 2.4 mW of the total at this corner. The macro power
+rests on the typical-only macro views and on the access power above, so it
+is an estimate.
 
 Hand-off views
 --------------
 
-``make views`` builds them into ``build/views`` from the layout after the
-ECO, the one that sign-off judges: the GDS, the netlist, the LEF abstract,
-Liberty timing views for ``func``, ``shift`` and ``bist`` at the slow and
-fast corners, the SPEF of each corner, the SDC of each mode and the scan
-chain report. The slow and fast SPEF come from one extraction, because the
-kit has one set of RC rules. Each Liberty view is written with one corner
-loaded and without the SDC's driving cells, which the model would otherwise
-count into every arc.
+``make views`` builds the views from the routed layout after the ECO, the
+one that sign-off judges, into ``build/views``. ``VIEW_LAYOUT``,
+``VIEW_CHAINS`` and ``VIEWS`` select another layout, chain report and
+folder. The LEF abstract, the Liberty views and the SDC views are also
+committed in ``views/``, and the pin map as ``doc/pin_map.rst``. Sign-off
+holds each committed copy equal to the one that ``make views`` builds.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Committed
+   * - ``maputo_cta.gds``
+     - layout, with the cells and macros merged
+     - no
+   * - ``maputo_cta.v``
+     - netlist of the routed layout, without tap, filler and decap cells
+     - no
+   * - ``maputo_cta.lef``
+     - abstract: outline, pins and obstructions by layer
+     - ``views/``
+   * - ``maputo_cta_MODE_CORNER.lib``
+     - timing model of the mode (``func``, ``shift``, ``bist``) at the
+       corner (``slow``, ``fast``)
+     - ``views/``
+   * - ``maputo_cta_slow.spef``, ``maputo_cta_fast.spef``
+     - parasitics of the routed layout
+     - no
+   * - ``maputo_cta_MODE.sdc``
+     - the block's constraints of the mode, with port delays that name
+       registers inside the block, for timing the netlist flat
+     - ``views/``
+   * - ``pin_map.rst``
+     - scan and BIST pin map with chain lengths
+     - ``doc/pin_map.rst``
+   * - ``scan_chains.tsv``
+     - chain report of the flow: length, first and last flip-flop, lockup
+       latch and parity of each chain
+     - no
+
+.. list-table:: Liberty corners
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Conditions
+   * - ``slow``
+     - ASAP7 SS
+     - 0.63 V, 100 C
+   * - ``fast``
+     - ASAP7 FF
+     - 0.77 V, 0 C
+
+Each Liberty view is written in a session with one corner loaded, on the
+extracted parasitics of the layout, from constraints without their driving
+cells, which the model would otherwise count into every arc. The two SPEF
+files are equal, because the kit has one set of RC rules. The SRAM macros
+have a single typical Liberty view, which every corner uses with a 10%
+derate. Every arc that passes a macro therefore rests on a typical-only view,
+and memory timing in the views is an estimate.

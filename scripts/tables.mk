@@ -1,2 +1,39 @@
 # timing tables of the signed-off layout, by interface, unit and macro
 .PHONY: tables
+
+# the layout after the ECO and the sign-off run that judged it; make signoff writes that run's folder
+FLOW_LAYOUT ?= $(ECO_RESULTS)
+SIGNOFF_OUT ?= build/signoff/maputo_cta
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+TABLES_CHAINS ?= $(CHAIN_REPORT)
+TABLES_RUN ?= $(SIGNOFF_OUT) at commit $(shell git rev-parse --short HEAD)
+TABLES_DIR = build/tables
+TABLES_DOC = doc/timing
+TABLES_THREADS = 4
+# the inputs that the exceptions of the mode constraints start from
+TABLES_TRACE_PORTS = rst_n
+
+# one session per mode and corner: setup at SS on the slow libraries, hold at FF on the fast ones
+define tables_session
+$(TABLES_DIR)/sessions/$(1)_$(2).tsv: private THREADS = $(TABLES_THREADS)
+$(TABLES_DIR)/sessions/$(1)_$(2).tsv: $(FLOW_LAYOUT)/6_final.odb $(SIGNOFF_PARASITICS)/$(2).spef \
+  $(wildcard constraints/*.sdc) flow/timing_tables.tcl FORCE
+	mkdir -p $$(dir $$@)
+	FLOW_LIBS="$(CORNER_LIBS_$(3))" FLOW_DATABASE=$(FLOW_LAYOUT)/6_final.odb FLOW_SPEF=$(SIGNOFF_PARASITICS)/$(2).spef \
+	  FLOW_MODE_SDC=constraints/$(1).sdc FLOW_PATH_DELAY=$(4) FLOW_TRACE_PORTS="$(TABLES_TRACE_PORTS)" \
+	  FLOW_TABLES_PATHS=$$@.part $$(LAYOUT_SHELL) flow/timing_tables.tcl > $$@.log 2>&1 || (tail $$@.log; exit 1)
+	mv $$@.part $$@
+endef
+$(foreach mode,$(MODES),$(eval $(call tables_session,$(mode),SS,slow,max)))
+$(foreach mode,$(MODES),$(eval $(call tables_session,$(mode),FF,fast,min)))
+
+TABLES_SESSIONS = $(foreach mode,$(MODES),$(TABLES_DIR)/sessions/$(mode)_SS.tsv $(TABLES_DIR)/sessions/$(mode)_FF.tsv)
+
+tables: $(TABLES_SESSIONS)
+	$(PYTHON) scripts/timing_tables.py --sessions $(TABLES_DIR)/sessions --chains $(TABLES_CHAINS) \
+	  --signoff-report $(SIGNOFF_REPORT) --layout-def $(FLOW_LAYOUT)/6_final.def \
+	  --constraints $(foreach mode,$(MODES),constraints/$(mode).sdc) --run "$(TABLES_RUN)" \
+	  --out $(TABLES_DIR) --doc $(TABLES_DOC)
+	$(PYTHON) scripts/bist_runs.py --signoff-out $(SIGNOFF_OUT) --lanes $(PROJ_LANES) --run "$(TABLES_RUN)" \
+	  --out $(TABLES_DIR) --doc $(TABLES_DOC)

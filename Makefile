@@ -230,6 +230,11 @@ eco-margin:
 CORNER_LIBS_slow = $(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)
 CORNER_LIBS_fast = $(FAST_STANDARD_LIBS) $(MEMORY_LIBS)
 
+# pictures, hand-off views and timing tables of the layout
+include flow/picture.mk
+include flow/views.mk
+include scripts/tables.mk
+
 # quick checks: each unit testbench, the reference model's tests and the faulty layouts that the target check
 # must reject; every one counts, and a check that cannot run counts as failed
 UNIT_BENCHES = $(basename $(notdir $(wildcard tests/unit/*.f)))
@@ -283,8 +288,5 @@ print-%:
 
 clean:
 	rm -rf $(BUILD)
-include flow/picture.mk
-include flow/views.mk
-include scripts/tables.mk
 include scripts/scripts.mk
 include scripts/targets.mk

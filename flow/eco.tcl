@@ -44,7 +44,7 @@ proc misses {} {
 set before [misses]
 if { [llength $before] } {
   utl::info FLW 902 "repairing [join $before {, }]"
-  set cells_before [llength [$block getInsts]]
+  set cells_before [llength [get_cells -quiet -filter "ref_name !~ FILLER*"]]
 
   remove_fillers
   global_route -start_incremental
@@ -78,7 +78,8 @@ if { [llength $before] } {
   detailed_route -output_drc $::env(FLOW_ECO_DRC) -verbose 1
   filler_placement $::env(FLOW_FILL_CELLS)
   global_connect
-  utl::info FLW 903 "[expr { [llength [$block getInsts]] - $cells_before }] cells more after the repair"
+  set cells_after [llength [get_cells -quiet -filter "ref_name !~ FILLER*"]]
+  utl::info FLW 903 "[expr { $cells_after - $cells_before }] cells more after the repair, fillers aside"
 } else {
   utl::info FLW 904 "nothing to repair: the database is written unchanged"
 }

@@ -229,7 +229,7 @@ corner, the setup and hold time at the pins of an input or the longest and
 shortest clock-to-output of an output, and the slack against the budget.
 The table below gives the worst of each over the modes, and the least slack.
 It is written by ``make views-commit`` from the read-back of the committed
-views, which come from the layout of sign-off run F4.
+views, which come from the ECO layout of sign-off run F5.
 
 .. begin read-back table, written by make views-commit; edit scripts/view_readback.py, not the table
 
@@ -259,11 +259,11 @@ views, which come from the layout of sign-off run F4.
      - Result
    * - DSP poses in
      - 0.81 ns
-     - -19 ps
-     - 132 ps
-     - -43 ps
-     - 102 ps
-     - 18 ps
+     - -15 ps
+     - 123 ps
+     - -38 ps
+     - 98 ps
+     - 20 ps
      - meets
    * - DSP pose ready
      - 0.81 ns
@@ -291,27 +291,27 @@ views, which come from the layout of sign-off run F4.
      - meets
    * - Blob stream in
      - 0.56 ns
-     - -21 ps
-     - 144 ps
-     - -42 ps
-     - 106 ps
-     - 14 ps
+     - -9 ps
+     - 137 ps
+     - -37 ps
+     - 103 ps
+     - 20 ps
      - meets
    * - Blob stream out
      - 0.56 ns
      - 598 ps
      - 546 ps
      - 317 ps
-     - 299 ps
+     - 298 ps
      - 163 ps
      - meets
    * - AXI in
      - 1.25 ns
      - 179 ps
-     - 160 ps
+     - 158 ps
      - 65 ps
-     - 110 ps
-     - 12 ps
+     - 108 ps
+     - 17 ps
      - meets
    * - AXI out
      - 1.25 ns
@@ -347,11 +347,11 @@ views, which come from the layout of sign-off run F4.
      - static
    * - Scan in
      - 4 ns
-     - -23 ps
-     - 142 ps
-     - -46 ps
-     - 104 ps
-     - 13 ps
+     - -7 ps
+     - 135 ps
+     - -37 ps
+     - 96 ps
+     - 20 ps
      - meets
    * - Scan out
      - 4 ns

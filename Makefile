@@ -235,8 +235,8 @@ include flow/picture.mk
 include flow/views.mk
 include scripts/tables.mk
 
-# quick checks: each unit testbench, the reference model's tests and the faulty layouts that the target check
-# must reject; every one counts, and a check that cannot run counts as failed
+# quick checks: each unit testbench, the reference model's tests, and the faulty layouts and inputs that the target
+# check and the own scripts must reject; every one counts, and a check that cannot run counts as failed
 UNIT_BENCHES = $(basename $(notdir $(wildcard tests/unit/*.f)))
 TEST_LOGS = $(BUILD)/test
 test:
@@ -257,6 +257,10 @@ test:
 	good=$$(grep -c '^pass ' $$log); bad=$$(grep -c '^FAIL ' $$log); \
 	if [ $$status -ne 0 ] && [ $$bad -eq 0 ]; then bad=1; fi; \
 	echo "layout target cases: $$good passed, $$bad failed, see $$log"; passed=$$((passed + good)); failed=$$((failed + bad)); \
+	log=$(TEST_LOGS)/scripts.log; $(MAKE) --no-print-directory -s scripts-cases > $$log 2>&1; status=$$?; \
+	good=$$(grep -c '^pass ' $$log); bad=$$(grep -c '^FAIL ' $$log); \
+	if [ $$status -ne 0 ] && [ $$bad -eq 0 ]; then bad=1; fi; \
+	echo "own script cases: $$good passed, $$bad failed, see $$log"; passed=$$((passed + good)); failed=$$((failed + bad)); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # sign-off of the layout after the ECO: every stage, the ECO and the views, then the command and the project's own

@@ -60,7 +60,7 @@ vt-share: $(LAYOUT_NETLIST)
 	$(PYTHON) scripts/vt_share.py $(LAYOUT_NETLIST) --max-slvt-pct $(SLVT_MAX_PCT)
 
 # each check on a small faulty input, where it must fail and name the fault
-scripts-cases: scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case
+scripts-cases: scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case views-readback-case
 
 CASE_LOGS = $(SCRIPTS_DIR)/cases
 

@@ -34,7 +34,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* $(NO_SCAN_TWIN)
 # placed after routing
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-.PHONY: eco-margin all synth floorplan place cts grt route final eco views picture picture-placed test signoff timing freeze-outline ci-flow placed-def clean FORCE
+.PHONY: eco-margin layout-digest all synth floorplan place cts grt route final eco views picture picture-placed test signoff timing freeze-outline ci-flow placed-def clean FORCE
 all: place
 
 # content stamps: a stage runs again only when the bytes of its inputs change
@@ -225,6 +225,11 @@ eco-margin:
 	done; done; done
 	$(PYTHON) scripts/extraction_margin.py $(MARGIN_DIR) > $(MARGIN_DIR)/margin.txt; status=$$?; \
 	  cat $(MARGIN_DIR)/margin.txt; exit $$status
+
+# digests of the synthesized netlist and of the base and ECO layouts, to compare two rebuilds
+layout-digest:
+	$(PYTHON) scripts/layout_digest.py $(NETLIST) $(CHAIN_REPORT) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds \
+	  $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 
 # libraries of one corner, for the sessions that load a single corner
 CORNER_LIBS_slow = $(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)

@@ -44,10 +44,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=bist",
-      "+test=bist_fault +bist_corrupt=u_hist_mem_c2",
-      "+test=bist_fault +bist_corrupt=all",
-      "+test=bist_fault +bist_bridge=u_queue_mem",
+      "+test=bist +bist_order",
+      "+test=bist_fault +bist_corrupt=u_hist_mem_c2 +bist_order",
+      "+test=bist_fault +bist_corrupt=all +bist_order",
+      "+test=bist_fault +bist_bridge=u_queue_mem +bist_order",
       "+test=resets +part=traffic +seed=1",
       "+test=resets +part=cycles",
       "+test=backpressure +seed=2",

@@ -1413,7 +1413,10 @@ module maputo_cta_tb;
     if (!busy_seen) begin
       fail($sformatf("STATUS read %h during the march, not busy", status));
     end
-    wait_clk(4);
+
+    // with +bist_order a macro model flags a march that pauses for over 1,024
+    // cycles, so the run stays in BIST mode that long after bist_done
+    wait_clk(1100);
     if (bist_fail !== |expected) begin
       fail($sformatf("bist_fail is %b, expected %b", bist_fail, |expected));
     end

@@ -84,6 +84,143 @@ module fakeram_256x64 (
     end
   end
 
+  // march order, checked in the bist runs only (+bist_order). The controller
+  // walks 256 addresses and the wrapper drops those beyond DEPTH, so at these
+  // pins every element of March C- starts at 0 or at DEPTH - 1 and steps by
+  // one. The check arms once the pins have been idle for ORDER_QUIET cycles,
+  // because accesses before the core reset has acted are not judged, and it
+  // ends after both backgrounds.
+  localparam int ORDER_QUIET = 16;
+  localparam int ORDER_ELEMENTS = 12;
+
+  // the widest gap inside the march is where two elements of two operations
+  // skip the addresses beyond DEPTH (768 cycles at depth 64), so a longer
+  // pause means that the march stopped
+  localparam int ORDER_STALL = 1024;
+
+  // initialized where declared, so that a random start of the simulation
+  // cannot leave the check running
+  bit    order_check = 1'b0;
+  bit    order_armed = 1'b0;
+  bit    order_running = 1'b0;
+  bit    order_finished = 1'b0;
+  int    order_quiet = 0;
+  int    order_element = 0;
+  int    order_step = 0;
+  int    order_address = 0;
+  bit    order_down = 1'b0;
+  string order_name;
+
+  // march c-: any w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, any r0
+  function automatic int element_steps(int element);
+    return element % 6 == 0 || element % 6 == 5 ? 1 : 2;
+  endfunction
+
+  function automatic bit step_writes(int element, int step);
+    return element % 6 == 0 || step == 1;
+  endfunction
+
+  function automatic bit element_descends(int element);
+    return element % 6 == 3 || element % 6 == 4;
+  endfunction
+
+  function automatic bit either_direction(int element);
+    return element % 6 == 0 || element % 6 == 5;
+  endfunction
+
+  function automatic string operation(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  task automatic order_access(bit write, int address);
+    int element;
+    int step;
+    int expected;
+    bit free_start;
+    string place;
+    element = order_element;
+    step = order_step + 1;
+    expected = order_address;
+    free_start = 1'b0;
+
+    // next step of the march
+    if (!order_running) begin
+      element = 0;
+      step = 0;
+      free_start = 1'b1;
+    end else if (step == element_steps(element)) begin
+      step = 0;
+      if (order_address != (order_down ? 0 : DEPTH - 1)) begin
+        expected = order_down ? order_address - 1 : order_address + 1;
+      end else begin
+        element = element + 1;
+        free_start = either_direction(element);
+        expected = element_descends(element) ? DEPTH - 1 : 0;
+      end
+    end
+
+    place = free_start ? $sformatf("0 or %0d", DEPTH - 1) : $sformatf("%0d", expected);
+    if (write != step_writes(element, step) || (free_start ? address != 0 && address != DEPTH - 1 : address != expected)) begin
+      if (order_running) begin
+        $error("%s: BIST %s at address %0d after address %0d, where element %0d of March C- in background %0d expects a %s at %s",
+               order_name, operation(write), address, order_address, element % 6, element / 6,
+               operation(step_writes(element, step)), place);
+      end else begin
+        $error("%s: BIST march begins with a %s at address %0d, where March C- begins with a write at %s",
+               order_name, operation(write), address, place);
+      end
+      order_finished = 1'b1;
+      return;
+    end
+
+    if (step == 0 && (free_start || element != order_element)) begin
+      order_down = free_start ? address != 0 : element_descends(element);
+    end
+    order_running = 1'b1;
+    order_element = element;
+    order_step = step;
+    order_address = address;
+    if (element == ORDER_ELEMENTS - 1 && step == element_steps(element) - 1 && address == (order_down ? 0 : DEPTH - 1)) begin
+      order_finished = 1'b1;
+    end
+  endtask
+
+  initial begin
+    order_name = $sformatf("%m");
+    order_check = $test$plusargs("bist_order");
+  end
+
+  always @(posedge clk) begin
+    if (order_check && !order_finished) begin
+      if (ce_in === 1'b0) begin
+        order_quiet = order_quiet + 1;
+        if (!order_running && order_quiet >= ORDER_QUIET) begin
+          order_armed = 1'b1;
+        end
+        if (order_running && order_quiet > ORDER_STALL) begin
+          $error("%s: the BIST march stopped in element %0d of background %0d at address %0d",
+                 order_name, order_element % 6, order_element / 6, order_address);
+          order_finished = 1'b1;
+        end
+      end else if (!order_armed) begin
+        order_quiet = 0;
+      end else if ($isunknown({ce_in, we_in, addr_in})) begin
+        $error("%s: unknown control during the BIST march, after address %0d", order_name, order_address);
+        order_finished = 1'b1;
+      end else begin
+        order_quiet = 0;
+        order_access(we_in, int'(addr_in));
+      end
+    end
+  end
+
+  final begin
+    if (order_check && !order_finished) begin
+      $error("%s: the run ended in element %0d of background %0d of the BIST march at address %0d",
+             order_name, order_element % 6, order_element / 6, order_address);
+    end
+  end
+
   // writes and reads, with unknown controls spoiling what they may touch
   always @(posedge clk) begin
     if (ce_in !== 1'b0) begin

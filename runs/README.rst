@@ -117,3 +117,23 @@ says otherwise; a dash means the figure does not exist at that stage.
      - 0
      - 10,226.0
      - signoff_4.rst
+   * - E1
+     - efb1bc8
+     - ECO with the derived targets (8 ps hold, 9 ps setup), sign-off subset
+     - +29.8
+     - 0
+     - +7.46 (FF)
+     - 0
+     - 0
+     - 10,266.0
+     - signoff_5.rst
+   * - F5
+     - 299fce3
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +29.8
+     - 0
+     - +7.46 (FF)
+     - 0
+     - 0
+     - 10,266.0
+     - signoff_5.rst

@@ -390,7 +390,7 @@ interface specification (sections Registers and Memory BIST).
 3. Write 1 to ``BIST_CTRL.start`` (0x02C, bit 0, with byte 0 strobed).
    The write is taken only while ``bist_mode`` is high.
 4. ``STATUS.bist_busy`` is 1 during the run. The run takes 5,120 operations
-   and a short pipeline. In the testbench's BIST run of sign-off run F4,
+   and a short pipeline. In the testbench's BIST run of sign-off run F5,
    ``bist_done`` rose 5,129 ``clk`` cycles after the start write was taken,
    against a limit of 20,000.
 5. ``bist_done`` rises at the end, with ``STATUS.bist_done`` and
@@ -457,7 +457,7 @@ from the bump array of the frozen outline. A bump plan with other positions
 or a smaller footprint needs the drop analysis run again.
 
 The static IR drop limit is 3% per rail from the supply to the cells, and
-the drops of the block and of the SoC add. In sign-off run F4 the block's
+the drops of the block and of the SoC add. In sign-off run F5 the block's
 own drop from the bumps was 1.12% on VDD (7.85 mV) and 1.22% on VSS
 (8.52 mV) at 0.7 V. The block therefore takes 1.22% of the limit on its
 worse rail, and the SoC's grid, bumps and package may take 1.78% per rail
@@ -466,7 +466,7 @@ each instance's power from the sustained workload, with each macro at its
 Liberty power plus the 2 mW (3 mW for the 64x256 queue) of an access every
 cycle.
 
-.. list-table:: Power on the sustained workload (run F4, typical corner, 0.7 V, 25 C)
+.. list-table:: Power on the sustained workload (run F5, typical corner, 0.7 V, 25 C)
    :header-rows: 1
 
    * - Part

@@ -7,54 +7,81 @@ and scores the DSP's P3P pose hypotheses by reprojecting the controllers' LED
 model. The block, `maputo_cta`, is one flat ASAP7 block at 800 MHz with 18
 SRAM macros at one projection lane, memory BIST and 16 scan chains.
 
-![Routed layout](doc/layout.png)
+![Floorplan of the routed layout: macros by function, cell density, pin groups by edge](doc/layout.png)
 
-**Status: signed off on the ECO layout.** Sign-off run F4 in `runs/` (the
-ECO layout of commit 24b2617, on the frozen outline) ended with
-`SIGNOFF PASS maputo_cta: 29 passed`; frozen, antenna, rebuilt, levels and
-faults had nothing to judge. The project's own checks of what the command
-does not measure (scan shift through every chain, no unknown control output
-after reset, no BIST register on a functional memory path, SLVT share) pass
-on the same netlist. `make signoff`, which rebuilds everything from a clean
-checkout before it runs the command and those checks, has not yet been run
-end to end; F4 judged a saved copy of the folder that its targets build.
-Nothing is pending in `signoff/pending`.
+**Status: signed off.** Run F5 (`runs/signoff_5.rst`) ran `make signoff`
+in a fresh clone of commit 299fce3 with an empty build folder: every stage,
+the ECO, the hand-off views, `signoff run signoff/maputo_cta.toml` and the
+project's own checks. The command ended with
+`SIGNOFF PASS maputo_cta: 30 passed` (frozen, antenna, levels and faults had
+nothing to judge), and the own checks of what it does not measure passed on
+the same netlist: scan shift through all 16 chains, no unknown control
+output after reset on RTL, synthesis and layout, no BIST register on a
+functional memory path, and the SLVT share. Nothing is pending in
+`signoff/pending`. Two rebuilds of the same layout inputs gave the same
+netlist, DEF and GDS (`make layout-digest`).
 
-The RTL is frozen (a later change needs a reason from a report, a review or a failing test), with the outline fixed in `flow/outline.json`: die
-238.302 x 159.030 um, core 236.142 x 156.870 um, 53.9% start utilization at
-3:2. The block has one projection lane, the count within one to three that
-comes nearest 50,000 cells (53,136 at synthesis; run S1). The block is flat,
-so there is no hierarchy to time flat.
+The RTL is frozen (a later change needs a reason from a report, a review or
+a failing test), with the outline fixed in `flow/outline.json` and held by
+the limits' die area goal: die 238.302 x 159.030 um, core 236.142 x
+156.870 um, 53.9% start utilization at 3:2. The block has one projection
+lane, the count within one to three that comes nearest 50,000 cells (53,136
+at synthesis; run S1). The block is flat, so there is no hierarchy to time
+flat.
 
 ## Targets and results
 
-Measured figures are from run F4 (commit 24b2617) unless the row names
-another run; memory timing and power rest on typical-only macro views and
-are estimates.
+Figures are from run F5 (commit 299fce3) unless the row names another
+source. Memory timing and power rest on typical-only macro views and are
+estimates. Port groups give the worst setup slack at SS and hold slack at FF
+over `func` and `bist` (scan pins in `shift`), from `make tables` on F5's
+layout and sign-off's parasitics; these own sessions agree with sign-off's
+worst slack of each mode within 1 ps, but a single port path can read up to
+27 ps lower than in sign-off's timer (test integration document, Timing
+tables).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns, 40 ps uncertainty | +29.8 ps (func, bist) | F4 |
-| Hold at FF, every mode | >= 0, 10 ps uncertainty (60 ps clk to aclk) | +0.34 ps (-0.97 ps before the ECO, F2) | F4 |
-| AXI4-Lite clock | 400 MHz, synchronous | timed with the core clock | F4 |
-| Scan shift | 100 MHz | +1,192 ps setup | F4 |
-| DSP pose and result ports | 810 ps each way | budgets met (sdc, slack) | F4 |
-| Blob stream | 560 ps each way | met | F4 |
-| AXI, clocks, BIST pins; scan pins | 1.25 ns; 4 ns | met | F4 |
-| Modes | func, shift, bist | all timed at SS, TT, FF | F4 |
-| Outline | 3:2 rectangle, 54% start utilization | 238.302 x 159.030 um, 53.9% | frozen outline |
-| Layers | signals M1 to M7, power M8 and M9 | met (routing, targets check) | F4, CI |
-| Static IR drop | 3% per rail | 1.22% (blob-buffer band 1.12%) | F4 |
-| SLVT share | at most 35% of cells | 3.3% | `scripts/vt_share.py` on F4's netlist |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns, 40 ps uncertainty | +29.8 ps (func, bist) | F5 |
+| Hold at FF, every mode | >= 0, 10 ps uncertainty (60 ps clk to aclk) | +7.46 ps (+0.34 ps in F4, before the derived ECO targets) | F5 |
+| AXI4-Lite clock | 400 MHz, synchronous | timed with the core clock | F5 |
+| Scan shift | 100 MHz | +1,192 ps setup | F5 |
+| DSP pose inputs | 810 ps outside | setup +192 ps, hold +8.9 ps | F5 tables |
+| DSP result outputs | 810 ps outside | setup +156 ps, hold +42.8 ps | F5 tables |
+| `dsp_result_ready` to the result hold enables | 0.40 ns inside | setup +90.5 ps, hold +10.3 ps | F5 tables |
+| Blob stream in, out | 560 ps each way | in +438 / +9.0 ps, out +222 / +140 ps | F5 tables |
+| AXI4-Lite in, out; `irq`; BIST pins | 1.25 ns each way | in +814 / +8.2 ps, out +983 / +54.8 ps; +988 / +70.9 ps; +1,024 / +56.8 ps | F5 tables |
+| Scan pins in, out | 4 ns each way | in +5,756 / +9.3 ps, out +5,584 / +22.9 ps | F5 tables |
+| Modes | func, shift, bist | all timed at SS, TT, FF | F5 |
+| Outline | 3:2 rectangle, 54% start utilization | 238.302 x 159.030 um (37,897 um2), 53.9% | F5 goals |
+| Layers | signals M1 to M7, power M8 and M9 | met (routing, targets check) | F5, CI |
+| Static IR drop | 3% per rail | 1.22% (blob-buffer band 1.12%) | F5 |
+| SLVT share | at most 35% of cells | 3.3% | `make vt-share` in F5 |
 | Scan chains | 16, lengths within 5% | 16 of 938 to 939 (0.1%) | `doc/pin_map.rst` |
-| BIST march of every macro | under 20,000 cycles | 5,129 cycles, every macro passes | F4 bench |
-| Functional SRAM paths | no register stage added by BIST | 18 of 18 macros pass | `make bist-paths` |
-| Hypothesis time x lanes | at most 192 lane-cycles | 192 (1 lane) | F4 bench |
-| Inlier latency | at most 20 cycles | 16 | F4 bench |
-| Cells | ceiling 100,000 | 53,136 at synthesis, 60,042 placed | F4 |
-| Routing and DRC | no violation | 0 router violations, DRC clean | F4 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | F4 |
-| Coverage | 90% of lines and branches | passed | F4 |
+| BIST march of every macro | under 20,000 cycles | 5,129 cycles, every macro passes | F5 bench and gatesim |
+| Functional SRAM paths | no register stage added by BIST | 18 of 18 macros pass | `make bist-paths` in F5 |
+| Hypothesis time x lanes | at most 192 lane-cycles | 192 (1 lane) | F5 bench |
+| Inlier latency | at most 20 cycles | 16 | F5 bench |
+| Cells | ceiling 100,000 | 53,136 at synthesis, 60,734 placed | F5 |
+| Routing and DRC | no violation | 0 router violations, DRC clean | F5 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | F5 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | F5 |
+
+## Open and known limits
+
+- Memory timing and power rest on the macros' typical-only views and are
+  estimates; their paths carry a wider derate (10%) than the cells' 5%.
+- The ECO repairs hold to 8 ps and setup to 9 ps on sign-off's parasitics,
+  derived from the flow's extraction error (run F5's record); a layout
+  change that moves that error beyond 5 ps needs the derivation again
+  (`make eco-margin`).
+- The ECO is part of the flow and rebuilds from the routed database; there
+  is no change request and so no [frozen] configuration of its own.
+- A row's 4-bit frame stamp cannot tell a pose exactly a multiple of 16
+  frames old from a current one, which only the late flag shows (interface
+  specification, Pose scoring).
+- The inlier latency figure is measured at the ports, less the fixed queue
+  and result-port latencies that the unit benches assert.
 
 ## Documents
 
@@ -62,10 +89,25 @@ are estimates.
   derivation of the main sizes and budgets
 - `doc/interface.rst`: ports, records, registers, reset behaviour and the
   rules that the testbench checks
-- `doc/integration.rst`: what the SoC must provide, and the hand-off views
+- `doc/integration.rst`: what the SoC must provide and keep, the hand-off
+  views, and their read-back against the port budgets
+- `doc/test_integration.rst`: timing by mode, interface, unit and macro, the
+  timing exceptions, scan and BIST results (tables generated in `doc/timing/`)
 - `doc/pin_map.rst`: the scan and BIST pin map with chain lengths (generated)
 - `doc/design_review.rst`: the faults found in the plan and what covers them
+- `tb/README.rst`: the testbench's runs and what each checks
 - `runs/`: the table of runs and a record of each run that decided something
+
+## Hand-off views
+
+`make views` builds them from the ECO layout into `build/views/`: the GDS,
+the netlist, the LEF abstract, Liberty for `func`, `shift` and `bist` at the
+slow and fast corners (each written in a session with one corner loaded),
+SPEF for both corners, an SDC per mode and the pin map. The LEF, the six
+Liberty files and the three SDCs are committed in `views/`, and the pin map
+in `doc/`; sign-off's rebuilt check holds them equal to the rebuilt ones.
+`make views-commit` refreshes them after a layout change. The integration
+notes say which file is which.
 
 ## Building
 
@@ -73,17 +115,21 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts, Yosys,
 Verilator, KLayout, Python 3, and the installed sign-off command `signoff`,
 which alone signs the design off. Synthesis, placement and routing,
 simulation and equivalence run on the tools that `tools/README.rst` lists
-with their versions and steps.
+with their versions and steps. Every step pins its thread count.
 
 | Command | What it does |
 |---|---|
-| `make test` | unit testbenches, the reference model's tests and the target check's faulty cases; ends with `N passed, N failed` |
+| `make test` | unit testbenches, the reference model's tests, and the faulty cases that the target check and the own scripts must reject; ends with `N passed, N failed` |
 | `make ci-flow` | synthesis through global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make final` | the flow to the routed GDS |
-| `make eco` | the scripted ECO on the routed database, from sign-off's parasitics |
-| `make views` | GDS, netlist, LEF, Liberty per mode and corner, SPEF and SDC in `build/views/` |
-| `make signoff` | every stage from a clean checkout, then `signoff run signoff/maputo_cta.toml` and the project's own checks |
-| `bash .ci/run` | what continuous integration runs; its test command is `make test` (about 6 minutes in a fresh clone) |
+| `make eco` | the sign-off subset that times the routed layout, then the scripted ECO on its parasitics |
+| `make eco-margin` | the flow's extraction against sign-off's on the worst ends of each clock pair, and the ECO targets that follow |
+| `make views` | the hand-off views in `build/views/`; `make views-readback` reads them back around the block |
+| `make tables` | the timing tables of the test integration document, from a sign-off run's parasitics |
+| `make picture` | `doc/layout.png` and `doc/layout_routed.png` from the ECO layout |
+| `make layout-digest` | digests of the netlist and layouts, to compare two rebuilds |
+| `make signoff` | every stage from a clean checkout, then `signoff run signoff/maputo_cta.toml` and the project's own checks (50 minutes on 8 cores) |
+| `bash .ci/run` | what continuous integration runs; its test command is `make test` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.

@@ -22,14 +22,17 @@ Timing tables
 -------------
 
 The tables below are generated and included. ``make tables`` times the
-routed layout in the layout tool, one session per mode and corner, on the
-parasitics that sign-off extracted from that layout, with the mode's
+routed layout in the layout tool, one session per mode, corner and check, on
+the parasitics that sign-off extracted from that layout, with the mode's
 constraints (``constraints/func.sdc``, ``shift.sdc`` and ``bist.sdc``),
-their OCV derates and propagated clocks. Setup is read at SS on the slow
-libraries and hold at FF on the fast ones. The target refuses a sign-off run
-that judged another layout than the one given, and writes the tables into
-``build/tables`` (reStructuredText, TSV and ``tables.json``) and
-``doc/timing``::
+their OCV derates and propagated clocks. Every mode is timed for setup and
+hold at SS, TT and FF, on the slow, typical and fast cell libraries
+respectively, with the same macro views at every corner. The tables by
+interface, unit and macro give setup at SS and hold at FF, and the worst
+paths and the comparison with sign-off cover all three corners. The target
+refuses a sign-off run that judged another layout than the one given, and
+writes the tables into ``build/tables`` (reStructuredText, TSV and
+``tables.json``) and ``doc/timing``::
 
    make tables FLOW_LAYOUT=RESULTS SIGNOFF_OUT=SIGNOFF_RUN TABLES_CHAINS=CHAIN_REPORT TABLES_RUN="NAME"
 
@@ -40,14 +43,18 @@ tables were made from a saved copy of the ECO results folder, the folder of
 sign-off run F4 and the chain report of the same flow.
 
 These sessions are a report, not a check. Sign-off's own timing judges the
-design, and the tables are compared with its worst slack of each mode and
-corner.
+design, and the tables are compared with its worst slack of each mode,
+corner and check.
 
 .. include:: timing/signoff.rst
 
-In F4 the worst slack of every mode and corner agrees with sign-off's
-within 0.13 ps. Single endpoints agree less closely. Compared endpoint by
-endpoint with the slack list of sign-off run F4, 87% to 91% of the endpoints of each
+In F5 the worst slack agrees with sign-off's within 1 ps for 14 of the 18
+combinations of mode, corner and check, and within 0.61 ps for those 14. The
+other four are setup at TT and FF in ``func`` and ``bist``, where the worst
+path runs from ``dsp_result_ready`` to the result output registers and lies
+4.74 ps (TT) and 1.91 ps (FF) below sign-off's figure. Single endpoints
+agree less closely. Compared endpoint by endpoint with the slack list of
+sign-off run F4, 87% to 91% of the endpoints of each
 mode and corner lie within 1 ps, and the rest differ by up to 35 ps, mostly
 lower here. Two causes were found. The port budgets count from the mean
 clock arrival at the registers, and the constraints' helper chooses its
@@ -57,6 +64,20 @@ paths move by up to 27 ps. The layout tool's delay calculation also differs
 on some arcs, for example by 12 ps on one full-adder arc of the projection
 lane. A class or port group figure below can therefore lie that far below
 sign-off's figure for the same paths.
+
+The four setup figures at TT and FF that miss 1 ps come from the second
+cause, in the last stage of the hold enables. At TT both timers report the
+same worst path, ``dsp_result_ready`` to ``u_result_port.dsp_result_valid``.
+Its clock reference and every stage up to the last agree within 0.2 ps, but
+the last stage (the wire into pin B1 of an ``AO32x1_ASAP7_75t_L`` and the
+cell's arc to Y, with a 44 ps input transition) takes 34.3 ps here against
+29.6 ps in sign-off's report. At FF the worst endpoint here,
+``dsp_result_data[60]``, lies 4.2 ps below sign-off's figure for it. Its
+path shares every stage up to buffer ``rebuffer5012`` with sign-off's worst
+path (to ``dsp_result_data[5]``, within 0.2 ps), and both timers put that
+buffer's output at 1044.4 ps, so the difference lies in the 27-fanout net
+from it into pin A2 of another ``AO32x1_ASAP7_75t_L`` and in that cell's
+arc.
 
 Timing exceptions
 -----------------
@@ -166,6 +187,16 @@ Each table of worst paths lists the five worst endpoints of the mode, each
 with its worst path, for setup at SS and hold at FF.
 
 .. include:: timing/worst_paths.rst
+
+Worst paths at every corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below list the five worst setup endpoints and the five worst hold
+endpoints of every mode at SS, TT and FF, each with its worst path, from the
+session of that mode, corner and check. Classes are those of the rule table
+under Path classes.
+
+.. include:: timing/corner_paths.rst
 
 Port groups
 ~~~~~~~~~~~

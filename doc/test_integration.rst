@@ -68,7 +68,7 @@ sign-off's figure for the same paths.
 The four setup figures at TT and FF that miss 1 ps come from the second
 cause, in the last stage of the hold enables. At TT both timers report the
 same worst path, ``dsp_result_ready`` to ``u_result_port.dsp_result_valid``.
-Its clock reference and every stage up to the last agree within 0.2 ps, but
+Its clock reference and every stage up to the last agree within 0.3 ps, but
 the last stage (the wire into pin B1 of an ``AO32x1_ASAP7_75t_L`` and the
 cell's arc to Y, with a 44 ps input transition) takes 34.3 ps here against
 29.6 ps in sign-off's report. At FF the worst endpoint here,

@@ -14,8 +14,9 @@ beyond the case analysis of ``func``.
 
 This document gives the timing of each mode by interface, unit and macro,
 the timing exceptions, and the results of the BIST and scan simulations.
-Figures are from sign-off run F4 (commit 24b2617, the ECO layout on the
-frozen outline) unless a table names another run. Memory timing rests on the
+Figures are from sign-off run F5 (``make signoff`` from a clean checkout of
+commit 299fce3, the ECO layout on the frozen outline) unless a table names
+another run. Memory timing rests on the
 single typical-only Liberty view of each macro and is an estimate.
 
 Timing tables
@@ -38,9 +39,9 @@ writes the tables into ``build/tables`` (reStructuredText, TSV and
 
 ``FLOW_LAYOUT`` defaults to the ECO's results folder, ``SIGNOFF_OUT`` to the
 folder that ``make signoff`` writes and ``TABLES_CHAINS`` to the flow's chain
-report, so on a rebuilt layout only the run's name needs giving. The F4
-tables were made from a saved copy of the ECO results folder, the folder of
-sign-off run F4 and the chain report of the same flow.
+report, so on a rebuilt layout only the run's name needs giving. The F5
+tables were made from the ECO results folder, the sign-off folder and the
+chain report of that run's clone.
 
 These sessions are a report, not a check. Sign-off's own timing judges the
 design, and the tables are compared with its worst slack of each mode,
@@ -53,10 +54,11 @@ combinations of mode, corner and check, and within 0.61 ps for those 14. The
 other four are setup at TT and FF in ``func`` and ``bist``, where the worst
 path runs from ``dsp_result_ready`` to the result output registers and lies
 4.74 ps (TT) and 1.91 ps (FF) below sign-off's figure. Single endpoints
-agree less closely. Compared endpoint by endpoint with the slack list of
-sign-off run F4, 87% to 91% of the endpoints of each
-mode and corner lie within 1 ps, and the rest differ by up to 35 ps, mostly
-lower here. Two causes were found. The port budgets count from the mean
+agree less closely. Compared endpoint by endpoint with sign-off's slack
+lists, 87% to 91% of the endpoints of each mode and corner lay within 1 ps
+in run F4 (setup at SS and hold at FF), and the rest differed by up to
+35 ps, mostly lower here. In F5, at every mode, corner and check, 86% to
+94% lay within 1 ps and the rest differed by -59 to +18 ps. Two causes were found. The port budgets count from the mean
 clock arrival at the registers, and the constraints' helper chooses its
 reference register in each timer's own way (a codebook register behind a
 clock gate here, ``u_result_port.column[0]`` in sign-off's timer), so port
@@ -135,7 +137,7 @@ are margins that apply to every path.
        no hold check
 
 No functional memory path has an exception. This was established in four
-steps on the layout of F4:
+steps on the layout of F5:
 
 #. The only path exceptions of the mode constraints start at ``rst_n``, and
    the ``func`` session lists every endpoint that ``rst_n`` reaches:
@@ -150,7 +152,7 @@ steps on the layout of F4:
    functional side of every wrapper multiplexer. Its false path stands only
    in the flow's merged constraints.
 #. ``make bist-paths`` (``scripts/bist_paths.py``) found no register stage of
-   BIST on a functional memory path of F4's final netlist (below).
+   BIST on a functional memory path of F5's final netlist (below).
 
 The flow's merged constraints, ``constraints/flow.sdc``, serve placement and
 timing repair only. They have no case analysis, so that repair sees the
@@ -248,10 +250,10 @@ registers into the macro, and from the read data into the compare register
 
 ``make bist-paths`` holds every macro of a netlist to the rule that BIST
 adds no register stage to a functional path. Run on the final netlist of
-F4, it passed on every macro::
+F5 by ``make signoff``, it passed on every macro::
 
    PASS u_queue_mem.u_macro (fakeram7_64x256): 264 input bits from 278 functional registers through the bist_mode multiplexer, at most 6 cells deep; 240 of 256 read bits reach 240 functional registers through logic alone; no functional register takes rd_out[255:240]
-   bist paths: 18 of 18 macros passed in build/ref_f4/results/asap7/maputo_cta/base/6_final.v
+   bist paths: 18 of 18 macros passed in build/flow/eco/results/asap7/maputo_cta/base/6_final.v
 
 Memory BIST
 -----------
@@ -317,7 +319,7 @@ flip-flop on ``aclk``.
 
 .. include:: timing/scan_chains.rst
 
-In run F4 the 16 chains hold 938 or 939 flip-flops, and four chains (5, 7,
+In run F5 the 16 chains hold 938 or 939 flip-flops, and four chains (5, 7,
 8 and 9) cross once from the ``clk`` tree to the ``aclk`` tree, near their
 ends, through their lockup latch. No chain crosses without a latch. The
 scan and BIST pin map of the integration notes gives each chain's pins and
@@ -326,13 +328,13 @@ parity.
 ``make scan-sim`` shifts a different pseudo-random stream into every chain
 on the final netlist, with both clocks at the 10 ns shift period, and
 requires each ``scan_out`` to show its stream after exactly the chain's
-length and with the chain's parity. Run on the final netlist of F4 with the
+length and with the chain's parity. Run by ``make signoff`` on the final netlist of F5 with the
 chain report of the same flow, every chain passed::
 
    CHAIN 0 PASS length 939 inverting, 1003 bits shifted through
    CHAIN 5 PASS length 938 non-inverting, 1004 bits shifted through
    SCAN SHIFT PASS 16 chains, 1942 cycles at 10.0 ns
-   scan_shift: 16 of 16 chains passed on build/ref_f4/results/asap7/maputo_cta/base/6_final.v against build/ref_f4/scan_chains.tsv
+   scan_shift: 16 of 16 chains passed on build/flow/eco/results/asap7/maputo_cta/base/6_final.v against build/flow/scan_chains.tsv
 
 The scan pins are timed in ``shift`` against the 4 ns outside delay of the
 specification.
@@ -342,7 +344,7 @@ specification.
 What was not run
 ----------------
 
-The tables and the two checks above were run on the layout of F4 only, not
-yet on a layout rebuilt by ``make signoff`` from a clean checkout. The
-comparison of single endpoints with sign-off's slack list was made once by
-hand for F4 and is not part of ``make tables``.
+The tables and the two checks above were run on the layout of F5, which
+``make signoff`` rebuilt from a clean checkout, and earlier on F4. The
+comparison of single endpoints with sign-off's slack lists was made by hand
+for F4 and F5 and is not part of ``make tables``.

@@ -5,17 +5,17 @@ maputo_cta,bench_inlier_latency_cycles,16
 maputo_cta,bench_projection_lanes,1
 maputo_cta,bench_workload_end_ns,95776
 maputo_cta,bench_workload_start_ns,746
-maputo_cta,cell_area_um2,10225.8
+maputo_cta,cell_area_um2,10266
 maputo_cta,core_area_um2,37043.6
 maputo_cta,die_area_um2,37897.2
 maputo_cta,excepted_endpoints,6
 maputo_cta,exceptions,13
-maputo_cta,hold_slack_ns,-0.000968
+maputo_cta,hold_slack_ns,0.007456
 maputo_cta,hypothesis_lane_cycles,192
 maputo_cta,max_delays_ns,1.25
 maputo_cta,period_ns,1.25
-maputo_cta,power_mw,91.2945
-maputo_cta,setup_slack_ns,0.029847
+maputo_cta,power_mw,91.2958
+maputo_cta,setup_slack_ns,0.029846
 maputo_cta,synth_cells,53136
 maputo_cta,timed_endpoints,95748
-maputo_cta,wire_length_um,418013
+maputo_cta,wire_length_um,418337

@@ -177,4 +177,12 @@ Not run, and open
 The clone held the committed files of 299fce3 only. Memory timing and power
 rest on typical-only macro views and are estimates. ``runs/signoff.csv``
 still held F2's figures in this run (its record check passed, since every
-figure lay within the 2% bounds); run F5r recorded F5's figures.
+figure lay within the 2% bounds).
+
+Run F5r recorded F5's figures: ``signoff run signoff/maputo_cta.toml -D
+flow=build/flow/eco -j 8 --record`` in the same clone, on the same layout,
+ended with ``SIGNOFF PASS maputo_cta: 29 passed; not applicable: frozen,
+antenna, levels, faults, record`` and wrote 20 figures to
+``runs/signoff.csv``. Against F2's, the file now holds hold slack +7.456 ps
+(was -0.968 ps), cell area 10,266 um2 (10,225.8), wire length 418,337 um
+(418,013) and power 91.2958 mW (91.2945).

@@ -4,18 +4,29 @@ Maputo-CTA design review
 The plan was reviewed twice before design work, by reading it against the
 requirements: concrete cases were worked through the data flow, the budgets
 and the modes, and only faults that a failing case showed were kept. Every
-fault below is fixed in the specification. The last column names the test
-or run that covers it; a bench run is named by its plusargs.
+fault below is fixed in the specification.
+
+The column "Covered by" names the tests and runs that cover each fault, and
+every one of them passed. The bench runs, named by their plusargs, passed
+on the RTL in the final sign-off run, and sign-off's gate-level simulation
+reran each of them on the synthesized and on the final netlist, from three
+random starts and from all ones. That simulation has no cell delays, so
+timing faults are covered by sign-off's timing of the routed layout with its
+parasitics instead. The unit benches run on the RTL only (``make test``),
+because they drive single modules whose boundaries the flat netlist does not
+keep. The last column says which of the tests are repeated on the final
+netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 28 7 24 24 12
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Final netlist
    * - R1
      - The DSP drops ``dsp_result_ready`` while a beat is on the pins; a
        register-only port sends it twice or loses it, and the real path
@@ -24,9 +35,12 @@ or run that covers it; a bench run is named by its plusargs.
      - ``dsp_result_ready`` enables the hold of the result registers in the
        same cycle; the registers are grouped within about 100 um of the pin
        and the path is budgeted at 0.40 ns.
-     - bench run ``test=backpressure`` (ready toggling at random, every beat
-       checked once); placed and routed slack of the ready paths in ``func``
-       at SS
+     - bench run ``+test=backpressure +seed=2`` (``dsp_result_ready``
+       toggling at random, every beat checked once); setup slack of the
+       ready paths in ``func`` at SS, sign-off's slack check in the final
+       sign-off run
+     - bench run in gate-level simulation; the
+       slack on the routed layout, not simulated
    * - R2
      - Full-word writes without a mask lose an ID merged between the
        association's read and write-back, and a model write between a
@@ -35,8 +49,12 @@ or run that covers it; a bench run is named by its plusargs.
      - One writer per memory: the association lane merges posted IDs, and
        each model copy's writer serializes register writes and reference
        updates with an address interlock.
-     - bench run ``test=cases`` (case ordering: model writes and reference
-       updates in the same cycles as association and projection traffic)
+     - bench run ``+test=cases`` (case ordering: model writes and
+       reference updates in the same cycles as association and projection
+       traffic); unit bench ``proj_lane`` (register writes and reference
+       updates at once, every model word compared)
+     - bench run in gate-level simulation; unit
+       bench on the RTL only
    * - R3
      - The decode of frame f overlapped the association of f+1 on one
        camera, so frame f's observations and scores used f+1 rows.
@@ -44,8 +62,10 @@ or run that covers it; a bench run is named by its plusargs.
      - A camera's next association starts only after its previous frame's
        observations have left; rows carry a frame stamp, poses their frame,
        and stale rows are counted.
-     - bench run ``test=limits`` (end-of-frame records at the highest rate
-       with poses of the previous frame queued, late and stale counts)
+     - bench run ``+test=limits`` (end-of-frame records at the highest
+       rate with poses of the previous frame queued, late and stale
+       counts)
+     - in gate-level simulation
    * - R4
      - Per-pose dispatch to one lane gave 192 cycles a hypothesis at any
        lane count.
@@ -53,8 +73,10 @@ or run that covers it; a bench run is named by its plusargs.
      - Every pose goes to all lanes, lane k takes LEDs k, k+N and so on,
        and the result port sums the partial counts; fixed track-table slots
        keep the lanes from colliding.
-     - bench run ``test=workload``, figure ``hypothesis_cycles`` against the
-       goal of 192 lane-cycles
+     - bench run ``+test=workload``, figure ``hypothesis_cycles`` of 192
+       against the goal of 192 lane-cycles
+     - in gate-level simulation;
+       the figure is taken from the RTL run
    * - R5
      - A reset of one domain repeated or invented an AXI access through the
        request toggle.
@@ -62,8 +84,10 @@ or run that covers it; a bench run is named by its plusargs.
      - The handshake registers on both sides clear while either domain is
        in reset, the slave accepts nothing until the core is initialized,
        and an access cut by a core reset ends with SLVERR.
-     - bench run ``test=resets`` (each reset alone and both, in each cycle
-       of an access, with an access in the first cycle after release)
+     - bench runs ``+test=resets +part=cycles`` and ``+test=resets
+       +part=traffic +seed=1`` (each reset alone and both, in each cycle of
+       an access, with an access in the first cycle after release)
+     - in gate-level simulation
    * - R6
      - Track tables and model copies kept their contents over a reset, so
        a pose right after reset scored against old observations, and after
@@ -71,8 +95,12 @@ or run that covers it; a bench run is named by its plusargs.
      - high
      - An initialization pass clears every track-table and model-copy word
        after every core reset, with the ports closed until it ends.
-     - bench run ``test=resets`` (a pose in the first accepted cycle scores
-       zero inliers); four-state simulation with no unknown control output
+     - bench run ``+test=resets +part=traffic +seed=1`` (a pose in the
+       first accepted cycle scores zero inliers); four-state simulation
+       with no unknown control output after reset (``make xcheck-layout``,
+       a script of ``make signoff``)
+     - bench run in gate-level simulation; the
+       four-state check simulates the final netlist itself
    * - R7
      - With a two-stage synchronizer the ready registers were cleared at
        the same edge as the logic behind them, and BVALID and RVALID stayed
@@ -80,32 +108,46 @@ or run that covers it; a bench run is named by its plusargs.
      - high
      - Three-stage core reset with the port handshake registers reset one
        stage early; ``aresetn`` is the AXI domain's synchronous reset.
-     - bench assertions in ``test=resets``: no transfer while the logic
-       behind a port is in reset, BVALID and RVALID low from the first
-       ``aclk`` edge of ``aresetn``
+     - bench assertions of every run, acting in the two ``+test=resets``
+       runs: no transfer while the logic behind a port is in reset, BVALID
+       and RVALID low from the first ``aclk`` edge of ``aresetn``
+     - in gate-level simulation
    * - R8
      - The 64x256 queue's pin edge could not face north, and a lane beside
        it left no channel for the wrapper and the 512 data wires.
      - medium
      - The queue sits at the east end of the north band, mirrored so its
        pin edge faces a 12 um channel under the pose pins.
-     - floorplan script; the floorplan and scan target check (pin sides,
-       macro orientation); layout picture
+     - floorplan script (``flow/macros.tcl``); the floorplan and scan
+       target check (``scripts/check_targets.py``: pin sides, macro
+       orientation, keep-outs) on the placed layout in CI, 11 of 11 on the
+       final layout of sign-off run F4; layout picture
+     - not a simulation; the check reads the
+       layout
    * - R9
      - The track-table read cannot start with the model read, because its
        address is inside the model word.
      - medium
      - Model read at 0, reference at 1, track read at 2 to 5 in the lane's
        slot, decision at 15, within the bound of 20.
-     - bench run ``test=workload``, figure ``inlier_latency_cycles``
+     - bench run ``+test=workload``, figure ``inlier_latency_cycles`` of
+       16 against the bound of 20; unit benches ``hyp_queue``, ``proj_lane``
+       and ``result_port`` (the pose path's fixed latencies and the lane's
+       read to decision at their exact cycles)
+     - bench run in gate-level simulation; unit
+       benches on the RTL only
    * - R10
      - One feed point per bump gave about 3.3% of drop in the blob-buffer
        band at 1.9 W/mm2.
      - medium
      - The grid is sized for the west band, with feed points along the M9
        straps under each bump's footprint.
-     - sign-off power and drop run with the feed points, drop map of the
-       west band in the run record
+     - sign-off's power and static drop checks with the feed points of
+       ``signoff/maputo_cta.power.toml`` in the final sign-off run; drop map
+       of the west band in the record of sign-off run 4
+     - not a simulation of the bench; the drop is
+       computed on the routed grid, at the power of the workload run on the
+       final netlist
    * - S1
      - An on-time pose counted LEDs out of view (references to row 127 or
        to freed rows) as stale, like a late pose.
@@ -113,9 +155,10 @@ or run that covers it; a bench run is named by its plusargs.
      - A row is stale only if it is live, identified and holds the
        referenced LED; the pose is flagged late when its frame differs from
        the camera's current association frame at any read.
-     - bench run ``test=cases`` (case stale: an on-time pose with hidden
+     - bench run ``+test=cases`` (case stale: an on-time pose with hidden
        LEDs reports no stale row, a late one reports late and its stale
        rows)
+     - in gate-level simulation
    * - S2
      - An end-of-frame record swapped banks while the other bank still held
        an unassociated frame, and a 257th blob had no defined outcome.
@@ -123,7 +166,9 @@ or run that covers it; a bench run is named by its plusargs.
      - The end-of-frame record waits with ``blob_ready`` low until the
        camera's other bank has been associated; blobs beyond 256 are taken
        and discarded and set an event bit.
-     - bench run ``test=limits`` (overflow event, held end-of-frame record)
+     - bench run ``+test=limits`` (overflow event, held end-of-frame
+       record)
+     - in gate-level simulation
    * - S3
      - Skew between the ``clk`` and ``aclk`` pins was unbounded and missing
        from every timing check.
@@ -131,8 +176,11 @@ or run that covers it; a bench run is named by its plusargs.
      - The integration notes bound the pin-to-pin skew to 50 ps, and the
        constraints add it to the setup and hold uncertainty between the two
        clocks in ``func`` and ``bist``.
-     - sign-off timing in ``func`` and ``bist``, which reads the
-       constraints' inter-clock uncertainty
+     - sign-off's timing of ``func`` and ``bist`` in the final sign-off
+       run, with the constraints' inter-clock uncertainty of 90 ps for
+       setup and 60 ps for hold
+     - not a simulation; timed on the routed
+       layout
    * - S4
      - A track row's position could be read as predicted or as observed,
        so a perfect pose showed a residual of one frame's motion.
@@ -140,8 +188,9 @@ or run that covers it; a bench run is named by its plusargs.
      - The row holds the predicted position (measured plus velocity,
        wrapped, not saturated); the projection lanes and the result port
        subtract the velocity.
-     - bench run ``test=cases`` (case position: an LED moving 12 pixels a
+     - bench run ``+test=cases`` (case position: an LED moving 12 pixels a
        frame, a perfect pose with zero residual)
+     - in gate-level simulation
    * - S5
      - A frame count kept in the block lost the blink phase at a core reset,
        and a dropped camera frame misaligned the history halves.
@@ -149,4 +198,5 @@ or run that covers it; a bench run is named by its plusargs.
      - The end-of-frame record carries the camera's frame number for the
        rotation and stamps; the history half toggles per associated frame,
        and the history shifts by the frame delta.
-     - bench run ``test=cases`` (case dropped_frame)
+     - bench run ``+test=cases`` (case ``dropped_frame``)
+     - in gate-level simulation

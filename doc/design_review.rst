@@ -116,8 +116,9 @@ netlist.
      - The 64x256 queue's pin edge could not face north, and a lane beside
        it left no channel for the wrapper and the 512 data wires.
      - medium
-     - The queue sits at the east end of the north band, mirrored so its
-       pin edge faces a 12 um channel under the pose pins.
+     - The queue sits at the east end of the north band, unrotated, so its
+       pin edge (the macro's west edge) faces a 12 um channel under the pose
+       pins.
      - floorplan script (``flow/macros.tcl``); the floorplan and scan
        target check (``scripts/check_targets.py``: pin sides, macro
        orientation, keep-outs) on the placed layout in CI, 11 of 11 on the

@@ -360,8 +360,8 @@ give 17,645 um2, which at 54% is a core of 32,680 um2, about 222 x 148 um at
 freeze.
 
 North band
-   The hypothesis queue at the east end, mirrored so that its pin edge
-   (all 521 signal pins on one 46.8 um edge, on M4) faces west into a
+   The hypothesis queue at the east end, unrotated, so that its pin edge
+   (all 521 signal pins on its 46.8 um west edge, on M4) faces west into a
    channel about 12 um wide. The pose pins sit on the north edge above that
    channel, and the channel holds the pose input registers and the queue's
    wrapper (BIST multiplexers, compare, read registers and hold buffers).

@@ -8,7 +8,8 @@ fault below is fixed in the specification.
 
 The column "Covered by" names the tests and runs that cover each fault, and
 every one of them passed. The bench runs, named by their plusargs, passed
-on the RTL in the final sign-off run, and sign-off's gate-level simulation
+on the RTL in sign-off run F6 (``make signoff`` from a clean checkout of
+commit 2e9115f), and sign-off's gate-level simulation
 reran each of them on the synthesized and on the final netlist, from three
 random starts and from all ones. That simulation has no cell delays, so
 timing faults are covered by sign-off's timing of the routed layout with its
@@ -122,7 +123,7 @@ netlist.
      - floorplan script (``flow/macros.tcl``); the floorplan and scan
        target check (``scripts/check_targets.py``: pin sides, macro
        orientation, keep-outs) on the placed layout in CI, 11 of 11 on the
-       final layout of sign-off run F4; layout picture
+       final layout of sign-off run F6; layout picture
      - not a simulation; the check reads the
        layout
    * - R9
@@ -144,8 +145,8 @@ netlist.
      - The grid is sized for the west band, with feed points along the M9
        straps under each bump's footprint.
      - sign-off's power and static drop checks with the feed points of
-       ``signoff/maputo_cta.power.toml`` in the final sign-off run; drop map
-       of the west band in the record of sign-off run 4
+       ``signoff/maputo_cta.power.toml`` in sign-off run F6; drop map
+       of the west band in the record of sign-off run F6
      - not a simulation of the bench; the drop is
        computed on the routed grid, at the power of the workload run on the
        final netlist

@@ -137,3 +137,13 @@ says otherwise; a dash means the figure does not exist at that stage.
      - 0
      - 10,266.0
      - signoff_5.rst
+   * - F6
+     - 2e9115f
+     - make signoff from a clean checkout, the release candidate: SIGNOFF PASS
+     - +29.8
+     - 0
+     - +7.46 (FF)
+     - 0
+     - 0
+     - 10,266.0
+     - signoff_6.rst

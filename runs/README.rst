@@ -147,3 +147,13 @@ says otherwise; a dash means the figure does not exist at that stage.
      - 0
      - 10,266.0
      - signoff_6.rst
+   * - R1
+     - 2e9115f
+     - sign-off --release on F6's layout: SIGNOFF PASS, release 1.0
+     - +29.8
+     - 0
+     - +7.46 (FF)
+     - 0
+     - 0
+     - 10,266.0
+     - signoff_6.rst

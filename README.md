@@ -9,8 +9,8 @@ SRAM macros at one projection lane, memory BIST and 16 scan chains.
 
 ![Floorplan of the routed layout: macros by function, cell density, pin groups by edge](doc/layout.png)
 
-**Status: signed off.** Run F5 (`runs/signoff_5.rst`) ran `make signoff`
-in a fresh clone of commit 299fce3 with an empty build folder: every stage,
+**Status: signed off.** Run F6 (`runs/signoff_6.rst`) ran `make signoff`
+in a fresh clone of commit 2e9115f with an empty build folder: every stage,
 the ECO, the hand-off views, `signoff run signoff/maputo_cta.toml` and the
 project's own checks. The command ended with
 `SIGNOFF PASS maputo_cta: 30 passed` (frozen, antenna, levels and faults had
@@ -18,8 +18,14 @@ nothing to judge), and the own checks of what it does not measure passed on
 the same netlist: scan shift through all 16 chains, no unknown control
 output after reset on RTL, synthesis and layout, no BIST register on a
 functional memory path, and the SLVT share. Nothing is pending in
-`signoff/pending`. Two rebuilds of the same layout inputs gave the same
+`signoff/pending`. Run F5 (commit 299fce3, `runs/signoff_5.rst`) passed the
+same way, and three rebuilds of the same layout inputs gave the same
 netlist, DEF and GDS (`make layout-digest`).
+
+**Release 1.0** is commit 2e9115f, tagged `v1.0`: after run F6's
+`make signoff`, `signoff run signoff/maputo_cta.toml --release` on the same
+layout (run R1) gave `SIGNOFF PASS maputo_cta: 30 passed`. The release note
+is `doc/release.rst`.
 
 The RTL is frozen (a later change needs a reason from a report, a review or
 a failing test), with the outline fixed in `flow/outline.json` and held by
@@ -31,41 +37,41 @@ flat.
 
 ## Targets and results
 
-Figures are from run F5 (commit 299fce3) unless the row names another
-source. Memory timing and power rest on typical-only macro views and are
+Figures are from run F6 (commit 2e9115f), which rebuilt run F5's layout
+unchanged, unless the row names another source. Memory timing and power rest on typical-only macro views and are
 estimates. Port groups give the worst setup slack at SS and hold slack at FF
 over `func` and `bist` (scan pins in `shift`), from `make tables` on F5's
-layout and sign-off's parasitics; these own sessions agree with sign-off's
+layout and sign-off's parasitics (the same as F6's); these own sessions agree with sign-off's
 worst slack of each mode within 1 ps, but a single port path can read up to
 27 ps lower than in sign-off's timer (test integration document, Timing
 tables).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns, 40 ps uncertainty | +29.8 ps (func, bist) | F5 |
-| Hold at FF, every mode | >= 0, 10 ps uncertainty (60 ps clk to aclk) | +7.46 ps (+0.34 ps in F4, before the derived ECO targets) | F5 |
-| AXI4-Lite clock | 400 MHz, synchronous | timed with the core clock | F5 |
-| Scan shift | 100 MHz | +1,192 ps setup | F5 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns, 40 ps uncertainty | +29.8 ps (func, bist) | F6 |
+| Hold at FF, every mode | >= 0, 10 ps uncertainty (60 ps clk to aclk) | +7.46 ps (+0.34 ps in F4, before the derived ECO targets) | F6 |
+| AXI4-Lite clock | 400 MHz, synchronous | timed with the core clock | F6 |
+| Scan shift | 100 MHz | +1,192 ps setup | F6 |
 | DSP pose inputs | 810 ps outside | setup +192 ps, hold +8.9 ps | F5 tables |
 | DSP result outputs | 810 ps outside | setup +156 ps, hold +42.8 ps | F5 tables |
 | `dsp_result_ready` to the result hold enables | 0.40 ns inside | setup +90.5 ps, hold +10.3 ps | F5 tables |
 | Blob stream in, out | 560 ps each way | in +438 / +9.0 ps, out +222 / +140 ps | F5 tables |
 | AXI4-Lite in, out; `irq`; BIST pins | 1.25 ns each way | in +814 / +8.2 ps, out +983 / +54.8 ps; +988 / +70.9 ps; +1,024 / +56.8 ps | F5 tables |
 | Scan pins in, out | 4 ns each way | in +5,756 / +9.3 ps, out +5,584 / +22.9 ps | F5 tables |
-| Modes | func, shift, bist | all timed at SS, TT, FF | F5 |
-| Outline | 3:2 rectangle, 54% start utilization | 238.302 x 159.030 um (37,897 um2), 53.9% | F5 goals |
-| Layers | signals M1 to M7, power M8 and M9 | met (routing, targets check) | F5, CI |
-| Static IR drop | 3% per rail | 1.22% (blob-buffer band 1.12%) | F5 |
-| SLVT share | at most 35% of cells | 3.3% | `make vt-share` in F5 |
+| Modes | func, shift, bist | all timed at SS, TT, FF | F6 |
+| Outline | 3:2 rectangle, 54% start utilization | 238.302 x 159.030 um (37,897 um2), 53.9% | F6 goals |
+| Layers | signals M1 to M7, power M8 and M9 | met (routing, targets check) | F6, CI |
+| Static IR drop | 3% per rail | 1.22% (blob-buffer band 1.12%) | F6 |
+| SLVT share | at most 35% of cells | 3.3% | `make vt-share` in F6 |
 | Scan chains | 16, lengths within 5% | 16 of 938 to 939 (0.1%) | `doc/pin_map.rst` |
-| BIST march of every macro | under 20,000 cycles | 5,129 cycles, every macro passes | F5 bench and gatesim |
-| Functional SRAM paths | no register stage added by BIST | 18 of 18 macros pass | `make bist-paths` in F5 |
-| Hypothesis time x lanes | at most 192 lane-cycles | 192 (1 lane) | F5 bench |
-| Inlier latency | at most 20 cycles | 16 | F5 bench |
-| Cells | ceiling 100,000 | 53,136 at synthesis, 60,734 placed | F5 |
-| Routing and DRC | no violation | 0 router violations, DRC clean | F5 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | F5 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | F5 |
+| BIST march of every macro | under 20,000 cycles | 5,129 cycles, every macro passes | F6 bench and gatesim |
+| Functional SRAM paths | no register stage added by BIST | 18 of 18 macros pass | `make bist-paths` in F6 |
+| Hypothesis time x lanes | at most 192 lane-cycles | 192 (1 lane) | F6 bench |
+| Inlier latency | at most 20 cycles | 16 | F6 bench |
+| Cells | ceiling 100,000 | 53,136 at synthesis, 60,734 placed | F6 |
+| Routing and DRC | no violation | 0 router violations, DRC clean | F6 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor is proved equivalent (`tests/proofs/assoc_count.sh`) | F6 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | F6 |
 
 ## Open and known limits
 
@@ -95,6 +101,7 @@ tables).
   timing exceptions, scan and BIST results (tables generated in `doc/timing/`)
 - `doc/pin_map.rst`: the scan and BIST pin map with chain lengths (generated)
 - `doc/design_review.rst`: the faults found in the plan and what covers them
+- `doc/release.rst`: the contents and known limitations of release 1.0
 - `tb/README.rst`: the testbench's runs and what each checks
 - `runs/`: the table of runs and a record of each run that decided something
 
@@ -129,7 +136,8 @@ with their versions and steps. Every step pins its thread count.
 | `make picture` | `doc/layout.png` and `doc/layout_routed.png` from the ECO layout |
 | `make layout-digest` | digests of the netlist and layouts, to compare two rebuilds |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/maputo_cta.toml` and the project's own checks (50 minutes on 8 cores) |
-| `bash .ci/run` | what continuous integration runs; its test command is `make test` |
+| `tests/proofs/assoc_count.sh` | proves that the surviving association-lane mutant changes no output, and that the same proof fails on one that does (about 20 s) |
+| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups, the mutant proof, the flow through global placement, equivalence, the early sign-off, the target check and the test command `make test` (about 10 minutes in a fresh clone) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.

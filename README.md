@@ -38,8 +38,8 @@ flat.
 ## Targets and results
 
 Figures are from run F6 (commit 2e9115f), which rebuilt run F5's layout
-unchanged, unless the row names another source. Memory timing and power rest on typical-only macro views and are
-estimates. Port groups give the worst setup slack at SS and hold slack at FF
+unchanged, unless the row names another source. Memory timing and power
+rest on typical-only macro views and are estimates. Port groups give the worst setup slack at SS and hold slack at FF
 over `func` and `bist` (scan pins in `shift`), from `make tables` on F5's
 layout and sign-off's parasitics (the same as F6's); these own sessions agree with sign-off's
 worst slack of each mode within 1 ps, but a single port path can read up to
@@ -88,6 +88,21 @@ tables).
   specification, Pose scoring).
 - The inlier latency figure is measured at the ports, less the fixed queue
   and result-port latencies that the unit benches assert.
+- Sign-off's mutant check still counts mutant 95 (the association lane's
+  `count` loaded in every idle cycle) as a survivor, because its own
+  analysis does not decide it; `tests/proofs/assoc_count.sh` proves it
+  equivalent, and CI runs the proof.
+- From a random two-state start (`+verilator+rand+reset+2`), the RTL bench
+  stops at 1 ns on the result port's assertion that bounds its committed
+  row count: the core's reset register can start at 0, so the assertion is
+  not yet disabled, before the reset has acted. Sign-off's RTL runs start
+  from zeros and its gate-level runs from random states carry no
+  assertions, so no verdict rests on it. The RTL is frozen and keeps the
+  assertion as it is.
+- The timing tables are the project's own sessions on sign-off's
+  parasitics. They agree with sign-off's worst slack of each mode and corner
+  within 1 ps in 14 of 18 cases (setup at TT and FF in `func` and `bist`
+  reads 1.9 to 4.7 ps lower), and single endpoints differ by up to 59 ps.
 
 ## Documents
 

@@ -504,7 +504,8 @@ holds each committed copy equal to the one that ``make views`` builds.
      - Content
      - Committed
    * - ``maputo_cta.gds``
-     - layout, with the cells and macros merged
+     - layout, with the standard cells merged and each memory macro an empty
+       cell
      - no
    * - ``maputo_cta.v``
      - netlist of the routed layout, without tap, filler and decap cells
@@ -531,6 +532,16 @@ holds each committed copy equal to the one that ``make views`` builds.
        latch and parity of each chain
      - no
 
+The GDS contains the memories as empty cells, because the ASAP7 kit ships
+LEF, Liberty and Verilog models of the memory macros but no layout. Every
+macro instance is placed as a reference to a cell of the macro's name
+(``fakeram_256x64``, ``fakeram7_128x64``, ``fakeram7_256x32`` and
+``fakeram7_64x256``), and that cell holds no shape. The SoC's merge must
+supply the memories' layout under those cell names. In the GDS that runs F6
+and R1 judged, which ``make views`` copies to ``maputo_cta.gds``, the 18
+macro instances are placed and each of the four macro cells holds 0 shapes
+and no subcell.
+
 .. list-table:: Liberty corners
    :header-rows: 1
 
@@ -551,3 +562,90 @@ files are equal, because the kit has one set of RC rules. The SRAM macros
 have a single typical Liberty view, which every corner uses with a 10%
 derate. Every arc that passes a macro therefore rests on a typical-only view,
 and memory timing in the views is an estimate.
+
+Layout checks
+-------------
+
+The ASAP7 kit has no sign-off DRC or LVS deck and no antenna rules, so
+sign-off checks the layout only in part. Both DRC and LVS first hold the GDS
+to the layout database: the same cells in the same places, and every wire,
+via and pin. The memories are black boxes in both, taken as their LEF pins,
+so the memories' own layout, and the block's wires against it, are not
+checked. The SoC must run the checks of the last column on its merged
+layout, with the memories' layout in place.
+
+.. list-table:: Layout checks
+   :header-rows: 1
+
+   * - Check
+     - Sign-off on ASAP7
+     - After the SoC's merge
+   * - DRC
+     - The flow's KLayout deck runs on a sample of the die, a fifth of its
+       10 um windows but at least 36 (a smaller die is checked whole).
+       Markers in rules that stock blocks also break are counted and not
+       judged, and any other marker fails.
+     - The full deck on the whole die, with the memories' layout.
+   * - LVS
+     - Each cell's layout is held to its library's, the GDS's metal and vias
+       are traced to the pins of every cell and of the block, supplies
+       included (opens, shorts, port labels), and every n-well must reach a
+       tap. No device is extracted.
+     - LVS with device extraction of the merged layout against the netlist,
+       the memories included.
+   * - Antenna
+     - Not applicable, because the kit has no antenna rules.
+     - The antenna rules of the SoC's own process flow, on the nets that
+       cross the block edge and on the nets inside the block.
+
+.. list-table:: Layout check figures
+   :header-rows: 1
+
+   * - Part
+     - Runs
+     - DRC windows checked
+     - Markers in judged rules
+     - Markers not judged
+     - LVS
+   * - ``maputo_cta``
+     - F6, R1
+     - 77 of 384
+     - 0
+     - 51,130 in 13 rules
+     - 0 shorts, 0 of 64,960 nets open, 734 of 734 ports labelled, 0 n-wells
+       without a tap
+
+Run R1 judged the same GDS as run F6, drew the same 77 windows and listed
+the same markers. The markers that were not judged lie in these rules.
+
+.. list-table:: Markers not judged, by rule
+   :header-rows: 1
+
+   * - Rule
+     - ``maputo_cta`` (F6, R1)
+   * - ``V4.M5.AUX.2``
+     - 20,580
+   * - ``V2.M3.AUX.2``
+     - 10,214
+   * - ``V5.M6.AUX.2``
+     - 5,746
+   * - ``M1.S.2``
+     - 5,525
+   * - ``LIG.S.4-5``
+     - 5,504
+   * - ``V7.M8.AUX.2``
+     - 2,288
+   * - ``M4.S.5``
+     - 1,013
+   * - ``M5.S.5``
+     - 82
+   * - ``V0.S.1``
+     - 75
+   * - ``M4.S.3``
+     - 49
+   * - ``LIG.LISD.S.7``
+     - 24
+   * - ``M4.S.4``
+     - 19
+   * - ``GATE.S.1``
+     - 11

@@ -37,7 +37,7 @@ Contents
    * - LEF abstract, Liberty for ``func``, ``shift`` and ``bist`` at the slow
        and fast corners, SDC per mode
      - ``views/``, rebuilt and compared by ``make signoff``
-   * - GDS, netlist and SPEF
+   * - GDS (memories as empty cells), netlist and SPEF
      - built by ``make views`` into ``build/views/``, not committed
    * - Scan and BIST pin map with chain lengths
      - ``doc/pin_map.rst``
@@ -69,3 +69,13 @@ Known limitations
   frames old from a current one, and only the late flag shows such a pose.
 - The inlier latency is measured at the ports, less the fixed queue and
   result-port latencies that the unit benches assert.
+- Sign-off checks the layout only in part, because the ASAP7 kit has no
+  sign-off decks and no antenna rules. In runs F6 and R1 the DRC deck ran on
+  77 of the die's 384 windows of 10 um, with the memory macros as black
+  boxes by their LEF pins, and did not judge the 51,130 markers in the 13
+  rules that stock blocks also break. LVS traced the GDS's metal and vias to
+  the cells' pins and extracted no device. Antenna was not checked. The
+  integration notes (section Layout checks) give what the SoC must run after
+  its merge.
+- The GDS contains the memories as empty cells, because the kit ships no
+  layout for them. The SoC's merge supplies it.

@@ -13,8 +13,9 @@ SRAM macros at one projection lane, memory BIST and 16 scan chains.
 in a fresh clone of commit 2e9115f with an empty build folder: every stage,
 the ECO, the hand-off views, `signoff run signoff/maputo_cta.toml` and the
 project's own checks. The command ended with
-`SIGNOFF PASS maputo_cta: 30 passed` (frozen, antenna, levels and faults had
-nothing to judge), and the own checks of what it does not measure passed on
+`SIGNOFF PASS maputo_cta: 30 passed` (frozen, levels and faults had nothing
+to judge, and antenna does not apply because the ASAP7 kit has no antenna
+rules), and the own checks of what it does not measure passed on
 the same netlist: scan shift through all 16 chains, no unknown control
 output after reset on RTL, synthesis and layout, no BIST register on a
 functional memory path, and the SLVT share. Nothing is pending in
@@ -69,7 +70,8 @@ tables).
 | Hypothesis time x lanes | at most 192 lane-cycles | 192 (1 lane) | F6 bench |
 | Inlier latency | at most 20 cycles | 16 | F6 bench |
 | Cells | ceiling 100,000 | 53,136 at synthesis, 60,734 placed | F6 |
-| Routing and DRC | no violation | 0 router violations, DRC clean | F6 |
+| Routing and DRC | no violation | 0 router violations. The deck ran on 77 of the die's 384 windows of 10 um, with the memory macros as black boxes by their LEF pins, and found no marker in a judged rule. It does not judge the 51,130 markers in the 13 rules that stock blocks also break. The SoC must run the full deck on the whole die with the memories' layout (integration notes, Layout checks) | F6, R1 |
+| Antennas | no violation | not checked, because the kit has no antenna rules. The SoC must apply its own process flow's antenna rules after the merge | F6, R1 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor is proved equivalent (`tests/proofs/assoc_count.sh`) | F6 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | F6 |
 
@@ -125,9 +127,13 @@ tables).
 `make views` builds them from the ECO layout into `build/views/`: the GDS,
 the netlist, the LEF abstract, Liberty for `func`, `shift` and `bist` at the
 slow and fast corners (each written in a session with one corner loaded),
-SPEF for both corners, an SDC per mode and the pin map. The LEF, the six
-Liberty files and the three SDCs are committed in `views/`, and the pin map
-in `doc/`; sign-off's rebuilt check holds them equal to the rebuilt ones.
+SPEF for both corners, an SDC per mode and the pin map. The GDS contains the
+memories as empty cells, because the kit ships no layout for them, and the
+SoC's merge supplies it. Sign-off's LVS on this kit traces the GDS's metal
+and vias to the cells' pins, with the memories as black boxes, and extracts
+no device. The LEF, the six Liberty files and the three SDCs are committed
+in `views/`, and the pin map in `doc/`; sign-off's rebuilt check holds them
+equal to the rebuilt ones.
 `make views-commit` refreshes them after a layout change. The integration
 notes say which file is which.
 

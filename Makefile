@@ -1,12 +1,30 @@
 include tools/tools.mk
 
-PROJ_LANES ?= 1
+# the level: the released one-lane part, or the two-lane derivative, each with its own design file, frozen outline
+# and build folder
+LEVEL ?= maputo_cta
+ifeq ($(LEVEL),maputo_cta)
+DESIGN_FILE = design.json
+PROJ_LANES = 1
+SYNTH_PARAMETERS = PROJ_LANES=$(PROJ_LANES)
+LEVEL_DIR = flow
+BUILD ?= build/flow
+else ifeq ($(LEVEL),maputo_cta_x2)
+DESIGN_FILE = designs/maputo_cta_x2.json
+PROJ_LANES = 2
+SYNTH_PARAMETERS =
+LEVEL_DIR = flow/maputo_cta_x2
+BUILD ?= build/maputo_cta_x2
+else
+$(error LEVEL is maputo_cta or maputo_cta_x2, not $(LEVEL))
+endif
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+
 THREADS = 8
 PYTHON ?= python3
-BUILD ?= build/flow
 STAMPS = $(BUILD)/stamps
 
-RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 FLOW_SDC ?= constraints/flow.sdc
 CONSTRAINT_FILES = $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
 
@@ -43,14 +61,14 @@ $(STAMPS)/%.sha: FORCE
 
 # synthesis
 SYNTH_DIR = $(BUILD)/synth
-NETLIST = $(SYNTH_DIR)/maputo_cta.v
-SYNTH_SETTINGS = SYNTH_TOP=maputo_cta SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+NETLIST = $(SYNTH_DIR)/$(LEVEL).v
+SYNTH_SETTINGS = SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
   SYNTH_LIBS="$(SLOW_STANDARD_LIBS)" SYNTH_MACRO_LIBS="$(MEMORY_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MEMORY_LEFS)" \
   SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL_FILES)" \
-  SYNTH_INCLUDE=rtl SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff PROJ_LANES=$(PROJ_LANES)
+  SYNTH_INCLUDE=rtl SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)"
 
 $(STAMPS)/synth.sha: STAMP_FILES = $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/tools.mk flow/cell_report.py flow/outline.py
-$(STAMPS)/synth.sha: STAMP_WORDS = PROJ_LANES=$(PROJ_LANES) $(SYNTH_DONT_USE)
+$(STAMPS)/synth.sha: STAMP_WORDS = $(LEVEL) $(SYNTH_PARAMETERS) $(SYNTH_DONT_USE)
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
@@ -64,24 +82,25 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 synth: $(STAMPS)/synth.done
 
 # the outline is computed from each synthesis until it is frozen into flow/
-OUTLINE = $(if $(wildcard flow/outline.json),flow,$(SYNTH_DIR))/outline
+OUTLINE = $(if $(wildcard $(LEVEL_DIR)/outline.json),$(LEVEL_DIR),$(SYNTH_DIR))/outline
 
 freeze-outline: $(STAMPS)/synth.done
-	cp $(SYNTH_DIR)/outline.json $(SYNTH_DIR)/outline.tcl flow/
+	mkdir -p $(LEVEL_DIR)
+	cp $(SYNTH_DIR)/outline.json $(SYNTH_DIR)/outline.tcl $(LEVEL_DIR)/
 outline_box = $(shell $(PYTHON) -c "import json; print(' '.join(str(v) for v in json.load(open('$(OUTLINE).json'))['$(1)']))")
 
 # layout in the flow scripts, one content stamp for each step that a script of flow/ shapes
 ORFS_HOME = $(abspath $(BUILD))
-RESULTS = $(ORFS_HOME)/results/asap7/maputo_cta/base
+RESULTS = $(ORFS_HOME)/results/asap7/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_HOME) NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_LEVEL=$(LEVEL) WORK_HOME=$(ORFS_HOME) NUM_CORES=$(THREADS) \
   FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   FLOW_OUTLINE=$(abspath $(OUTLINE).tcl) FLOW_SCAN_REPORT=$(abspath $(BUILD)/scan_chains.tsv) \
   FLOW_DIE_AREA="$(call outline_box,die)" FLOW_CORE_AREA="$(call outline_box,core)" \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(FILL_CELLS)" $(LAYOUT_TOOL) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 ORFS_FILES = flow/config.mk tools/tools.mk $(OUTLINE).json
-ORFS_WORDS = $(LAYOUT_DONT_USE) $(FILL_CELLS)
+ORFS_WORDS = $(LEVEL) $(LAYOUT_DONT_USE) $(FILL_CELLS)
 
 # stage name, upstream file, own inputs, steps of the flow
 define stage
@@ -167,7 +186,7 @@ timing: timing-place
 SIGNOFF_SUBSET = $(BUILD)/signoff_subset
 ECO_PARASITICS = $(SIGNOFF_SUBSET)/parasitics
 ECO = $(BUILD)/eco
-ECO_RESULTS = $(abspath $(ECO))/results/asap7/maputo_cta/base
+ECO_RESULTS = $(abspath $(ECO))/results/asap7/$(LEVEL)/base
 
 # repair targets in ps: the flow's own extraction's optimism against sign-off's on the worst ends of every clock
 # pair (5.2 ps of setup at SS, 4.4 ps of hold at FF), plus 3 ps to keep at sign-off, as make eco-margin derives
@@ -176,7 +195,7 @@ ECO_HOLD_MARGIN = 8
 
 $(STAMPS)/eco.sha: $(STAMPS)/final.done
 $(STAMPS)/eco.sha: STAMP_FILES = $(RESULTS)/6_final.def $(NETLIST) flow/eco.tcl $(FLOW_SDC) $(CONSTRAINT_FILES) \
-  signoff/maputo_cta.limits.toml $(ORFS_FILES)
+  signoff/$(LEVEL).limits.toml $(ORFS_FILES)
 $(STAMPS)/eco.sha: STAMP_WORDS = setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) $(ORFS_WORDS)
 
 # the subset runs once a layout, and may fail on the misses that the ECO is there to repair, so only parasitics
@@ -184,7 +203,7 @@ $(STAMPS)/eco.sha: STAMP_WORDS = setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGI
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 	$(PYTHON) flow/parasitics_of.py $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def 2>/dev/null \
-	  || signoff run signoff/maputo_cta.toml -D flow=$(BUILD) --only slack,electrical,clocks -j 4 --out $(SIGNOFF_SUBSET) \
+	  || signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) --only slack,electrical,clocks -j 4 --out $(SIGNOFF_SUBSET) \
 	  > $(BUILD)/signoff_subset.log 2>&1 || tail -1 $(BUILD)/signoff_subset.log
 	$(PYTHON) flow/parasitics_of.py $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def
 	test -s $(ECO_PARASITICS)/SS.spef -a -s $(ECO_PARASITICS)/FF.spef
@@ -205,7 +224,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 # the flow's extraction against sign-off's on the twenty worst ends of each clock pair, mode and corner of a
 # layout that sign-off has judged
 MARGIN_LAYOUT = $(ECO_RESULTS)
-MARGIN_PARASITICS = build/signoff/maputo_cta/parasitics
+MARGIN_PARASITICS = build/signoff/$(LEVEL)/parasitics
 MARGIN_DIR = $(BUILD)/margin
 eco-margin:
 	rm -rf $(MARGIN_DIR)
@@ -275,7 +294,7 @@ SIGNOFF_FAILED = $(BUILD)/signoff.failed
 SIGNOFF_JOBS = 8
 signoff: $(STAMPS)/eco.done $(VIEWS)/views.done
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/maputo_cta.toml -D flow=$(ECO) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(ECO) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_DEF=$(ECO_RESULTS)/6_final.def
 	test ! -e $(SIGNOFF_FAILED)
 

@@ -1,7 +1,7 @@
 FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
-export DESIGN_NAME = maputo_cta
-export DESIGN_NICKNAME = maputo_cta
+export DESIGN_NAME = $(FLOW_LEVEL)
+export DESIGN_NICKNAME = $(FLOW_LEVEL)
 export PLATFORM = asap7
 
 # synthesized netlist and constraints

@@ -15,8 +15,11 @@ flow_source $::env(SYNTH_WIRE_RC)
 # every flip-flop must have a scan twin
 set_dont_use $::env(SYNTH_DONT_USE)
 
-read_rtl -top $::env(SYNTH_TOP) \
-  -parameter PROJ_LANES=$::env(PROJ_LANES) \
+set parameters {}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+  lappend parameters -parameter $parameter
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters \
   -include $::env(SYNTH_INCLUDE) \
   {*}$::env(SYNTH_RTL)
 

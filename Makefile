@@ -181,6 +181,20 @@ $(eval $(call timing_stage,route,5_route))
 $(eval $(call timing_stage,final,6_final))
 timing: timing-place
 
+# slack and reach of the pose, ready and track-table paths between the queue channel and the lanes, in func at SS
+define lane_paths
+$(BUILD)/timing/$(1)/lane_paths.txt: $(STAMPS)/$(1).done flow/placed_paths.tcl $(CONSTRAINT_FILES)
+	mkdir -p $$(dir $$@)
+	FLOW_LIBS="$$(CORNER_LIBS_slow)" FLOW_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl FLOW_RC_RULES=$(RC_RULES) FLOW_STAGE=$(1) \
+	  FLOW_DATABASE=$(RESULTS)/$(2).odb FLOW_MODE_SDC=constraints/func.sdc FLOW_PATHS_REPORT=$$@ \
+	  $(LAYOUT_SHELL) flow/placed_paths.tcl > $$@.log 2>&1 || (tail $$@.log; exit 1)
+	cat $$@
+lane-paths-$(1): $(BUILD)/timing/$(1)/lane_paths.txt
+.PHONY: lane-paths-$(1)
+endef
+$(eval $(call lane_paths,place,3_place))
+$(eval $(call lane_paths,final,6_final))
+
 # ECO on the final database, timed on the parasitics that sign-off extracts from it. Its result is a flow folder of
 # its own, laid out as the base one, so that sign-off and the views take it by the folder's name.
 SIGNOFF_SUBSET = $(BUILD)/signoff_subset

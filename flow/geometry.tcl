@@ -41,3 +41,23 @@ set queue_x [expr { $core_x1 - $queue_w }]
 set queue_y [expr { $core_y1 - $queue_h }]
 set lanes_x0 [expr { $west_band_x1 + $lane_channel }]
 set lanes_x1 [expr { $queue_x - $queue_channel }]
+
+# projection lanes, one LED model copy each
+set lanes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {(?:^|\.)u_model_mem_l[0-9]+\.u_macro$} [$inst getName]] } {
+    incr lanes
+  }
+}
+
+# with two lanes, lane 0's model copy stands at the east end of the north band beside the queue channel, lane 1's at
+# the east edge under the queue, both with their pin edge facing west to their lane, and the result port takes the
+# rest of the north band under the result pins
+set result_centre [expr { ($lanes_x0 + $lanes_x1) / 2.0 }]
+if { $lanes == 2 } {
+  set model_x0 [expr { $lanes_x1 - $table_w }]
+  set model_x1 [expr { $core_x1 - $table_w }]
+  set model_y1 [expr { $queue_y - $stack_gap - $table_h }]
+  set result_centre [expr { ($lanes_x0 + $model_x0) / 2.0 }]
+}
+

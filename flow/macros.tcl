@@ -77,14 +77,19 @@ put [memory u_queue_mem fakeram7_64x256] $queue_x $queue_y R0
 
 set models [lsort -dictionary [lsearch -all -inline [dict keys $::memories] u_model_mem_l*]]
 lassign [master_size $table_master] model_w model_h
-set pairs [expr { ([llength $models] + 1) / 2 }]
-set row_w [expr { [llength $models] * $model_w + ($pairs - 1) * $lane_channel }]
-set x [expr { ($lanes_x0 + $lanes_x1 - $row_w) / 2 }]
-set index 0
-foreach path $models {
-  put [memory $path $table_master] $x [expr { $core_y1 - $model_h }] [expr { $index % 2 ? "MY" : "R0" }]
-  set x [expr { $x + $model_w + ($index % 2 ? $lane_channel : 0) }]
-  incr index
+if { $lanes == 2 } {
+  put [memory u_model_mem_l0 $table_master] $model_x0 [expr { $core_y1 - $model_h }] R0
+  put [memory u_model_mem_l1 $table_master] $model_x1 $model_y1 R0
+} else {
+  set pairs [expr { ([llength $models] + 1) / 2 }]
+  set row_w [expr { [llength $models] * $model_w + ($pairs - 1) * $lane_channel }]
+  set x [expr { ($lanes_x0 + $lanes_x1 - $row_w) / 2 }]
+  set index 0
+  foreach path $models {
+    put [memory $path $table_master] $x [expr { $core_y1 - $model_h }] [expr { $index % 2 ? "MY" : "R0" }]
+    set x [expr { $x + $model_w + ($index % 2 ? $lane_channel : 0) }]
+    incr index
+  }
 }
 
 foreach inst [$block getInsts] {

@@ -26,7 +26,6 @@ set_io_pin_constraint -pin_names $pose_pins -group -order
 
 set result_data [bus dsp_result_data 256]
 set result_pins [list {*}[lrange $result_data 0 127] dsp_result_valid dsp_result_ready {*}[lrange $result_data 128 end]]
-set result_centre [expr { ($lanes_x0 + $lanes_x1) / 2.0 }]
 set_io_pin_constraint -pin_names $result_pins -region top:[span $result_centre 48.0 $edge_low $edge_high]
 set_io_pin_constraint -pin_names $result_pins -group -order
 

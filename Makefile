@@ -52,7 +52,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* $(NO_SCAN_TWIN)
 # placed after routing
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-.PHONY: eco-margin layout-digest all synth floorplan place cts grt route final eco views picture picture-placed test signoff timing freeze-outline ci-flow placed-def clean FORCE
+.PHONY: unit-areas eco-margin layout-digest all synth floorplan place cts grt route final eco views picture picture-placed test signoff timing freeze-outline ci-flow placed-def clean FORCE
 all: place
 
 # content stamps: a stage runs again only when the bytes of its inputs change
@@ -80,6 +80,23 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 	cp $< $@
 
 synth: $(STAMPS)/synth.done
+
+# the larger units synthesized alone at their default parameters, for the area budget of the floorplan's regions
+UNITS = id_decoder result_port proj_lane hyp_queue assoc_lane cta_regs blob_ingest
+UNIT_DIR = $(BUILD)/units
+unit-areas: $(STAMPS)/synth.done
+	rm -rf $(UNIT_DIR)
+	mkdir -p $(UNIT_DIR)
+	for unit in $(UNITS); do \
+	  mkdir -p $(UNIT_DIR)/$$unit; \
+	  $(subst SYNTH_OUT=$(SYNTH_DIR),SYNTH_OUT=$(UNIT_DIR)/$$unit,$(subst SYNTH_TOP=$(LEVEL),SYNTH_TOP=$$unit,$(SYNTH_SETTINGS))) \
+	    SYNTH_PARAMETERS= $(SYNTHESIZE) > $(UNIT_DIR)/$$unit/synth.log 2>&1 || { tail $(UNIT_DIR)/$$unit/synth.log; exit 1; }; \
+	  $(PYTHON) flow/cell_report.py --netlist $(UNIT_DIR)/$$unit/$$unit.v --liberty $(SLOW_STANDARD_LIBS) \
+	    --macro-lef $(MEMORY_LEFS) --json $(UNIT_DIR)/$$unit/cells.json --text $(UNIT_DIR)/$$unit/cells.txt || exit 1; \
+	  printf "%-14s %s\n" $$unit "$$(grep -E '^(cells|registers|cell area with scan flops)' $(UNIT_DIR)/$$unit/cells.txt | tr -s ' ' | tr '\n' ' ')" \
+	    >> $(UNIT_DIR)/areas.txt; \
+	done
+	cat $(UNIT_DIR)/areas.txt
 
 # the outline is computed from each synthesis until it is frozen into flow/
 OUTLINE = $(if $(wildcard $(LEVEL_DIR)/outline.json),$(LEVEL_DIR),$(SYNTH_DIR))/outline

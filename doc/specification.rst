@@ -428,3 +428,188 @@ lanes (about 5,400 cells each) and the result port's residual store (about
 The outline is fixed at RTL freeze from that synthesis: die 238.302 x
 159.030 um, core 236.142 x 156.870 um with a 1.08 um margin, 53.9% start
 utilization of 9,591 um2 of cells and 10,384 um2 of macros.
+
+Derivative ``maputo_cta_x2``
+----------------------------
+
+The derivative is the same RTL with two projection lanes: a top
+``maputo_cta_x2`` with the ports of ``maputo_cta`` holds one instance
+(``u_cta``) of ``maputo_cta`` with ``PROJ_LANES`` = 2, so that its netlist,
+GDS, LEF and Liberty name the cell ``maputo_cta_x2`` and both parts can
+stand in one library. It has its own design file, limits, outline,
+floorplan, layout and views. Clocks, modes, uncertainty, OCV, port names,
+port budgets, the layer plan, the IR limit and the Vt rule are those of
+``maputo_cta``, and ``maputo_cta`` keeps building to the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``maputo_cta``
+     - ``maputo_cta_x2``
+   * - Projection lanes, LED model copies
+     - 1
+     - 2
+   * - Macros
+     - 18
+     - 19
+   * - Cells at synthesis
+     - 53,154
+     - 64,246
+   * - Cell area with scan flip-flops
+     - 9,591 um2
+     - 11,194 um2
+   * - 48-LED hypothesis
+     - 192 cycles
+     - 96 cycles
+   * - Die
+     - 238.302 x 159.030 um
+     - 249.588 x 166.590 um
+   * - Core
+     - 236.142 x 156.870 um
+     - 247.428 x 164.430 um
+   * - Bumps
+     - 27 VDD and 27 VSS, six rows
+     - 35 VDD and 35 VSS, seven rows
+
+Lane 0 reprojects the even model LEDs and lane 1 the odd ones, each from its
+own model copy, and both take a pose in the same cycle. Lane 0 reads the
+track tables in slot 0 and lane 1 in slot 1 of every four cycles, and the
+association lane, the ID decoder and the result port share slots 2 and 3.
+The result port adds the two partial counts of a pose into one score
+record. A configuration write of the LED model goes to both copies in step,
+and ``BIST_FAIL`` has a bit for each of the 19 macros (bit 18 for lane 1's
+model copy).
+
+The outline comes from the derivative's own synthesis by the same rule
+(3:2, 54% start utilization with scan flip-flops, 1.08 um margin) and is
+fixed in ``flow/maputo_cta_x2/``: 11,194 um2 of cells and 10,745 um2 of
+macros over a core of 40,685 um2 start at 53.9%. At 166.59 um the die
+holds seven bump rows. The bump array and the feed points follow the
+outline by the rule of the Power section.
+
+Floorplan
+   The DSP pose pins end at the queue's input registers in the channel, as
+   in ``maputo_cta``, so the 35% port budget covers only the pins to the
+   channel registers and the result output registers. The queue's ``pose``
+   register then drives both lanes' control directly (the LED-count
+   compare, the model read address and the rotation rows), and
+   ``lanes_ready``, the AND of the lanes' readiness, returns to
+   ``pose_start`` in one cycle. These paths and the track-table read data,
+   which go to both lanes, set how far a lane may lie from the queue
+   channel.
+
+   The north band between the centre column and the queue channel
+   (104.0 x 55.1 um) cannot hold both lanes, both model copies and the
+   result port. The queue stays at the east end of the north band with its
+   pin edge facing the channel under the pose pins. Lane 0's model copy
+   stands at the east end of the north band against the channel, its pin
+   edge facing west to lane 0, and the result pins (48 um of the north
+   edge) are centred over the rest of the band, so the result registers
+   gather around ``dsp_result_ready`` clear of the model macros. Lane 1's
+   model copy stands on the east edge under the queue, its pin edge facing
+   west to lane 1 in the east region beside the ID decoder. West band,
+   centre and south band are as in ``maputo_cta``. The macro and pin
+   scripts count the model copies and place them this way when there are
+   two.
+
+The regions were set from the area budget below. Demand is the cell area
+with scan flip-flops of each unit synthesized alone (``make unit-areas``,
+run X1), against the free area of the region at the placement density of
+0.62. The placed column is the standard-cell area whose centre lies in the
+region after global placement and repair (run X1), so it shows where the
+placer put the logic rather than what was budgeted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free area (um2)
+     - Units
+     - Demand (um2)
+     - Demand / free
+     - Placed (um2)
+   * - North band, x 93.2 to 197.3, y 110.4 to 165.5
+     - 5,366
+     - projection lane 0, result port
+     - 3,321
+     - 62%
+     - 2,524
+   * - Queue channel, x 197.3 to 215.3
+     - 842
+     - queue control and wrapper
+     - 407
+     - 48%
+     - 251
+   * - East region, x 166.7 to 248.5, y 21.1 to 118.7
+     - 7,627
+     - projection lane 1, ID decoder and codebook
+     - 3,766
+     - 49%
+     - 3,532
+   * - Centre channels (lane and decoder channels)
+     - 7,041
+     - four association lanes, registers
+     - 2,913
+     - 41%
+     - 2,943
+   * - West band channel and south-west corner
+     - 4,786
+     - blob ingest
+     - 220
+     - 5%
+     - 770
+   * - South band, y 1.1 to 21.1
+     - 3,585
+     - AXI slave, BIST controller, reset, scan and BIST pins
+     - small
+     -
+     - 1,397
+
+The north band is the only region at the placement density, and the placer
+spread part of lane 0 and the result port into the decoder channel below
+it. The paths that the floorplan was set for were measured at global
+placement (``make lane-paths-place LEVEL=maputo_cta_x2``, run X1) and again
+on the routed layout, in ``func`` at SS with scan flip-flops, clock gates,
+OCV and uncertainty. Slack is the worst path of the group, and reach the
+longest start-to-end distance among the worst path of every endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints
+     - Placed slack (ps)
+     - Reach (um)
+   * - DSP pose pins to the channel registers
+     - 257
+     - +264.2
+     - 68.6
+   * - ``dsp_result_ready`` to the result hold enables
+     - 258
+     - +128.9
+     - 45.2
+   * - Queue ``pose`` register to lane 0 control
+     - 280
+     - +412.5
+     - 104.3
+   * - Queue ``pose`` register to lane 1 control
+     - 288
+     - +481.0
+     - 104.2
+   * - ``lanes_ready`` to ``pose_start``
+     - 249
+     - +505.7
+     - 101.5
+   * - Track-table read data to lane 0
+     - 62
+     - +770.9
+     - 59.6
+   * - Track-table read data to lane 1
+     - 62
+     - +762.4
+     - 57.1
+
+The worst setup slack of the whole placed design in ``func`` at SS was
++19.6 ps (an ID decoder rank register), within the specification's 5% of
+the period before routing.

@@ -157,3 +157,13 @@ says otherwise; a dash means the figure does not exist at that stage.
      - 0
      - 10,266.0
      - signoff_6.rst
+   * - X1
+     - 75edbb5
+     - derivative ``maputo_cta_x2``: synthesis, outline, global placement
+     - +19.6
+     - 0
+     - -0.3 (FF, before repair)
+     - \-
+     - \-
+     - 11,194 (synthesis, with scan)
+     - x2_floorplan.rst

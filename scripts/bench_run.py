@@ -25,13 +25,14 @@ def read_chain_report(path):
     return rows
 
 
-def write_file_list(path, files):
+def write_file_list(path, files, defines=()):
+    """A file list of the sources, with the bench's defines ahead of them."""
     missing = [name for name in files if not os.path.isfile(name)]
     if missing:
         raise FileNotFoundError(", ".join(missing))
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as out:
-        out.write("\n".join(files) + "\n")
+        out.write("\n".join([f"+define+{name}" for name in defines] + list(files)) + "\n")
 
 
 def simulate(command, top, file_list, plusargs, log_path, threads, timeout_s):

@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist with the chains stitched")
     parser.add_argument("--chains", required=True, help="the flow's chain report")
     parser.add_argument("--models", nargs="+", default=[], help="cell and macro models")
+    parser.add_argument("--define", action="append", default=[],
+                        help="bench define, such as the one that picks the derivative's top")
     parser.add_argument("--simulator", required=True, help="command that runs a bench: TOP FILELIST PLUSARGS")
     parser.add_argument("--work", required=True, help="folder for the file list, chain table and log")
     parser.add_argument("--threads", type=int, default=1)
@@ -45,7 +47,7 @@ def main():
 
     file_list = os.path.join(args.work, "files.f")
     try:
-        bench_run.write_file_list(file_list, args.models + [args.netlist, BENCH])
+        bench_run.write_file_list(file_list, args.models + [args.netlist, BENCH], args.define)
     except FileNotFoundError as error:
         print(f"FAIL scan_shift: missing {error}")
         return 2

@@ -46,7 +46,12 @@ module scan_shift_tb;
   logic         scan_en;
   logic         scan_mode;
 
+  // the derivative's bench define picks its top
+`ifdef MAPUTO_CTA_X2
+  maputo_cta_x2 dut (.*);
+`else
   maputo_cta dut (.*);
+`endif
 
   int    length [CHAINS];
   bit    inverting [CHAINS];

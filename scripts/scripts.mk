@@ -2,7 +2,7 @@
 .PHONY: scan-sim xcheck xcheck-rtl xcheck-synth xcheck-layout bist-paths vt-share scripts-cases \
   scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case
 
-SCRIPTS_DIR = build/scripts
+SCRIPTS_DIR = $(if $(filter maputo_cta,$(LEVEL)),build/scripts,$(BUILD)/scripts)
 SCRIPTS_THREADS = 3
 SIMULATE ?= tools/simulate.sh
 MACRO_MODELS = $(sort $(wildcard sim/macros/*.sv))
@@ -13,6 +13,13 @@ LEF_OPTIONS = $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS))
 # eight blob buffers, four track tables, four histories, the queue and a model copy a lane
 MACRO_COUNT = $(shell expr 17 + $(PROJ_LANES))
 SLVT_MAX_PCT = 35
+
+# The derivative's top holds maputo_cta as u_cta, so every instance name of its netlist and layout starts with
+# that prefix, and its benches take the design file's define that instantiates it.
+INSTANCE_PREFIX ?= $(if $(filter maputo_cta,$(LEVEL)),,u_cta.)
+BENCH_DEFINES ?= $(shell $(PYTHON) -c "import json, sys; \
+  print(' '.join(json.load(open(sys.argv[1]))['bench'].get('defines', [])))" $(DESIGN_FILE))
+DEFINE_OPTIONS = $(addprefix --define ,$(BENCH_DEFINES))
 
 # the final netlist and DEF once the flow has written them, else the placed ones
 FINAL_NETLIST = $(RESULTS)/6_final.v
@@ -34,27 +41,28 @@ $(CELL_MODELS): scripts/cell_models.py
 # scan shift through every chain, both clocks at the shift period
 scan-sim: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	$(PYTHON) scripts/scan_shift.py --netlist $(LAYOUT_NETLIST) --chains $(CHAIN_REPORT) \
-	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/scan_shift \
-	  --threads $(SCRIPTS_THREADS)
+	  --models $(CELL_MODELS) $(MACRO_MODELS) $(DEFINE_OPTIONS) --simulator "$(SIMULATE)" \
+	  --work $(SCRIPTS_DIR)/scan_shift --threads $(SCRIPTS_THREADS)
 
 # no control output unknown after reset, in four states from an unknown start
 xcheck: xcheck-rtl xcheck-synth
 
 xcheck-rtl:
 	$(PYTHON) scripts/xcheck.py --label rtl --files $(RTL_FILES) $(RTL_CELL_MODELS) $(MACRO_MODELS) \
-	  --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/xcheck --threads $(SCRIPTS_THREADS)
+	  $(DEFINE_OPTIONS) --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/xcheck --threads $(SCRIPTS_THREADS)
 
 xcheck-synth: $(STAMPS)/synth.done $(CELL_MODELS)
 	$(PYTHON) scripts/xcheck.py --label synth --files $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
-	  --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/xcheck --threads $(SCRIPTS_THREADS)
+	  $(DEFINE_OPTIONS) --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/xcheck --threads $(SCRIPTS_THREADS)
 
 xcheck-layout: $(LAYOUT_NETLIST) $(CELL_MODELS)
 	$(PYTHON) scripts/xcheck.py --label layout --files $(LAYOUT_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) \
-	  --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/xcheck --threads $(SCRIPTS_THREADS)
+	  $(DEFINE_OPTIONS) --simulator "$(SIMULATE)" --work $(SCRIPTS_DIR)/xcheck --threads $(SCRIPTS_THREADS)
 
 # functional memory paths without a register stage of BIST
 bist-paths: $(LAYOUT_NETLIST)
-	$(PYTHON) scripts/bist_paths.py $(LAYOUT_NETLIST) --macros $(MACRO_COUNT) --bist-scope u_mbist $(LEF_OPTIONS)
+	$(PYTHON) scripts/bist_paths.py $(LAYOUT_NETLIST) --macros $(MACRO_COUNT) --bist-scope $(INSTANCE_PREFIX)u_mbist \
+	  $(LEF_OPTIONS)
 
 vt-share: $(LAYOUT_NETLIST)
 	$(PYTHON) scripts/vt_share.py $(LAYOUT_NETLIST) --max-slvt-pct $(SLVT_MAX_PCT)

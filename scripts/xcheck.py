@@ -15,6 +15,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--label", required=True, help="name of the run, such as rtl or synth")
     parser.add_argument("--files", nargs="+", required=True, help="design sources, cell and macro models")
+    parser.add_argument("--define", action="append", default=[],
+                        help="bench define, such as the one that picks the derivative's top")
     parser.add_argument("--simulator", required=True, help="command that runs a bench: TOP FILELIST PLUSARGS")
     parser.add_argument("--work", required=True, help="folder for the file list and log")
     parser.add_argument("--threads", type=int, default=1)
@@ -24,7 +26,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     file_list = os.path.join(args.work, f"{args.label}.f")
     try:
-        bench_run.write_file_list(file_list, args.files + [BENCH])
+        bench_run.write_file_list(file_list, args.files + [BENCH], args.define)
     except FileNotFoundError as error:
         print(f"FAIL xcheck {args.label}: missing {error}")
         return 2

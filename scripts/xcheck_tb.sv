@@ -54,7 +54,12 @@ module xcheck_tb;
   logic         scan_en;
   logic         scan_mode;
 
+  // the derivative's bench define picks its top
+`ifdef MAPUTO_CTA_X2
+  maputo_cta_x2 dut (.*);
+`else
   maputo_cta dut (.*);
+`endif
 
   string names [CONTROLS];
   logic  values [CONTROLS];

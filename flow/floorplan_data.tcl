@@ -48,11 +48,17 @@ foreach bterm [$block getBTerms] {
   puts $out "pin [$bterm getName] [microns [$bterm getBBox]]"
 }
 
-# standard cells that carry logic, without fillers and well taps, each with the top scope of its name
+# standard cells that carry logic, without fillers and well taps, each with the top scope of its name below the
+# derivative's wrapper instance
+set prefix $::env(FLOW_INSTANCE_PREFIX)
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} } continue
+  set name [$inst getName]
+  if { $prefix ne "" && [string first $prefix $name] == 0 } {
+    set name [string range $name [string length $prefix] end]
+  }
   set scope -
-  regexp {^([^.]+)\.} [$inst getName] -> scope
+  regexp {^([^.]+)\.} $name -> scope
   puts $out "cell [microns [$inst getBBox]] $scope"
 }
 

@@ -52,7 +52,7 @@ def fail(message):
     sys.exit(f"floorplan picture: {message}")
 
 
-def read_data(path):
+def read_data(path, prefix):
     data = {"macros": [], "blockages": [], "pins": [], "cells": [], "scopes": []}
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
@@ -65,7 +65,8 @@ def read_data(path):
             elif kind in ("die", "core"):
                 data[kind] = db.DBox(*map(float, fields[1:5]))
             elif kind == "macro":
-                data["macros"].append((fields[1], fields[2], fields[3],
+                name = fields[1][len(prefix):] if prefix and fields[1].startswith(prefix) else fields[1]
+                data["macros"].append((name, fields[2], fields[3],
                                        db.DBox(*map(float, fields[4:8])), db.DBox(*map(float, fields[8:12]))))
             elif kind == "blockage":
                 data["blockages"].append((fields[1], db.DBox(*map(float, fields[2:6]))))
@@ -407,9 +408,10 @@ def main():
     parser.add_argument("--source", default="the layout")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--bin", type=float, default=5.0)
+    parser.add_argument("--instance-prefix", default="", help="wrapper instance that the macro names start with")
     arguments = parser.parse_args()
 
-    data = read_data(arguments.data)
+    data = read_data(arguments.data, arguments.instance_prefix)
     die = data["die"]
     core = data["core"]
     picture = Picture()

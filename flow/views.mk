@@ -1,14 +1,21 @@
 # hand-off views of a routed layout, by default the one after the ECO; each Liberty view in a session with one corner,
 # from constraints without the driving cells, which the model would otherwise count into every arc
-VIEWS ?= build/views
+VIEWS ?= $(if $(LEVEL_SUFFIX),$(BUILD)/views,build/views)
 VIEW_LAYOUT ?= $(ECO_RESULTS)
 VIEW_CHAINS ?= $(CHAIN_REPORT)
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_THREADS = 4
 VIEW_CORNERS = slow fast
-VIEW_LIBERTY = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),maputo_cta_$(mode)_$(corner).lib))
-VIEW_SDC = $(foreach mode,$(MODES),maputo_cta_$(mode).sdc)
-COMMITTED_VIEWS = maputo_cta.lef $(VIEW_LIBERTY) $(VIEW_SDC)
+VIEW_LIBERTY = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(LEVEL)_$(mode)_$(corner).lib))
+VIEW_SDC = $(foreach mode,$(MODES),$(LEVEL)_$(mode).sdc)
+COMMITTED_VIEWS = $(LEVEL).lef $(VIEW_LIBERTY) $(VIEW_SDC)
+VIEW_COMMAND = make views$(if $(LEVEL_SUFFIX), LEVEL=$(LEVEL))
+
+# The derivative's views are committed in a folder of their own, where the globs of maputo_cta's views do not reach
+# them, and its pin map and read-back table beside maputo_cta's.
+COMMITTED_VIEW_DIR = views$(if $(LEVEL_SUFFIX),/$(LEVEL))
+COMMITTED_PIN_MAP = doc/pin_map$(LEVEL_SUFFIX).rst
+READBACK_MARK = read-back table$(if $(LEVEL_SUFFIX), of $(LEVEL))
 
 .PHONY: views views-readback views-commit views-readback-case
 views: $(VIEWS)/views.done
@@ -25,23 +32,23 @@ $(VIEWS)/views.done: private THREADS = $(VIEW_THREADS)
 $(VIEWS)/views.done: $(VIEWS)/views.sha
 	find $(VIEWS) -mindepth 1 -not -name views.sha -delete
 	mkdir -p $(VIEW_LOGS)/constraints
-	cp $(VIEW_LAYOUT)/6_final.gds $(VIEWS)/maputo_cta.gds
+	cp $(VIEW_LAYOUT)/6_final.gds $(VIEWS)/$(LEVEL).gds
 	cp $(VIEW_CHAINS) $(VIEWS)/scan_chains.tsv
-	$(PYTHON) scripts/pin_map.py --chains $(VIEW_CHAINS) --def $(VIEW_LAYOUT)/6_final.def \
-	  --output $(VIEWS)/pin_map.rst --command "make views"
-	FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_RC_RULES=$(RC_RULES) \
+	$(PYTHON) scripts/pin_map.py --chains $(VIEW_CHAINS) --def $(VIEW_LAYOUT)/6_final.def --cell $(LEVEL) \
+	  --output $(VIEWS)/pin_map.rst --command "$(VIEW_COMMAND)"
+	FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW_CELL=$(LEVEL) FLOW_RC_RULES=$(RC_RULES) \
 	  $(LAYOUT_SHELL) flow/view_layout.tcl > $(VIEW_LOGS)/layout.log 2>&1 || (tail $(VIEW_LOGS)/layout.log; exit 1)
 	for mode in $(MODES); do \
 	  FLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
-	    FLOW_VIEW_SDC=$(VIEWS)/maputo_cta_$$mode.sdc $(LAYOUT_SHELL) flow/view_sdc.tcl > $(VIEW_LOGS)/$$mode.sdc.log 2>&1 \
+	    FLOW_VIEW_SDC=$(VIEWS)/$(LEVEL)_$$mode.sdc $(LAYOUT_SHELL) flow/view_sdc.tcl > $(VIEW_LOGS)/$$mode.sdc.log 2>&1 \
 	    || { tail $(VIEW_LOGS)/$$mode.sdc.log; exit 1; }; \
 	done
 	for sdc in $(CONSTRAINT_FILES); do grep -v '^set_driving_cell' $$sdc > $(VIEW_LOGS)/constraints/$$(basename $$sdc); done
 	for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
 	  libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
 	  FLOW_LIBS="$$libs" FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_MODE_SDC=$(VIEW_LOGS)/constraints/$$mode.sdc \
-	    FLOW_SPEF=$(VIEWS)/maputo_cta_$$corner.spef FLOW_VIEW_NAME=maputo_cta_$${mode}_$$corner \
-	    FLOW_LIBERTY=$(VIEWS)/maputo_cta_$${mode}_$$corner.lib $(LAYOUT_SHELL) flow/view_liberty.tcl \
+	    FLOW_SPEF=$(VIEWS)/$(LEVEL)_$$corner.spef FLOW_VIEW_NAME=$(LEVEL)_$${mode}_$$corner FLOW_VIEW_CELL=$(LEVEL) \
+	    FLOW_LIBERTY=$(VIEWS)/$(LEVEL)_$${mode}_$$corner.lib $(LAYOUT_SHELL) flow/view_liberty.tcl \
 	    > $(VIEW_LOGS)/$${mode}_$$corner.lib.log 2>&1 || { tail $(VIEW_LOGS)/$${mode}_$$corner.lib.log; exit 1; }; \
 	done; done
 	ls $(VIEWS)
@@ -53,8 +60,8 @@ READBACK = $(VIEWS)/readback
 READBACK_OPTIONS = --wrapper flow/view_readback.v --script flow/view_readback.tcl --tool "$(LAYOUT_SHELL)" \
   --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --libs-slow "$(SLOW_STANDARD_LIBS)" \
   --libs-fast "$(FAST_STANDARD_LIBS)" --modes $(MODES)
-READBACK_RUN = $(PYTHON) scripts/view_readback.py --views $(VIEWS) --budgets doc/integration.rst $(READBACK_OPTIONS) \
-  --work $(READBACK) --report $(READBACK)/readback.txt --table $(READBACK)/readback.rst
+READBACK_RUN = $(PYTHON) scripts/view_readback.py --views $(VIEWS) --cell $(LEVEL) --budgets doc/integration.rst \
+  $(READBACK_OPTIONS) --work $(READBACK) --report $(READBACK)/readback.txt --table $(READBACK)/readback.rst
 
 views-readback: private THREADS = $(VIEW_THREADS)
 views-readback: $(VIEWS)/views.done
@@ -66,11 +73,12 @@ views-commit: private THREADS = $(VIEW_THREADS)
 views-commit: $(VIEWS)/views.done
 	rm -f $(READBACK)/readback.rst
 	-$(READBACK_RUN)
-	$(PYTHON) scripts/view_readback.py --splice doc/integration.rst --table $(READBACK)/readback.rst
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
-	cp $(VIEWS)/pin_map.rst doc/pin_map.rst
-	git status --short views doc/pin_map.rst doc/integration.rst
+	mkdir -p $(COMMITTED_VIEW_DIR)
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEW_DIR)/
+	cp $(VIEWS)/pin_map.rst $(COMMITTED_PIN_MAP)
+	$(PYTHON) scripts/view_readback.py --splice doc/integration.rst --mark "$(READBACK_MARK)" \
+	  --table $(READBACK)/readback.rst
+	git status --short $(addprefix $(COMMITTED_VIEW_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_PIN_MAP) doc/integration.rst
 
 # the read-back of the committed views against budgets that they cannot meet
 views-readback-case: private THREADS = $(VIEW_THREADS)

@@ -10,8 +10,7 @@ import sys
 
 CORNERS = ("slow", "fast")
 TABLE_TITLE = "Port budgets"
-BEGIN_MARK = ".. begin read-back table"
-END_MARK = ".. end read-back table"
+MARK = "read-back table"
 
 
 class Group:
@@ -130,12 +129,24 @@ def write_soc_sdc(path, groups, mode, corner, arrivals):
         out.write("\n".join(lines) + "\n")
 
 
-def run_session(args, mode, corner, soc_sdc, rows_path, log_path):
+def write_wrapper(path, wrapper, cell):
+    """The wrapper with the block instantiated under the level's cell name."""
+    with open(wrapper) as text:
+        source = text.read()
+    source, count = re.subn(r"^(\s*)\w+(\s+u_block\s*\()", rf"\g<1>{cell}\g<2>", source, flags=re.M)
+    if count != 1:
+        raise ValueError(f"{wrapper} instantiates u_block {count} times, not once")
+    with open(path, "w") as out:
+        out.write(source)
+
+
+def run_session(args, wrapper, mode, corner, soc_sdc, rows_path, log_path):
     environment = dict(os.environ,
                        FLOW_LIBS=args.libs_slow if corner == "slow" else args.libs_fast,
-                       FLOW_LIBERTY=os.path.join(args.views, f"maputo_cta_{mode}_{corner}.lib"),
-                       FLOW_TECH_LEF=args.tech_lef, FLOW_LEF=os.path.join(args.views, "maputo_cta.lef"),
-                       FLOW_WRAPPER=args.wrapper, FLOW_VIEW_SDC=os.path.join(args.views, f"maputo_cta_{mode}.sdc"),
+                       FLOW_LIBERTY=os.path.join(args.views, f"{args.cell}_{mode}_{corner}.lib"),
+                       FLOW_TECH_LEF=args.tech_lef, FLOW_LEF=os.path.join(args.views, f"{args.cell}.lef"),
+                       FLOW_WRAPPER=wrapper,
+                       FLOW_VIEW_SDC=os.path.join(args.views, f"{args.cell}_{mode}.sdc"),
                        FLOW_SOC_SDC=soc_sdc, FLOW_READBACK=rows_path)
     words = shlex.split(args.tool) + [args.script]
     try:
@@ -274,13 +285,20 @@ def write_table(path, groups, results, arrivals):
         out.write("\n".join(lines) + "\n")
 
 
-def splice(doc, table):
+def marked(line, mark):
+    """A comment line that opens with the mark, alone or followed by a comma."""
+    return line == mark or line.startswith(mark + ",")
+
+
+def splice(doc, table, mark):
+    begin_mark = f".. begin {mark}"
+    end_mark = f".. end {mark}"
     with open(doc) as text:
         lines = text.read().splitlines()
-    begin = [index for index, line in enumerate(lines) if line.startswith(BEGIN_MARK)]
-    end = [index for index, line in enumerate(lines) if line.startswith(END_MARK)]
+    begin = [index for index, line in enumerate(lines) if marked(line, begin_mark)]
+    end = [index for index, line in enumerate(lines) if marked(line, end_mark)]
     if len(begin) != 1 or len(end) != 1 or end[0] < begin[0]:
-        print(f"ERROR {doc} needs one '{BEGIN_MARK}' line and one '{END_MARK}' line after it")
+        print(f"ERROR {doc} needs one '{begin_mark}' line and one '{end_mark}' line after it")
         return 2
     if not os.path.isfile(table):
         print(f"ERROR {table} is missing: the read-back did not run")
@@ -297,6 +315,7 @@ def splice(doc, table):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", help="folder of the hand-off views")
+    parser.add_argument("--cell", default="maputo_cta", help="the block's cell name, which the views are named after")
     parser.add_argument("--budgets", help="document with the list-table 'Port budgets'")
     parser.add_argument("--wrapper", help="netlist that instantiates the block with ports of the same names")
     parser.add_argument("--script", help="the timing session's Tcl script")
@@ -309,11 +328,12 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--table", help="reStructuredText table of the worst figures by group")
     parser.add_argument("--splice", help="replace the read-back table of this document with --table, and stop")
+    parser.add_argument("--mark", default=MARK, help="the words that open the table's begin and end comments")
     parser.add_argument("--timeout-s", type=int, default=900)
     args = parser.parse_args()
 
     if args.splice:
-        return splice(args.splice, args.table)
+        return splice(args.splice, args.table, args.mark)
 
     try:
         groups = read_budgets(args.budgets)
@@ -333,6 +353,12 @@ def main():
         group.direction = directions.pop()
 
     os.makedirs(args.work, exist_ok=True)
+    wrapper = os.path.join(args.work, "wrapper.v")
+    try:
+        write_wrapper(wrapper, args.wrapper, args.cell)
+    except (OSError, ValueError) as error:
+        print(f"ERROR {error}")
+        return 2
     modes = [mode for mode in args.modes]
     results = {}
     arrivals = {}
@@ -341,7 +367,7 @@ def main():
         for corner in CORNERS:
             session = f"{mode}_{corner}"
             try:
-                arrivals[(mode, corner)] = read_arrivals(os.path.join(args.views, f"maputo_cta_{session}.lib"))
+                arrivals[(mode, corner)] = read_arrivals(os.path.join(args.views, f"{args.cell}_{session}.lib"))
                 soc_sdc = os.path.join(args.work, f"soc_{session}.sdc")
                 write_soc_sdc(soc_sdc, groups, mode, corner, arrivals[(mode, corner)])
             except (OSError, ValueError) as error:
@@ -350,7 +376,8 @@ def main():
             rows_path = os.path.join(args.work, f"{session}.tsv")
             if os.path.exists(rows_path):
                 os.remove(rows_path)
-            error = run_session(args, mode, corner, soc_sdc, rows_path, os.path.join(args.work, f"{session}.log"))
+            error = run_session(args, wrapper, mode, corner, soc_sdc, rows_path,
+                                os.path.join(args.work, f"{session}.log"))
             if error:
                 errors.append(f"{session}: {error}")
                 continue

@@ -3,13 +3,13 @@
 
 # the layout after the ECO and the sign-off run that judged it; make signoff writes that run's folder
 FLOW_LAYOUT ?= $(ECO_RESULTS)
-SIGNOFF_OUT ?= build/signoff/maputo_cta
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 TABLES_CHAINS ?= $(CHAIN_REPORT)
 TABLES_RUN ?= $(SIGNOFF_OUT) at commit $(shell git rev-parse --short HEAD)
-TABLES_DIR ?= build/tables
-TABLES_DOC = doc/timing
+TABLES_DIR ?= $(if $(LEVEL_SUFFIX),$(BUILD)/tables,build/tables)
+TABLES_DOC = doc/timing$(LEVEL_SUFFIX)
 TABLES_THREADS = 4
 # the inputs that the exceptions of the mode constraints start from
 TABLES_TRACE_PORTS = rst_n
@@ -47,6 +47,6 @@ tables: $(TABLES_SESSIONS)
 	$(PYTHON) scripts/timing_tables.py --sessions $(TABLES_DIR)/sessions --chains $(TABLES_CHAINS) \
 	  --signoff-report $(SIGNOFF_REPORT) --layout-def $(FLOW_LAYOUT)/6_final.def \
 	  --constraints $(foreach mode,$(MODES),constraints/$(mode).sdc) --run "$(TABLES_RUN)" \
-	  --out $(TABLES_DIR) --doc $(TABLES_DOC)
+	  --out $(TABLES_DIR) --doc $(TABLES_DOC) $(if $(INSTANCE_PREFIX),--instance-prefix $(INSTANCE_PREFIX))
 	$(PYTHON) scripts/bist_runs.py --signoff-out $(SIGNOFF_OUT) --lanes $(PROJ_LANES) --run "$(TABLES_RUN)" \
 	  --out $(TABLES_DIR) --doc $(TABLES_DOC)

@@ -9,8 +9,9 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ne "BLOCK" } continue
   set box [$inst getBBox]
   set name [$inst getName]
-  if { [$inst getOrient] ni {R0 MY MX} } {
-    lappend failures "$name is turned ([$inst getOrient])"
+  # unrotated or mirrored about the vertical axis only
+  if { [$inst getOrient] ni {R0 MY} } {
+    lappend failures "$name is turned or flipped ([$inst getOrient])"
   }
   if { [$box xMin] % $grid || [$box yMin] % $grid } {
     lappend failures "$name is off the manufacturing grid"

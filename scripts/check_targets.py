@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -14,8 +15,10 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 CHAINS = 16
 CHAIN_SPREAD = 0.05
-ORIENTATIONS = {"N", "FN", "S", "FS"}
+# unrotated (R0) or mirrored about the vertical axis (MY) only
+ORIENTATIONS = {"N", "FN"}
 SIGNAL_TOP_LAYER = "M7"
+SETTINGS = ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER")
 SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLY_NETS = ("VDD", "VSS")
 SIDES = (("dsp_", "north"), ("blob_", "west"))
@@ -42,14 +45,21 @@ def layer_number(name):
     return int(match.group(1)) if match else None
 
 
-def read_settings(path):
+def read_settings(path, level):
+    """The flow's settings as make evaluates them for the level, so that conditionals and includes count."""
+    rule = "settings: ; @" + " ".join(f"echo '{name}=$({name})';" for name in SETTINGS)
+    command = ["make", "--no-print-directory", "-s", "-f", path, f"--eval={rule}", f"FLOW_LEVEL={level}", "settings"]
+    # a make that runs this check passes down its flags and command-line variables, which must not reach this one
+    environment = {key: value for key, value in os.environ.items()
+                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKEOVERRIDES", "MAKELEVEL")}
+    result = subprocess.run(command, capture_output=True, text=True, env=environment)
+    if result.returncode != 0:
+        raise ValueError(f"make cannot read {path}: {result.stderr.strip()[-300:]}")
     settings = {}
-    with open(path) as text:
-        for line in text:
-            line = line.split("#", 1)[0].strip()
-            match = re.match(r"^(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip()
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("=")
+        if name in SETTINGS and value.strip():
+            settings[name] = value.strip()
     return settings
 
 
@@ -321,6 +331,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after global placement and scan stitching")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, after the scan swap")
     parser.add_argument("--settings", required=True, help="the flow's configuration (make syntax)")
+    parser.add_argument("--level", default="maputo_cta", help="the level that the configuration is read for")
     parser.add_argument("--chains", help="the flow's scan chain report")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
     args = parser.parse_args()
@@ -337,7 +348,11 @@ def main():
     masters, sites = layout_files.read_lef(lefs)
     placed = layout_files.read_def(args.placed)
     floorplan = layout_files.read_def(args.floorplan)
-    settings = read_settings(args.settings)
+    try:
+        settings = read_settings(args.settings, args.level)
+    except (OSError, ValueError) as error:
+        print(f"ERROR {error}")
+        return 2
     report = read_chain_report(args.chains) if args.chains else None
 
     results = []

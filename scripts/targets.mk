@@ -3,7 +3,7 @@
 
 check-targets: placed-def
 	$(PYTHON) scripts/check_targets.py --placed $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) \
-	  --settings flow/config.mk --chains $(CHAIN_REPORT)
+	  --settings flow/config.mk --level $(LEVEL) --chains $(CHAIN_REPORT)
 
 check-targets-cases:
 	tests/cases/targets/run_cases.sh
@@ -11,4 +11,4 @@ check-targets-cases:
 # feed points of the sign-off run, from the power grid and the bump array
 power-sources: placed-def
 	$(PYTHON) scripts/power_sources.py --def $(PLACED_DEF) --outline $(OUTLINE).json \
-	  --output signoff/maputo_cta.power.toml
+	  --output signoff/$(LEVEL).power.toml

@@ -151,6 +151,8 @@ def build(folder, fault=None):
     for name, master, orient in MACROS:
         if fault == "turned_macro" and orient == "FN":
             orient = "W"
+        if fault == "flipped_macro" and orient == "FN":
+            orient = "FS"
         placement[name] = (x, MARGIN + 1, orient, "FIXED")
         halos[name] = not (fault == "bare_macro" and orient == "N")
         x += masters[master].width + 3
@@ -188,7 +190,7 @@ def build(folder, fault=None):
         write_def(os.path.join(folder, "floorplan.def"), width, height, core_width, core_height, cells, nets,
                   placement, pins, wires, halos)
         written.append("floorplan.def")
-    if fault != "sparse_core" and fault not in ("high_signal_layer", "report_mismatch"):
+    if fault != "sparse_core" and fault not in ("high_signal_layer", "report_mismatch", "derivative_signal_layer"):
         write_def(os.path.join(folder, "placed.def"), width, height, core_width, core_height, cells, nets,
                   placement, pins, wires, halos)
         written.append("placed.def")
@@ -204,11 +206,18 @@ def build(folder, fault=None):
         with open(os.path.join(folder, "config.mk"), "w") as out:
             out.write(NOTE + f"export MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER = {top}\n")
         written.append("config.mk")
+    if fault == "derivative_signal_layer":
+        # a setting of the derivative alone, which the check must read for that level and no other
+        with open(os.path.join(folder, "config.mk"), "w") as out:
+            out.write(NOTE + "export MIN_ROUTING_LAYER = M2\nifeq ($(FLOW_LEVEL),maputo_cta_x2)\n"
+                      "export MAX_ROUTING_LAYER = M8\nelse\nexport MAX_ROUTING_LAYER = M7\nendif\n")
+        written.append("config.mk")
     return written
 
 
 FAULTS = {
     "turned_macro": "macro_orientation",
+    "flipped_macro": "macro_orientation",
     "bare_macro": "macro_keepout",
     "wrong_pin_side": "pin_sides",
     "uneven_chains": "scan_lengths",
@@ -218,16 +227,19 @@ FAULTS = {
     "square_die": "outline",
     "high_signal_layer": "signal_layers",
     "no_m8_straps": "supply_layers",
+    "derivative_signal_layer": "signal_layers",
 }
+# the level that a case's settings are read for, where it is not maputo_cta
+LEVELS = {"derivative_signal_layer": "maputo_cta_x2"}
 
 
 def main():
     build(os.path.join(HERE, "good"))
     with open(os.path.join(HERE, "faults.txt"), "w") as out:
-        out.write(NOTE + "case\tfailing_check\n")
+        out.write(NOTE + "case\tfailing_check\tlevel\n")
         for fault, check in FAULTS.items():
             build(os.path.join(HERE, fault), fault)
-            out.write(f"{fault}\t{check}\n")
+            out.write(f"{fault}\t{check}\t{LEVELS.get(fault, 'maputo_cta')}\n")
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ pick() {
 
 run() {
   python3 "$root/scripts/check_targets.py" --placed "$(pick "$1" placed.def)" --floorplan "$(pick "$1" floorplan.def)" \
-    --settings "$(pick "$1" config.mk)" --chains "$(pick "$1" chains.txt)"
+    --settings "$(pick "$1" config.mk)" --chains "$(pick "$1" chains.txt)" --level "${2:-maputo_cta}"
 }
 
 if output=$(run good); then
@@ -24,9 +24,9 @@ else
   failed=$((failed + 1))
 fi
 
-while read -r name check; do
+while read -r name check level; do
   case "$name" in ''|'#'*|case) continue ;; esac
-  output=$(run "$name")
+  output=$(run "$name" "$level")
   status=$?
   if [ "$status" -eq 1 ] && grep -q "^FAIL $check:" <<<"$output"; then
     echo "pass $name (fails $check)"

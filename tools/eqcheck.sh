@@ -16,7 +16,13 @@ libs=()
 for lib in $EQ_LIBS; do
   libs+=(--lib "$lib")
 done
-gatesyn ref --top maputo_cta --threads "$THREADS" -G "PROJ_LANES=$PROJ_LANES" "${libs[@]}" \
+
+# a top parameter only where the level's top does not fix it
+parameters=()
+for parameter in ${EQ_PARAMETERS:-}; do
+  parameters+=(-G "$parameter")
+done
+gatesyn ref --top "$EQ_TOP" --threads "$THREADS" "${parameters[@]}" "${libs[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@" > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
 
@@ -25,7 +31,7 @@ golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
   golden_x=dont_care
 fi
-sed -e "s|@LIBS@|$(echo $EQ_LIBS | sed 's/ /, /g')|" -e "s|@GOLDEN_X@|$golden_x|" \
+sed -e "s|@LIBS@|$(echo $EQ_LIBS | sed 's/ /, /g')|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@TOP@|$EQ_TOP|" \
   -e "s|@THREADS@|$THREADS|" -e "s|@BUDGET@|$EQ_BUDGET_S|" tools/eqcheck.yaml.in > "$work/job.yaml"
 
 # only exit 0 is a proof; 1 is a difference and 2 no answer

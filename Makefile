@@ -52,7 +52,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* $(NO_SCAN_TWIN)
 # placed after routing
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-.PHONY: unit-areas eco-margin layout-digest all synth floorplan place cts grt route final eco views picture picture-placed test signoff timing freeze-outline ci-flow placed-def clean FORCE
+.PHONY: signoff-level unit-areas eco-margin layout-digest all synth floorplan place cts grt route final eco views picture picture-placed test signoff timing freeze-outline ci-flow placed-def clean FORCE
 all: place
 
 # content stamps: a stage runs again only when the bytes of its inputs change
@@ -323,11 +323,18 @@ test:
 SIGNOFF_SCRIPTS = scan-sim xcheck xcheck-layout bist-paths vt-share
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 SIGNOFF_JOBS = 8
-signoff: $(STAMPS)/eco.done $(VIEWS)/views.done
+signoff-level: $(STAMPS)/eco.done $(VIEWS)/views.done
 	rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(ECO) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_DEF=$(ECO_RESULTS)/6_final.def
 	test ! -e $(SIGNOFF_FAILED)
+
+# every level in turn, each in its own build folder; the derivative runs even when the released part fails
+LEVELS = maputo_cta maputo_cta_x2
+signoff:
+	status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; exit $$status
 
 # continuous integration: synthesis to placement, held to its constraints, macros and supplies
 CHECK_DIR = $(BUILD)/checks

@@ -220,9 +220,16 @@ ECO = $(BUILD)/eco
 ECO_RESULTS = $(abspath $(ECO))/results/asap7/$(LEVEL)/base
 
 # repair targets in ps: the flow's own extraction's optimism against sign-off's on the worst ends of every clock
-# pair (5.2 ps of setup at SS, 4.4 ps of hold at FF), plus 3 ps to keep at sign-off, as make eco-margin derives
+# pair, plus 3 ps to keep at sign-off, as make eco-margin derives for each level's layout. maputo_cta: 5.2 ps of
+# setup at SS and 4.4 ps of hold at FF on its ECO layout. maputo_cta_x2: 7.0 ps of setup at SS and 5.2 ps of hold
+# at FF on its base layout, against the parasitics of the sign-off subset.
+ifeq ($(LEVEL),maputo_cta)
 ECO_SETUP_MARGIN = 9
 ECO_HOLD_MARGIN = 8
+else
+ECO_SETUP_MARGIN = 11
+ECO_HOLD_MARGIN = 9
+endif
 
 $(STAMPS)/eco.sha: $(STAMPS)/final.done
 $(STAMPS)/eco.sha: STAMP_FILES = $(RESULTS)/6_final.def $(NETLIST) flow/eco.tcl $(FLOW_SDC) $(CONSTRAINT_FILES) \

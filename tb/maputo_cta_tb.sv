@@ -42,6 +42,13 @@ module maputo_cta_tb;
   localparam int ACCEPT_TO_READ = 7;
   localparam int DECISION_TO_SCORE = 4;
 
+  // the derivative's bench define picks its top, which has two projection lanes
+`ifdef MAPUTO_CTA_X2
+  localparam int DUT_LANES = 2;
+`else
+  localparam int DUT_LANES = 1;
+`endif
+
   localparam int ERROR_LIMIT = 20;
   localparam int AXI_TIMEOUT = 4000;
   localparam int CASE_TIMEOUT = 100000;
@@ -95,7 +102,11 @@ module maputo_cta_tb;
   logic         scan_en;
   logic         scan_mode;
 
+`ifdef MAPUTO_CTA_X2
+  maputo_cta_x2 dut (
+`else
   maputo_cta dut (
+`endif
     .clk(clk),
     .aclk(aclk),
     .rst_n(rst_n),
@@ -910,8 +921,8 @@ module maputo_cta_tb;
     logic [31:0] status;
     check_register(REG_VERSION, VERSION_VALUE, '1);
     read_register(REG_STATUS, status);
-    if (status[31:6] !== 26'h10 || status[3:0] !== 4'h1 || status[5:4] == 2'd0) begin
-      fail($sformatf("STATUS after reset reads %h", status));
+    if (status[31:6] !== 26'h10 || status[3:0] !== 4'h1 || status[5:4] !== 2'(DUT_LANES)) begin
+      fail($sformatf("STATUS after reset reads %h with %0d projection lanes", status, DUT_LANES));
     end
     check_register(REG_EVENTS, '0, '1);
     check_register(REG_IRQ_ENABLE, '0, '1);

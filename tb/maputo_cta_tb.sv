@@ -181,11 +181,13 @@ module maputo_cta_tb;
   logic [16:0] repeat_reference = '0;
   real         pose_accept_ns [$];
   real         score_ns [$];
+  logic [255:0] received_poses [$];
 
   // case bookkeeping
   bit          case_abort = 1'b0;
   int          case_expected_scores = 0;
   logic [255:0] case_last_pose = '0;
+  logic [255:0] case_poses [$];
   logic [31:0] case_led_count = '0;
   bit          case_frame_seen [4];
   logic [15:0] case_frame_last [4];
@@ -380,6 +382,7 @@ module maputo_cta_tb;
           fail("pose beat inside an observation group");
         end
         open_group = beat[3:0] == 4'd3 ? 2 : 0;
+        received_poses.push_back(beat);
         if (beat[3:0] == 4'd2) begin
           scores_received++;
           score_ns.push_back($realtime);
@@ -626,6 +629,9 @@ module maputo_cta_tb;
   endtask
 
   // axi4-lite master
+  //
+  // An address, data word or strobe that has been taken is inverted on the
+  // pins at once, which AXI allows, so that a slave sampling it late is seen.
   task automatic axi_acquire();
     while (axi_busy) begin
       @(posedge clk);
@@ -680,6 +686,13 @@ module maputo_cta_tb;
       end else begin
         s_axi_awvalid = !aw_done && aw_wait == 0;
         s_axi_wvalid = !w_done && w_wait == 0;
+        if (aw_done) begin
+          s_axi_awaddr = ~address;
+        end
+        if (w_done) begin
+          s_axi_wdata = ~data;
+          s_axi_wstrb = ~strobe;
+        end
         s_axi_bready = axi_random_delays ? chance(60) : 1'b1;
         if (!started && (s_axi_awvalid || s_axi_wvalid)) begin
           axi_present_ns = $realtime;
@@ -752,6 +765,9 @@ module maputo_cta_tb;
         end
       end else begin
         s_axi_arvalid = !ar_done && ar_wait == 0;
+        if (ar_done) begin
+          s_axi_araddr = ~address;
+        end
         s_axi_rready = axi_random_delays ? chance(60) : 1'b1;
         if (!started && s_axi_arvalid) begin
           axi_present_ns = $realtime;
@@ -1080,6 +1096,7 @@ module maputo_cta_tb;
       case_frame_last[index] = '0;
     end
     case_led_count = '0;
+    case_poses.delete();
     line_number = 0;
     ended = 1'b0;
     case_running = 1'b1;
@@ -1124,6 +1141,7 @@ module maputo_cta_tb;
         fields = $sscanf(line, "%s %h", command, pose);
         pose_queue.push_back(pose);
         case_last_pose = pose;
+        case_poses.push_back(pose);
       end else if (command == "wait_obs") begin
         fields = $sscanf(line, "%s %h %h", command, camera, number);
         case_waiting = 1'b1;
@@ -1301,6 +1319,109 @@ module maputo_cta_tb;
     $display("FIGURE inlier_latency_cycles %0d", least_small - ACCEPT_TO_READ - (lanes - 1) - DECISION_TO_SCORE);
   endtask
 
+  // led count sweep
+  //
+  // A refinement pass over 48 LEDs names a pose's inliers in its residual
+  // beats. The same pose must then score exactly its inliers below n for
+  // every LED count n, which covers where each lane stops. The pose is the
+  // one of the case with the most inliers among those of each camera's last
+  // frame.
+  task automatic sweep_led_counts();
+    localparam logic [255:0] INLIER_FIELD = 256'hff << 39;
+    logic [255:0] pose;
+    logic [255:0] beat;
+    logic [6:0] led;
+    bit inlier [64];
+    int inliers;
+    int entries;
+    int previous;
+    int expected;
+    int tag;
+    ready_mode = READY_HIGH;
+    pose_gap_percent = 0;
+    write_register(REG_LED_COUNT, 32'h0000_3030);
+    wait_pose_beats();
+
+    // inliers at 48 leds
+    inliers = 0;
+    pose = case_last_pose;
+    tag = 16'h7300;
+    foreach (case_poses[index]) begin
+      if (!case_frame_seen[case_poses[index][205:204]]
+          || case_poses[index][223:208] != case_frame_last[case_poses[index][205:204]]) begin
+        continue;
+      end
+      beat = case_poses[index];
+      beat[207] = 1'b0;
+      received_poses.delete();
+      send_poses(beat, 1, tag);
+      tag++;
+      wait_pose_beats();
+      if (received_poses.size() != 1) begin
+        fail($sformatf("%0d beats for one pose of the sweep", received_poses.size()));
+        return;
+      end
+      if (int'(received_poses[0][46:39]) > inliers) begin
+        inliers = int'(received_poses[0][46:39]);
+        pose = beat;
+      end
+    end
+    if (inliers == 0) begin
+      fail("no pose of the case's last frames has an inlier");
+      return;
+    end
+
+    // refinement pass
+    pose[207] = 1'b1;
+    pose[239:224] = 16'h7380;
+    beat = '0;
+    beat[3:0] = 4'd3;
+    beat[19:4] = pose[239:224];
+    for (int index = 0; index < (inliers + 4) / 5; index++) begin
+      expect_pose_beat(beat, 256'hf_ffff);
+    end
+    expect_pose_beat(score_beat(pose, inliers, 0, 1'b0), ~SCORE_RESULT_FIELDS | INLIER_FIELD);
+    received_poses.delete();
+    pose_queue.push_back(pose);
+    wait_pose_beats();
+    foreach (inlier[i]) begin
+      inlier[i] = 1'b0;
+    end
+    entries = 0;
+    previous = -1;
+    foreach (received_poses[index]) begin
+      beat = received_poses[index];
+      if (beat[3:0] != 4'd3) begin
+        continue;
+      end
+      for (int k = 0; k < int'(beat[22:20]); k++) begin
+        led = beat[23 + 39 * k +: 7];
+        if (int'(led) <= previous || led[6] != pose[206]) begin
+          fail($sformatf("residual entry of LED %0d after LED %0d", led, previous));
+        end
+        previous = int'(led);
+        inlier[led[5:0]] = 1'b1;
+        entries++;
+      end
+    end
+    if (entries != inliers) begin
+      fail($sformatf("%0d residual entries for %0d inliers", entries, inliers));
+    end
+
+    // every count from 1 to 48
+    pose[207] = 1'b0;
+    expected = 0;
+    for (int count = 1; count <= 48; count++) begin
+      expected += int'(inlier[count - 1]);
+      write_register(REG_LED_COUNT, 32'(count) | (32'(count) << 8));
+      pose[239:224] = 16'(16'h7400 + count);
+      expect_pose_beat(score_beat(pose, expected, 0, 1'b0), ~SCORE_RESULT_FIELDS | INLIER_FIELD);
+      pose_queue.push_back(pose);
+      wait_pose_beats();
+    end
+    $display("LED count sweep: %0d inliers among 48 LEDs", inliers);
+  endtask
+
   // runs
   task automatic run_workload();
     real start_ns;
@@ -1312,6 +1433,7 @@ module maputo_cta_tb;
     $display("FIGURE workload_start_ns %0d", int'(start_ns));
     $display("FIGURE workload_end_ns %0d", int'($realtime));
     measure_hypotheses();
+    sweep_led_counts();
   endtask
 
   task automatic run_cases(input string list);
@@ -2144,6 +2266,30 @@ module maputo_cta_tb;
     check_register(REG_FRAME + 12'(4 * camera), {15'd0, 1'b1, frame}, 32'h1ffff);
   endtask
 
+  // A track in every camera misses MISS_LIMIT empty frames and frees its
+  // row, so 127 new blobs then fit without a track_full event.
+  task automatic refill_rows();
+    logic [15:0] frame;
+    ready_mode = READY_HIGH;
+    blob_gap_percent = 0;
+    frame = 16'h0020;
+    for (int step = 0; step < 5; step++) begin
+      for (int camera = 0; camera < 4; camera++) begin
+        repeat (step == 0 ? 1 : step == 4 ? 127 : 0) begin
+          blob_queue.push_back({2'(camera), random_blob()});
+        end
+        blob_queue.push_back({2'(camera), end_of_frame(frame)});
+        expected_observations[camera].push_back(empty_observation_beat(camera, frame));
+      end
+      for (int camera = 0; camera < 4; camera++) begin
+        wait_observation(camera, int'(frame));
+      end
+      frame++;
+    end
+    wait_clk(16);
+    check_register(REG_EVENTS, '0, 32'h1ff);
+  endtask
+
   task automatic run_limits(input string name);
     blob_gap_percent = 5;
     pose_gap_percent = 5;
@@ -2152,6 +2298,8 @@ module maputo_cta_tb;
     fill_queue();
     reset_both();
     overflow_camera(random_range(0, 3));
+    reset_both();
+    refill_rows();
   endtask
 
   initial begin : main

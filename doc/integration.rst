@@ -649,3 +649,210 @@ the same markers. The markers that were not judged lie in these rules.
      - 19
    * - ``GATE.S.1``
      - 11
+
+The two-lane part ``maputo_cta_x2``
+-----------------------------------
+
+``maputo_cta_x2`` is the same block with two projection lanes, for an SoC
+whose DSP runs twice the pose hypotheses a frame. It has the ports, clocks,
+resets, modes, port budgets, pin edges, layers and register map of
+``maputo_cta``, so everything above holds for it except what this section
+states. Its cell is named ``maputo_cta_x2``, so both parts can stand in one
+library.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``maputo_cta``
+     - ``maputo_cta_x2``
+   * - Die
+     - 238.302 x 159.030 um
+     - 249.588 x 166.590 um
+   * - SRAM macros
+     - 18
+     - 19 (a second LED model copy)
+   * - ``STATUS`` lane count
+     - 1
+     - 2
+   * - ``BIST_FAIL`` bits
+     - 0 to 17
+     - 0 to 18 (bit 18 is lane 1's model copy)
+   * - 48-LED hypothesis
+     - 192 cycles
+     - 96 cycles
+   * - Scan chains
+     - 16 of 938 to 939
+     - 16 of 1,032 to 1,033
+
+The views are built with ``make views LEVEL=maputo_cta_x2`` into
+``build/maputo_cta_x2/views``, and the committed copies are in
+``views/maputo_cta_x2/`` with the pin map in ``doc/pin_map_x2.rst``. Every
+file name starts with ``maputo_cta_x2`` in place of ``maputo_cta``.
+
+Power
+   The M9 straps are 1.6 um wide and upright, 10 um apart on each rail (VDD
+   at x = 2.294 + 10k um, VSS at x = 7.294 + 10k um). The drop analysis
+   assumed 35 bumps on each rail with a 16 um footprint, in seven rows 25 um
+   apart with bumps 50 um apart in each row, VDD and VSS alternating along
+   each row and from row to row, fed at points every 2 um along each M9
+   strap of the bump's rail under its footprint (440 points on each rail,
+   written into the sign-off configuration by ``make power-sources
+   LEVEL=maputo_cta_x2``).
+
+.. list-table:: Bump centres of ``maputo_cta_x2`` (um)
+   :header-rows: 1
+
+   * - Row y
+     - VDD bumps at x
+     - VSS bumps at x
+   * - 8.295, 58.295, 108.295, 158.295
+     - 12.294, 62.294, 112.294, 162.294, 212.294
+     - 37.294, 87.294, 137.294, 187.294, 237.294
+   * - 33.295, 83.295, 133.295
+     - 37.294, 87.294, 137.294, 187.294, 237.294
+     - 12.294, 62.294, 112.294, 162.294, 212.294
+
+The read-back below times the committed views of ``maputo_cta_x2`` from the
+SoC's side, as for ``maputo_cta``.
+
+.. begin read-back table of maputo_cta_x2, written by make views-commit LEVEL=maputo_cta_x2; edit scripts/view_readback.py, not the table
+
+.. list-table:: Mean clock arrival at the registers
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Fast
+   * - ``clk``
+     - 198.1 ps
+     - 129.3 ps
+   * - ``aclk``
+     - 203.6 ps
+     - 131.2 ps
+
+.. list-table:: Port timing of the views
+   :header-rows: 1
+
+   * - Group
+     - Outside delay
+     - Slow: setup or longest output
+     - Slow: hold or shortest output
+     - Fast: setup or longest output
+     - Fast: hold or shortest output
+     - Least slack
+     - Result
+   * - DSP poses in
+     - 0.81 ns
+     - 3 ps
+     - 123 ps
+     - -34 ps
+     - 99 ps
+     - 24 ps
+     - meets
+   * - DSP pose ready
+     - 0.81 ns
+     - 342 ps
+     - 318 ps
+     - 205 ps
+     - 196 ps
+     - 57 ps
+     - meets
+   * - DSP results out
+     - 0.81 ns
+     - 352 ps
+     - 277 ps
+     - 210 ps
+     - 175 ps
+     - 36 ps
+     - meets
+   * - DSP result ready
+     - 0.81 ns
+     - 108 ps
+     - 124 ps
+     - 43 ps
+     - 94 ps
+     - 26 ps
+     - meets
+   * - Blob stream in
+     - 0.56 ns
+     - 30 ps
+     - 121 ps
+     - -32 ps
+     - 102 ps
+     - 23 ps
+     - meets
+   * - Blob stream out
+     - 0.56 ns
+     - 392 ps
+     - 363 ps
+     - 244 ps
+     - 231 ps
+     - 92 ps
+     - meets
+   * - AXI in
+     - 1.25 ns
+     - 153 ps
+     - 163 ps
+     - 48 ps
+     - 111 ps
+     - 19 ps
+     - meets
+   * - AXI out
+     - 1.25 ns
+     - 431 ps
+     - 323 ps
+     - 235 ps
+     - 192 ps
+     - 51 ps
+     - meets
+   * - Interrupt
+     - 1.25 ns
+     - 352 ps
+     - 334 ps
+     - 203 ps
+     - 196 ps
+     - 55 ps
+     - meets
+   * - BIST status
+     - 1.25 ns
+     - 417 ps
+     - 395 ps
+     - 232 ps
+     - 224 ps
+     - 83 ps
+     - meets
+   * - BIST mode
+     - static
+     - -
+     - -
+     - -
+     - -
+     - -
+     - static
+   * - Scan in
+     - 4 ns
+     - 12 ps
+     - 123 ps
+     - -34 ps
+     - 99 ps
+     - 21 ps
+     - meets
+   * - Scan out
+     - 4 ns
+     - 492 ps
+     - 338 ps
+     - 268 ps
+     - 201 ps
+     - 55 ps
+     - meets
+   * - Scan controls
+     - static
+     - -
+     - -
+     - -
+     - -
+     - -
+     - static
+
+.. end read-back table of maputo_cta_x2

@@ -1,4 +1,4 @@
-include = ["signoff/maputo_cta_x2.limits.toml"]
+include = ["signoff/maputo_cta_x2.limits.toml", "signoff/maputo_cta_x2.power.toml"]
 design = "designs/maputo_cta_x2.json"
 related_clocks = [["clk", "aclk"]]
 
@@ -104,3 +104,26 @@ reason = "registers are 32-bit words, and the interface specification ignores th
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# outline of the frozen floorplan, until the limits take it
+[[goal]]
+figure = "die_area_um2"
+min = 41578.0
+max = 41580.0
+
+# hand-off views and the pin map, committed from make views-commit LEVEL=maputo_cta_x2
+[[rebuilt]]
+committed = "views/maputo_cta_x2/*.lef"
+built = "build/maputo_cta_x2/views/*.lef"
+
+[[rebuilt]]
+committed = "views/maputo_cta_x2/*.lib"
+built = "build/maputo_cta_x2/views/*.lib"
+
+[[rebuilt]]
+committed = "views/maputo_cta_x2/*.sdc"
+built = "build/maputo_cta_x2/views/*.sdc"
+
+[[rebuilt]]
+committed = "doc/pin_map_x2.rst"
+built = "build/maputo_cta_x2/views/pin_map.rst"

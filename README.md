@@ -158,7 +158,18 @@ with their versions and steps. Every step pins its thread count.
 | `make layout-digest` | digests of the netlist and layouts, to compare two rebuilds |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/maputo_cta.toml` and the project's own checks (50 minutes on 8 cores) |
 | `tests/proofs/assoc_count.sh` | proves that the surviving association-lane mutant changes no output, and that the same proof fails on one that does (about 20 s) |
-| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups, the mutant proof, the flow through global placement, equivalence, the early sign-off, the target check and the test command `make test` (about 10 minutes in a fresh clone) |
+| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups of both parts, the mutant proof, the flow through global placement, equivalence, the early sign-off, the target check and the test command `make test` (about 20 minutes in a fresh clone) |
+
+The derivative `maputo_cta_x2` runs the same testbench from its own design
+file, `designs/maputo_cta_x2.json`, whose bench define makes the testbench
+instantiate `maputo_cta_x2` and expect two lanes, 19 BIST macros and lane
+1's model copy at `BIST_FAIL` bit 18 (`tb/README.rst`). Both parts share the
+reference model's cases, which do not depend on the lane count. CI runs the
+derivative's lock, design, bench, mutants and coverage groups after those of
+`maputo_cta`. At commit 717db81, on 4 threads and a machine shared with
+other runs, they took 10.6 minutes against 4.9 for `maputo_cta`. The whole
+CI script was not timed after this change. The 20 minutes add the
+derivative's groups to the earlier 10.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.

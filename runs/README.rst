@@ -167,3 +167,33 @@ says otherwise; a dash means the figure does not exist at that stage.
      - \-
      - 11,194 (synthesis, with scan)
      - x2_floorplan.rst
+   * - C1
+     - 179028a
+     - ``maputo_cta`` rebuilt through the ECO in a fresh clone: release 1.0's digests
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - x2_signoff.rst
+   * - X2
+     - dcfaa46
+     - derivative ``maputo_cta_x2``: first full pass, SIGNOFF FAIL on the record alone
+     - +30.5
+     - 0
+     - +8.54 (FF)
+     - 0
+     - 0
+     - 11,938
+     - x2_signoff.rst
+   * - X2r
+     - dcfaa46
+     - derivative, sign-off --record on X2's layout: SIGNOFF PASS
+     - +30.5
+     - 0
+     - +8.54 (FF)
+     - 0
+     - 0
+     - 11,938
+     - x2_signoff.rst

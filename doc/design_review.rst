@@ -202,3 +202,66 @@ netlist.
        and the history shifts by the frame delta.
      - bench run ``+test=cases`` (case ``dropped_frame``)
      - in gate-level simulation
+
+The derivative ``maputo_cta_x2`` and its limits were reviewed once more in
+the same way, against the released RTL, scripts and documents. Its faults
+are D1 to D4, each fixed in the specification's derivative section or in
+the derivative's limits. The runs named below are X1 (synthesis, outline
+and placement), X2 and X2r (the first full pass and its recorded sign-off,
+commit dcfaa46) and C1 (``maputo_cta`` rebuilt in a fresh clone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 24 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Final netlist
+   * - D1
+     - ``maputo_cta`` defaults to one lane and the bench takes it with no
+       override, so sign-off's bench, coverage and mutants would judge a
+       one-lane design against a 19-macro netlist.
+     - high
+     - A top ``maputo_cta_x2`` instantiates ``maputo_cta`` with two lanes,
+       with its own design file; the bench picks its DUT by a define; the
+       design file of ``maputo_cta`` is unchanged.
+     - sign-off's design, bench and gate-level checks of the derivative in
+       X2 and X2r (``FIGURE projection_lanes 2``, ``hypothesis_cycles 96``,
+       the planted fault in lane 1's model copy at ``BIST_FAIL`` bit 18);
+       C1's layout digests equal to release 1.0's
+     - all bench runs in gate-level simulation in X2
+   * - D2
+     - ``cells`` set to twice the two-lane trial allowed 192,750 cells.
+     - medium
+     - ``cells`` = 100,000, twice the planned 50,000.
+     - sign-off's size check on the derivative's synthesized netlist (X2,
+       64,227 cells)
+     - not a simulation
+   * - D3
+     - The plan's outline of 247 x 165 um started at 55%, and at 167 um the
+       bump array has seven rows.
+     - medium
+     - The outline comes from the derivative's synthesis by the outline
+       script and is frozen before its floorplan (249.588 x 166.590 um,
+       53.9%), with its own bump array and feed points.
+     - the die-area goal in X2 and X2r; the bump table and feed points of
+       the derivative's configuration (IR drop 1.25% in X2)
+     - not a simulation
+   * - D4
+     - The north band (about 104 x 55 um) cannot hold two lanes, two model
+       copies and the result port, and the plan put the DSP budget on the
+       path to the lanes.
+     - medium
+     - Floorplan from an area budget per region; lane 1 and its model copy
+       in the east region under the queue; the result registers under the
+       result pins, clear of the model macros; the 35% budget covers the
+       pins to the channel registers and the result outputs.
+     - ``make lane-paths-place`` in X1 and ``make lane-paths-final`` on the
+       routed layout (pose register to each lane, ``lanes_ready`` to
+       ``pose_start``, track-table read data, all positive at SS);
+       sign-off's slack in X2; ``doc/layout_x2.png``
+     - not a simulation; timed on the placed and
+       routed layout

@@ -614,41 +614,62 @@ layout, with the memories' layout in place.
      - 51,130 in 13 rules
      - 0 shorts, 0 of 64,960 nets open, 734 of 734 ports labelled, 0 n-wells
        without a tap
+   * - ``maputo_cta_x2``
+     - X2, X2r
+     - 85 of 425
+     - 0
+     - 55,925 in 13 rules
+     - 0 shorts, 0 of 78,748 nets open, 734 of 734 ports labelled, 0 n-wells
+       without a tap
 
 Run R1 judged the same GDS as run F6, drew the same 77 windows and listed
-the same markers. The markers that were not judged lie in these rules.
+the same markers. Run X2r judged the same GDS of ``maputo_cta_x2`` as run X2. The markers that were not judged lie in these rules.
 
 .. list-table:: Markers not judged, by rule
    :header-rows: 1
 
    * - Rule
      - ``maputo_cta`` (F6, R1)
+     - ``maputo_cta_x2`` (X2)
    * - ``V4.M5.AUX.2``
      - 20,580
+     - 21,720
    * - ``V2.M3.AUX.2``
      - 10,214
+     - 10,563
    * - ``V5.M6.AUX.2``
      - 5,746
+     - 7,946
    * - ``M1.S.2``
      - 5,525
+     - 5,664
    * - ``LIG.S.4-5``
      - 5,504
+     - 5,714
    * - ``V7.M8.AUX.2``
      - 2,288
+     - 2,470
    * - ``M4.S.5``
      - 1,013
+     - 1,407
    * - ``M5.S.5``
      - 82
+     - 168
    * - ``V0.S.1``
      - 75
+     - 72
    * - ``M4.S.3``
      - 49
+     - 72
    * - ``LIG.LISD.S.7``
      - 24
+     - 32
    * - ``M4.S.4``
      - 19
+     - 20
    * - ``GATE.S.1``
      - 11
+     - 77
 
 The two-lane part ``maputo_cta_x2``
 -----------------------------------
@@ -698,7 +719,11 @@ Power
    each row and from row to row, fed at points every 2 um along each M9
    strap of the bump's rail under its footprint (440 points on each rail,
    written into the sign-off configuration by ``make power-sources
-   LEVEL=maputo_cta_x2``).
+   LEVEL=maputo_cta_x2``). In sign-off run X2 the block's own drop was
+   1.19% on VDD (8.33 mV) and 1.25% on VSS (8.78 mV), both at the track
+   table of camera 2, so the SoC's grid, bumps and package may take 1.75%
+   per rail at most. Power on the sustained workload was 97.7 mW, of which
+   82.4 mW is the macros' estimate.
 
 .. list-table:: Bump centres of ``maputo_cta_x2`` (um)
    :header-rows: 1

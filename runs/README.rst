@@ -2,7 +2,10 @@ Runs
 ====
 
 One line a run. Slack and area are at the slow corner unless the stage
-says otherwise; a dash means the figure does not exist at that stage.
+says otherwise; a dash means the figure does not exist at that stage. The
+DRC column counts markers in the rules that sign-off judges, on the sample
+of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
+425 in X2).
 
 .. list-table::
    :header-rows: 1

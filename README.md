@@ -5,7 +5,9 @@ It takes blob centroids from four tracking cameras, keeps a track of every
 blob from frame to frame, decodes each track's blink history into an LED ID,
 and scores the DSP's P3P pose hypotheses by reprojecting the controllers' LED
 model. The block, `maputo_cta`, is one flat ASAP7 block at 800 MHz with 18
-SRAM macros at one projection lane, memory BIST and 16 scan chains.
+SRAM macros at one projection lane, memory BIST and 16 scan chains. Its
+derivative `maputo_cta_x2` has two projection lanes and 19 macros (section
+Derivative below).
 
 ![Floorplan of the routed layout: macros by function, cell density, pin groups by edge](doc/layout.png)
 
@@ -106,6 +108,53 @@ tables).
   within 1 ps in 14 of 18 cases (setup at TT and FF in `func` and `bist`
   reads 1.9 to 4.7 ps lower), and single endpoints differ by up to 59 ps.
 
+## Derivative `maputo_cta_x2`
+
+`maputo_cta_x2` is the same RTL with two projection lanes and 19 macros, so
+a 48-LED hypothesis takes 96 cycles: a top `rtl/maputo_cta_x2.sv` holds
+`maputo_cta` with `PROJ_LANES` = 2 as `u_cta`, with its own design file
+(`designs/maputo_cta_x2.json`), configuration (`signoff/maputo_cta_x2.toml`),
+outline (`flow/maputo_cta_x2/`), floorplan, layout and views
+(`views/maputo_cta_x2/`, `doc/pin_map_x2.rst`). Every make target takes
+`LEVEL=maputo_cta_x2`. The floorplan, its area budget per region and the
+placed paths are in the specification's derivative section.
+
+![Floorplan of the derivative's ECO layout](doc/layout_x2.png)
+
+**Status: first full pass, not yet released.** Figures are from runs X2 and
+X2r at commit dcfaa46 (`runs/x2_signoff.rst`). X2 ran every stage, the ECO
+with targets derived on its own layout, the views and
+`signoff run signoff/maputo_cta_x2.toml` in full on the working build: it
+failed only the record check, since a new level has no row in
+`runs/signoff.csv`. X2r wrote that row and ended with
+`SIGNOFF PASS maputo_cta_x2: 29 passed`. The own checks passed on the same
+netlist. Not yet run: `make signoff` of both levels from a clean checkout,
+and `--release` for the derivative.
+
+| Target | Specification | Measured (X2) |
+|---|---|---|
+| Setup at SS, every mode | 1.25 ns, 40 ps uncertainty | +30.5 ps (func, bist), shift +1,187 ps |
+| Hold at FF | >= 0 | +8.54 ps |
+| Placed setup at SS before routing | within 5% of the period | +19.6 ps (X1) |
+| Outline | 3:2, 54% start utilization | 249.588 x 166.590 um (41,579 um2), 53.9% |
+| Static IR drop | 3% per rail | 1.25% (VSS), 1.19% (VDD) |
+| SLVT share | at most 35% | 6.5% |
+| Scan chains | 16 within 5% | 16 of 1,032 to 1,033 |
+| BIST | under 20,000 cycles, every macro | 5,129 cycles, 19 macros, lane 1's copy flagged alone by its planted fault |
+| Functional SRAM paths | no BIST register stage | 19 of 19 |
+| Hypothesis, lanes, inlier latency | at most 96 cycles at 2 lanes, at most 20 | 96, 2, 16 |
+| Cells | ceiling 100,000 | 64,227 at synthesis, 73,072 placed |
+| Routing, DRC | no violation | 0 router violations; the deck on 85 of 425 windows, no marker in a judged rule, 55,925 markers in 13 stock-broken rules not judged |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 (on the bars, none proved equivalent) |
+| Coverage | 90% | 99.7% of lines, 98.7% of branches |
+
+Open for the derivative: a clean-checkout `make signoff` and the release
+run; mutants that sit on the bar (four of 30 survive); sign-off's
+equivalence rests 862 of 51,341 compare points on random simulation; memory
+timing and power are estimates as for `maputo_cta`. Run C1 (commit
+179028a, fresh clone) rebuilt `maputo_cta` to release 1.0's netlist and
+layout digests.
+
 ## Documents
 
 - `doc/specification.rst`: the plan, with the floorplan, clocking and the
@@ -156,9 +205,9 @@ with their versions and steps. Every step pins its thread count.
 | `make tables` | the timing tables of the test integration document, from a sign-off run's parasitics |
 | `make picture` | `doc/layout.png` and `doc/layout_routed.png` from the ECO layout |
 | `make layout-digest` | digests of the netlist and layouts, to compare two rebuilds |
-| `make signoff` | every stage from a clean checkout, then `signoff run signoff/maputo_cta.toml` and the project's own checks (50 minutes on 8 cores) |
+| `make signoff` | both levels in turn, each from a clean build: every stage, the ECO, the views, `signoff run signoff/LEVEL.toml` and the project's own checks (about 50 minutes a level on 8 cores); `make signoff-level LEVEL=...` for one |
 | `tests/proofs/assoc_count.sh` | proves that the surviving association-lane mutant changes no output, and that the same proof fails on one that does (about 20 s) |
-| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups of both parts, the mutant proof, the flow through global placement, equivalence, the early sign-off, the target check and the test command `make test` (about 20 minutes in a fresh clone) |
+| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups of both parts, the mutant proof, the flow through global placement, equivalence, the early sign-off, the target check and the feed points of both levels, and the test command `make test` (21 minutes in a fresh clone of commit 5979715 with an empty HOME) |
 
 The derivative `maputo_cta_x2` runs the same testbench from its own design
 file, `designs/maputo_cta_x2.json`, whose bench define makes the testbench
@@ -166,10 +215,10 @@ instantiate `maputo_cta_x2` and expect two lanes, 19 BIST macros and lane
 1's model copy at `BIST_FAIL` bit 18 (`tb/README.rst`). Both parts share the
 reference model's cases, which do not depend on the lane count. CI runs the
 derivative's lock, design, bench, mutants and coverage groups after those of
-`maputo_cta`. At commit 717db81, on 4 threads and a machine shared with
-other runs, they took 10.6 minutes against 4.9 for `maputo_cta`. The whole
-CI script was not timed after this change. The 20 minutes add the
-derivative's groups to the earlier 10.
+`maputo_cta`. In the CI run of commit 5979715 (20 minutes 47 seconds in
+all, `91 passed, 0 failed` from `make test`), the derivative's groups took
+9.1 minutes against 4.8 for `maputo_cta`, and its flow, equivalence, early
+sign-off and target checks about 3 minutes more.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.

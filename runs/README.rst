@@ -200,3 +200,13 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - 0
      - 11,938
      - x2_signoff.rst
+   * - F7
+     - 0d104a9
+     - make signoff of both levels from a clean checkout: SIGNOFF PASS for each
+     - +30.5 (x2)
+     - 0
+     - +8.54 (x2, FF)
+     - 0
+     - 0
+     - 11,938 (x2)
+     - x2_signoff.rst

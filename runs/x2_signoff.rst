@@ -184,3 +184,21 @@ Not run or weak
   estimates. The views and the pin map committed in ``views/maputo_cta_x2/``
   were built from X2's layout before the run, and sign-off's rebuilt check
   held them equal (11 of 11).
+
+Run F7: both levels from a clean checkout
+-----------------------------------------
+
+``make signoff`` in a fresh clone of commit 0d104a9 with an empty build
+folder, 92 minutes: both levels rebuilt from synthesis through the ECO and
+views, each signed off, then the own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen, antenna, levels, faults
+   SCAN SHIFT PASS 16 chains (both levels); xcheck rtl, synth, layout PASS (both)
+   bist paths: 18 of 18 (maputo_cta), 19 of 19 (maputo_cta_x2)
+
+The derivative's record check now compares against X2r's row and passes.
+``make layout-digest`` in that clone gave release 1.0's six digests for
+``maputo_cta`` (netlist b859144a32e45f7b, ECO DEF 86586e6224deaa40).

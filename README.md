@@ -128,8 +128,10 @@ with targets derived on its own layout, the views and
 failed only the record check, since a new level has no row in
 `runs/signoff.csv`. X2r wrote that row and ended with
 `SIGNOFF PASS maputo_cta_x2: 29 passed`. The own checks passed on the same
-netlist. Not yet run: `make signoff` of both levels from a clean checkout,
-and `--release` for the derivative.
+netlist. Run F7 then ran `make signoff` of both levels in a fresh clone of
+commit 0d104a9: `SIGNOFF PASS` for `maputo_cta` and for `maputo_cta_x2`
+(30 passed each), own checks passing. Not yet run: `--release` for the
+derivative.
 
 | Target | Specification | Measured (X2) |
 |---|---|---|
@@ -148,8 +150,7 @@ and `--release` for the derivative.
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 (on the bars, none proved equivalent) |
 | Coverage | 90% | 99.7% of lines, 98.7% of branches |
 
-Open for the derivative: a clean-checkout `make signoff` and the release
-run; mutants that sit on the bar (four of 30 survive); sign-off's
+Open for the derivative: the release run; mutants that sit on the bar (four of 30 survive); sign-off's
 equivalence rests 862 of 51,341 compare points on random simulation; memory
 timing and power are estimates as for `maputo_cta`. Run C1 (commit
 179028a, fresh clone) rebuilt `maputo_cta` to release 1.0's netlist and

@@ -97,3 +97,9 @@ max = 20
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# outline, fixed at the derivative's floorplan: 249.588 x 166.590 um
+[[goal]]
+figure = "die_area_um2"
+min = 41578
+max = 41580

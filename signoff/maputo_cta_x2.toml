@@ -105,12 +105,6 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# outline of the frozen floorplan, until the limits take it
-[[goal]]
-figure = "die_area_um2"
-min = 41578.0
-max = 41580.0
-
 # hand-off views and the pin map, committed from make views-commit LEVEL=maputo_cta_x2
 [[rebuilt]]
 committed = "views/maputo_cta_x2/*.lef"

@@ -1,6 +1,6 @@
 # the project's own checks of what sign-off does not measure
 .PHONY: scan-sim xcheck xcheck-rtl xcheck-synth xcheck-layout bist-paths vt-share scripts-cases \
-  scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case
+  scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case drc-draws drc-draws-case
 
 SCRIPTS_DIR = $(if $(filter maputo_cta,$(LEVEL)),build/scripts,$(BUILD)/scripts)
 SCRIPTS_THREADS = 3
@@ -68,7 +68,7 @@ vt-share: $(LAYOUT_NETLIST)
 	$(PYTHON) scripts/vt_share.py $(LAYOUT_NETLIST) --max-slvt-pct $(SLVT_MAX_PCT)
 
 # each check on a small faulty input, where it must fail and name the fault
-scripts-cases: scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case views-readback-case
+scripts-cases: scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case views-readback-case drc-draws-case
 
 CASE_LOGS = $(SCRIPTS_DIR)/cases
 
@@ -101,3 +101,25 @@ pin-map-case:
 	scripts/expect_failure.sh $(CASE_LOGS)/pin_map.log "pins without a location in the DEF: scan_out[7]" -- \
 	  $(PYTHON) scripts/pin_map.py --chains tests/cases/pin_map_missing_pin/chains.tsv \
 	  --def tests/cases/pin_map_missing_pin/layout.def --output $(CASE_LOGS)/pin_map.rst
+
+# further draws of sign-off's DRC windows on the ECO layout, beside the draw of the last whole sign-off run, each run
+# once a layout; the tally fails when a draw's drc check failed or its windows cannot be placed
+DRC_SEEDS = 2 3 4
+DRC_DRAWS_DIR = $(BUILD)/drc_draws
+DRC_DEFAULT_RUN ?= build/signoff/$(LEVEL)
+DRC_PYTHON = $(or $(PYTHON_EXE),python3)
+drc-draws: $(STAMPS)/eco.done
+	mkdir -p $(DRC_DRAWS_DIR)
+	for seed in $(DRC_SEEDS); do \
+	  $(PYTHON) flow/parasitics_of.py $(DRC_DRAWS_DIR)/seed$$seed/report.json $(ECO_RESULTS)/6_final.def 2>/dev/null \
+	    || signoff run $(SIGNOFF_CONFIG) -D flow=$(ECO) --only drc --seed $$seed -j 4 --out $(DRC_DRAWS_DIR)/seed$$seed \
+	    > $(DRC_DRAWS_DIR)/seed$$seed.log 2>&1; tail -1 $(DRC_DRAWS_DIR)/seed$$seed.log; \
+	done
+	$(DRC_PYTHON) scripts/drc_windows.py --def $(ECO_RESULTS)/6_final.def --run default=$(DRC_DEFAULT_RUN) \
+	  $(foreach seed,$(DRC_SEEDS),--run seed$(seed)=$(DRC_DRAWS_DIR)/seed$(seed)) --table $(DRC_DRAWS_DIR)/draws.rst \
+	  --title "DRC window draws of $(LEVEL)"
+
+drc-draws-case:
+	scripts/expect_failure.sh $(CASE_LOGS)/drc_windows.log "0 window layouts for 2 windows run" -- \
+	  $(DRC_PYTHON) scripts/drc_windows.py --def tests/cases/drc_windows_missing/layout.def \
+	  --run short=tests/cases/drc_windows_missing

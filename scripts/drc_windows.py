@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+"""Windows that sign-off's DRC sample checked in each of several runs, and how many distinct ones they cover."""
+
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import statistics
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+
+
+def fail(message):
+    sys.exit(f"drc_windows.py: {message}")
+
+
+def read_report(folder):
+    path = os.path.join(folder, "report.json")
+    try:
+        with open(path) as text:
+            report = json.load(text)
+        check = report["checks"]["drc"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"no drc check in {path}: {error}")
+    if check.get("status") != "pass":
+        fail(f"{path}: the drc check did not pass ({check.get('status')})")
+    sample = None
+    for note in check.get("notes", []):
+        match = re.search(r"the deck ran on (\d+) of the die's (\d+) windows", note)
+        if match:
+            sample = int(match.group(1)), int(match.group(2))
+    if sample is None:
+        fail(f"{path}: no note gives the windows the deck ran on")
+    try:
+        judged = int(check["figures"]["drc_violations"]["value"])
+        stock = int(check["figures"]["drc_stock_markers"]["value"])
+    except (KeyError, TypeError, ValueError) as error:
+        fail(f"{path}: no marker figures: {error}")
+    return sample, judged, stock, report.get("inputs", {})
+
+
+# The window's clip carries a halo and whole shapes that cross it, so its place is the median centre of the layers
+# whose shapes stay within a window and its halo.
+def window_cell(path, columns, rows):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    centres_x, centres_y = [], []
+    for layer in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(layer))
+        if region.is_empty():
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        if box.width() < 1.6 * WINDOW_UM and box.height() < 1.6 * WINDOW_UM:
+            centres_x.append(box.center().x)
+            centres_y.append(box.center().y)
+    if len(centres_x) < 5:
+        fail(f"{path}: only {len(centres_x)} layers lie within one window")
+    column = math.floor(statistics.median(centres_x) / WINDOW_UM)
+    row = math.floor(statistics.median(centres_y) / WINDOW_UM)
+    if not (0 <= column < columns and 0 <= row < rows):
+        fail(f"{path}: window ({column}, {row}) lies outside the die's {columns} x {rows}")
+    return column, row
+
+
+def die_size(def_path):
+    with open(def_path) as text:
+        head = text.read(200000)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", head)
+    area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", head)
+    if not units or not area:
+        fail(f"{def_path}: no units or die area")
+    scale = float(units.group(1))
+    x0, y0, x1, y1 = (int(value) / scale for value in area.groups())
+    return x1 - x0, y1 - y0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF, for the die size")
+    parser.add_argument("--run", action="append", required=True, metavar="LABEL=FOLDER",
+                        help="a sign-off output folder holding a drc check, with its label")
+    parser.add_argument("--table", help="reStructuredText table to write")
+    parser.add_argument("--title", default="DRC window draws")
+    args = parser.parse_args()
+
+    width, height = die_size(args.def_path)
+    columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
+    covered = set()
+    lines = []
+    for entry in args.run:
+        label, _, folder = entry.partition("=")
+        if not folder:
+            fail(f"--run {entry} is not LABEL=FOLDER")
+        (ran, total), judged, stock, _ = read_report(folder)
+        if total != columns * rows:
+            fail(f"{folder}: the deck counts {total} windows, the die {columns} x {rows}")
+        paths = glob.glob(os.path.join(folder, "drc", "window*.gds"))
+        if len(paths) != ran:
+            fail(f"{folder}: {len(paths)} window layouts for {ran} windows run")
+        cells = {window_cell(path, columns, rows) for path in paths}
+        if len(cells) != ran:
+            fail(f"{folder}: {ran} windows map to {len(cells)} places")
+        new = len(cells - covered)
+        covered |= cells
+        lines.append((label, ran, judged, stock, new, len(covered)))
+        print(f"{label}: {ran} of {total} windows, {judged} markers in judged rules, {stock} stock markers, "
+              f"{new} not in an earlier draw, {len(covered)} covered ({100.0 * len(covered) / total:.1f}%)")
+
+    total = columns * rows
+    print(f"together: {len(covered)} of {total} windows ({100.0 * len(covered) / total:.1f}%)")
+    if args.table:
+        with open(args.table, "w") as table:
+            table.write(f".. list-table:: {args.title}\n   :header-rows: 1\n\n")
+            table.write("   * - Draw\n     - Windows run\n     - Markers in judged rules\n"
+                        "     - Stock markers, not judged\n     - New windows\n     - Covered so far\n")
+            for label, ran, judged, stock, new, so_far in lines:
+                table.write(f"   * - {label}\n     - {ran} of {total}\n     - {judged}\n     - {stock}\n"
+                            f"     - {new}\n     - {so_far} ({100.0 * so_far / total:.1f}%)\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -2302,6 +2302,36 @@ module maputo_cta_tb;
     refill_rows();
   endtask
 
+  // probes of the memory wrappers and BIST
+  task automatic run_memory_probes();
+    fail("no memory probes");
+  endtask
+
+  // probes of the decoder, codebook and registers
+  task automatic run_control_probes();
+    fail("no control probes");
+  endtask
+
+  // probes of the hypothesis queue and the result port
+  task automatic run_result_probes();
+    fail("no result probes");
+  endtask
+
+  // probes of the projection and association lanes
+  task automatic run_lane_probes();
+    fail("no lane probes");
+  endtask
+
+  task automatic run_probes(input string part);
+    case (part)
+      "memory": run_memory_probes();
+      "control": run_control_probes();
+      "result": run_result_probes();
+      "lanes": run_lane_probes();
+      default: fail($sformatf("unknown probe part %s", part));
+    endcase
+  endtask
+
   initial begin : main
     string cases;
     string case_name;
@@ -2340,6 +2370,7 @@ module maputo_cta_tb;
       end
       "backpressure": run_backpressure(case_name);
       "limits": run_limits(case_name);
+      "probes": run_probes(part_name);
       "cases": begin
         cases = "stale,position,dropped_frame,ordering";
         void'($value$plusargs("cases=%s", cases));

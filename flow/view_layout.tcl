@@ -20,9 +20,3 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $views/$cell.v
-
-# the platform's extraction rules hold one model, so both corners get the same parasitics
-extract_parasitics -ext_model_file $::env(FLOW_RC_RULES)
-foreach corner {slow fast} {
-  write_spef $views/${cell}_$corner.spef
-}

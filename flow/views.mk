@@ -1,7 +1,9 @@
-# hand-off views of a routed layout, by default the one after the ECO; each Liberty view in a session with one corner,
-# from constraints without the driving cells, which the model would otherwise count into every arc
+# hand-off views of a routed layout, by default the one after the ECO, in a flow folder laid out as the base one; each
+# Liberty view in a session with one corner, from constraints without the driving cells, which the model would
+# otherwise count into every arc
 VIEWS ?= $(if $(LEVEL_SUFFIX),$(BUILD)/views,build/views)
-VIEW_LAYOUT ?= $(ECO_RESULTS)
+VIEW_FLOW ?= $(ECO)
+VIEW_LAYOUT = $(abspath $(VIEW_FLOW))/results/asap7/$(LEVEL)/base
 VIEW_CHAINS ?= $(CHAIN_REPORT)
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_THREADS = 4
@@ -17,16 +19,29 @@ COMMITTED_VIEW_DIR = views$(if $(LEVEL_SUFFIX),/$(LEVEL))
 COMMITTED_PIN_MAP = doc/pin_map$(LEVEL_SUFFIX).rst
 READBACK_MARK = read-back table$(if $(LEVEL_SUFFIX), of $(LEVEL))
 
-.PHONY: views views-readback views-commit views-readback-case
+.PHONY: views views-parasitics views-readback views-commit views-readback-case
 views: $(VIEWS)/views.done
 
-# content stamp of the layout, the chain report, the constraints and the scripts; the ECO layout is built first when it
-# is the one asked for
-$(VIEWS)/views.sha: $(if $(filter $(ECO_RESULTS),$(VIEW_LAYOUT)),$(STAMPS)/eco.done) FORCE
-	@$(PYTHON) flow/stamp.py $@ $(foreach file,odb gds def,$(VIEW_LAYOUT)/6_final.$(file)) $(VIEW_CHAINS) \
-	  $(CONSTRAINT_FILES) $(foreach step,header layout liberty sdc,flow/view_$(step).tcl) flow/views.mk tools/tools.mk \
+# Sign-off's own parasitics of the layout, which the SoC times the block on, from the smallest subset that extracts.
+# It runs once a layout: a report made from this DEF is kept, and a failed run leaves none.
+VIEW_SIGNOFF ?= $(BUILD)/views_signoff
+VIEW_SIGNOFF_LOG = $(VIEW_SIGNOFF).log
+VIEW_SPEF_slow = $(VIEW_SIGNOFF)/parasitics/SS.spef
+VIEW_SPEF_fast = $(VIEW_SIGNOFF)/parasitics/FF.spef
+views-parasitics: $(if $(filter $(ECO),$(VIEW_FLOW)),$(STAMPS)/eco.done)
+	$(PYTHON) flow/parasitics_of.py $(VIEW_SIGNOFF)/report.json $(VIEW_LAYOUT)/6_final.def 2>/dev/null \
+	  || signoff run $(SIGNOFF_CONFIG) -D flow=$(VIEW_FLOW) --only parasitics -j 4 --out $(VIEW_SIGNOFF) \
+	  > $(VIEW_SIGNOFF_LOG) 2>&1 || { tail -3 $(VIEW_SIGNOFF_LOG); rm -f $(VIEW_SIGNOFF)/report.json; exit 1; }
+	$(PYTHON) flow/parasitics_of.py $(VIEW_SIGNOFF)/report.json $(VIEW_LAYOUT)/6_final.def
+	test -s $(VIEW_SPEF_slow) -a -s $(VIEW_SPEF_fast)
+
+# content stamp of the layout, its parasitics, the chain report, the constraints and the scripts
+$(VIEWS)/views.sha: views-parasitics FORCE
+	@$(PYTHON) flow/stamp.py $@ $(foreach file,odb gds def,$(VIEW_LAYOUT)/6_final.$(file)) \
+	  $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(VIEW_CHAINS) $(CONSTRAINT_FILES) \
+	  $(foreach step,header layout liberty sdc,flow/view_$(step).tcl) flow/views.mk tools/tools.mk \
 	  scripts/pin_map.py scripts/bench_run.py scripts/layout_files.py \
-	  -- $(MODES) $(VIEW_CORNERS) $(CORNER_LIBS_slow) $(CORNER_LIBS_fast) $(RC_RULES)
+	  -- $(MODES) $(VIEW_CORNERS) $(CORNER_LIBS_slow) $(CORNER_LIBS_fast)
 
 $(VIEWS)/views.done: private THREADS = $(VIEW_THREADS)
 $(VIEWS)/views.done: $(VIEWS)/views.sha
@@ -36,8 +51,10 @@ $(VIEWS)/views.done: $(VIEWS)/views.sha
 	cp $(VIEW_CHAINS) $(VIEWS)/scan_chains.tsv
 	$(PYTHON) scripts/pin_map.py --chains $(VIEW_CHAINS) --def $(VIEW_LAYOUT)/6_final.def --cell $(LEVEL) \
 	  --output $(VIEWS)/pin_map.rst --command "$(VIEW_COMMAND)"
-	FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW_CELL=$(LEVEL) FLOW_RC_RULES=$(RC_RULES) \
+	FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW_CELL=$(LEVEL) \
 	  $(LAYOUT_SHELL) flow/view_layout.tcl > $(VIEW_LOGS)/layout.log 2>&1 || (tail $(VIEW_LOGS)/layout.log; exit 1)
+	cp $(VIEW_SPEF_slow) $(VIEWS)/$(LEVEL)_slow.spef
+	cp $(VIEW_SPEF_fast) $(VIEWS)/$(LEVEL)_fast.spef
 	for mode in $(MODES); do \
 	  FLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
 	    FLOW_VIEW_SDC=$(VIEWS)/$(LEVEL)_$$mode.sdc $(LAYOUT_SHELL) flow/view_sdc.tcl > $(VIEW_LOGS)/$$mode.sdc.log 2>&1 \

@@ -11,6 +11,8 @@ link_design maputo_cta_soc
 # Clocks, uncertainty, case analysis, drivers and loads come from the mode's hand-off SDC. Its port delays name
 # registers inside the block and are replaced by the SoC's side of the budgets. The clock pins get no driver, so
 # that each clock edge reaches the block's pins at time 0.
+# The Liberty arcs are written without on-chip variation, so the block's own derates are applied to them here, as the
+# SoC must. The memories' wider derate is left out, because no port path passes a macro.
 set file [open $::env(FLOW_VIEW_SDC)]
 set text [string map [list "\\\n" " "] [read $file]]
 close $file
@@ -21,7 +23,11 @@ foreach line [split $text "\n"] {
   }
 }
 foreach line [split $text "\n"] {
-  if { ![regexp {^(\S+)} $line -> command] || $command ni {create_clock set_clock_uncertainty set_case_analysis set_driving_cell set_load} } {
+  if { ![regexp {^(\S+)} $line -> command]
+       || $command ni {create_clock set_clock_uncertainty set_case_analysis set_driving_cell set_load set_timing_derate} } {
+    continue
+  }
+  if { $command eq "set_timing_derate" && [string match {*get_lib_cells*} $line] } {
     continue
   }
   if { $command eq "set_driving_cell" && [regexp {\[get_ports \{?([^\}\]]+)\}?\]} $line -> port]

@@ -72,13 +72,20 @@ $(VIEWS)/views.done: $(VIEWS)/views.sha
 	cp $< $@
 
 # the views timed from the soc's side: the abstract and each liberty view around a wrapper of the block, with clocks
-# at its pins and the port budgets of the integration notes; a miss fails the target once its report is written
+# at its pins and the port budgets of the integration notes; a miss fails the target once its report is written.
+# Each port group's slack is then compared with the flat layout's on the same parasitics and budgets, within the
+# bound that the integration notes derive (section Hand-off views).
+READBACK_BOUND_PS = 3
 READBACK = $(VIEWS)/readback
 READBACK_OPTIONS = --wrapper flow/view_readback.v --script flow/view_readback.tcl --tool "$(LAYOUT_SHELL)" \
   --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --libs-slow "$(SLOW_STANDARD_LIBS)" \
   --libs-fast "$(FAST_STANDARD_LIBS)" --modes $(MODES)
+READBACK_FLAT = --flat-script flow/view_flat.tcl --flat-database $(VIEW_LAYOUT)/6_final.odb \
+  --flat-spef-slow $(VIEWS)/$(LEVEL)_slow.spef --flat-spef-fast $(VIEWS)/$(LEVEL)_fast.spef \
+  --flat-libs-slow "$(CORNER_LIBS_slow)" --flat-libs-fast "$(CORNER_LIBS_fast)" --bound-ps $(READBACK_BOUND_PS)
 READBACK_RUN = $(PYTHON) scripts/view_readback.py --views $(VIEWS) --cell $(LEVEL) --budgets doc/integration.rst \
-  $(READBACK_OPTIONS) --work $(READBACK) --report $(READBACK)/readback.txt --table $(READBACK)/readback.rst
+  $(READBACK_OPTIONS) $(READBACK_FLAT) --work $(READBACK) --report $(READBACK)/readback.txt \
+  --table $(READBACK)/readback.rst
 
 views-readback: private THREADS = $(VIEW_THREADS)
 views-readback: $(VIEWS)/views.done

@@ -108,23 +108,32 @@ def read_arrivals(path):
     return {clock: float(value) for clock, value in re.findall(r"(\w+) ([-\d.]+) ps", match.group(1))}
 
 
-def write_soc_sdc(path, groups, mode, corner, arrivals):
+def write_soc_sdc(path, groups, mode, corner, arrivals=None):
+    """The SoC's side of the budgets, from the views' mean arrivals, or without them from the session's own
+    (``$::mean_arrival(CLOCK)``), as the flat session sets them."""
     lines = [f"# soc side of the port budgets in {mode} at the {corner} corner, from port registers clocked at the "
              "block's mean register arrival"]
     for group in groups:
         if group.static or mode not in group.modes:
             continue
-        if group.clock not in arrivals:
-            raise ValueError(f"no mean arrival of {group.clock} in the {mode} {corner} view")
-        arrival = arrivals[group.clock]
+        if arrivals is None:
+            arrival = f"$::mean_arrival({group.clock})"
+            late, early, later, earlier = (f"[expr {{{group.budget_ps:.2f} + {arrival}}}]", f"[expr {{{arrival}}}]",
+                                           f"[expr {{{group.budget_ps:.2f} - {arrival}}}]", f"[expr {{-{arrival}}}]")
+        else:
+            if group.clock not in arrivals:
+                raise ValueError(f"no mean arrival of {group.clock} in the {mode} {corner} view")
+            arrival = arrivals[group.clock]
+            late, early, later, earlier = (f"{group.budget_ps + arrival:.2f}", f"{arrival:.2f}",
+                                           f"{group.budget_ps - arrival:.2f}", f"{-arrival:.2f}")
         ports = "[get_ports {" + " ".join(group.ports) + "}]"
         lines.append(f"# {group.name}")
         if group.direction == "input":
-            lines.append(f"set_input_delay -clock {group.clock} -max {group.budget_ps + arrival:.2f} {ports}")
-            lines.append(f"set_input_delay -clock {group.clock} -min {arrival:.2f} {ports}")
+            lines.append(f"set_input_delay -clock {group.clock} -max {late} {ports}")
+            lines.append(f"set_input_delay -clock {group.clock} -min {early} {ports}")
         else:
-            lines.append(f"set_output_delay -clock {group.clock} -max {group.budget_ps - arrival:.2f} {ports}")
-            lines.append(f"set_output_delay -clock {group.clock} -min {-arrival:.2f} {ports}")
+            lines.append(f"set_output_delay -clock {group.clock} -max {later} {ports}")
+            lines.append(f"set_output_delay -clock {group.clock} -min {earlier} {ports}")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
@@ -148,7 +157,25 @@ def run_session(args, wrapper, mode, corner, soc_sdc, rows_path, log_path):
                        FLOW_WRAPPER=wrapper,
                        FLOW_VIEW_SDC=os.path.join(args.views, f"{args.cell}_{mode}.sdc"),
                        FLOW_SOC_SDC=soc_sdc, FLOW_READBACK=rows_path)
-    words = shlex.split(args.tool) + [args.script]
+    return run_tool(args, args.script, environment, rows_path, log_path)
+
+
+def run_flat_session(args, mode, corner, budget_sdc, rows_path, log_path):
+    """The flat layout on sign-off's parasitics of the corner, with the mode's constraints and the budgets."""
+    spef = args.flat_spef_slow if corner == "slow" else args.flat_spef_fast
+    for path in (args.flat_database, spef):
+        if not os.path.isfile(path):
+            return f"{path} is missing"
+    environment = dict(os.environ,
+                       FLOW_LIBS=args.flat_libs_slow if corner == "slow" else args.flat_libs_fast,
+                       FLOW_DATABASE=args.flat_database, FLOW_SPEF=spef,
+                       FLOW_MODE_SDC=os.path.join(args.constraints, f"{mode}.sdc"),
+                       FLOW_BUDGET_SDC=budget_sdc, FLOW_READBACK=rows_path)
+    return run_tool(args, args.flat_script, environment, rows_path, log_path)
+
+
+def run_tool(args, script, environment, rows_path, log_path):
+    words = shlex.split(args.tool) + [script]
     try:
         with open(log_path, "w") as log:
             status = subprocess.run(words, stdout=log, stderr=subprocess.STDOUT, env=environment,
@@ -174,6 +201,56 @@ def read_rows(path):
             port, check, slack, pin = line.rstrip("\n").split("\t")
             rows[(port, check)] = (slack, pin)
     return rows
+
+
+def read_flat_rows(path):
+    """Mean clock arrivals and the rows of a flat session: slack by port and check, or why there is none."""
+    arrivals = {}
+    rows = {}
+    with open(path) as text:
+        lines = text.read().splitlines()
+    while lines and lines[0].startswith("#"):
+        match = re.fullmatch(r"# mean clock arrival (\w+) ([-\d.]+) ps", lines.pop(0))
+        if match:
+            arrivals[match.group(1)] = float(match.group(2))
+    if not lines or lines[0].split("\t") != ["port", "check", "slack_ps"]:
+        raise ValueError(f"{path}: unexpected header {lines[:1]}")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[1] not in ("setup", "hold"):
+            raise ValueError(f"{path}: unreadable row '{line}'")
+        rows[(fields[0], fields[1])] = fields[2]
+    if not arrivals:
+        raise ValueError(f"{path} gives no mean clock arrival")
+    return arrivals, rows
+
+
+def judge_flat(group, rows):
+    """Worst setup and hold slack of a group in the flat session, and its ports without a timed path."""
+    result = {"setup": None, "hold": None, "untimed": []}
+    for port in group.ports:
+        for check in ("setup", "hold"):
+            text = rows.get((port, check), "no row")
+            try:
+                slack = float(text)
+            except ValueError:
+                result["untimed"].append(f"{port} ({text})")
+                continue
+            result[check] = slack if result[check] is None else min(result[check], slack)
+    return result
+
+
+def compare(view, flat, bound_ps):
+    """The views' slack less the flat slack of a group, by check; positive where the views are optimistic."""
+    result = {"setup": None, "hold": None, "largest": None, "untimed": flat["untimed"]}
+    if flat["untimed"] or view["untimed"] or view["constant"]:
+        result["verdict"] = "MISS"
+        return result
+    for check in ("setup", "hold"):
+        result[check] = view[f"{check}_slack"] - flat[check]
+    result["largest"] = max(result["setup"], result["hold"], key=abs)
+    result["verdict"] = "within" if abs(result["largest"]) <= bound_ps else "DIFF"
+    return result
 
 
 def judge(group, rows):
@@ -241,6 +318,37 @@ def write_report(path, groups, results, arrivals):
         out.write("\n".join(lines) + "\n")
 
 
+def write_flat_report(path, groups, results, flat_results, flat_arrivals, bound_ps):
+    lines = ["", "mean clock arrival at the registers in the flat sessions, ps"]
+    for (mode, corner), values in sorted(flat_arrivals.items()):
+        lines.append(f"  {mode:6} {corner:5} " + ", ".join(f"{clock} {value:.2f}" for clock, value in values.items()))
+    lines.append("")
+    header = (f"{'group':18} {'mode':6} {'corner':6} {'setup views':>11} {'flat':>8} {'less flat':>9} "
+              f"{'hold views':>10} {'flat':>8} {'less flat':>9}  result")
+    lines += [f"slack of the views against the flat layout on sign-off's parasitics, ps; bound {bound_ps:g} ps", "",
+              header, "-" * len(header)]
+    for group in groups:
+        for mode in group.modes:
+            for corner in CORNERS:
+                result = flat_results.get((group.name, mode, corner))
+                if result is None:
+                    continue
+                view = results[(group.name, mode, corner)]
+                flat = {check: (None if result[check] is None else view[f"{check}_slack"] - result[check])
+                        for check in ("setup", "hold")}
+                note = f" (no flat path: {', '.join(result['untimed'][:4])})" if result["untimed"] else ""
+                lines.append(f"{group.name:18} {mode:6} {corner:6} {number(view['setup_slack']):>11} "
+                             f"{number(flat['setup']):>8} {signed(result['setup']):>9} "
+                             f"{number(view['hold_slack']):>10} {number(flat['hold']):>8} "
+                             f"{signed(result['hold']):>9}  {result['verdict']}{note}")
+    with open(path, "a") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def signed(value):
+    return "-" if value is None else f"{value:+.1f}"
+
+
 def list_table(title, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in rows:
@@ -249,8 +357,9 @@ def list_table(title, rows):
     return lines
 
 
-def write_table(path, groups, results, arrivals):
-    """The doc's tables: the mean clock arrivals, and per group the worst figures over the modes of its budget."""
+def write_table(path, groups, results, arrivals, flat_results=None, bound_ps=None):
+    """The doc's tables: the mean clock arrivals, per group the worst figures over the modes of its budget, and the
+    largest difference from the flat layout."""
     clocks = list(dict.fromkeys(clock for values in arrivals.values() for clock in values))
     arrival_rows = [["Clock"] + [f"{corner.capitalize()}" for corner in CORNERS]]
     for clock in clocks:
@@ -281,6 +390,20 @@ def write_table(path, groups, results, arrivals):
         rows.append(cells)
     lines = list_table("Mean clock arrival at the registers", arrival_rows) + [""]
     lines += list_table("Port timing of the views", rows)
+    if flat_results is not None:
+        rows = [["Group", "Setup: views less flat", "Hold: views less flat", "Result"]]
+        for group in groups:
+            found = [result for (name, mode, corner), result in flat_results.items() if name == group.name]
+            if not found:
+                continue
+            cells = [group.name]
+            for check in ("setup", "hold"):
+                values = [result[check] for result in found if result[check] is not None]
+                cells.append(f"{max(values, key=abs):+.1f} ps" if values else "-")
+            verdicts = {result["verdict"] for result in found}
+            cells.append("within" if verdicts == {"within"} else f"beyond {bound_ps:g} ps")
+            rows.append(cells)
+        lines += [""] + list_table("Port slack of the views against the flat layout", rows)
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
@@ -330,7 +453,23 @@ def main():
     parser.add_argument("--splice", help="replace the read-back table of this document with --table, and stop")
     parser.add_argument("--mark", default=MARK, help="the words that open the table's begin and end comments")
     parser.add_argument("--timeout-s", type=int, default=900)
+    flat = parser.add_argument_group("comparison with the flat layout on sign-off's parasitics")
+    flat.add_argument("--flat-script", help="the flat timing session's Tcl script")
+    flat.add_argument("--flat-database", help="the layout that the views were written from")
+    flat.add_argument("--flat-spef-slow", help="sign-off's parasitics of the layout at the slow corner")
+    flat.add_argument("--flat-spef-fast", help="and at the fast corner")
+    flat.add_argument("--flat-libs-slow", default="", help="cell and memory libraries of the slow corner")
+    flat.add_argument("--flat-libs-fast", default="", help="cell and memory libraries of the fast corner")
+    flat.add_argument("--constraints", default="constraints", help="folder of the mode SDCs")
+    flat.add_argument("--flat-rows", help="folder of rows from earlier flat sessions (MODE_CORNER.tsv), in place of "
+                      "running them")
+    flat.add_argument("--bound-ps", type=float, help="largest difference allowed between the views' slack and the "
+                      "flat slack of a group")
     args = parser.parse_args()
+    compare_flat = bool(args.flat_script or args.flat_rows)
+    if compare_flat and args.bound_ps is None:
+        print("ERROR the comparison with the flat layout needs --bound-ps")
+        return 2
 
     if args.splice:
         return splice(args.splice, args.table, args.mark)
@@ -362,6 +501,8 @@ def main():
     modes = [mode for mode in args.modes]
     results = {}
     arrivals = {}
+    flat_results = {}
+    flat_arrivals = {}
     errors = []
     for mode in modes:
         for corner in CORNERS:
@@ -385,21 +526,48 @@ def main():
             for group in groups:
                 if mode in group.modes:
                     results[(group.name, mode, corner)] = judge(group, rows)
+            if not compare_flat:
+                continue
+
+            if args.flat_rows:
+                flat_path = os.path.join(args.flat_rows, f"{session}.tsv")
+            else:
+                flat_path = os.path.join(args.work, f"flat_{session}.tsv")
+                budget_sdc = os.path.join(args.work, f"flat_{session}.sdc")
+                write_soc_sdc(budget_sdc, groups, mode, corner)
+                if os.path.exists(flat_path):
+                    os.remove(flat_path)
+                error = run_flat_session(args, mode, corner, budget_sdc, flat_path,
+                                         os.path.join(args.work, f"flat_{session}.log"))
+                if error:
+                    errors.append(f"flat {session}: {error}")
+                    continue
+            try:
+                flat_arrivals[(mode, corner)], flat_rows = read_flat_rows(flat_path)
+            except (OSError, ValueError) as error:
+                errors.append(f"flat {session}: {error}")
+                continue
+            for group in groups:
+                if mode in group.modes and not group.static:
+                    flat_results[(group.name, mode, corner)] = compare(
+                        results[(group.name, mode, corner)], judge_flat(group, flat_rows), args.bound_ps)
 
     for error in errors:
         print(f"ERROR {error}")
     if errors:
         return 2
     write_report(args.report, groups, results, arrivals)
+    if compare_flat:
+        write_flat_report(args.report, groups, results, flat_results, flat_arrivals, args.bound_ps)
     if args.table:
-        write_table(args.table, groups, results, arrivals)
+        write_table(args.table, groups, results, arrivals, flat_results if compare_flat else None, args.bound_ps)
 
     misses = 0
     for group in groups:
         for mode in group.modes:
             for corner in CORNERS:
-                result = results[(group.name, mode, corner)]
-                if result["verdict"] == "MISS":
+                result = results.get((group.name, mode, corner))
+                if result and result["verdict"] == "MISS":
                     misses += 1
                     reason = (f"no path from or to {', '.join(result['untimed'][:4])}" if result["untimed"] else
                               f"setup slack {number(result['setup_slack'])} ps, "
@@ -409,7 +577,27 @@ def main():
                     print(f"MISS {group.name} in {mode} at {corner}: {reason}")
     checks = len(results)
     print(f"read-back: {checks - misses} of {checks} group checks meet their budgets; report {args.report}")
-    return 1 if misses else 0
+    if not compare_flat:
+        return 1 if misses else 0
+
+    apart = 0
+    for (name, mode, corner), result in flat_results.items():
+        if result["verdict"] == "MISS":
+            apart += 1
+            print(f"DIFF {name} in {mode} at {corner}: no flat path from or to {', '.join(result['untimed'][:4])}"
+                  if result["untimed"] else f"DIFF {name} in {mode} at {corner}: the views time no path")
+        elif result["verdict"] == "DIFF":
+            apart += 1
+            print(f"DIFF {name} in {mode} at {corner}: views less flat {result['setup']:+.2f} ps in setup, "
+                  f"{result['hold']:+.2f} ps in hold, beyond {args.bound_ps:g} ps")
+    compared = [item for item in flat_results.items() if item[1]["largest"] is not None]
+    if compared:
+        (name, mode, corner), result = max(compared, key=lambda item: abs(item[1]["largest"]))
+        check = "setup" if result["largest"] == result["setup"] else "hold"
+        print(f"flat comparison: largest difference {result['largest']:+.2f} ps ({name}, {mode}, {corner}, {check})")
+    print(f"flat comparison: {len(flat_results) - apart} of {len(flat_results)} group checks within "
+          f"{args.bound_ps:g} ps of the flat layout on sign-off's parasitics")
+    return 1 if misses or apart or not flat_results else 0
 
 
 if __name__ == "__main__":

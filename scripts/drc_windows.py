@@ -7,7 +7,6 @@ import json
 import math
 import os
 import re
-import statistics
 import sys
 
 import klayout.db as db
@@ -44,27 +43,36 @@ def read_report(folder):
     return sample, judged, stock, report.get("inputs", {})
 
 
-# The window's clip carries a halo and whole shapes that cross it, so its place is the median centre of the layers
-# whose shapes stay within a window and its halo.
-def window_cell(path, columns, rows):
+# A window's clip keeps every shape that touches it whole, so a layer's box can reach far beyond the window, or stop
+# short of it over a macro or where the layer is sparse. The window is the tile of the die whose centre lies inside
+# the boxes of the most layers.
+def best_tile(spans, count, pitch, path, axis):
+    scores = [sum(1 for low, high in spans if low <= (index + 0.5) * pitch <= high) for index in range(count)]
+    best = max(scores)
+    if best == 0 or scores.count(best) > 1:
+        fail(f"{path}: no single {axis} tile holds the window ({scores})")
+    return scores.index(best)
+
+
+def window_cell(path, columns, rows, width, height):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    centres_x, centres_y = [], []
+    counted = []
     for layer in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(layer))
-        if region.is_empty():
-            continue
         box = region.bbox().to_dtype(layout.dbu)
-        if box.width() < 1.6 * WINDOW_UM and box.height() < 1.6 * WINDOW_UM:
-            centres_x.append(box.center().x)
-            centres_y.append(box.center().y)
-    if len(centres_x) < 5:
-        fail(f"{path}: only {len(centres_x)} layers lie within one window")
-    column = math.floor(statistics.median(centres_x) / WINDOW_UM)
-    row = math.floor(statistics.median(centres_y) / WINDOW_UM)
-    if not (0 <= column < columns and 0 <= row < rows):
-        fail(f"{path}: window ({column}, {row}) lies outside the die's {columns} x {rows}")
+        if not region.is_empty() and (box.width() < 0.99 * width or box.height() < 0.99 * height):
+            counted.append((region.count(), box))
+
+    # sparse layers only where a macro leaves few dense ones
+    boxes = [box for count, box in counted if count >= 20]
+    if len(boxes) < 5:
+        boxes = [box for count, box in counted]
+    if len(boxes) < 5:
+        fail(f"{path}: only {len(boxes)} layers lie within the window")
+    column = best_tile([(box.left, box.right) for box in boxes], columns, width / columns, path, "x")
+    row = best_tile([(box.bottom, box.top) for box in boxes], rows, height / rows, path, "y")
     return column, row
 
 
@@ -103,7 +111,7 @@ def main():
         paths = glob.glob(os.path.join(folder, "drc", "window*.gds"))
         if len(paths) != ran:
             fail(f"{folder}: {len(paths)} window layouts for {ran} windows run")
-        cells = {window_cell(path, columns, rows) for path in paths}
+        cells = {window_cell(path, columns, rows, width, height) for path in paths}
         if len(cells) != ran:
             fail(f"{folder}: {ran} windows map to {len(cells)} places")
         new = len(cells - covered)

@@ -623,7 +623,12 @@ layout, with the memories' layout in place.
        without a tap
 
 Run R1 judged the same GDS as run F6, drew the same 77 windows and listed
-the same markers. Run X2r judged the same GDS of ``maputo_cta_x2`` as run X2. The markers that were not judged lie in these rules.
+the same markers. Run X2r judged the same GDS of ``maputo_cta_x2`` as run X2.
+Three more draws of each level's ECO layout (runs D2 to D4, ``make
+drc-draws``) found no marker in a judged rule either. With the default draw
+they covered 180 of the 384 windows of ``maputo_cta`` (46.9%) and 210 of the
+425 of ``maputo_cta_x2`` (49.4%). The rest of the die was not checked by any
+draw. The markers that were not judged lie in these rules.
 
 .. list-table:: Markers not judged, by rule
    :header-rows: 1

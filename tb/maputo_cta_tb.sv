@@ -2303,13 +2303,278 @@ module maputo_cta_tb;
   endtask
 
   // probes of the memory wrappers and BIST
+  //
+  // The macro models change the +bist_sweep fault after every march, and in
+  // the last march only the final read of a 256-word macro sees it.
+  localparam int MEMORY_MARCHES = 5;
+  localparam logic [31:0] MEMORY_DEEP_MACROS = 32'h0000_f0ff;
+  localparam int MEMORY_RESTART_DELAY = 1000;
+  localparam int MEMORY_BIST_LIMIT = 20000;
+
+  task automatic memory_march(input logic [31:0] expected, input int restart_delay, output int cycles);
+    logic [31:0] status;
+    real start_ns;
+    int waited;
+    write_register(REG_BIST_CTRL, 32'h1);
+    start_ns = axi_accept_ns;
+
+    // a start written during the march is not taken
+    if (restart_delay > 0) begin
+      wait_clk(restart_delay);
+      write_register(REG_BIST_CTRL, 32'h1);
+    end
+
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < 2 * MEMORY_BIST_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles = cycles_between(start_ns, $realtime);
+    if (bist_done !== 1'b1) begin
+      fail("bist_done never rose");
+      return;
+    end
+
+    // the result is final when bist_done rises
+    if (bist_fail !== |expected) begin
+      fail($sformatf("bist_fail is %b as bist_done rises, expected %b", bist_fail, |expected));
+    end
+    wait_clk(16);
+    if (bist_done !== 1'b1 || bist_fail !== |expected) begin
+      fail($sformatf("bist_done %b and bist_fail %b after the march, expected 1 and %b", bist_done, bist_fail, |expected));
+    end
+    read_register(REG_STATUS, status);
+    if (status[3:1] !== {|expected, 2'b10}) begin
+      fail($sformatf("STATUS reads %h after the march", status));
+    end
+    check_register(REG_BIST_FAIL, expected, '1);
+  endtask
+
   task automatic run_memory_probes();
-    fail("no memory probes");
+    logic [31:0] status;
+    logic [31:0] faulty;
+    logic [31:0] expected;
+    int cycles;
+    int single_cycles;
+    read_register(REG_STATUS, status);
+    faulty = '0;
+    add_faulty_macros("bist_sweep", 17 + int'(status[5:4]), faulty);
+    if (bist_mode !== 1'b1 || faulty == '0) begin
+      fail("the memory probes need bist_mode high from reset and a memory named by +bist_sweep");
+      return;
+    end
+
+    for (int march = 0; march < MEMORY_MARCHES; march++) begin
+      expected = march == MEMORY_MARCHES - 1 ? faulty & MEMORY_DEEP_MACROS : faulty;
+      memory_march(expected, march == 1 ? MEMORY_RESTART_DELAY : 0, cycles);
+      $display("march %0d: BIST_FAIL %h expected, bist_done after %0d cycles", march, expected, cycles);
+      if (march == 0) begin
+        single_cycles = cycles;
+        if (cycles > MEMORY_BIST_LIMIT) begin
+          fail($sformatf("the march took %0d cycles", cycles));
+        end
+      end else if (cycles != single_cycles) begin
+        fail($sformatf("march %0d took %0d cycles, the first %0d", march, cycles, single_cycles));
+      end
+    end
   endtask
 
   // probes of the decoder, codebook and registers
+  function automatic logic [31:0] control_code_word(input int led);
+    return {8'(led), 8'(~led), 8'(led * 37), 8'(led) ^ 8'h5a};
+  endfunction
+
+  function automatic logic [255:0] control_observation(input int camera, input logic [15:0] frame, input logic [63:0] blob);
+    logic [255:0] beat;
+    beat = empty_observation_beat(camera, frame);
+    beat[25:23] = 3'd1;
+    beat[26 +: 37] = {blob[29:15], blob[14:0], 7'd0};
+    return beat;
+  endfunction
+
+  // every byte of each RW register, strobed and not strobed
+  task automatic control_strobes();
+    logic [11:0] addresses [9];
+    logic [31:0] masks [9];
+    logic [31:0] kept;
+    logic [1:0] response;
+    bit answered;
+    addresses = '{REG_IRQ_ENABLE, REG_GATE, REG_INLIER_THRESH, REG_ID_DECODE, REG_LED_COUNT, REG_MODEL_XY, REG_MODEL_Z,
+                  REG_FOCAL + 12'h018, REG_CENTRE + 12'h008};
+    masks = '{32'h1ff, 32'h1ffffff, 32'h1ffffff, 32'h3f3f, 32'h7f7f, 32'hffffff, 32'hfff, '1, 32'h7fff7fff};
+    foreach (addresses[index]) begin
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        write_register(addresses[index], '1);
+        axi_write(addresses[index], '0, pattern == 0 ? 4'h5 : 4'ha, response, answered);
+        if (!answered || response !== OKAY) begin
+          fail($sformatf("strobed write to %h answered %b", addresses[index], response));
+        end
+        kept = pattern == 0 ? 32'hff00ff00 : 32'h00ff00ff;
+        check_register(addresses[index], kept & masks[index], '1);
+      end
+    end
+    write_register(REG_IRQ_ENABLE, '0);
+    write_register(REG_GATE, GATE_RESET);
+    write_register(REG_INLIER_THRESH, INLIER_THRESH_RESET);
+    write_register(REG_ID_DECODE, ID_DECODE_RESET);
+    write_register(REG_LED_COUNT, '0);
+    write_register(REG_MODEL_XY, '0);
+    write_register(REG_MODEL_Z, '0);
+    write_register(REG_FOCAL + 12'h018, '0);
+    write_register(REG_CENTRE + 12'h008, '0);
+  endtask
+
+  // every codebook word written and read back
+  task automatic control_codebook();
+    for (int led = 0; led < 128; led++) begin
+      write_register(REG_CODE + 12'(4 * led), control_code_word(led));
+    end
+    for (int led = 0; led < 128; led++) begin
+      check_register(REG_CODE + 12'(4 * led), control_code_word(led), '1);
+    end
+  endtask
+
+  // LED counts above 64 count as 64, so the hypothesis takes as long
+  task automatic control_led_limit();
+    logic [255:0] pose;
+    int reference;
+    int latency;
+    int counts [3];
+    counts = '{65, 72, 127};
+    pose_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    for (int controller = 0; controller < 2; controller++) begin
+      pose = '0;
+      pose[206] = 1'(controller);
+      pose[223:208] = 16'h0001;
+      write_register(REG_LED_COUNT, 32'd64 << (8 * controller));
+      lone_pose(pose, 0, 16'hc000 + 16 * controller, reference);
+      foreach (counts[index]) begin
+        write_register(REG_LED_COUNT, 32'(counts[index]) << (8 * controller));
+        lone_pose(pose, 0, 16'hc001 + 16 * controller + index, latency);
+        if (latency != reference) begin
+          fail($sformatf("a pose of controller %0d at LED count %0d scored after %0d cycles, at 64 after %0d",
+                         controller, counts[index], latency, reference));
+        end
+      end
+    end
+    write_register(REG_LED_COUNT, '0);
+  endtask
+
+  // MODEL_WRITE answer time on an idle core, at four aclk phases of the
+  // track-table slots; with no reference update pending the writer takes the
+  // write at once, so the time must not depend on what ran before
+  task automatic control_model_answers(output int cycles [4]);
+    logic [1:0] response;
+    bit answered;
+    for (int phase = 0; phase < 4; phase++) begin
+      while (clk_edges % 8 != 2 * phase) begin
+        @(posedge clk);
+      end
+      axi_write(REG_MODEL_WRITE, 32'(100 + phase), 4'h1, response, answered);
+      cycles[phase] = cycles_between(axi_accept_ns, $realtime);
+      if (!answered || response !== OKAY) begin
+        fail($sformatf("MODEL_WRITE answered %b", response));
+      end
+    end
+  endtask
+
+  // Camera 3's row 0 stays identified as LED 0 in frames A and B, so every
+  // camera 3 pose with another frame finds it known and stale. Camera 2
+  // holds the decoder while cameras 0 and 3 wait, then camera 0's rows are
+  // decided as not identified, which must not reach camera 3's row 0. The
+  // poses stall while an observation group is read out, so camera 0 has 60
+  // rows to keep camera 3 waiting past camera 2's observation output.
+  task automatic control_stale_window();
+    localparam logic [15:0] FRAME_A = 16'h0105;
+    localparam logic [15:0] FRAME_B = 16'h0106;
+    logic [63:0] blob;
+    logic [255:0] pose;
+    int tag;
+    int waited;
+    write_register(REG_LED_COUNT, 32'd1);
+    write_register(REG_CODE, 32'h0000_0020);
+    write_register(REG_ID_DECODE, 32'h0000_0401);
+    blob = '0;
+    blob[14:0] = 15'h1a38;
+    blob[29:15] = 15'h0c4d;
+
+    // frame A identifies camera 3's row 0
+    expected_observations[3].push_back(control_observation(3, FRAME_A, blob));
+    blob_queue.push_back({2'd3, blob});
+    blob_queue.push_back({2'd3, end_of_frame(FRAME_A)});
+    wait_observation(3, FRAME_A);
+
+    // camera 2's second end of frame is taken once its first is associated
+    repeat (100) begin
+      blob_queue.push_back({2'd2, random_blob()});
+    end
+    blob_queue.push_back({2'd2, end_of_frame(16'h0300)});
+    blob_queue.push_back({2'd2, end_of_frame(16'h0301)});
+    expected_observations[2].push_back(empty_observation_beat(2, 16'h0300));
+    expected_observations[2].push_back(empty_observation_beat(2, 16'h0301));
+    repeat (60) begin
+      blob_queue.push_back({2'd0, random_blob()});
+    end
+    blob_queue.push_back({2'd0, end_of_frame(16'h0200)});
+    expected_observations[0].push_back(empty_observation_beat(0, 16'h0200));
+    blob_queue.push_back({2'd3, blob});
+    blob_queue.push_back({2'd3, end_of_frame(FRAME_B)});
+    expected_observations[3].push_back(control_observation(3, FRAME_B, blob));
+
+    // camera 3 poses of frame 0x0f0f until frame B is out
+    pose_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    pose = '0;
+    pose[205:204] = 2'd3;
+    pose[223:208] = 16'h0f0f;
+    tag = 16'hc100;
+    waited = 0;
+    while (!observation_done.exists(3 * 65536 + int'(FRAME_B)) && waited < CASE_TIMEOUT) begin
+      if (pose_queue.size() < 4) begin
+        pose[239:224] = 16'(tag);
+        tag++;
+        pose_queue.push_back(pose);
+        expect_pose_beat(score_beat(pose, 0, 1, 1'b1), '1);
+      end
+      @(posedge clk);
+      waited++;
+    end
+    $display("%0d camera 3 poses sent while frames of cameras 0, 2 and 3 were decoded", tag - 16'hc100);
+    wait_pose_beats();
+  endtask
+
+  // a last decode that identifies a row, then the writer must be idle
+  task automatic control_identified_last(input int answers [4]);
+    logic [63:0] blob;
+    int later [4];
+    blob = '0;
+    blob[14:0] = 15'h0345;
+    blob[29:15] = 15'h2a11;
+    expected_observations[1].push_back(control_observation(1, 16'h0405, blob));
+    blob_queue.push_back({2'd1, blob});
+    blob_queue.push_back({2'd1, end_of_frame(16'h0405)});
+    wait_observation(1, 16'h0405);
+    wait_pose_beats();
+    control_model_answers(later);
+    $display("MODEL_WRITE answered after %0d %0d %0d %0d cycles on an idle core, %0d %0d %0d %0d after reset",
+             later[0], later[1], later[2], later[3], answers[0], answers[1], answers[2], answers[3]);
+    for (int phase = 0; phase < 4; phase++) begin
+      if (later[phase] != answers[phase]) begin
+        fail($sformatf("MODEL_WRITE at phase %0d answered after %0d cycles once a decode had identified a row, %0d after reset",
+                       phase, later[phase], answers[phase]));
+      end
+    end
+  endtask
+
   task automatic run_control_probes();
-    fail("no control probes");
+    int answers [4];
+    control_model_answers(answers);
+    control_strobes();
+    control_codebook();
+    control_led_limit();
+    control_stale_window();
+    control_identified_last(answers);
   endtask
 
   // probes of the hypothesis queue and the result port
@@ -2317,9 +2582,279 @@ module maputo_cta_tb;
     fail("no result probes");
   endtask
 
+  // lane probe settings
+  //
+  // Two LEDs take part in the ID decode with no distance allowed and a
+  // margin of one. A row matched in frames 1 and 2 is then identified as
+  // LED 0, a row created in frame 2 as LED 1, and every other row stays
+  // unidentified, so the observation beats show which blob each row took.
+  localparam logic [31:0] LANE_ID_DECODE = 32'h0000_0100;
+  localparam logic [31:0] LANE_CODE_OLD = 32'h0000_0006;
+  localparam logic [31:0] LANE_CODE_NEW = 32'h0000_0004;
+
+  // 264^2 + 2^2, so a blob 264 units away on one axis is 4 inside the gate
+  localparam logic [31:0] LANE_GATE = 32'd69700;
+
+  localparam int LANE_FILLERS = 64;
+
+  function automatic logic [63:0] lane_blob(input int x, input int y);
+    logic [63:0] record;
+    record = random_blob();
+    record[14:0] = 15'(x);
+    record[29:15] = 15'(y);
+    return record;
+  endfunction
+
+  function automatic logic [36:0] lane_entry(input int led, input int x, input int y);
+    return {15'(y), 15'(x), 7'(led)};
+  endfunction
+
+  function automatic void lane_expect_observations(input int camera, input logic [15:0] frame, input logic [36:0] entries [$]);
+    logic [255:0] beat;
+    int index;
+    int count;
+    index = 0;
+    do begin
+      count = entries.size() - index > 6 ? 6 : entries.size() - index;
+      beat = '0;
+      beat[3:0] = 4'd1;
+      beat[5:4] = 2'(camera);
+      beat[21:6] = frame;
+      beat[22] = index + count == entries.size();
+      beat[25:23] = 3'(count);
+      for (int k = 0; k < count; k++) begin
+        beat[26 + 37 * k +: 37] = entries[index + k];
+      end
+      expected_observations[camera].push_back(beat);
+      index += count;
+    end while (index < entries.size());
+  endfunction
+
+  task automatic lane_decode_settings();
+    blob_gap_percent = 0;
+    pose_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    write_register(REG_ID_DECODE, LANE_ID_DECODE);
+    write_register(REG_LED_COUNT, 32'd2);
+    write_register(REG_CODE, LANE_CODE_OLD);
+    write_register(REG_CODE + 12'd4, LANE_CODE_NEW);
+  endtask
+
+  task automatic lane_send_frame(input int camera, input logic [15:0] frame, input logic [63:0] blobs [$]);
+    foreach (blobs[index]) begin
+      blob_queue.push_back({2'(camera), blobs[index]});
+    end
+    blob_queue.push_back({2'(camera), end_of_frame(frame)});
+  endtask
+
+  // Every camera gets the same rows, shifted by 64 units a camera. Frame 2
+  // puts 64 far blobs ahead of the rows' own, so that every match is made
+  // at a blob index of 64 or more. Row by row, frame 2 checks:
+  //   0, 1  a blob 264 units below the row in x (odd x) or in y (odd y) is
+  //         inside the gate and matched
+  //   2     of three blobs in the gate, the nearest matches, and the lower
+  //         index wins a tie with it
+  //   3, 4  a blob inside the gate of both rows goes to row 3 only, because
+  //         a claimed blob is not matched again
+  //   5     a blob exactly at the gate distance is not matched
+  task automatic lane_associate();
+    int row_x [6] = '{4001, 8000, 12000, 16000, 16160, 20000};
+    int row_y [6] = '{4000, 4001, 4000, 4000, 4000, 4000};
+    int blob_x [7] = '{3737, 8000, 12016, 11984, 12048, 16080, 20264};
+    int blob_y [7] = '{4000, 3737, 4000, 4000, 4000, 4000, 4002};
+    bit blob_matched [7] = '{1, 1, 1, 0, 0, 1, 0};
+    logic [63:0] blobs [$];
+    logic [36:0] entries [$];
+    int shift;
+    lane_decode_settings();
+    write_register(REG_GATE, LANE_GATE);
+
+    for (int camera = 0; camera < 4; camera++) begin
+      shift = 64 * camera;
+      blobs.delete();
+      foreach (row_x[row]) begin
+        blobs.push_back(lane_blob(row_x[row] + shift, row_y[row]));
+      end
+      lane_send_frame(camera, 16'd1, blobs);
+      entries.delete();
+      lane_expect_observations(camera, 16'd1, entries);
+    end
+    for (int camera = 0; camera < 4; camera++) begin
+      wait_observation(camera, 1);
+    end
+
+    for (int camera = 0; camera < 4; camera++) begin
+      shift = 64 * camera;
+      blobs.delete();
+      entries.delete();
+      for (int index = 0; index < LANE_FILLERS; index++) begin
+        blobs.push_back(lane_blob(500 + 400 * index + shift, 24000));
+      end
+      foreach (blob_x[index]) begin
+        blobs.push_back(lane_blob(blob_x[index] + shift, blob_y[index]));
+        if (blob_matched[index]) begin
+          entries.push_back(lane_entry(0, blob_x[index] + shift, blob_y[index]));
+        end
+      end
+      foreach (blobs[index]) begin
+        if (index >= LANE_FILLERS && blob_matched[index - LANE_FILLERS]) begin
+          continue;
+        end
+        entries.push_back(lane_entry(1, int'(blobs[index][14:0]), int'(blobs[index][29:15])));
+      end
+      lane_send_frame(camera, 16'd2, blobs);
+      lane_expect_observations(camera, 16'd2, entries);
+    end
+    for (int camera = 0; camera < 4; camera++) begin
+      wait_observation(camera, 2);
+    end
+    wait_drained();
+    check_register(REG_EVENTS, '0, 32'h1ff);
+    $display("lane association probe: %0d result beats by %0.3f ns", beats_received, $realtime);
+  endtask
+
+  function automatic longint lane_clamp(input longint value, input int bits);
+    longint high;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    return value > high ? high : value < -high - 1 ? -high - 1 : value;
+  endfunction
+
+  // projection arithmetic of the interface specification, for Z > 0
+  function automatic void lane_project(input logic [255:0] pose, input int x, input int y, input int z,
+                                       input logic [31:0] focal, input logic [31:0] centre,
+                                       output longint u, output longint v, output longint depth);
+    longint point [3];
+    longint camera [3];
+    longint m;
+    longint y0;
+    longint y1;
+    int s;
+    point = '{longint'(x), longint'(y), longint'(z)};
+    for (int row = 0; row < 3; row++) begin
+      camera[row] = longint'($signed(pose[144 + 20 * row +: 20])) <<< 14;
+      for (int column = 0; column < 3; column++) begin
+        camera[row] += longint'($signed(pose[16 * (3 * row + column) +: 16])) * point[column];
+      end
+      camera[row] = camera[row] >>> 14;
+    end
+    depth = camera[2];
+    s = 0;
+    for (int b = 0; b < 22; b++) begin
+      if (depth[b]) begin
+        s = b;
+      end
+    end
+    m = s >= 15 ? depth >>> (s - 15) : depth <<< (15 - s);
+    y0 = (longint'(1) <<< 23) / (129 + 2 * ((m >>> 9) & 63));
+    y1 = (y0 * ((longint'(1) <<< 32) - m * y0)) >>> 31;
+    u = longint'(centre[14:0]) + ((longint'(focal[15:0]) * lane_clamp((camera[0] * y1) >>> (s + 2), 18)) >>> 14);
+    v = longint'(centre[30:16]) + ((longint'(focal[31:16]) * lane_clamp((camera[1] * y1) >>> (s + 2), 18)) >>> 14);
+  endfunction
+
+  // Each camera has row 0 identified as LED 0 and row 1 as LED 1, and a
+  // refinement pass with every candidate an inlier returns both residuals
+  // exactly. Lane j of N takes LED j of the two. LED 1 is put at depths
+  // whose Newton correction in the reciprocal has its low 31 bits within
+  // 2^21 of 2^31, one for each depth exponent from 11 to 18, and x and y
+  // are set so that one unit less in y1 moves both u and v.
+  task automatic lane_scores();
+    int model_x [2] = '{100, -20};
+    int model_y [2] = '{-50, 70};
+    int model_z [2] = '{30, 12};
+    int target_x [8] = '{945, 1765, 4119, 6288, 11812, 26582, 56420, 115744};
+    int target_y [8] = '{-710, -1315, -3067, -4716, -8866, -19934, -42320, -86797};
+    int target_z [8] = '{2831, 5247, 12250, 18827, 35437, 79734, 169236, 347184};
+    int row_x [2];
+    int row_y [2];
+    logic [31:0] focal;
+    logic [31:0] centre;
+    logic [63:0] blobs [$];
+    logic [36:0] entries [$];
+    logic [255:0] pose;
+    logic [255:0] beat;
+    longint u;
+    longint v;
+    longint depth;
+    int tag;
+    lane_decode_settings();
+    write_register(REG_INLIER_THRESH, 32'h01ff_ffff);
+    for (int led = 0; led < 2; led++) begin
+      write_register(REG_MODEL_XY, {8'd0, 12'(model_y[led]), 12'(model_x[led])});
+      write_register(REG_MODEL_Z, 32'(12'(model_z[led])));
+      write_register(REG_MODEL_WRITE, 32'(led));
+    end
+    focal = 32'h8000_8000;
+    centre = 32'h2000_2000;
+
+    for (int camera = 0; camera < 4; camera++) begin
+      write_register(REG_FOCAL + 12'(8 * camera), focal);
+      write_register(REG_CENTRE + 12'(8 * camera), centre);
+      row_x[0] = 16'h2100 + 64 * camera;
+      row_y[0] = 16'h1f00;
+      row_x[1] = 16'h1e00 + 64 * camera;
+      row_y[1] = 16'h2200;
+      blobs.delete();
+      blobs.push_back(lane_blob(row_x[0], row_y[0]));
+      lane_send_frame(camera, 16'd1, blobs);
+      entries.delete();
+      lane_expect_observations(camera, 16'd1, entries);
+      blobs.push_back(lane_blob(row_x[1], row_y[1]));
+      lane_send_frame(camera, 16'd2, blobs);
+      for (int led = 0; led < 2; led++) begin
+        entries.push_back(lane_entry(led, row_x[led], row_y[led]));
+      end
+      lane_expect_observations(camera, 16'd2, entries);
+    end
+    for (int camera = 0; camera < 4; camera++) begin
+      wait_observation(camera, 2);
+    end
+
+    tag = 16'h7600;
+    for (int camera = 0; camera < 4; camera++) begin
+      row_x[0] = 16'h2100 + 64 * camera;
+      row_y[0] = 16'h1f00;
+      row_x[1] = 16'h1e00 + 64 * camera;
+      row_y[1] = 16'h2200;
+      foreach (target_z[index]) begin
+        pose = {8{random_word()}};
+        pose[143:0] = '0;
+        pose[15:0] = 16'h4000;
+        pose[79:64] = 16'h4000;
+        pose[143:128] = 16'h4000;
+        pose[163:144] = 20'(target_x[index] - model_x[1]);
+        pose[183:164] = 20'(target_y[index] - model_y[1]);
+        pose[203:184] = 20'(target_z[index] - model_z[1]);
+        pose[205:204] = 2'(camera);
+        pose[206] = 1'b0;
+        pose[207] = 1'b1;
+        pose[223:208] = 16'd2;
+        pose[239:224] = 16'(tag);
+        beat = '0;
+        beat[3:0] = 4'd3;
+        beat[19:4] = 16'(tag);
+        beat[22:20] = 3'd2;
+        for (int led = 0; led < 2; led++) begin
+          lane_project(pose, model_x[led], model_y[led], model_z[led], focal, centre, u, v, depth);
+          if (depth <= 0) begin
+            fail($sformatf("lane probe pose %h puts LED %0d behind the camera", pose, led));
+          end
+          beat[23 + 39 * led +: 39] = {16'(lane_clamp(v - row_y[led], 16)), 16'(lane_clamp(u - row_x[led], 16)), 7'(led)};
+        end
+        pose_queue.push_back(pose);
+        expect_pose_beat(beat, '1);
+        expect_pose_beat(score_beat(pose, 2, 0, 1'b0), '1);
+        tag++;
+      end
+    end
+    wait_pose_beats();
+    $display("lane score probe: %0d result beats by %0.3f ns", beats_received, $realtime);
+  endtask
+
   // probes of the projection and association lanes
   task automatic run_lane_probes();
-    fail("no lane probes");
+    lane_associate();
+    reset_both();
+    lane_scores();
   endtask
 
   task automatic run_probes(input string part);
@@ -2354,7 +2889,7 @@ module maputo_cta_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
     end
-    if (test_name == "bist" || test_name == "bist_fault") begin
+    if (test_name == "bist" || test_name == "bist_fault" || (test_name == "probes" && part_name == "memory")) begin
       bist_mode = 1'b1;
     end
     power_on(test_name == "resets");

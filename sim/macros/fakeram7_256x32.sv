@@ -14,6 +14,7 @@ module fakeram7_256x32 (
   logic [WIDTH-1:0] memory [DEPTH];
   logic             inverted;
   logic             bridged;
+  logic             swept;
   string            fault_list;
 
   // fault injection for the bist runs, each plusarg a comma list of wrapper
@@ -21,6 +22,9 @@ module fakeram7_256x32 (
   // at address 5, and +bist_bridge=LIST shorts bits 0 and 1 of that word, so
   // that both read as their and. only a checkerboard background sees the
   // short, because a solid one stores the same value in both bits.
+  // +bist_stuck=LIST takes items NAME:BIT:VALUE, and that bit of the word at
+  // address 5 then always reads VALUE, which only the reads that expect the
+  // other value see.
   function automatic logic names_path(string path, string name);
     int span;
     span = name.len();
@@ -64,17 +68,80 @@ module fakeram7_256x32 (
     if (at_fault && inverted) begin
       result[0] = !result[0];
     end
+    if (swept) begin
+      result = swept_read(result, at_fault);
+    end
+    return result;
+  endfunction
+
+  // +bist_sweep=LIST shorts bits 0 and 1 of the word at address 5 in a new
+  // way each march, so that every compare branch of a wrapper is needed:
+  // bit 0 reads the and of both, then their or, then bit 1 the and and the
+  // or. In the fifth march only a 256-word macro has a fault, bit 0 inverted
+  // in the last read of the march, so bist_fail rises with bist_done only if
+  // bist_done waits for the last compare. Each background ends with a read
+  // of the top address right after a read of the one below, which no other
+  // step of March C- has, and these reads alone count the marches, so that
+  // the data written cannot move the count.
+  localparam int SWEEP_FAULTS = 5;
+
+  bit    sweep_follows = 1'b0;
+  int    sweep_ends = 0;
+  string sweep_list;
+
+  function automatic bit sweep_top_read();
+    return ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in) && int'(addr_in) == DEPTH - 1 && sweep_follows;
+  endfunction
+
+  function automatic logic [WIDTH-1:0] swept_read(logic [WIDTH-1:0] word, logic at_fault);
+    logic [WIDTH-1:0] result;
+    result = word;
+    case (sweep_ends / 2 % SWEEP_FAULTS)
+      0: result[0] = at_fault ? word[0] & word[1] : word[0];
+      1: result[0] = at_fault ? word[0] | word[1] : word[0];
+      2: result[1] = at_fault ? word[0] & word[1] : word[1];
+      3: result[1] = at_fault ? word[0] | word[1] : word[1];
+      default: result[0] = DEPTH == 256 && sweep_ends % 2 == 1 && sweep_top_read() ? !word[0] : word[0];
+    endcase
     return result;
   endfunction
 
   initial begin
+    swept = 1'b0;
+    if ($value$plusargs("bist_sweep=%s", sweep_list)) begin
+      swept = names_this_macro($sformatf("%m"), sweep_list);
+    end
+    if (swept) begin
+      $display("%m: bits 0 and 1 at address 5 short in a new way each march");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (swept) begin
+      if (sweep_top_read()) begin
+        sweep_ends <= sweep_ends + 1;
+      end
+      sweep_follows <= ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in) && int'(addr_in) == DEPTH - 2;
+    end
+  end
+
+  initial begin
     inverted = 1'b0;
     bridged = 1'b0;
+    stuck = 1'b0;
+    stuck_bit = 0;
+    stuck_value = 1'b0;
     if ($value$plusargs("bist_corrupt=%s", fault_list)) begin
       inverted = names_this_macro($sformatf("%m"), fault_list);
     end
     if ($value$plusargs("bist_bridge=%s", fault_list)) begin
       bridged = names_this_macro($sformatf("%m"), fault_list);
+    end
+    if ($value$plusargs("bist_stuck=%s", fault_list)) begin
+      find_stuck($sformatf("%m"), fault_list);
+    end
+    if (stuck) begin
+      $display("%m: bit %0d at address 5 reads %0d", stuck_bit, stuck_value);
     end
     if (inverted) begin
       $display("%m: bit 0 at address 5 reads inverted");

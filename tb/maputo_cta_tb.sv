@@ -182,6 +182,7 @@ module maputo_cta_tb;
   real         pose_accept_ns [$];
   real         score_ns [$];
   logic [255:0] received_poses [$];
+  bit          scene_capture = 1'b0;
 
   // case bookkeeping
   bit          case_abort = 1'b0;
@@ -387,7 +388,9 @@ module maputo_cta_tb;
           scores_received++;
           score_ns.push_back($realtime);
         end
-        if (expected_poses.size() == 0) begin
+        if (scene_capture) begin
+          // kept in received_poses for the scene's own check
+        end else if (expected_poses.size() == 0) begin
           fail($sformatf("unexpected pose beat: %h", beat));
         end else begin
           expected = expected_poses.pop_front();
@@ -1491,6 +1494,13 @@ module maputo_cta_tb;
       fail($sformatf("+%s names no memory", plusarg));
     end
     foreach (names[item]) begin
+      // a stuck fault's item carries its bit and value after the name
+      for (int k = 0; k < names[item].len(); k++) begin
+        if (names[item][k] == ":") begin
+          names[item] = names[item].substr(0, k - 1);
+          break;
+        end
+      end
       if (names[item] == "all") begin
         expected |= (32'(1) << macros) - 1;
         continue;
@@ -1517,6 +1527,7 @@ module maputo_cta_tb;
     read_register(REG_STATUS, status);
     add_faulty_macros("bist_corrupt", 17 + int'(status[5:4]), expected);
     add_faulty_macros("bist_bridge", 17 + int'(status[5:4]), expected);
+    add_faulty_macros("bist_stuck", 17 + int'(status[5:4]), expected);
     $display("BIST_FAIL expected %h", expected);
     check_register(REG_BIST_FAIL, '0, '1);
     write_register(REG_IRQ_ENABLE, 32'h100);
@@ -2867,6 +2878,782 @@ module maputo_cta_tb;
     endcase
   endtask
 
+  // scene: tracks and poses against the specification's own arithmetic
+  //
+  // The bench keeps the specified state of every camera (track rows,
+  // histories, references and registers) and derives the expected
+  // observation, residual and score beats from it, so that residual values
+  // are checked exactly and not only through the reference model's cases.
+  localparam int SCENE_RACE_POSES = 160;
+  localparam logic [255:0] SCENE_LATE = 256'(1) << 55;
+
+  logic [63:0] scene_rows [4][128];
+  logic [31:0] scene_history [4][128];
+  logic [63:0] scene_rows_before [4][128];
+  logic [63:0] scene_rows_associated [4][128];
+  logic [6:0]  scene_ref [128][4];
+  logic [6:0]  scene_ref_before [128][4];
+  logic [35:0] scene_geometry [128];
+  logic [31:0] scene_codes [128];
+  bit          scene_associated [4];
+  logic [15:0] scene_frame [4];
+  int          scene_max_distance;
+  int          scene_min_margin;
+  int          scene_led_count [2];
+  longint      scene_thresh;
+  longint      scene_gate;
+  logic [31:0] scene_focal [4];
+  logic [31:0] scene_centre [4];
+  logic [255:0] scene_race [$];
+  logic [15:0] scene_frames [4];
+  logic [29:0] scene_blobs [4][$];
+  int          scene_window_hits [4];
+
+  function automatic longint scene_signed(input logic [31:0] value, input int width);
+    longint result;
+    result = longint'(value & ((32'd1 << width) - 1));
+    if (value[width - 1]) begin
+      result -= longint'(1) << width;
+    end
+    return result;
+  endfunction
+
+  function automatic longint scene_limit(input longint value, input longint low, input longint high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  function automatic int scene_popcount(input logic [31:0] word);
+    int total;
+    total = 0;
+    for (int b = 0; b < 32; b++) begin
+      total += int'(word[b]);
+    end
+    return total;
+  endfunction
+
+  // register writes that the model follows
+  task automatic scene_write(input logic [11:0] address, input logic [31:0] data);
+    write_register(address, data);
+    case (address)
+      REG_INLIER_THRESH: scene_thresh = longint'(data[24:0]);
+      REG_ID_DECODE: begin
+        scene_max_distance = int'(data[5:0]);
+        scene_min_margin = int'(data[13:8]);
+      end
+      REG_LED_COUNT: begin
+        scene_led_count[0] = data[6:0] > 7'd64 ? 64 : int'(data[6:0]);
+        scene_led_count[1] = data[14:8] > 7'd64 ? 64 : int'(data[14:8]);
+      end
+      default: begin
+        if (address >= REG_CODE) begin
+          scene_codes[(address - REG_CODE) >> 2] = data;
+        end else if (address >= REG_FOCAL && address < REG_FRAME) begin
+          if (address[2]) begin
+            scene_centre[(address - REG_FOCAL) >> 3] = data & 32'h7fff7fff;
+          end else begin
+            scene_focal[(address - REG_FOCAL) >> 3] = data;
+          end
+        end
+      end
+    endcase
+  endtask
+
+  task automatic scene_model_led(input int led, input logic [35:0] geometry);
+    scene_write(REG_MODEL_XY, {8'd0, geometry[23:0]});
+    scene_write(REG_MODEL_Z, {20'd0, geometry[35:24]});
+    scene_write(REG_MODEL_WRITE, 32'(led));
+    scene_geometry[led] = geometry;
+  endtask
+
+  // the state after a core reset
+  function automatic void scene_reset();
+    for (int camera = 0; camera < 4; camera++) begin
+      for (int row = 0; row < 128; row++) begin
+        scene_rows[camera][row] = '0;
+        scene_history[camera][row] = '0;
+      end
+      scene_associated[camera] = 1'b0;
+      scene_frame[camera] = '0;
+      scene_focal[camera] = '0;
+      scene_centre[camera] = '0;
+      scene_window_hits[camera] = 0;
+    end
+    for (int led = 0; led < 128; led++) begin
+      for (int camera = 0; camera < 4; camera++) begin
+        scene_ref[led][camera] = 7'd127;
+      end
+      scene_geometry[led] = '0;
+      scene_codes[led] = '0;
+    end
+    scene_max_distance = 4;
+    scene_min_margin = 4;
+    scene_led_count[0] = 0;
+    scene_led_count[1] = 0;
+    scene_thresh = longint'(INLIER_THRESH_RESET);
+  endfunction
+
+  function automatic logic [14:0] scene_measured(input logic [63:0] row, input int axis);
+    return axis == 0 ? row[14:0] - 15'(scene_signed(32'(row[38:30]), 9)) : row[29:15] - 15'(scene_signed(32'(row[47:39]), 9));
+  endfunction
+
+  // association of one settled frame: update of the live rows, then new tracks
+  function automatic void scene_associate(input int camera, input logic [15:0] frame);
+    logic [29:0] blobs [$];
+    bit claimed [$];
+    int delta;
+    int best;
+    longint best_distance;
+    longint distance;
+    longint dx;
+    longint dy;
+    longint step;
+    logic [63:0] row;
+    logic [14:0] position [2];
+    logic [8:0] velocity [2];
+    logic [1:0] miss;
+    bit matched;
+    blobs = scene_blobs[camera];
+    foreach (blobs[index]) begin
+      claimed.push_back(1'b0);
+    end
+    delta = 1;
+    if (scene_associated[camera]) begin
+      delta = int'(16'(frame - scene_frame[camera]));
+      delta = delta == 0 ? 1 : delta > 32 ? 32 : delta;
+    end
+    scene_associated[camera] = 1'b1;
+    scene_frame[camera] = frame;
+
+    for (int r = 0; r < 127; r++) begin
+      row = scene_rows[camera][r];
+      if (!row[56]) begin
+        continue;
+      end
+      best = -1;
+      best_distance = 0;
+      foreach (blobs[index]) begin
+        if (claimed[index]) begin
+          continue;
+        end
+        dx = scene_limit(longint'(blobs[index][14:0]) - longint'(row[14:0]), -4095, 4095);
+        dy = scene_limit(longint'(blobs[index][29:15]) - longint'(row[29:15]), -4095, 4095);
+        distance = dx * dx + dy * dy;
+        if (distance < longint'(scene_gate) && (best < 0 || distance < best_distance)) begin
+          best = index;
+          best_distance = distance;
+        end
+      end
+      matched = best >= 0;
+      if (matched) begin
+        claimed[best] = 1'b1;
+        for (int axis = 0; axis < 2; axis++) begin
+          step = scene_limit(longint'(blobs[best][15 * axis +: 15]) - longint'(scene_measured(row, axis)), -256, 255);
+          velocity[axis] = 9'(step);
+          position[axis] = blobs[best][15 * axis +: 15] + 15'(step);
+        end
+        miss = 2'd0;
+      end else begin
+        velocity[0] = row[38:30];
+        velocity[1] = row[47:39];
+        position[0] = row[14:0] + 15'(scene_signed(32'(velocity[0]), 9));
+        position[1] = row[29:15] + 15'(scene_signed(32'(velocity[1]), 9));
+        miss = row[63:62] + 2'd1;
+      end
+      row[14:0] = position[0];
+      row[29:15] = position[1];
+      row[38:30] = velocity[0];
+      row[47:39] = velocity[1];
+      row[57] = matched;
+      row[61:58] = frame[3:0];
+      row[63:62] = miss;
+      if (miss == 2'd3) begin
+        row[56] = 1'b0;
+        row[55] = 1'b0;
+      end
+      scene_rows[camera][r] = row;
+      scene_history[camera][r] = (scene_history[camera][r] >> delta) | {matched, 31'd0};
+    end
+
+    foreach (blobs[index]) begin
+      if (claimed[index]) begin
+        continue;
+      end
+      for (int r = 0; r < 127; r++) begin
+        if (!scene_rows[camera][r][56]) begin
+          row = '0;
+          row[29:0] = blobs[index];
+          row[56] = 1'b1;
+          row[57] = 1'b1;
+          row[61:58] = frame[3:0];
+          scene_rows[camera][r] = row;
+          scene_history[camera][r] = 32'h8000_0000;
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // decoding of every live row against the codebook, in row order
+  function automatic void scene_decode(input int camera, input logic [15:0] frame);
+    logic [31:0] word;
+    int rotation;
+    int distance;
+    int best;
+    int best_led;
+    int second;
+    for (int r = 0; r < 127; r++) begin
+      if (!scene_rows[camera][r][56]) begin
+        continue;
+      end
+      rotation = (int'(frame) + 1) % 32;
+      word = (scene_history[camera][r] << rotation) | (scene_history[camera][r] >> (32 - rotation));
+      if (rotation == 0) begin
+        word = scene_history[camera][r];
+      end
+      best = -1;
+      best_led = 0;
+      second = 33;
+      for (int led = 0; led < 128; led++) begin
+        if (led % 64 >= scene_led_count[led / 64]) begin
+          continue;
+        end
+        distance = scene_popcount(word ^ scene_codes[led]);
+        if (best < 0 || distance < best) begin
+          if (best >= 0) begin
+            second = best;
+          end
+          best = distance;
+          best_led = led;
+        end else if (distance < second) begin
+          second = distance;
+        end
+      end
+      if (best >= 0 && best <= scene_max_distance && second - best >= scene_min_margin) begin
+        scene_rows[camera][r][54:48] = 7'(best_led);
+        scene_rows[camera][r][55] = 1'b1;
+        scene_ref[best_led][camera] = 7'(r);
+      end else begin
+        scene_rows[camera][r][55] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void scene_expect_observations(input int camera, input logic [15:0] frame);
+    logic [255:0] beat;
+    int entries;
+    beat = empty_observation_beat(camera, frame);
+    beat[22] = 1'b0;
+    entries = 0;
+    for (int r = 0; r < 127; r++) begin
+      if (scene_rows[camera][r][57:55] != 3'b111) begin
+        continue;
+      end
+      if (entries == 6) begin
+        beat[25:23] = 3'd6;
+        expected_observations[camera].push_back(beat);
+        beat = empty_observation_beat(camera, frame);
+        beat[22] = 1'b0;
+        entries = 0;
+      end
+      beat[26 + 37 * entries +: 37] = {scene_measured(scene_rows[camera][r], 1), scene_measured(scene_rows[camera][r], 0),
+                                       scene_rows[camera][r][54:48]};
+      entries++;
+    end
+    beat[25:23] = 3'(entries);
+    beat[22] = 1'b1;
+    expected_observations[camera].push_back(beat);
+  endfunction
+
+  // one model LED of a pose against a track row: known, stale, inlier and the residual entry
+  task automatic scene_read(input logic [255:0] pose, input int led, input logic [63:0] row, output bit known,
+                            output bit stale, output bit inlier, output logic [38:0] entry);
+    longint rotation [9];
+    longint point [3];
+    longint camera_point [3];
+    longint translation;
+    longint depth;
+    longint mantissa;
+    longint seed;
+    longint error;
+    longint reciprocal;
+    longint normalized [2];
+    longint projected;
+    longint residual [2];
+    longint squared;
+    int top;
+    int camera;
+    camera = int'(pose[205:204]);
+    known = row[56] && row[55] && int'(row[54:48]) == led;
+    stale = known && row[61:58] != pose[211:208];
+    inlier = 1'b0;
+    entry = '0;
+    for (int k = 0; k < 9; k++) begin
+      rotation[k] = scene_signed(32'(pose[16 * k +: 16]), 16);
+    end
+    for (int k = 0; k < 3; k++) begin
+      point[k] = scene_signed(32'(scene_geometry[led][12 * k +: 12]), 12);
+    end
+    for (int k = 0; k < 3; k++) begin
+      translation = scene_signed(32'(pose[144 + 20 * k +: 20]), 20);
+      camera_point[k] = (rotation[3 * k] * point[0] + rotation[3 * k + 1] * point[1] + rotation[3 * k + 2] * point[2]
+                         + (translation <<< 14)) >>> 14;
+    end
+    depth = camera_point[2];
+    if (!known || !row[57] || stale || depth <= 0) begin
+      return;
+    end
+    top = 0;
+    for (int b = 0; b < 22; b++) begin
+      if (depth[b]) begin
+        top = b;
+      end
+    end
+    mantissa = top >= 15 ? depth >> (top - 15) : depth << (15 - top);
+    seed = (longint'(1) << 23) / (129 + 2 * ((mantissa >> 9) & 63));
+    error = (longint'(1) << 32) - mantissa * seed;
+    reciprocal = (seed * error) >> 31;
+    for (int axis = 0; axis < 2; axis++) begin
+      normalized[axis] = scene_limit((camera_point[axis] * reciprocal) >>> (top + 2), -131072, 131071);
+      projected = longint'(scene_centre[camera][16 * axis +: 15])
+                  + ((longint'(scene_focal[camera][16 * axis +: 16]) * normalized[axis]) >>> 14);
+      residual[axis] = projected - longint'(scene_measured(row, axis));
+    end
+    squared = scene_limit(residual[0], -4095, 4095) * scene_limit(residual[0], -4095, 4095)
+              + scene_limit(residual[1], -4095, 4095) * scene_limit(residual[1], -4095, 4095);
+    inlier = squared <= scene_thresh;
+    entry = {16'(scene_limit(residual[1], -32768, 32767)), 16'(scene_limit(residual[0], -32768, 32767)), 7'(led)};
+  endtask
+
+  // a pose scored on settled rows: its residual beats and score beat
+  task automatic scene_expect_pose(input logic [255:0] pose);
+    int controller;
+    int camera;
+    int inliers;
+    int stales;
+    bit known;
+    bit stale;
+    bit inlier;
+    bit late;
+    logic [38:0] entry;
+    logic [255:0] beat;
+    int entries;
+    controller = int'(pose[206]);
+    camera = int'(pose[205:204]);
+    inliers = 0;
+    stales = 0;
+    beat = '0;
+    beat[3:0] = 4'd3;
+    beat[19:4] = pose[239:224];
+    entries = 0;
+    for (int index = 0; index < scene_led_count[controller]; index++) begin
+      scene_read(pose, 64 * controller + index, scene_rows[camera][scene_ref[64 * controller + index][camera]],
+                 known, stale, inlier, entry);
+      stales += int'(stale);
+      inliers += int'(inlier);
+      if (inlier && pose[207]) begin
+        beat[23 + 39 * entries +: 39] = entry;
+        entries++;
+        if (entries == 5) begin
+          beat[22:20] = 3'd5;
+          expect_pose_beat(beat, '1);
+          beat[218:20] = '0;
+          entries = 0;
+        end
+      end
+    end
+    if (entries > 0) begin
+      beat[22:20] = 3'(entries);
+      expect_pose_beat(beat, '1);
+    end
+    late = scene_led_count[controller] > 0 && (!scene_associated[camera] || pose[223:208] != scene_frame[camera]);
+    expect_pose_beat(score_beat(pose, inliers, stales, late), '1);
+  endtask
+
+  // A pose scored while its camera's frame is associated and decoded reads
+  // each row before its update, between update and decoding, or after
+  // decoding; any mix of the three must explain its beats, and the late flag
+  // is free. A read that only the middle state explains is a window hit.
+  task automatic scene_check_race(input logic [255:0] pose, input logic [38:0] entries [$], input int inliers,
+                                  input int stales);
+    int controller;
+    int camera;
+    int leds;
+    int options [2];
+    bit known;
+    bit option_stale [2][3];
+    bit option_inlier [2][3];
+    logic [38:0] option_entry [2][3];
+    logic [63:0] row;
+    int choice [2];
+    bit found;
+    int count_inliers;
+    int count_stales;
+    logic [38:0] made [$];
+    bit same;
+    controller = int'(pose[206]);
+    camera = int'(pose[205:204]);
+    leds = scene_led_count[controller];
+    if (leds > 2) begin
+      fail("the race check takes at most two LEDs a pose");
+      return;
+    end
+    for (int index = 0; index < leds; index++) begin
+      for (int state = 0; state < 3; state++) begin
+        case (state)
+          0: row = scene_rows_before[camera][scene_ref_before[64 * controller + index][camera]];
+          1: row = scene_rows_associated[camera][scene_ref_before[64 * controller + index][camera]];
+          default: row = scene_rows[camera][scene_ref[64 * controller + index][camera]];
+        endcase
+        scene_read(pose, 64 * controller + index, row, known, option_stale[index][state], option_inlier[index][state],
+                   option_entry[index][state]);
+      end
+    end
+    found = 1'b0;
+    for (int first = 0; first < 3 && !found; first++) begin
+      for (int second = 0; second < (leds > 1 ? 3 : 1) && !found; second++) begin
+        choice[0] = first;
+        choice[1] = second;
+        count_inliers = 0;
+        count_stales = 0;
+        made.delete();
+        for (int index = 0; index < leds; index++) begin
+          count_stales += int'(option_stale[index][choice[index]]);
+          if (option_inlier[index][choice[index]]) begin
+            count_inliers++;
+            made.push_back(option_entry[index][choice[index]]);
+          end
+        end
+        same = count_inliers == inliers && count_stales == stales && made.size() == entries.size();
+        foreach (made[k]) begin
+          same = same && made[k] === entries[k];
+        end
+        if (same) begin
+          found = 1'b1;
+          for (int index = 0; index < leds; index++) begin
+            if (choice[index] == 1
+                && {option_stale[index][1], option_inlier[index][1], option_entry[index][1]}
+                   !== {option_stale[index][0], option_inlier[index][0], option_entry[index][0]}
+                && {option_stale[index][1], option_inlier[index][1], option_entry[index][1]}
+                   !== {option_stale[index][2], option_inlier[index][2], option_entry[index][2]}) begin
+              scene_window_hits[camera]++;
+            end
+          end
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("pose %h of camera %0d scored %0d inliers and %0d stale rows with %0d residual entries, which no read order explains",
+                     pose[239:224], camera, inliers, stales, entries.size()));
+    end
+  endtask
+
+  // blobs of one frame for every camera, with the expected observations
+  task automatic scene_send_frames();
+    for (int camera = 0; camera < 4; camera++) begin
+      foreach (scene_blobs[camera][index]) begin
+        blob_queue.push_back({2'(camera), 34'd0, scene_blobs[camera][index]});
+      end
+      blob_queue.push_back({2'(camera), end_of_frame(scene_frames[camera])});
+    end
+  endtask
+
+  task automatic scene_frame_of();
+    for (int camera = 0; camera < 4; camera++) begin
+      scene_associate(camera, scene_frames[camera]);
+      scene_decode(camera, scene_frames[camera]);
+      scene_expect_observations(camera, scene_frames[camera]);
+    end
+    scene_send_frames();
+  endtask
+
+  task automatic scene_wait_frames();
+    for (int camera = 0; camera < 4; camera++) begin
+      wait_observation(camera, int'(scene_frames[camera]));
+    end
+  endtask
+
+  function automatic logic [255:0] scene_pose(input int camera, input logic [15:0] frame, input bit refine, input int tag,
+                                              input longint rotation [9], input longint translation [3]);
+    logic [255:0] pose;
+    pose = '0;
+    for (int k = 0; k < 9; k++) begin
+      pose[16 * k +: 16] = 16'(rotation[k]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      pose[144 + 20 * k +: 20] = 20'(translation[k]);
+    end
+    pose[205:204] = 2'(camera);
+    pose[206] = camera % 2 == 1;
+    pose[207] = refine;
+    pose[223:208] = frame;
+    pose[239:224] = 16'(tag);
+    return pose;
+  endfunction
+
+  // a pose near the identity that puts the camera's LEDs inside the image
+  function automatic logic [255:0] scene_near_pose(input int camera, input logic [15:0] frame, input int tag);
+    longint rotation [9];
+    longint translation [3];
+    for (int k = 0; k < 9; k++) begin
+      rotation[k] = k % 4 == 0 ? 16384 - random_range(0, 600) : random_range(-900, 900);
+    end
+    translation[0] = random_range(-800, 800);
+    translation[1] = random_range(-800, 800);
+    translation[2] = random_range(4000, 9000);
+    return scene_pose(camera, frame, 1'b1, tag, rotation, translation);
+  endfunction
+
+  // The codebook words hold their own values: every word written with a
+  // value of its own, then each read twice, so that a word loaded by a read
+  // or by another word's write is seen.
+  task automatic scene_codebook();
+    logic [31:0] values [128];
+    logic [31:0] data;
+    for (int word = 0; word < 128; word++) begin
+      values[word] = random_word();
+      write_register(REG_CODE + 12'(4 * word), values[word]);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int word = 0; word < 128; word++) begin
+        read_register(REG_CODE + 12'(4 * word), data);
+        if (data !== values[word]) begin
+          fail($sformatf("CODE[%0d] reads %h in read %0d, written %h", word, data, pass + 1, values[word]));
+        end
+      end
+    end
+  endtask
+
+  // A read taken together with a write waits behind the write's response,
+  // which BREADY holds through a core reset and the initialization pass.
+  // The read had been taken and not answered when the reset came, so it
+  // must end with SLVERR, and the write, answered before, with OKAY.
+  task automatic scene_held_response();
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit answered;
+    logic [1:0] response;
+    int waited;
+    axi_acquire();
+    s_axi_awaddr = REG_INLIER_THRESH;
+    s_axi_wdata = 32'h0000_1234;
+    s_axi_wstrb = 4'hf;
+    s_axi_araddr = REG_GATE;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    ar_done = 1'b0;
+    waited = 0;
+    while (!(aw_done && w_done && ar_done && s_axi_bvalid === 1'b1) && waited < AXI_TIMEOUT) begin
+      @(posedge aclk);
+      aw_done = aw_done || (s_axi_awvalid && s_axi_awready === 1'b1);
+      w_done = w_done || (s_axi_wvalid && s_axi_wready === 1'b1);
+      ar_done = ar_done || (s_axi_arvalid && s_axi_arready === 1'b1);
+      next_drive_point();
+      s_axi_awvalid = !aw_done;
+      s_axi_wvalid = !w_done;
+      s_axi_arvalid = !ar_done;
+      waited++;
+    end
+    if (waited >= AXI_TIMEOUT) begin
+      fail("a write and a read presented together were not both taken with the write answered");
+      axi_release();
+      return;
+    end
+    if (s_axi_bresp !== OKAY) begin
+      fail($sformatf("the write answered before the core reset holds BRESP %b", s_axi_bresp));
+    end
+
+    pulse_core_reset();
+    wait_clk(2 * READY_EDGE + 64);
+    next_drive_point();
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    answered = 1'b0;
+    waited = 0;
+    while (!answered && waited < AXI_TIMEOUT) begin
+      @(posedge aclk);
+      if (s_axi_rvalid === 1'b1) begin
+        answered = 1'b1;
+        response = s_axi_rresp;
+      end
+      next_drive_point();
+      if (s_axi_bvalid !== 1'b1) begin
+        s_axi_bready = 1'b0;
+      end
+      waited++;
+    end
+    axi_release();
+    if (!answered) begin
+      fail("the read held behind a write response through a core reset was never answered");
+    end else if (response !== SLVERR) begin
+      fail($sformatf("the read taken before a core reset and answered after it answered %b, not SLVERR", response));
+    end
+    wait_init();
+  endtask
+
+  // Every camera tracks two LEDs of its controller (cameras 0 and 2 LEDs 0
+  // and 1, cameras 1 and 3 LEDs 64 and 65). Frame 1 starts row 0, frame 2
+  // adds row 1 and identifies both, and for frame 3 the codes change so that
+  // row 0 loses its ID in decoding while row 1 keeps it. Poses of frame 3
+  // scored meanwhile read row 0 before its update, between update and
+  // decoding, or after decoding, and a read in the middle must give the
+  // exact residual of the updated row.
+  task automatic scene_tracks();
+    logic [29:0] place [4][2];
+    logic [255:0] pose;
+    logic [255:0] beat;
+    logic [38:0] entries [$];
+    int camera;
+    int base;
+    int expected_scores;
+
+    scene_reset();
+    scene_gate = GATE_RESET[24:0];
+    scene_write(REG_ID_DECODE, 32'h0000_0100);
+    scene_write(REG_INLIER_THRESH, 32'h01ff_ffff);
+    scene_write(REG_LED_COUNT, 32'h0000_0202);
+    for (camera = 0; camera < 4; camera++) begin
+      scene_write(REG_FOCAL + 12'(8 * camera), 32'h4000_4000 + 32'(random_range(0, 4095)) * 32'h0001_0001);
+      scene_write(REG_CENTRE + 12'(8 * camera), {1'b0, 15'(random_range(6000, 9000)), 1'b0, 15'(random_range(6000, 9000))});
+      place[camera][0] = {15'(3000 + 1500 * camera), 15'(4000 + 2000 * camera)};
+      place[camera][1] = place[camera][0] + 30'd500;
+    end
+    for (int controller = 0; controller < 2; controller++) begin
+      for (int index = 0; index < 2; index++) begin
+        scene_model_led(64 * controller + index, {12'(random_range(-1500, 1500)), 12'(random_range(-800, 800)),
+                                                  12'(random_range(-800, 800))});
+      end
+    end
+
+    // codes: controller 0 blinks in frames 2 to 4, controller 1 in frames 12 to 14
+    for (int controller = 0; controller < 2; controller++) begin
+      base = 2 + 10 * controller;
+      scene_write(REG_CODE + 12'(4 * 64 * controller), 32'(1) << (base + 1));
+      scene_write(REG_CODE + 12'(4 * (64 * controller + 1)), (32'(1) << base) | (32'(1) << (base + 1)));
+    end
+    wait_clk(32);
+
+    // frame 1: row 0
+    ready_mode = READY_HIGH;
+    blob_gap_percent = 0;
+    pose_gap_percent = 0;
+    for (camera = 0; camera < 4; camera++) begin
+      scene_frames[camera] = 16'(2 + 10 * (camera % 2));
+      scene_blobs[camera].delete();
+      scene_blobs[camera].push_back(place[camera][0]);
+    end
+    scene_frame_of();
+    scene_wait_frames();
+
+    // Frame 2: rows 0 and 1 identified. Poses that read nothing known wait
+    // on the held result port while the frames are decoded, so the port
+    // finds pose groups ready when the observations are.
+    ready_mode = READY_LOW;
+    for (int index = 0; index < 12; index++) begin
+      camera = index % 4;
+      pose = scene_near_pose(camera, 16'(2 + 10 * (camera % 2)), 16'h5800 + index);
+      pose[206] = !pose[206];
+      pose[207] = 1'b0;
+      pose_queue.push_back(pose);
+      expect_pose_beat(score_beat(pose, 0, 0, 1'b0), ~(SCORE_RESULT_FIELDS & SCENE_LATE));
+    end
+    wait_clk(200);
+    for (camera = 0; camera < 4; camera++) begin
+      scene_frames[camera]++;
+      scene_blobs[camera].push_back(place[camera][1]);
+    end
+    scene_frame_of();
+    wait_blobs_sent();
+    wait_clk(400);
+    ready_mode = READY_HIGH;
+    scene_wait_frames();
+    wait_pose_beats();
+
+    // settled rows: exact residuals of both LEDs of every camera
+    for (int index = 0; index < 32; index++) begin
+      camera = index % 4;
+      pose = scene_near_pose(camera, scene_frames[camera], 16'h5900 + index);
+      pose_queue.push_back(pose);
+      scene_expect_pose(pose);
+    end
+    wait_pose_beats();
+
+    // frame 3: the codes move on, so row 0 loses its ID and row 1 keeps it
+    for (int controller = 0; controller < 2; controller++) begin
+      base = 2 + 10 * controller;
+      scene_write(REG_CODE + 12'(4 * 64 * controller), (32'(1) << (base + 1)) | (32'(1) << (base + 2)));
+      scene_write(REG_CODE + 12'(4 * (64 * controller + 1)), 32'd0);
+    end
+    wait_clk(32);
+    scene_rows_before = scene_rows;
+    scene_ref_before = scene_ref;
+    for (camera = 0; camera < 4; camera++) begin
+      scene_frames[camera]++;
+      scene_associate(camera, scene_frames[camera]);
+    end
+    scene_rows_associated = scene_rows;
+    for (camera = 0; camera < 4; camera++) begin
+      scene_decode(camera, scene_frames[camera]);
+    end
+
+    clear_expectations();
+    for (camera = 0; camera < 4; camera++) begin
+      scene_expect_observations(camera, scene_frames[camera]);
+    end
+    scene_capture = 1'b1;
+    received_poses.delete();
+    scene_race.delete();
+    scene_send_frames();
+    for (int index = 0; index < SCENE_RACE_POSES; index++) begin
+      camera = index % 4;
+      pose = scene_near_pose(camera, scene_frames[camera], 16'h5a00 + index);
+      pose_queue.push_back(pose);
+      scene_race.push_back(pose);
+    end
+    scene_wait_frames();
+    wait_scores(SCENE_RACE_POSES);
+    scene_capture = 1'b0;
+
+    expected_scores = 0;
+    entries.delete();
+    foreach (received_poses[index]) begin
+      beat = received_poses[index];
+      if (beat[3:0] == 4'd3) begin
+        for (int k = 0; k < int'(beat[22:20]); k++) begin
+          entries.push_back(beat[23 + 39 * k +: 39]);
+        end
+        continue;
+      end
+      if (expected_scores >= scene_race.size() || beat[38:23] !== scene_race[expected_scores][239:224]) begin
+        fail($sformatf("score beat %h out of the order of the poses", beat[38:23]));
+        break;
+      end
+      scene_check_race(scene_race[expected_scores], entries, int'(beat[46:39]), int'(beat[54:47]));
+      entries.delete();
+      expected_scores++;
+    end
+    $display("scene: reads between a row's update and its decoding by camera: %0d %0d %0d %0d",
+             scene_window_hits[0], scene_window_hits[1], scene_window_hits[2], scene_window_hits[3]);
+    for (camera = 0; camera < 4; camera++) begin
+      if (scene_window_hits[camera] == 0) begin
+        fail($sformatf("no pose of camera %0d read a row between its update and its decoding", camera));
+      end
+    end
+    wait_drained();
+  endtask
+
+  task automatic run_scene();
+    scene_codebook();
+    scene_held_response();
+    reset_both();
+    scene_tracks();
+  endtask
+
   initial begin : main
     string cases;
     string case_name;
@@ -2908,8 +3695,13 @@ module maputo_cta_tb;
       "probes": run_probes(part_name);
       "cases": begin
         cases = "stale,position,dropped_frame,ordering";
-        void'($value$plusargs("cases=%s", cases));
-        run_cases(cases);
+        if ($value$plusargs("cases=%s", cases)) begin
+          run_cases(cases);
+        end else begin
+          run_cases(cases);
+          reset_both();
+          run_scene();
+        end
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -4,22 +4,35 @@ foreach lib $::env(FLOW_LIBS) {
 }
 read_db $::env(FLOW_DATABASE)
 
-# The parasitics are read again after the mode's constraints, because its port loads reach the extracted nets only
-# then.
+# The mode's constraints come without their driving cells, which the hand-off SDC then gives to the data inputs
+# alone. As in the read-back, each clock edge reaches its pin at time 0, because a driver on the clock pins would
+# move clk and aclk apart by a few ps and shift every path between them.
 set ::clock_tree_built 1
 read_spef $::env(FLOW_SPEF)
 read_sdc $::env(FLOW_MODE_SDC)
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set file [open $::env(FLOW_VIEW_SDC)]
+set text [string map [list "\\\n" " "] [read $file]]
+close $file
+foreach line [split $text "\n"] {
+  if { [regexp {^set_driving_cell .*\[get_ports \{?([^\}\]]+)\}?\]} $line -> port] && $port ni $clock_ports } {
+    eval $line
+  }
+}
 set_propagated_clock [all_clocks]
+
+# the port loads reach the extracted nets only when the parasitics are read after them
 read_spef $::env(FLOW_SPEF)
 
 # The mode's port delays count from a reference register, whose clock path this timer takes early for setup and late
 # for hold. They are replaced by the budgets from the mean arrival itself, as the read-back applies them to the views.
-set clock_ports {}
 foreach clock [all_clocks] {
   set ::mean_arrival([get_name $clock]) [mean_clock_arrival [get_name $clock]]
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
 }
 read_sdc $::env(FLOW_BUDGET_SDC)
 

@@ -81,6 +81,7 @@ READBACK_OPTIONS = --wrapper flow/view_readback.v --script flow/view_readback.tc
   --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --libs-slow "$(SLOW_STANDARD_LIBS)" \
   --libs-fast "$(FAST_STANDARD_LIBS)" --modes $(MODES)
 READBACK_FLAT = --flat-script flow/view_flat.tcl --flat-database $(VIEW_LAYOUT)/6_final.odb \
+  --constraints $(VIEW_LOGS)/constraints \
   --flat-spef-slow $(VIEWS)/$(LEVEL)_slow.spef --flat-spef-fast $(VIEWS)/$(LEVEL)_fast.spef \
   --flat-libs-slow "$(CORNER_LIBS_slow)" --flat-libs-fast "$(CORNER_LIBS_fast)" --bound-ps $(READBACK_BOUND_PS)
 READBACK_RUN = $(PYTHON) scripts/view_readback.py --views $(VIEWS) --cell $(LEVEL) --budgets doc/integration.rst \
@@ -104,10 +105,16 @@ views-commit: $(VIEWS)/views.done
 	  --table $(READBACK)/readback.rst
 	git status --short $(addprefix $(COMMITTED_VIEW_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_PIN_MAP) doc/integration.rst
 
-# the read-back of the committed views against budgets that they cannot meet
+# the read-back of the committed views against budgets that they cannot meet, and against the flat timing of another
+# layout, that of the derivative, as stale views would be
 views-readback-case: private THREADS = $(VIEW_THREADS)
 views-readback-case:
 	scripts/expect_failure.sh $(CASE_LOGS)/view_readback.log "MISS DSP result ready in func at slow: setup slack" \
 	  "MISS Scan controls in shift at slow: not held constant" "of 76 group checks meet their budgets" -- \
 	  $(PYTHON) scripts/view_readback.py --views views --budgets tests/cases/view_readback_tight/budgets.rst \
 	  $(READBACK_OPTIONS) --work $(CASE_LOGS)/view_readback --report $(CASE_LOGS)/view_readback/readback.txt
+	scripts/expect_failure.sh $(CASE_LOGS)/view_readback_stale.log "DIFF DSP results out in func at slow: views less flat" \
+	  "read-back: 24 of 24 group checks meet their budgets" "0 of 20 group checks within $(READBACK_BOUND_PS) ps" -- \
+	  $(PYTHON) scripts/view_readback.py --views views --budgets doc/integration.rst $(READBACK_OPTIONS) --modes func \
+	  --flat-rows tests/cases/view_readback_stale --bound-ps $(READBACK_BOUND_PS) --work $(CASE_LOGS)/view_readback_stale \
+	  --report $(CASE_LOGS)/view_readback_stale/readback.txt

@@ -163,13 +163,14 @@ def run_session(args, wrapper, mode, corner, soc_sdc, rows_path, log_path):
 def run_flat_session(args, mode, corner, budget_sdc, rows_path, log_path):
     """The flat layout on sign-off's parasitics of the corner, with the mode's constraints and the budgets."""
     spef = args.flat_spef_slow if corner == "slow" else args.flat_spef_fast
-    for path in (args.flat_database, spef):
-        if not os.path.isfile(path):
+    for path in (args.flat_database, spef, args.constraints):
+        if not path or not os.path.exists(path):
             return f"{path} is missing"
     environment = dict(os.environ,
                        FLOW_LIBS=args.flat_libs_slow if corner == "slow" else args.flat_libs_fast,
                        FLOW_DATABASE=args.flat_database, FLOW_SPEF=spef,
                        FLOW_MODE_SDC=os.path.join(args.constraints, f"{mode}.sdc"),
+                       FLOW_VIEW_SDC=os.path.join(args.views, f"{args.cell}_{mode}.sdc"),
                        FLOW_BUDGET_SDC=budget_sdc, FLOW_READBACK=rows_path)
     return run_tool(args, args.flat_script, environment, rows_path, log_path)
 
@@ -460,7 +461,7 @@ def main():
     flat.add_argument("--flat-spef-fast", help="and at the fast corner")
     flat.add_argument("--flat-libs-slow", default="", help="cell and memory libraries of the slow corner")
     flat.add_argument("--flat-libs-fast", default="", help="cell and memory libraries of the fast corner")
-    flat.add_argument("--constraints", default="constraints", help="folder of the mode SDCs")
+    flat.add_argument("--constraints", help="folder of the mode SDCs without their driving cells")
     flat.add_argument("--flat-rows", help="folder of rows from earlier flat sessions (MODE_CORNER.tsv), in place of "
                       "running them")
     flat.add_argument("--bound-ps", type=float, help="largest difference allowed between the views' slack and the "

@@ -222,14 +222,37 @@ address bits ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not read.
 
 ``make views-readback`` checks the views against this table. It reads the
 LEF abstract and each Liberty view into a timing session around a wrapper of
-the block. The clocks are defined at the block's pins, the uncertainty, case
-analysis, drivers and loads come from the mode's SDC view, and the budgets
-above are applied from the SoC's side. It reports, for every group, mode and
-corner, the setup and hold time at the pins of an input or the longest and
-shortest clock-to-output of an output, and the slack against the budget.
-The table below gives the worst of each over the modes, and the least slack.
-It is written by ``make views-commit`` from the read-back of the committed
-views, which come from the ECO layout of sign-off run F5.
+the block. The clocks are defined at the block's pins, the uncertainty,
+derates, case analysis, drivers and loads come from the mode's SDC view, and
+the budgets above are applied from the SoC's side. It reports, for every
+group, mode and corner, the setup and hold time at the pins of an input or
+the longest and shortest clock-to-output of an output, and the slack against
+the budget.
+
+The read-back then times the ECO layout flat on the same SPEF files, with the
+mode's SDC and the same budgets counted from the layout's own mean clock
+arrival, one corner a session. For every group, mode and corner it compares
+the worst setup and hold slack of the views with the flat slack, and it
+fails when the two differ by more than 3 ps. The views' own error comes from
+interpolating the model's tables at the port drivers and loads, and it
+stayed within 1.0 ps on both parts. The views of commit 468a6e2, written on
+the flow's own extraction of the same layout, differ from the flat slack by
+up to 6.8 ps (``Blob stream out`` at the slow corner, 6.8 ps pessimistic in
+setup and 5.1 ps optimistic in hold), so the bound separates a model error
+from a parasitics error. It also equals the margin that the ECO keeps beyond
+the extraction error at sign-off. The flat session defines the clocks at the
+pins without a driver, as the read-back of the views does, because a driver
+on the clock pins moves ``clk`` and ``aclk`` apart by a few ps and shifts
+every path between them.
+
+The tables below give the worst figures of each group over the modes, its
+least slack, and its largest difference from the flat slack (the views'
+slack less the flat slack, so a positive figure is optimistic). They are
+written by ``make views-commit`` from the read-back of the committed views,
+which come from the ECO layout on sign-off's parasitics. In the read-back of
+commit 0a53119 the largest difference of ``maputo_cta`` is 1.0 ps
+(``Blob stream in``, setup in ``func`` at the slow corner, pessimistic), and
+the largest optimistic one is 0.9 ps (``AXI in``, hold at the slow corner).
 
 .. begin read-back table, written by make views-commit; edit scripts/view_readback.py, not the table
 
@@ -240,10 +263,10 @@ views, which come from the ECO layout of sign-off run F5.
      - Slow
      - Fast
    * - ``clk``
-     - 196.0 ps
-     - 125.8 ps
+     - 197.2 ps
+     - 126.9 ps
    * - ``aclk``
-     - 201.9 ps
+     - 201.7 ps
      - 129.9 ps
 
 .. list-table:: Port timing of the views
@@ -259,83 +282,83 @@ views, which come from the ECO layout of sign-off run F5.
      - Result
    * - DSP poses in
      - 0.81 ns
-     - -15 ps
-     - 123 ps
-     - -38 ps
-     - 98 ps
-     - 20 ps
+     - -17 ps
+     - 124 ps
+     - -40 ps
+     - 100 ps
+     - 19 ps
      - meets
    * - DSP pose ready
      - 0.81 ns
-     - 378 ps
-     - 345 ps
-     - 214 ps
-     - 203 ps
-     - 67 ps
+     - 396 ps
+     - 328 ps
+     - 226 ps
+     - 193 ps
+     - 56 ps
      - meets
    * - DSP results out
      - 0.81 ns
-     - 415 ps
-     - 322 ps
-     - 228 ps
-     - 194 ps
-     - 59 ps
+     - 433 ps
+     - 307 ps
+     - 239 ps
+     - 185 ps
+     - 48 ps
      - meets
    * - DSP result ready
      - 0.81 ns
-     - 100 ps
-     - 133 ps
-     - 27 ps
-     - 96 ps
+     - 94 ps
+     - 134 ps
+     - 25 ps
+     - 97 ps
      - 21 ps
      - meets
    * - Blob stream in
      - 0.56 ns
-     - -9 ps
-     - 137 ps
-     - -37 ps
+     - -11 ps
+     - 138 ps
+     - -38 ps
      - 103 ps
      - 20 ps
      - meets
    * - Blob stream out
      - 0.56 ns
-     - 598 ps
-     - 546 ps
-     - 317 ps
-     - 298 ps
-     - 163 ps
+     - 623 ps
+     - 514 ps
+     - 331 ps
+     - 282 ps
+     - 145 ps
      - meets
    * - AXI in
      - 1.25 ns
-     - 179 ps
+     - 178 ps
      - 158 ps
      - 65 ps
-     - 108 ps
+     - 109 ps
      - 17 ps
      - meets
    * - AXI out
      - 1.25 ns
-     - 422 ps
-     - 346 ps
-     - 230 ps
-     - 200 ps
-     - 60 ps
+     - 442 ps
+     - 328 ps
+     - 241 ps
+     - 190 ps
+     - 50 ps
      - meets
    * - Interrupt
      - 1.25 ns
-     - 414 ps
-     - 398 ps
-     - 226 ps
-     - 219 ps
-     - 79 ps
+     - 431 ps
+     - 374 ps
+     - 235 ps
+     - 206 ps
+     - 66 ps
      - meets
    * - BIST status
      - 1.25 ns
-     - 378 ps
-     - 351 ps
-     - 211 ps
-     - 202 ps
-     - 62 ps
+     - 396 ps
+     - 334 ps
+     - 221 ps
+     - 192 ps
+     - 52 ps
      - meets
    * - BIST mode
      - static
@@ -347,19 +370,19 @@ views, which come from the ECO layout of sign-off run F5.
      - static
    * - Scan in
      - 4 ns
-     - -7 ps
-     - 135 ps
-     - -37 ps
-     - 96 ps
+     - -11 ps
+     - 133 ps
+     - -39 ps
+     - 98 ps
      - 20 ps
      - meets
    * - Scan out
      - 4 ns
-     - 486 ps
-     - 343 ps
-     - 263 ps
-     - 198 ps
-     - 48 ps
+     - 509 ps
+     - 325 ps
+     - 276 ps
+     - 189 ps
+     - 34 ps
      - meets
    * - Scan controls
      - static
@@ -370,12 +393,68 @@ views, which come from the ECO layout of sign-off run F5.
      - -
      - static
 
+.. list-table:: Port slack of the views against the flat layout
+   :header-rows: 1
+
+   * - Group
+     - Setup: views less flat
+     - Hold: views less flat
+     - Result
+   * - DSP poses in
+     - -0.5 ps
+     - +0.2 ps
+     - within
+   * - DSP pose ready
+     - -0.1 ps
+     - -0.2 ps
+     - within
+   * - DSP results out
+     - -0.2 ps
+     - -0.2 ps
+     - within
+   * - DSP result ready
+     - -0.1 ps
+     - +0.1 ps
+     - within
+   * - Blob stream in
+     - -1.0 ps
+     - +0.5 ps
+     - within
+   * - Blob stream out
+     - -0.6 ps
+     - -0.4 ps
+     - within
+   * - AXI in
+     - -0.2 ps
+     - +0.9 ps
+     - within
+   * - AXI out
+     - -0.3 ps
+     - -0.5 ps
+     - within
+   * - Interrupt
+     - -0.3 ps
+     - -0.5 ps
+     - within
+   * - BIST status
+     - -0.2 ps
+     - -0.3 ps
+     - within
+   * - Scan in
+     - -0.1 ps
+     - +0.0 ps
+     - within
+   * - Scan out
+     - -0.3 ps
+     - -0.0 ps
+     - within
+
 .. end read-back table
 
 A tool that times the views with ideal clocks takes the Liberty's shortest
 clock tree path for capture and its longest for launch, in place of the
-mean arrival. For ``clk`` at the slow corner these are 163 and 218 ps
-against a mean of 196 ps, so such a run reads up to 33 ps less slack than
+mean arrival. For ``clk`` at the slow corner these are 165 and 220 ps
+against a mean of 197 ps, so such a run reads up to 32 ps less slack than
 the table.
 
 Memory BIST
@@ -491,11 +570,14 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the routed layout after the ECO, the
-one that sign-off judges, into ``build/views``. ``VIEW_LAYOUT``,
-``VIEW_CHAINS`` and ``VIEWS`` select another layout, chain report and
-folder. The LEF abstract, the Liberty views and the SDC views are also
-committed in ``views/``, and the pin map as ``doc/pin_map.rst``. Sign-off
-holds each committed copy equal to the one that ``make views`` builds.
+one that sign-off judges, into ``build/views``. The views are timed on
+sign-off's own parasitics of that layout: ``make views`` runs sign-off's
+``parasitics`` group on it once a layout, and its slow and fast SPEF become
+the views' SPEF files. ``VIEW_FLOW``, ``VIEW_CHAINS`` and ``VIEWS`` select
+another flow folder, chain report and output folder. The LEF abstract, the
+Liberty views and the SDC views are also committed in ``views/``, and the pin
+map as ``doc/pin_map.rst``. Sign-off holds each committed copy equal to the
+one that ``make views`` builds.
 
 .. list-table:: Views
    :header-rows: 1
@@ -518,7 +600,8 @@ holds each committed copy equal to the one that ``make views`` builds.
        corner (``slow``, ``fast``)
      - ``views/``
    * - ``maputo_cta_slow.spef``, ``maputo_cta_fast.spef``
-     - parasitics of the routed layout
+     - sign-off's parasitics of the routed layout at the slow and fast
+       corners
      - no
    * - ``maputo_cta_MODE.sdc``
      - the block's constraints of the mode, with port delays that name
@@ -555,13 +638,21 @@ and no subcell.
      - ASAP7 FF
      - 0.77 V, 0 C
 
-Each Liberty view is written in a session with one corner loaded, on the
-extracted parasitics of the layout, from constraints without their driving
+Each Liberty view is written in a session with one corner loaded, on
+sign-off's parasitics of the layout, from constraints without their driving
 cells, which the model would otherwise count into every arc. The two SPEF
-files are equal, because the kit has one set of RC rules. The SRAM macros
-have a single typical Liberty view, which every corner uses with a 10%
-derate. Every arc that passes a macro therefore rests on a typical-only view,
-and memory timing in the views is an estimate.
+files are equal, because the kit has one set of RC rules. Earlier views were
+timed on the flow's own extraction, which reads setup up to 7 ps and hold up
+to 5 ps better than sign-off's parasitics on the same layout.
+
+The arcs of the Liberty views carry no on-chip variation. The SoC must
+derate the block's cell delays by 0.95 early and 1.05 late, as the block's
+own constraints do, and the read-back above applies the same derates.
+Without them, the read-back of commit 0a53119 reads up to 29.0 ps more
+slack than the flat layout on the output groups (``Blob stream out``, setup
+at the slow corner). No port path passes a memory macro, so the macros'
+wider derate does not apply to the views. The SRAM macros have a single
+typical Liberty view, so memory timing inside the block is an estimate.
 
 Layout checks
 -------------
@@ -744,7 +835,12 @@ Power
      - 12.294, 62.294, 112.294, 162.294, 212.294
 
 The read-back below times the committed views of ``maputo_cta_x2`` from the
-SoC's side, as for ``maputo_cta``.
+SoC's side and compares them with its flat ECO layout on sign-off's
+parasitics, as for ``maputo_cta``. The views are timed on sign-off's
+parasitics of that layout. In the read-back of commit 0a53119 the largest
+difference is 0.9 ps (``Blob stream in``, setup in ``func`` at the slow
+corner, pessimistic), and the largest optimistic one is 0.8 ps (``AXI in``,
+hold at the slow corner).
 
 .. begin read-back table of maputo_cta_x2, written by make views-commit LEVEL=maputo_cta_x2; edit scripts/view_readback.py, not the table
 
@@ -755,10 +851,10 @@ SoC's side, as for ``maputo_cta``.
      - Slow
      - Fast
    * - ``clk``
-     - 198.1 ps
-     - 129.3 ps
+     - 200.1 ps
+     - 131.2 ps
    * - ``aclk``
-     - 203.6 ps
+     - 203.4 ps
      - 131.2 ps
 
 .. list-table:: Port timing of the views
@@ -774,83 +870,83 @@ SoC's side, as for ``maputo_cta``.
      - Result
    * - DSP poses in
      - 0.81 ns
-     - 3 ps
-     - 123 ps
-     - -34 ps
-     - 99 ps
-     - 24 ps
+     - 2 ps
+     - 127 ps
+     - -36 ps
+     - 101 ps
+     - 23 ps
      - meets
    * - DSP pose ready
      - 0.81 ns
-     - 342 ps
-     - 318 ps
-     - 205 ps
-     - 196 ps
-     - 57 ps
+     - 360 ps
+     - 304 ps
+     - 217 ps
+     - 188 ps
+     - 47 ps
      - meets
    * - DSP results out
      - 0.81 ns
-     - 352 ps
-     - 277 ps
-     - 210 ps
-     - 175 ps
-     - 36 ps
+     - 369 ps
+     - 265 ps
+     - 221 ps
+     - 168 ps
+     - 27 ps
      - meets
    * - DSP result ready
      - 0.81 ns
-     - 108 ps
-     - 124 ps
-     - 43 ps
-     - 94 ps
+     - 102 ps
+     - 127 ps
+     - 39 ps
+     - 96 ps
      - 26 ps
      - meets
    * - Blob stream in
      - 0.56 ns
-     - 30 ps
-     - 121 ps
-     - -32 ps
-     - 102 ps
-     - 23 ps
+     - 25 ps
+     - 124 ps
+     - -36 ps
+     - 104 ps
+     - 21 ps
      - meets
    * - Blob stream out
      - 0.56 ns
-     - 392 ps
-     - 363 ps
-     - 244 ps
-     - 231 ps
-     - 92 ps
+     - 410 ps
+     - 344 ps
+     - 257 ps
+     - 221 ps
+     - 79 ps
      - meets
    * - AXI in
      - 1.25 ns
-     - 153 ps
-     - 163 ps
-     - 48 ps
-     - 111 ps
+     - 148 ps
+     - 161 ps
+     - 46 ps
+     - 110 ps
      - 19 ps
      - meets
    * - AXI out
      - 1.25 ns
-     - 431 ps
-     - 323 ps
-     - 235 ps
-     - 192 ps
-     - 51 ps
+     - 456 ps
+     - 306 ps
+     - 248 ps
+     - 182 ps
+     - 41 ps
      - meets
    * - Interrupt
      - 1.25 ns
-     - 352 ps
-     - 334 ps
-     - 203 ps
-     - 196 ps
-     - 55 ps
+     - 368 ps
+     - 316 ps
+     - 212 ps
+     - 186 ps
+     - 45 ps
      - meets
    * - BIST status
      - 1.25 ns
-     - 417 ps
-     - 395 ps
-     - 232 ps
-     - 224 ps
-     - 83 ps
+     - 432 ps
+     - 374 ps
+     - 241 ps
+     - 212 ps
+     - 71 ps
      - meets
    * - BIST mode
      - static
@@ -862,19 +958,19 @@ SoC's side, as for ``maputo_cta``.
      - static
    * - Scan in
      - 4 ns
-     - 12 ps
-     - 123 ps
-     - -34 ps
-     - 99 ps
+     - 2 ps
+     - 124 ps
+     - -39 ps
+     - 101 ps
      - 21 ps
      - meets
    * - Scan out
      - 4 ns
-     - 492 ps
-     - 338 ps
-     - 268 ps
-     - 201 ps
-     - 55 ps
+     - 515 ps
+     - 322 ps
+     - 281 ps
+     - 192 ps
+     - 40 ps
      - meets
    * - Scan controls
      - static
@@ -884,5 +980,61 @@ SoC's side, as for ``maputo_cta``.
      - -
      - -
      - static
+
+.. list-table:: Port slack of the views against the flat layout
+   :header-rows: 1
+
+   * - Group
+     - Setup: views less flat
+     - Hold: views less flat
+     - Result
+   * - DSP poses in
+     - -0.1 ps
+     - +0.1 ps
+     - within
+   * - DSP pose ready
+     - -0.3 ps
+     - -0.1 ps
+     - within
+   * - DSP results out
+     - -0.2 ps
+     - -0.1 ps
+     - within
+   * - DSP result ready
+     - -0.1 ps
+     - +0.0 ps
+     - within
+   * - Blob stream in
+     - -0.9 ps
+     - +0.4 ps
+     - within
+   * - Blob stream out
+     - -0.4 ps
+     - -0.2 ps
+     - within
+   * - AXI in
+     - -0.1 ps
+     - +0.8 ps
+     - within
+   * - AXI out
+     - -0.2 ps
+     - -0.3 ps
+     - within
+   * - Interrupt
+     - -0.2 ps
+     - -0.4 ps
+     - within
+   * - BIST status
+     - -0.2 ps
+     - -0.5 ps
+     - within
+   * - Scan in
+     - -0.1 ps
+     - +0.1 ps
+     - within
+   * - Scan out
+     - -0.1 ps
+     - +0.0 ps
+     - within
 
 .. end read-back table of maputo_cta_x2

@@ -74,7 +74,7 @@ $(VIEWS)/views.done: $(VIEWS)/views.sha
 # the views timed from the soc's side: the abstract and each liberty view around a wrapper of the block, with clocks
 # at its pins and the port budgets of the integration notes; a miss fails the target once its report is written.
 # Each port group's slack is then compared with the flat layout's on the same parasitics and budgets, within the
-# bound that the integration notes derive (section Hand-off views).
+# bound that the integration notes derive (section Port budgets).
 READBACK_BOUND_PS = 3
 READBACK = $(VIEWS)/readback
 READBACK_OPTIONS = --wrapper flow/view_readback.v --script flow/view_readback.tcl --tool "$(LAYOUT_SHELL)" \

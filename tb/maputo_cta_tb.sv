@@ -2589,8 +2589,179 @@ module maputo_cta_tb;
   endtask
 
   // probes of the hypothesis queue and the result port
+  //
+  // Camera 0 gets four tracks: row i joins in frame 0x20 + i at (8i, 4i) and
+  // matches in every later frame. The code of LED i is bit i alone and
+  // ID_DECODE takes a margin of 0, so row i decodes as LED i, the lowest index
+  // winning the ties. FOCAL and CENTRE stay 0, so every LED projects to (0, 0)
+  // and LED i has the residual (-8i, -4i). LED 0 has z = 5, which puts it
+  // behind the camera for a pose with R[2][2] = -1.
+  function automatic logic [255:0] result_pose(input bit drop_first, input bit refine, input int tag);
+    logic [255:0] pose;
+    pose = '0;
+    pose[143:128] = drop_first ? 16'hc000 : 16'h0000;
+    pose[203:184] = 20'd1;
+    pose[207] = refine;
+    pose[223:208] = 16'h0023;
+    pose[239:224] = 16'(tag);
+    return pose;
+  endfunction
+
+  function automatic logic [255:0] result_residual_beat(input bit drop_first, input int tag);
+    logic [255:0] beat;
+    int count;
+    beat = '0;
+    beat[3:0] = 4'd3;
+    beat[19:4] = 16'(tag);
+    count = 0;
+    for (int led = int'(drop_first); led < 4; led++) begin
+      beat[23 + 39 * count +: 39] = {16'(-4 * led), 16'(-8 * led), 7'(led)};
+      count++;
+    end
+    beat[22:20] = 3'(count);
+    return beat;
+  endfunction
+
+  function automatic void result_expect_pose(input bit drop_first, input bit refine, input int tag);
+    logic [255:0] pose;
+    pose = result_pose(drop_first, refine, tag);
+    pose_queue.push_back(pose);
+    if (refine) begin
+      expect_pose_beat(result_residual_beat(drop_first, tag), '1);
+    end
+    expect_pose_beat(score_beat(pose, drop_first ? 3 : 4, 0, 1'b0), '1);
+  endfunction
+
+  function automatic void result_expect_observations(input int camera, input logic [15:0] frame, input logic [36:0] entries [$]);
+    logic [255:0] beat;
+    int first;
+    first = 0;
+    do begin
+      beat = empty_observation_beat(camera, frame);
+      beat[22] = entries.size() - first <= 6;
+      for (int k = 0; k < 6 && first + k < entries.size(); k++) begin
+        beat[26 + 37 * k +: 37] = entries[first + k];
+        beat[25:23] = 3'(k + 1);
+      end
+      expected_observations[camera].push_back(beat);
+      first += 6;
+    end while (first < entries.size());
+  endfunction
+
+  task automatic result_wait(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!expectations_empty() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!expectations_empty()) begin
+      fail($sformatf("%s: beats still missing after %0d cycles", what, limit));
+      clear_expectations();
+    end
+    wait_clk(16);
+  endtask
+
   task automatic run_result_probes();
-    fail("no result probes");
+    logic [36:0] entries [$];
+    logic [15:0] frame;
+    int lone [4];
+    int burst [4];
+    int least;
+    int most;
+    int last_read;
+
+    ready_mode = READY_HIGH;
+    blob_gap_percent = 0;
+    pose_gap_percent = 0;
+
+    // tracks of camera 0
+    write_register(REG_ID_DECODE, 32'h0000_003f);
+    write_register(REG_LED_COUNT, 32'd4);
+    for (int led = 0; led < 4; led++) begin
+      write_register(REG_CODE + 12'(4 * led), 32'(1) << led);
+    end
+    write_register(REG_MODEL_Z, 32'd5);
+    write_register(REG_MODEL_WRITE, 32'd0);
+    for (int step = 0; step < 4; step++) begin
+      frame = 16'h0020 + 16'(step);
+      entries.delete();
+      for (int row = 0; row <= step; row++) begin
+        blob_queue.push_back({2'd0, 34'd0, 15'(4 * row), 15'(8 * row)});
+        entries.push_back({15'(4 * row), 15'(8 * row), 7'(row)});
+      end
+      blob_queue.push_back({2'd0, end_of_frame(frame)});
+      result_expect_observations(0, frame, entries);
+      result_wait(3000, $sformatf("tracks of camera 0, frame %h", frame));
+    end
+
+    // lone poses at each slot phase: the least latency is the specification's
+    // pipeline of 16 cycles between the fixed latencies around the lanes
+    for (int phase = 0; phase < 4; phase++) begin
+      lone_pose(result_pose(1'b0, 1'b0, 0), phase, 16'h5200 + phase, lone[phase]);
+    end
+    least = lone[0];
+    most = lone[0];
+    for (int phase = 1; phase < 4; phase++) begin
+      least = lone[phase] < least ? lone[phase] : least;
+      most = lone[phase] > most ? lone[phase] : most;
+    end
+    last_read = 4 * (3 / DUT_LANES) + 3 % DUT_LANES;
+    $display("lone pose latency %0d %0d %0d %0d cycles by phase", lone[0], lone[1], lone[2], lone[3]);
+    if (least != ACCEPT_TO_READ + last_read + 16 + DECISION_TO_SCORE || most - least != 3) begin
+      fail($sformatf("lone pose latencies %0d %0d %0d %0d by phase, expected %0d to %0d", lone[0], lone[1], lone[2], lone[3],
+                     ACCEPT_TO_READ + last_read + 16 + DECISION_TO_SCORE, ACCEPT_TO_READ + last_read + 19 + DECISION_TO_SCORE));
+    end
+
+    // a burst into the empty queue must start at once; the second pose's write
+    // delays the head read by a cycle, so at one phase the first pose scores a
+    // cycle after the worst lone pose (first read 11 cycles after its take)
+    for (int phase = 0; phase < 4; phase++) begin
+      pose_accept_ns.delete();
+      score_ns.delete();
+      pose_phase = phase;
+      for (int index = 0; index < 24; index++) begin
+        result_expect_pose(1'b0, 1'b0, 16'h5300 + 16'h20 * phase + index);
+      end
+      wait (dsp_pose_valid === 1'b1);
+      pose_phase = -1;
+      result_wait(2000, $sformatf("burst of poses at phase %0d", phase));
+      burst[phase] = pose_accept_ns.size() > 0 && score_ns.size() > 0 ? cycles_between(pose_accept_ns[0], score_ns[0]) : -1;
+    end
+    $display("first pose of a burst: latency %0d %0d %0d %0d cycles by phase", burst[0], burst[1], burst[2], burst[3]);
+    for (int phase = 0; phase < 4; phase++) begin
+      if (burst[phase] < least || burst[phase] > most + 1) begin
+        fail($sformatf("the first pose of a burst at phase %0d scored after %0d cycles, a lone pose after %0d to %0d", phase,
+                       burst[phase], least, most));
+      end
+    end
+
+    // residual rows 12 and 13 written while row 11 waits in the output
+    // registers; the row pointer starts at 0 after the reset and every pose
+    // here fills one row
+    for (int index = 0; index < 11; index++) begin
+      result_expect_pose(index % 2 == 1, 1'b1, 16'h5400 + index);
+    end
+    result_wait(2000, "residual rows 0 to 10");
+    ready_mode = READY_LOW;
+    for (int index = 11; index < 14; index++) begin
+      result_expect_pose(index % 2 == 1, 1'b1, 16'h5400 + index);
+    end
+    wait_clk(300);
+    ready_mode = READY_HIGH;
+    result_wait(500, "residual rows 11 to 13");
+
+    // camera 1 fills all 127 rows in one frame, so the last row comes with six
+    // entries waiting
+    frame = 16'h0042;
+    entries.delete();
+    for (int row = 0; row < 127; row++) begin
+      blob_queue.push_back({2'd1, 34'd0, 15'(5 * row), 15'(37 * row)});
+      entries.push_back({15'(5 * row), 15'(37 * row), 7'd2});
+    end
+    blob_queue.push_back({2'd1, end_of_frame(frame)});
+    result_expect_observations(1, frame, entries);
+    result_wait(6000, "full track table of camera 1");
   endtask
 
   // lane probe settings

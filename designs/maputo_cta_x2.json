@@ -47,7 +47,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bist +bist_order",
-      "+test=bist_fault +bist_corrupt=u_hist_mem_c2 +bist_order",
+      "+test=bist_fault +bist_corrupt=u_hist_mem_c2 +bist_stuck=u_blob_mem_c0_b1:27:1 +bist_order",
       "+test=bist_fault +bist_corrupt=u_model_mem_l1 +bist_order",
       "+test=bist_fault +bist_corrupt=all +bist_order",
       "+test=bist_fault +bist_bridge=all +bist_order",

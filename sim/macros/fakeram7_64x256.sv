@@ -15,6 +15,9 @@ module fakeram7_64x256 (
   logic             inverted;
   logic             bridged;
   logic             swept;
+  logic             stuck;
+  int               stuck_bit;
+  logic             stuck_value;
   string            fault_list;
 
   // fault injection for the bist runs, each plusarg a comma list of wrapper
@@ -68,10 +71,49 @@ module fakeram7_64x256 (
     if (at_fault && inverted) begin
       result[0] = !result[0];
     end
+    if (at_fault && stuck) begin
+      result[stuck_bit] = stuck_value;
+    end
     if (swept) begin
       result = swept_read(result, at_fault);
     end
     return result;
+  endfunction
+
+  // the first item of LIST that names this macro sets the stuck bit
+  function automatic void find_stuck(string path, string list);
+    int start;
+    int first;
+    int second;
+    string item;
+    start = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        item = index > start ? list.substr(start, index - 1) : "";
+        start = index + 1;
+        first = -1;
+        second = -1;
+        for (int k = 0; k < item.len(); k++) begin
+          if (item[k] == ":") begin
+            if (first < 0) begin
+              first = k;
+            end else if (second < 0) begin
+              second = k;
+            end
+          end
+        end
+        if (first > 0 && second > first + 1 && second < item.len() - 1 && !stuck
+            && names_path(path, item.substr(0, first - 1))) begin
+          stuck = 1'b1;
+          stuck_bit = item.substr(first + 1, second - 1).atoi();
+          stuck_value = item.substr(second + 1, item.len() - 1).atoi() != 0;
+          if (stuck_bit < 0 || stuck_bit >= WIDTH) begin
+            $error("%s: +bist_stuck bit %0d is outside the word", path, stuck_bit);
+            stuck = 1'b0;
+          end
+        end
+      end
+    end
   endfunction
 
   // +bist_sweep=LIST shorts bits 0 and 1 of the word at address 5 in a new

@@ -2698,7 +2698,13 @@ module maputo_cta_tb;
     // lone poses at each slot phase: the least latency is the specification's
     // pipeline of 16 cycles between the fixed latencies around the lanes
     for (int phase = 0; phase < 4; phase++) begin
-      lone_pose(result_pose(1'b0, 1'b0, 0), phase, 16'h5200 + phase, lone[phase]);
+      pose_accept_ns.delete();
+      score_ns.delete();
+      pose_phase = phase;
+      result_expect_pose(1'b0, 1'b0, 16'h5200 + phase);
+      result_wait(500, $sformatf("lone pose at phase %0d", phase));
+      pose_phase = -1;
+      lone[phase] = pose_accept_ns.size() > 0 && score_ns.size() > 0 ? cycles_between(pose_accept_ns[0], score_ns[0]) : -1;
     end
     least = lone[0];
     most = lone[0];

@@ -52,7 +52,9 @@
       "+test=resets +part=cycles",
       "+test=backpressure +seed=2",
       "+test=limits",
-      "+test=cases"
+      "+test=cases",
+      "+test=probes +part=functional",
+      "+test=probes +part=memory +bist_sweep=all"
     ]
   },
   "spec": "doc/interface.rst",

@@ -47,15 +47,16 @@
     "plusargs": [
       "+test=workload",
       "+test=bist +bist_order",
-      "+test=bist_fault +bist_corrupt=u_hist_mem_c2 +bist_stuck=u_blob_mem_c0_b1:27:1 +bist_order",
-      "+test=bist_fault +bist_corrupt=u_model_mem_l1 +bist_order",
+      "+test=bist_fault +bist_corrupt=u_hist_mem_c2,u_model_mem_l1 +bist_stuck=u_blob_mem_c0_b1:27:1 +bist_order",
       "+test=bist_fault +bist_corrupt=all +bist_order",
       "+test=bist_fault +bist_bridge=all +bist_order",
       "+test=resets +part=traffic +seed=1",
       "+test=resets +part=cycles",
       "+test=backpressure +seed=2",
       "+test=limits",
-      "+test=cases"
+      "+test=cases",
+      "+test=probes +part=functional",
+      "+test=probes +part=memory +bist_sweep=all"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3045,12 +3045,21 @@ module maputo_cta_tb;
     lane_scores();
   endtask
 
+  // the functional parts share one run, since a design file allows twelve runs and the memory part's faults stay
+  // planted in every read
   task automatic run_probes(input string part);
     case (part)
       "memory": run_memory_probes();
       "control": run_control_probes();
       "result": run_result_probes();
       "lanes": run_lane_probes();
+      "functional": begin
+        run_result_probes();
+        reset_both();
+        run_lane_probes();
+        reset_both();
+        run_control_probes();
+      end
       default: fail($sformatf("unknown probe part %s", part));
     endcase
   endtask

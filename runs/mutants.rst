@@ -1,0 +1,112 @@
+Mutants of the derivative's default draw
+========================================
+
+Sign-off's mutant check of ``maputo_cta_x2`` in run F7 (commit 0d104a9)
+caught 26 of 30 mutants over all modules and 15 of 20 in control logic,
+just over the bars of 85% and 70%. Nine mutants survived. Each was read in
+the RTL and on sign-off's mutated netlist, and answered with a bench check,
+a proof, or a written reason. The testbench document lists the answers
+under Survivors of the derivative's default draw.
+
+Causes and fixes
+----------------
+
+Three survivors sat behind stimulus that no run made. The track table's
+write data bit 9 (mutant 13) is inverted on the update and inverted back by
+the ID merge, so only a pose read between a row's update and its decoding
+sees it. A read taken together with a write and waiting behind the write's
+response through a core reset (95) must end with SLVERR, but no run held a
+response that long. A result port that starts an observation group while a
+pose group is ready (108) repeats a track row only when both are ready in
+the same cycle. The bench's new scene after the cases of ``+test=cases``
+makes each of these cases, with the expected beats derived from the
+interface specification's arithmetic, and it also writes and reads back
+every codebook word, which catches word 105 loading on reads (98).
+
+Bit 13 of a blob buffer's odd read bits stuck at 0 in their OR (27) needs a
+fault that only a read expecting 0 sees. The macro models gained
+``+bist_stuck=NAME:BIT:VALUE``, and the fault run with ``u_hist_mem_c2``
+corrupted now also holds bit 27 of ``u_blob_mem_c0_b1`` at 1, in both design
+files, so no run was added.
+
+The reciprocal's bit 5 of the Newton correction inverted in the rounding
+(11) can change no output, because the correction's low 31 bits are never 0
+or 32 for a real depth. ``tests/proofs/proj_recip_round.sh`` proves it with
+ABC in about a minute, fails its control mutant, and runs in CI.
+
+Three survivors remain:
+
+* 24: the ID decoder waits one cycle more on every row, because the
+  association lane always takes a post at once. Every beat is the same and
+  only later (8 cycles a frame in ``+test=workload``, and cameras change
+  order), which the specification leaves free.
+* 111: association lane 1 keeps its blob read enable high outside the row
+  scan. The extra reads are of the settled bank and unused, and a new
+  track's fetch finds its data already read, so frames with new tracks end up
+  to a cycle a track sooner, with the same beats.
+* 91: projection lane 1 loads the pose's rows in every cycle 0, LED or not.
+  With ``scan_en`` low the extra load only reaches products of a stage
+  without an LED. A 24-step k-induction of the lane with ``scan_en`` free
+  found a result changed in its base case at step 18, through a gate that
+  ``scan_en`` opens between LEDs. With ``scan_en`` held at 0, ABC's
+  ``dprove`` on the lane's miter, results masked by ``res_valid``, ended
+  undecided after 8 minutes, and the k-induction had not finished its base
+  case after 15 minutes. Neither was committed.
+
+Each caught mutant was also made by hand in a copy of the RTL (the track
+table's write data on ``u_track_mem_c2``'s port in ``rtl/maputo_cta.sv``,
+the others in their unit) and run at two lanes in the simulator of
+``tools/``: every one ended with ``BENCH FAIL``, and the RTL with
+``BENCH PASS`` at both lane counts.
+
+Runs
+----
+
+Run M1: ``signoff run signoff/maputo_cta_x2.toml --only bench,mutants -j 3``
+on an export of commit c6b6128 (the checks of this record, the design file
+with 11 runs), and ``signoff run signoff/maputo_cta.toml --only bench -j 1``
+beside it.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 110 s
+   PASS  mutants      2 of 2 items passed, 640 s
+           note: survivor 11 (all): rtl/proj_recip.sv:84: u_cta.u_proj[0].u_lane.u_recip.correction[5] inverted
+           note: survivor 24 (all): rtl/id_decoder.sv:290: u_cta.u_id_decoder.post_accept inverted in '!post_pending || post_accept'
+           note: survivor 91 (control): rtl/proj_lane.sv:216: u_cta.u_proj[1].u_lane.token_valid[0] stuck at 1
+           note: survivor 111 (control): rtl/assoc_lane.sv:403: the case match for 'if (blob == count) begin' stuck at 1
+   figures: bench_hypothesis_cycles=96 bench_inlier_latency_cycles=16 bench_bist_cycles=5129
+   maputo_cta:  PASS  bench        14 of 14 items passed, 85 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F7
+     - M1
+   * - Caught over all modules
+     - 26 of 30 (86.7%)
+     - 28 of 30 (93.3%)
+   * - Caught in control logic
+     - 15 of 20 (75.0%)
+     - 18 of 20 (90.0%)
+   * - Survivors proved equivalent by the project
+     - 0
+     - 1 (11)
+   * - Bench time of all runs (sign-off's ``rtl_simulation_s``)
+     -
+     - 10.2 s
+
+The scene makes ``+test=cases`` about 19 us of simulated time and 1 s of
+wall time longer. It found 6, 11, 12 and 12 reads between a row's update and
+its decoding for cameras 0 to 3 at two lanes, and 5, 11, 11 and 10 at one.
+
+Not run or open
+---------------
+
+* The mutant check of ``maputo_cta`` was not run again; its bench passed.
+* The gate-level runs (sign-off's ``gatesim``) and coverage were not run on
+  the new scene.
+* Draws at seeds 2 and 3 are not covered by this record.
+* Mutants 24, 91 and 111 still count as survivors in sign-off's figures,
+  and so does 11, which sign-off's own analysis does not decide.

@@ -107,6 +107,61 @@ Not run or open
 * The mutant check of ``maputo_cta`` was not run again; its bench passed.
 * The gate-level runs (sign-off's ``gatesim``) and coverage were not run on
   the new scene.
-* Draws at seeds 2 and 3 are not covered by this record.
+* Draws at seeds 2 and 3 are covered below, under Three draws of both
+  levels.
 * Mutants 24, 91 and 111 still count as survivors in sign-off's figures,
   and so does 11, which sign-off's own analysis does not decide.
+
+Three draws of both levels (run M2)
+-----------------------------------
+
+Draws at ``--seed 2`` and ``--seed 3`` of both levels, on the bench of
+commit 468a6e2, left 8 and 11 survivors of ``maputo_cta`` and 8 and 6 of
+``maputo_cta_x2``, and the seed-2 draw of each level and the seed-3 draw of
+``maputo_cta`` failed the 85% bar. Their survivors sat in logic that the
+cases load lightly: association lanes 2 and 3, projection lane 1, byte
+strobes, the queue's slot timing, full track tables and each of the
+wrappers' four BIST compare branches. The probe runs of the bench (two
+runs, functional and memory) answer them, and the testbench document lists
+every survivor with its check, proof or reason under Survivors of the seed
+draws. Four new proofs (``assoc_write_address``, ``id_decoder_rest``,
+``result_port_slot`` and ``proj_recip_round``) each fail on a control change
+that does alter an output, and CI runs every script under ``tests/proofs``.
+
+Run M2 drew seeds 2 and 3 again on the bench of commit 0bd7381, with
+``signoff run signoff/LEVEL.toml --only mutants --seed N -j 3``. The default
+draws are those of run F8 (``make signoff`` of the same commit).
+
+.. list-table:: Mutants caught, all modules and control logic
+   :header-rows: 1
+
+   * - Level, draw
+     - Before (bench of 468a6e2 or F7)
+     - After (0bd7381)
+     - Survivors after, with their answer
+   * - ``maputo_cta``, seed 2
+     - 25 of 30, 17 of 20 (FAIL)
+     - 30 of 30, 19 of 20
+     - 93: order of groups that wait together, which the specification
+       leaves free
+   * - ``maputo_cta``, seed 3
+     - 21 of 30, 18 of 20 (FAIL)
+     - 27 of 30, 19 of 20
+     - 2, 12, 25 and 98: no output changes or only timing that the
+       specification leaves free, no proof written (testbench document)
+   * - ``maputo_cta_x2``, seed 2
+     - 25 of 30, 17 of 20 (FAIL)
+     - 29 of 30, 19 of 20
+     - 2: proof undecided; 91: proved by ``assoc_write_address.sh``
+   * - ``maputo_cta_x2``, seed 3
+     - 28 of 30, 16 of 20
+     - 30 of 30, 17 of 20
+     - 94: proved by ``id_decoder_rest.sh``; 105: proved by
+       ``result_port_slot.sh``; 106: no output changes, no proof written
+
+Sign-off's count in these draws still includes the proved survivors,
+because its own analysis does not decide them, and a mutant that hangs the
+bench counts as caught. Every survivor of all six draws has been examined:
+each is caught, proved or listed with its reason in the testbench document.
+What was not run: gate-level simulation and coverage of the probe runs
+outside the F8 sign-off run, and no draw beyond seed 3.

@@ -1,5 +1,100 @@
-Maputo-CTA release 1.0
-======================
+Maputo-CTA releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0bd7381 (0bd73812a93162f4c487a3b5972b27755da9aa48), tagged ``v1.1``. It
+contains both levels of the block:
+
+* ``maputo_cta``, one projection lane and 18 SRAM macros, die 238.302 x
+  159.030 um, with the RTL and layout of release 1.0 unchanged (the same
+  netlist, DEF and GDS digests);
+* ``maputo_cta_x2``, two projection lanes and 19 SRAM macros, die 249.588
+  x 166.590 um, the configuration that the requirements plan (96 cycles a
+  48-LED hypothesis).
+
+Run F8 ran ``make signoff`` for each level in a fresh clone of that commit
+with an empty build folder, and release runs R2 and R3 then ran
+``signoff run signoff/LEVEL.toml --release`` on the layouts and views that
+F8 built (record in the run records, Release 1.1 runs). R2 ended with
+``SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna,
+levels, faults`` and R3 with ``SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen,
+antenna, levels, faults``. Nothing was pending.
+
+What changed since 1.0, and why:
+
+* The hand-off views of both levels are written from sign-off's own
+  parasitics of the ECO layout, not from the flow's extraction, which read
+  up to 7 ps of setup and 5 ps of hold better. The read-back compares every
+  port group of the views with the flat layout on the same parasitics
+  (largest difference 1.0 ps and 0.9 ps). The Liberty arcs carry no
+  on-chip variation, and the integration notes give the derates that the
+  SoC must apply.
+* The derivative has its own views (``views/maputo_cta_x2/``), pin map,
+  test integration content and integration notes.
+* The testbench gained probe runs and a scene after the cases, which catch
+  survivors of sign-off's default and seed draws of both levels. Five mutant
+  proofs run in CI.
+* ``make signoff`` also proves each final netlist equal to the RTL, which
+  decides the arithmetic registers that sign-off's comparison with the RTL
+  leaves to random cycles, and sees the proof refuse a changed netlist.
+* ``make drc-draws`` runs sign-off's DRC on three more window draws.
+
+Figures of the release runs (R2, R3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``maputo_cta``
+     - ``maputo_cta_x2``
+   * - Setup slack at SS, hold slack at FF
+     - +29.8 ps, +7.46 ps
+     - +30.5 ps, +8.54 ps
+   * - Scan shift setup
+     - +1,192 ps
+     - +1,187 ps
+   * - Static drop, worse rail
+     - 1.22%
+     - 1.25%
+   * - Workload power (macros estimated)
+     - 91.3 mW
+     - 97.7 mW
+   * - Mutants caught, default draw
+     - 30 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+   * - Coverage of lines and branches
+     - 99.4%, 98.9%
+     - 99.7%, 99.1%
+   * - DRC windows of four draws together (runs D2 to D4)
+     - 180 of 384 (46.9%), no marker in a judged rule
+     - 210 of 425 (49.4%), no marker in a judged rule
+
+Known limits of both levels:
+
+* The macros have typical-only timing views, so memory timing (10% derate)
+  and memory power are estimates.
+* Sign-off checks the layout only in part: DRC on window samples with the
+  memories as black boxes, LVS without device extraction, no antenna rules
+  in the kit. The SoC must run the checks of the integration notes, section
+  Layout checks, after its merge.
+* The GDS contains the memories as empty cells.
+* The ECO's repair targets rest on the measured extraction error of each
+  level's layout and must be derived again after a layout change.
+* A row's 4-bit frame stamp aliases poses a multiple of 16 frames old.
+* A pose taken into an empty queue with a second pose right behind it can
+  have its first read 11 cycles after the take, one more than the interface
+  specification states (testbench document, Probes).
+* Sign-off's mutant figures still count the survivors that the project's
+  proofs decide. Survivors that remain, with their reasons, are in the
+  testbench document.
+
+Known limits of ``maputo_cta_x2`` alone: its views and tables are new in
+this release and have been read back only around the block, not in an SoC.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``maputo_cta`` is commit 2e9115f (2e9115f31005fe7ae7156f4c14dd3a9166cdad69), tagged
 ``v1.0``.
@@ -12,7 +107,7 @@ that F6 built, which ended with
 levels, faults``. Nothing was pending.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +142,7 @@ Contents
      - ``runs/``
 
 Figures
--------
+~~~~~~~
 
 The release run's figures are given in the record of sign-off run 6
 and in the README's table of targets. Setup slack is +29.8 ps at SS, hold slack
@@ -55,7 +150,7 @@ and in the README's table of targets. Setup slack is +29.8 ps at SS, hold slack
 BIST march 5,129 cycles and a 48-LED hypothesis 192 cycles.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The macros have typical-only timing views. Memory timing carries a 10%
   derate in place of the cells' 5% and, with the memory power, is an

@@ -210,3 +210,63 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - 0
      - 11,938 (x2)
      - x2_signoff.rst
+   * - D2 to D4
+     - 468a6e2, 455336a
+     - sign-off's DRC at seeds 2, 3 and 4 on both levels' ECO layouts: no marker in a judged rule
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - drc_draws.rst
+   * - M1
+     - c6b6128
+     - derivative's default mutant draw after the scene and stuck-bit fault: 28 of 30, 18 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants.rst
+   * - M2
+     - 0bd7381
+     - mutant draws at seeds 2 and 3 of both levels after the probe runs: all pass the bars
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants.rst
+   * - F8
+     - 0bd7381
+     - make signoff of both levels in a fresh clone: flow, ECO, views and own checks pass; sign-off commands killed for lack of memory
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - release_1_1.rst
+   * - R2
+     - 0bd7381
+     - sign-off --release of maputo_cta on F8's layout: SIGNOFF PASS
+     - +29.8
+     - 0
+     - +7.46 (FF)
+     - 0
+     - 0
+     - 10,266
+     - release_1_1.rst
+   * - R3
+     - 0bd7381
+     - sign-off --release of maputo_cta_x2 on F8's layout: SIGNOFF PASS
+     - +30.5
+     - 0
+     - +8.54 (FF)
+     - 0
+     - 0
+     - 11,938
+     - release_1_1.rst

@@ -11,24 +11,25 @@ Derivative below).
 
 ![Floorplan of the routed layout: macros by function, cell density, pin groups by edge](doc/layout.png)
 
-**Status: signed off.** Run F6 (`runs/signoff_6.rst`) ran `make signoff`
-in a fresh clone of commit 2e9115f with an empty build folder: every stage,
-the ECO, the hand-off views, `signoff run signoff/maputo_cta.toml` and the
-project's own checks. The command ended with
-`SIGNOFF PASS maputo_cta: 30 passed` (frozen, levels and faults had nothing
-to judge, and antenna does not apply because the ASAP7 kit has no antenna
-rules), and the own checks of what it does not measure passed on
-the same netlist: scan shift through all 16 chains, no unknown control
-output after reset on RTL, synthesis and layout, no BIST register on a
-functional memory path, and the SLVT share. Nothing is pending in
-`signoff/pending`. Run F5 (commit 299fce3, `runs/signoff_5.rst`) passed the
-same way, and three rebuilds of the same layout inputs gave the same
-netlist, DEF and GDS (`make layout-digest`).
+**Status: release 1.1, both levels signed off.** Release 1.1 is commit
+0bd7381, tagged `v1.1`, and holds both levels (`doc/release.rst`). Run F8
+built each level with `make signoff` in a fresh clone of that commit with an
+empty build folder: every stage, the ECO, the views on sign-off's
+parasitics and the project's own checks, which passed for both. Release
+runs R2 and R3 ran `signoff run signoff/LEVEL.toml --release` on F8's
+layouts and views: `SIGNOFF PASS maputo_cta: 30 passed` and
+`SIGNOFF PASS maputo_cta_x2: 30 passed` (frozen, levels and faults had nothing to judge, and antenna does not
+apply because the ASAP7 kit has no antenna rules). Nothing is pending in
+`signoff/pending`. F8's own sign-off commands were killed by the kernel for
+lack of memory while R2 and R3 ran beside them, so the verdicts of the
+release are R2's and R3's; a rerun of `make signoff` in the same clone (run
+F8b) had not finished when this was written (`runs/release_1_1.rst`).
 
-**Release 1.0** is commit 2e9115f, tagged `v1.0`: after run F6's
-`make signoff`, `signoff run signoff/maputo_cta.toml --release` on the same
-layout (run R1) gave `SIGNOFF PASS maputo_cta: 30 passed`. The release note
-is `doc/release.rst`.
+The requirements plan two projection lanes and 19 SRAMs, which is
+`maputo_cta_x2` (section Derivative below). `maputo_cta`, with one lane and
+18 SRAMs, keeps release 1.0's RTL and layout: its netlist, DEF and GDS
+digests in F8 equal those of release 1.0 (commit 2e9115f, tagged `v1.0`,
+run R1), and its figures below come from that layout.
 
 The RTL is frozen (a later change needs a reason from a report, a review or
 a failing test), with the outline fixed in `flow/outline.json` and held by
@@ -41,7 +42,9 @@ flat.
 ## Targets and results
 
 Figures are from run F6 (commit 2e9115f), which rebuilt run F5's layout
-unchanged, unless the row names another source. Memory timing and power
+unchanged, unless the row names another source. Release run R2 (commit
+0bd7381) judged the same layout and gave the same timing, drop and power
+figures. Memory timing and power
 rest on typical-only macro views and are estimates. Port groups give the worst setup slack at SS and hold slack at FF
 over `func` and `bist` (scan pins in `shift`), from `make tables` on F5's
 layout and sign-off's parasitics (the same as F6's); these own sessions agree with sign-off's
@@ -72,10 +75,10 @@ tables).
 | Hypothesis time x lanes | at most 192 lane-cycles | 192 (1 lane) | F6 bench |
 | Inlier latency | at most 20 cycles | 16 | F6 bench |
 | Cells | ceiling 100,000 | 53,136 at synthesis, 60,734 placed | F6 |
-| Routing and DRC | no violation | 0 router violations. The deck ran on 77 of the die's 384 windows of 10 um, with the memory macros as black boxes by their LEF pins, and found no marker in a judged rule. It does not judge the 51,130 markers in the 13 rules that stock blocks also break. The SoC must run the full deck on the whole die with the memories' layout (integration notes, Layout checks) | F6, R1 |
+| Routing and DRC | no violation | 0 router violations. The deck ran on 77 of the die's 384 windows of 10 um, with the memory macros as black boxes by their LEF pins, and found no marker in a judged rule; three more draws found none either, and the four covered 180 of the 384 windows (46.9%). It does not judge the 51,130 markers in the 13 rules that stock blocks also break. The SoC must run the full deck on the whole die with the memories' layout (integration notes, Layout checks) | F6, R1, R2, D2 to D4 |
 | Antennas | no violation | not checked, because the kit has no antenna rules. The SoC must apply its own process flow's antenna rules after the merge | F6, R1 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor is proved equivalent (`tests/proofs/assoc_count.sh`) | F6 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | F6 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor is proved equivalent (`tests/proofs/assoc_count.sh`). Seeds 2 and 3: 30 of 30 and 19 of 20, 27 of 30 and 19 of 20 | F6, R2, M2 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches (98.5% in F6) | R2 |
 
 ## Open and known limits
 
@@ -107,6 +110,27 @@ tables).
   parasitics. They agree with sign-off's worst slack of each mode and corner
   within 1 ps in 14 of 18 cases (setup at TT and FF in `func` and `bist`
   reads 1.9 to 4.7 ps lower), and single endpoints differ by up to 59 ps.
+- The Liberty views carry no on-chip variation: the SoC must derate the
+  block's arcs by 0.95 early and 1.05 late (integration notes).
+- A pose taken into an empty queue with a second pose in the next cycle can
+  have its first read 11 cycles after the take, one more than the interface
+  specification's 7 to 10. The RTL is frozen, and the bench allows that
+  cycle; the specification or the queue must change in a later revision
+  (testbench document, Probes). The specification also does not say what a
+  BIST start does while a march runs; the bench holds the controller's
+  behaviour, which ignores it.
+- Mutants of the seed draws that survive without a proof (seed 2: 93; seed
+  3: 2, 12, 25, 98 of `maputo_cta`; seed 2: 2 and seed 3: 106 of the
+  derivative; default draw of the derivative: 24, 91, 111) change only
+  orders or timing that the specification leaves free, or no output at
+  all where a proof would need several units in one miter. Each is listed
+  with its reason in the testbench document (`runs/mutants.rst`).
+- Sign-off's comparison of each final netlist with the RTL leaves the
+  arithmetic registers (515 of `maputo_cta`, 862 of the derivative) to
+  random cycles; the project's own proof of the final netlist against the
+  RTL decides them (`runs/equivalence.rst`).
+- DRC has run on 46.9% and 49.4% of the two dies' windows over four draws,
+  with the memories as black boxes; the rest is for the SoC's full deck.
 
 ## Derivative `maputo_cta_x2`
 
@@ -121,40 +145,33 @@ placed paths are in the specification's derivative section.
 
 ![Floorplan of the derivative's ECO layout](doc/layout_x2.png)
 
-**Status: first full pass, not yet released.** Figures are from runs X2 and
-X2r at commit dcfaa46 (`runs/x2_signoff.rst`). X2 ran every stage, the ECO
-with targets derived on its own layout, the views and
-`signoff run signoff/maputo_cta_x2.toml` in full on the working build: it
-failed only the record check, since a new level has no row in
-`runs/signoff.csv`. X2r wrote that row and ended with
-`SIGNOFF PASS maputo_cta_x2: 29 passed`. The own checks passed on the same
-netlist. Run F7 then ran `make signoff` of both levels in a fresh clone of
-commit 0d104a9: `SIGNOFF PASS` for `maputo_cta` and for `maputo_cta_x2`
-(30 passed each), own checks passing. Not yet run: `--release` for the
-derivative.
+**Status: released in 1.1 (commit 0bd7381, tag `v1.1`).** Figures are
+from release run R3 on the layout that run F8 built from a fresh clone of
+that commit (`runs/release_1_1.rst`), unless the row names another run. It
+is the same layout as runs X2 and F7 (ECO DEF digest 94fb35b504a2e17e).
 
-| Target | Specification | Measured (X2) |
-|---|---|---|
-| Setup at SS, every mode | 1.25 ns, 40 ps uncertainty | +30.5 ps (func, bist), shift +1,187 ps |
-| Hold at FF | >= 0 | +8.54 ps |
-| Placed setup at SS before routing | within 5% of the period | +19.6 ps (X1) |
-| Outline | 3:2, 54% start utilization | 249.588 x 166.590 um (41,579 um2), 53.9% |
-| Static IR drop | 3% per rail | 1.25% (VSS), 1.19% (VDD) |
-| SLVT share | at most 35% | 6.5% |
-| Scan chains | 16 within 5% | 16 of 1,032 to 1,033 |
-| BIST | under 20,000 cycles, every macro | 5,129 cycles, 19 macros, lane 1's copy flagged alone by its planted fault |
-| Functional SRAM paths | no BIST register stage | 19 of 19 |
-| Hypothesis, lanes, inlier latency | at most 96 cycles at 2 lanes, at most 20 | 96, 2, 16 |
-| Cells | ceiling 100,000 | 64,227 at synthesis, 73,072 placed |
-| Routing, DRC | no violation | 0 router violations; the deck on 85 of 425 windows, no marker in a judged rule, 55,925 markers in 13 stock-broken rules not judged |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 (on the bars, none proved equivalent) |
-| Coverage | 90% | 99.7% of lines, 98.7% of branches |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at SS, every mode | 1.25 ns, 40 ps uncertainty | +30.5 ps (func, bist), shift +1,187 ps | R3 |
+| Hold at FF | >= 0 | +8.54 ps | R3 |
+| Placed setup at SS before routing | within 5% of the period | +19.6 ps | X1 |
+| Outline | 3:2, 54% start utilization | 249.588 x 166.590 um (41,579 um2), 53.9% | R3 goals |
+| Static IR drop | 3% per rail | 1.25% (VSS), 1.19% (VDD) | R3 |
+| SLVT share | at most 35% | 6.5% | F8 |
+| Scan chains | 16 within 5% | 16 of 1,032 to 1,033, all 16 shift | F8 |
+| BIST | under 20,000 cycles, every macro | 5,129 cycles, 19 macros; lane 1's copy flagged by its planted fault | R3 bench |
+| Functional SRAM paths | no BIST register stage | 19 of 19 | F8 |
+| Hypothesis, lanes, inlier latency | at most 96 cycles at 2 lanes, at most 20 | 96, 2, 16 | R3 bench |
+| Cells | ceiling 100,000 | 64,227 at synthesis, 73,072 placed | R3 |
+| Workload power | estimate | 97.7 mW (macros 82.4 mW, estimated) | R3 |
+| Routing, DRC | no violation | 0 router violations; the deck on 85 of 425 windows, no marker in a judged rule, 55,925 markers in 13 stock-broken rules not judged; four draws covered 210 of 425 windows (49.4%) | R3, D2 to D4 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 (11 proved equivalent by the project); seeds 2 and 3: 29 of 30 and 19 of 20, 30 of 30 and 17 of 20 | R3, M2 |
+| Coverage | 90% | 99.7% of lines, 99.1% of branches | R3 |
+| Hand-off views | read back within budgets | 76 of 76 port-group checks, at most 0.9 ps from the flat layout | commit 0a53119 |
 
-Open for the derivative: the release run; mutants that sit on the bar (four of 30 survive); sign-off's
-equivalence rests 862 of 51,341 compare points on random simulation; memory
-timing and power are estimates as for `maputo_cta`. Run C1 (commit
-179028a, fresh clone) rebuilt `maputo_cta` to release 1.0's netlist and
-layout digests.
+Open for the derivative: memory timing and power are estimates as for
+`maputo_cta`; the mutant survivors listed above; its views have been read
+back around the block only.
 
 ## Documents
 
@@ -168,24 +185,33 @@ layout digests.
   timing exceptions, scan and BIST results (tables generated in `doc/timing/`)
 - `doc/pin_map.rst`: the scan and BIST pin map with chain lengths (generated)
 - `doc/design_review.rst`: the faults found in the plan and what covers them
-- `doc/release.rst`: the contents and known limitations of release 1.0
+- `doc/release.rst`: the contents and known limitations of releases 1.1 and 1.0
 - `tb/README.rst`: the testbench's runs and what each checks
 - `runs/`: the table of runs and a record of each run that decided something
 
 ## Hand-off views
 
-`make views` builds them from the ECO layout into `build/views/`: the GDS,
+`make views` builds them for each level from its ECO layout into
+`build/views/` (`build/maputo_cta_x2/views/` for the derivative): the GDS,
 the netlist, the LEF abstract, Liberty for `func`, `shift` and `bist` at the
-slow and fast corners (each written in a session with one corner loaded),
-SPEF for both corners, an SDC per mode and the pin map. The GDS contains the
-memories as empty cells, because the kit ships no layout for them, and the
-SoC's merge supplies it. Sign-off's LVS on this kit traces the GDS's metal
-and vias to the cells' pins, with the memories as black boxes, and extracts
-no device. The LEF, the six Liberty files and the three SDCs are committed
-in `views/`, and the pin map in `doc/`; sign-off's rebuilt check holds them
-equal to the rebuilt ones.
-`make views-commit` refreshes them after a layout change. The integration
-notes say which file is which.
+slow and fast corners, SPEF for both corners, an SDC per mode and the pin
+map. The SPEF files are sign-off's own parasitics of the ECO layout, from
+`signoff run ... --only parasitics`, and every Liberty view is written from
+them in a session with one corner loaded, so the views carry none of the
+flow extraction's optimism (up to 7 ps of setup on the derivative). The
+read-back times each view around the block and compares every port group
+with the flat ECO layout on the same parasitics: the largest difference was
+1.0 ps for `maputo_cta` and 0.9 ps for `maputo_cta_x2` (commit 0a53119),
+against a bound of 3 ps. The Liberty arcs carry no on-chip variation, so
+the SoC must derate the block's arcs by 5% as the integration notes say.
+The GDS contains the memories as empty cells, because the kit ships no
+layout for them, and the SoC's merge supplies it. Sign-off's LVS on this kit
+traces the GDS's metal and vias to the cells' pins, with the memories as
+black boxes, and extracts no device. The LEF, the six Liberty files and the
+three SDCs of each level are committed in `views/` and
+`views/maputo_cta_x2/`, and the pin maps in `doc/`; sign-off's rebuilt
+check holds them equal to the rebuilt ones. `make views-commit` refreshes
+them after a layout change. The integration notes say which file is which.
 
 ## Building
 
@@ -206,9 +232,11 @@ with their versions and steps. Every step pins its thread count.
 | `make tables` | the timing tables of the test integration document, from a sign-off run's parasitics |
 | `make picture` | `doc/layout.png` and `doc/layout_routed.png` from the ECO layout |
 | `make layout-digest` | digests of the netlist and layouts, to compare two rebuilds |
-| `make signoff` | both levels in turn, each from a clean build: every stage, the ECO, the views, `signoff run signoff/LEVEL.toml` and the project's own checks (about 50 minutes a level on 8 cores); `make signoff-level LEVEL=...` for one |
-| `tests/proofs/assoc_count.sh` | proves that the surviving association-lane mutant changes no output, and that the same proof fails on one that does (about 20 s) |
-| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups of both parts, the mutant proof, the flow through global placement, equivalence, the early sign-off, the target check and the feed points of both levels, and the test command `make test` (21 minutes in a fresh clone of commit 5979715 with an empty HOME) |
+| `make signoff` | both levels in turn, each from a clean build: every stage, the ECO, the views, `signoff run signoff/LEVEL.toml` and the project's own checks (79 minutes for the derivative alone with sign-off on 6 cores, in a rehearsal of this flow); `make signoff-level LEVEL=...` for one |
+| `make equivalence-final` | proves the final netlist after the ECO equal to the RTL; `make equivalence-final-case` sees the proof refuse a netlist with its `irq` buffer made an inverter (both run in `make signoff`) |
+| `make drc-draws` | sign-off's DRC on three more window draws of the ECO layout, and the share of windows that the four draws cover |
+| `tests/proofs/*.sh` | each proves that a surviving mutant changes no output, and that the same proof fails on a change that does (20 s to a minute each) |
+| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups of both parts, every mutant proof, the flow through global placement, equivalence, the early sign-off, the target check and the feed points of both levels, and the test command `make test` (21 minutes in a fresh clone of commit 5979715 with an empty HOME) |
 
 The derivative `maputo_cta_x2` runs the same testbench from its own design
 file, `designs/maputo_cta_x2.json`, whose bench define makes the testbench

@@ -292,6 +292,10 @@ layout-digest:
 CORNER_LIBS_slow = $(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)
 CORNER_LIBS_fast = $(FAST_STANDARD_LIBS) $(MEMORY_LIBS)
 
+# the functional ECO of the released layouts, which the views, the pictures and sign-off take
+include flow/functional_eco.mk
+VIEW_FLOW = $(FECO)
+
 # pictures, hand-off views and timing tables of the layout
 include flow/picture.mk
 include flow/views.mk
@@ -325,15 +329,19 @@ test:
 	echo "own script cases: $$good passed, $$bad failed, see $$log"; passed=$$((passed + good)); failed=$$((failed + bad)); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# sign-off of the layout after the ECO: every stage, the ECO and the views, then the command and the project's own
-# checks of what it does not measure; a check is added to the run by adding its make target to SIGNOFF_SCRIPTS
-SIGNOFF_SCRIPTS = scan-sim xcheck xcheck-layout bist-paths vt-share equivalence-final equivalence-final-case
+# sign-off of the layout after the functional ECO: every stage, both ECOs and the views, then the command and the
+# project's own checks of what it does not measure; a check is added to the run by adding its make target to
+# SIGNOFF_SCRIPTS. The four-state checks of the RTL and of its synthesis take the patched copy.
+SIGNOFF_SCRIPTS = scan-sim xcheck-layout bist-paths vt-share equivalence-final equivalence-final-case
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 SIGNOFF_JOBS = 8
-signoff-level: $(STAMPS)/eco.done $(VIEWS)/views.done
+signoff-level: $(STAMPS)/functional_eco.done $(VIEWS)/views.done
 	rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(ECO) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_DEF=$(ECO_RESULTS)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FECO) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) FINAL_NETLIST=$(FECO_RESULTS)/6_final.v \
+	  FINAL_DEF=$(FECO_RESULTS)/6_final.def || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory xcheck-rtl RTL_FILES="$(ECO_RTL_FILES)" || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory xcheck-synth NETLIST=$(FECO_NETLIST) || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
 # every level in turn, each in its own build folder; the derivative runs even when the released part fails

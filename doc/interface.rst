@@ -405,6 +405,15 @@ A pose starts only in every fourth cycle, in step with the track-table
 slots, so its first read comes 7 to 10 cycles after the pose is taken.
 Lane j reads j cycles after lane 0.
 
+The same holds for the first pose of a burst. The queue's write of a taken
+pose goes ahead of its head read, so ``dsp_pose_ready`` is low in the cycle
+after a pose is taken into an empty queue, and the second pose's write
+cannot delay the first pose's head read. A burst into an empty queue is
+then taken at edges T, T + 3, T + 4 and on, where it would otherwise be
+taken at T, T + 1, T + 4 and on. Only the second pose is taken later, and
+no pose starts later: a second pose can start no earlier than 4 cycles
+after the first, by which time it is in the queue either way.
+
 Result port
 -----------
 
@@ -656,8 +665,9 @@ controller. A write of 1 to ``BIST_CTRL.start`` runs March C- with a solid
 and a checkerboard background over every macro at once, in 5,120
 operations plus a short pipeline. ``STATUS.bist_busy`` is 1 meanwhile;
 then ``bist_done`` is 1 and ``BIST_FAIL`` gives a bit for each macro that
-read a wrong word. The memory contents are lost: a core reset must follow
-before functional use. ``bist_mode`` is static: it changes only while
+read a wrong word. A start written while a march runs is ignored, and the
+march goes on to its own end and result. The memory contents are lost: a
+core reset must follow before functional use. ``bist_mode`` is static: it changes only while
 ``rst_n`` is low.
 
 .. list-table:: Memory map (BIST_FAIL bit order)

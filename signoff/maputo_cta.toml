@@ -1,14 +1,22 @@
 include = ["signoff/maputo_cta.limits.toml", "signoff/maputo_cta.power.toml"]
-design = "design.json"
+# the released RTL with the patches of eco/, which make eco-source applies to a copy
+design = "build/eco_source/designs/maputo_cta.json"
 related_clocks = [["clk", "aclk"]]
 
 [vars]
-flow = "build/flow"
+flow = "build/flow/functional_eco"
+release = "build/flow/eco"
 
 [files]
 synth = "$flow/synth/maputo_cta.v"
 def = "$flow/results/asap7/maputo_cta/base/6_final.def"
 gds = "$flow/results/asap7/maputo_cta/base/6_final.gds"
+
+# The functional ECO starts from the released ECO layout, which make rebuilds from the released RTL. It adds cells in
+# free sites and reroutes the nets that they join, and its timing ECO only adds or resizes cells.
+[frozen]
+start = "$release/results/asap7/maputo_cta/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[mode]]
 name = "func"

@@ -1,14 +1,22 @@
 include = ["signoff/maputo_cta_x2.limits.toml", "signoff/maputo_cta_x2.power.toml"]
-design = "designs/maputo_cta_x2.json"
+# the released RTL with the patches of eco/, which make eco-source applies to a copy
+design = "build/eco_source/designs/maputo_cta_x2.json"
 related_clocks = [["clk", "aclk"]]
 
 [vars]
-flow = "build/maputo_cta_x2"
+flow = "build/maputo_cta_x2/functional_eco"
+release = "build/maputo_cta_x2/eco"
 
 [files]
 synth = "$flow/synth/maputo_cta_x2.v"
 def = "$flow/results/asap7/maputo_cta_x2/base/6_final.def"
 gds = "$flow/results/asap7/maputo_cta_x2/base/6_final.gds"
+
+# The functional ECO starts from the released ECO layout, which make rebuilds from the released RTL. It adds cells in
+# free sites and reroutes the nets that they join, and its timing ECO only adds or resizes cells.
+[frozen]
+start = "$release/results/asap7/maputo_cta_x2/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# hand-off views of a routed layout, by default the one after the ECO, in a flow folder laid out as the base one; each
+# hand-off views of a routed layout, by default the one after the functional ECO, in a flow folder laid out as the base one; each
 # Liberty view in a session with one corner, from constraints without the driving cells, which the model would
 # otherwise count into every arc
 VIEWS ?= $(if $(LEVEL_SUFFIX),$(BUILD)/views,build/views)

@@ -283,10 +283,12 @@ eco-margin:
 	$(PYTHON) scripts/extraction_margin.py $(MARGIN_DIR) > $(MARGIN_DIR)/margin.txt; status=$$?; \
 	  cat $(MARGIN_DIR)/margin.txt; exit $$status
 
-# digests of the synthesized netlist and of the base and ECO layouts, to compare two rebuilds
+# digests of the synthesized netlist and of the base and ECO layouts of the release, then of the patched synthesis and
+# the layout after the functional ECO, to compare two rebuilds
 layout-digest:
 	$(PYTHON) scripts/layout_digest.py $(NETLIST) $(CHAIN_REPORT) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds \
-	  $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+	  $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds \
+	  $(if $(wildcard $(FECO_RESULTS)/6_final.def),$(FECO_NETLIST) $(FECO_RESULTS)/6_final.def $(FECO_RESULTS)/6_final.gds)
 
 # libraries of one corner, for the sessions that load a single corner
 CORNER_LIBS_slow = $(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)

@@ -90,3 +90,24 @@ $(STAMPS)/functional_eco.done: $(STAMPS)/functional_eco.sha
 
 # the hand-off views are those of the layout after the functional ECO
 views-parasitics: $(if $(filter $(FECO),$(VIEW_FLOW)),$(STAMPS)/functional_eco.done)
+
+# The released ECO layout against the synthesis of the patched RTL, register by register: sign-off's comparison then
+# names the registers whose next state differs, which are those that the gate patch must change. It fails by design,
+# so the target prints the comparison's lines and fails only when the comparison did not run.
+FECO_DIFFERENCE = $(FECO)/difference
+.PHONY: functional-eco-difference
+functional-eco-difference: $(STAMPS)/eco.done $(STAMPS)/eco_synth.done
+	rm -rf $(FECO_DIFFERENCE) $(FECO_DIFFERENCE)_equiv
+	mkdir -p $(FECO_DIFFERENCE)/synth $(FECO_DIFFERENCE)/results/asap7/$(LEVEL)/base
+	cp $(FECO_NETLIST) $(FECO_DIFFERENCE)/synth/
+	cp $(foreach file,odb def gds v,$(ECO_RESULTS)/6_final.$(file)) $(FECO_DIFFERENCE)/results/asap7/$(LEVEL)/base/
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FECO_DIFFERENCE) --only equiv -j 2 --out $(FECO_DIFFERENCE)_equiv \
+	  > $(FECO_DIFFERENCE)_equiv.log 2>&1 || true
+	grep -E "^(PASS|FAIL) +equiv|registers' next states differ|^SIGNOFF" $(FECO_DIFFERENCE)_equiv.log
+	grep -qE "^(PASS|FAIL) +equiv" $(FECO_DIFFERENCE)_equiv.log
+
+# what the SoC sees change: the committed views against those just built, before make views-commit replaces them
+.PHONY: views-changes
+views-changes: $(VIEWS)/views.done
+	$(PYTHON) scripts/view_changes.py --before $(COMMITTED_VIEW_DIR) --after $(VIEWS) > $(VIEWS)/changes.rst
+	cat $(VIEWS)/changes.rst

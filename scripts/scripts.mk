@@ -1,6 +1,6 @@
 # the project's own checks of what sign-off does not measure
 .PHONY: scan-sim xcheck xcheck-rtl xcheck-synth xcheck-layout bist-paths vt-share scripts-cases \
-  scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case drc-draws drc-draws-case
+  scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case drc-draws drc-draws-case view-changes-case
 
 SCRIPTS_DIR = $(if $(filter maputo_cta,$(LEVEL)),build/scripts,$(BUILD)/scripts)
 SCRIPTS_THREADS = 3
@@ -68,7 +68,8 @@ vt-share: $(LAYOUT_NETLIST)
 	$(PYTHON) scripts/vt_share.py $(LAYOUT_NETLIST) --max-slvt-pct $(SLVT_MAX_PCT)
 
 # each check on a small faulty input, where it must fail and name the fault
-scripts-cases: scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case views-readback-case drc-draws-case
+scripts-cases: scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case views-readback-case drc-draws-case \
+  view-changes-case
 
 CASE_LOGS = $(SCRIPTS_DIR)/cases
 
@@ -118,6 +119,11 @@ drc-draws: $(STAMPS)/functional_eco.done
 	$(DRC_PYTHON) scripts/drc_windows.py --def $(FECO_RESULTS)/6_final.def --run default=$(DRC_DEFAULT_RUN) \
 	  $(foreach seed,$(DRC_SEEDS),--run seed$(seed)=$(DRC_DRAWS_DIR)/seed$(seed)) --table $(DRC_DRAWS_DIR)/draws.rst \
 	  --title "DRC window draws of $(LEVEL)"
+
+view-changes-case:
+	scripts/expect_failure.sh $(CASE_LOGS)/view_changes.log "after/block_func.sdc is missing" -- \
+	  $(PYTHON) scripts/view_changes.py --before tests/cases/view_changes_missing/before \
+	  --after tests/cases/view_changes_missing/after
 
 drc-draws-case:
 	scripts/expect_failure.sh $(CASE_LOGS)/drc_windows.log "0 window layouts for 2 windows run" -- \

@@ -115,8 +115,11 @@ ended, which reruns only the sign-off command and the own checks because
 every stage's inputs were unchanged.
 
 F8b started at 20:45 for ``maputo_cta`` and 20:59 for ``maputo_cta_x2``
-and had not finished when this record was written, so its result is not
-part of it. The sign-off verdicts of release 1.1 are R2's and R3's.
+and had not finished when this record was written. Its build folder was
+lost before its result was read, so F8b has no result. The sign-off
+verdicts of release 1.1 are R2's and R3's. The release 1.2 runs rebuilt
+both levels' release 1.1 layouts from committed files and found the same
+digests (record of the functional ECO).
 
 What was not run: a second fresh clone after the tag, and CI on commit
 0bd7381 beyond the groups that the runs above contain.

@@ -270,3 +270,13 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - 0
      - 11,938
      - release_1_1.rst
+   * - M3
+     - 612dc68
+     - default mutant draws of both levels on the functional ECO's patched sources: 30 of 30 and 19 of 20, 28 of 30 and 18 of 20, the survivors of release 1.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants.rst

@@ -165,3 +165,140 @@ bench counts as caught. Every survivor of all six draws has been examined:
 each is caught, proved or listed with its reason in the testbench document.
 What was not run: gate-level simulation and coverage of the probe runs
 outside the F8 sign-off run, and no draw beyond seed 3.
+
+Default draws on the functional ECO's sources (run M3)
+------------------------------------------------------
+
+The functional ECO changes the released sources only through the patches
+that ``make eco-source`` applies to a copy. The queue fix keeps
+``dsp_pose_ready`` low also in the cycle after a pose is taken into an empty
+queue, and the result probes then hold the first pose of a burst to the
+latency of a lone pose at every slot phase. Both levels' sign-off
+configurations name that copy, so run M3 drew the default mutants again on
+it, at commit 612dc68, one level after the other:
+
+.. code-block:: text
+
+   signoff run signoff/maputo_cta_x2.toml --only lock,design,bench,mutants,coverage -j 4
+   signoff run signoff/maputo_cta.toml --only lock,design,bench,mutants,coverage -j 4
+
+Every group passed at both levels. The lines below are from their output,
+with the copy's paths shortened to ``build/eco_source``:
+
+.. code-block:: text
+
+   maputo_cta_x2:
+   PASS  bench        16 of 16 items passed, 217 s
+   PASS  coverage     3 of 3 items passed, 219 s
+   PASS  mutants      2 of 2 items passed, 655 s
+           note: all: set aside by rule, without proof, and redrawn: 19, 21. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 11 (all): build/eco_source/rtl/proj_recip.sv:84: u_cta.u_proj[0].u_lane.u_recip.correction[5] inverted (Yosys's $add, pin Y, bit 5 of 43)
+           note: survivor 24 (all): build/eco_source/rtl/id_decoder.sv:290: u_cta.u_id_decoder.post_accept inverted in '!post_pending || post_accept', in the logic of u_cta.u_id_decoder.row
+           note: control: set aside by rule, without proof, and redrawn: 92, 105. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 91 (control): build/eco_source/rtl/proj_lane.sv:216: u_cta.u_proj[1].u_lane.token_valid[0] stuck at 1 in 'phase == 2'd0 && token_valid[0]', in the logic of u_cta.u_proj[1].u_lane.u_rows_gate.en
+           note: survivor 111 (control): build/eco_source/rtl/assoc_lane.sv:403: the case match for 'if (blob == count) begin' stuck at 1, in the logic of u_cta.u_assoc[1].u_lane.blob_rd_en
+   figures: bench_hypothesis_cycles=96 bench_inlier_latency_cycles=16 bench_bist_cycles=5129
+
+   maputo_cta:
+   PASS  bench        16 of 16 items passed, 208 s
+   PASS  coverage     3 of 3 items passed, 210 s
+   PASS  mutants      2 of 2 items passed, 411 s
+           note: survivor 95 (control): build/eco_source/rtl/assoc_lane.sv:304: the case match for 'if (frame_valid) begin' stuck at 1, in the logic of u_assoc[2].u_lane.count
+   figures: bench_hypothesis_cycles=192 bench_inlier_latency_cycles=16 bench_bist_cycles=5129
+
+.. list-table:: Default draws, release 1.1 against the functional ECO
+   :header-rows: 1
+
+   * - Figure
+     - ``maputo_cta``, R2
+     - ``maputo_cta``, M3
+     - ``maputo_cta_x2``, R3
+     - ``maputo_cta_x2``, M3
+   * - Caught over all modules
+     - 30 of 30
+     - 30 of 30
+     - 28 of 30
+     - 28 of 30
+   * - Caught in control logic
+     - 19 of 20
+     - 19 of 20
+     - 18 of 20
+     - 18 of 20
+   * - Survivors
+     - 95
+     - 95
+     - 11, 24, 91, 111
+     - 11, 24, 91, 111
+   * - Lines and branches covered
+     - 99.4%, 98.9%
+     - 99.4%, 98.9%
+     - 99.7%, 99.1%
+     - 99.7%, 99.1%
+
+No survivor is new. Each is the mutant of the same number and change as in
+release 1.1, and the derivative's four sit on the lines that run M1
+printed. The patch touches only the hypothesis queue, and the
+modules that hold the survivors (association lane, ID decoder, projection
+lane and its reciprocal) are byte for byte the released ones in the copy.
+The answers therefore stand as before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Level, number
+     - Answer
+   * - ``maputo_cta``, 95
+     - proved equivalent by ``tests/proofs/assoc_count.sh``, run again for
+       M3: ``pass`` for the mutant and a counterexample for its control, in
+       18 s
+   * - ``maputo_cta_x2``, 11
+     - proved equivalent by ``tests/proofs/proj_recip_round.sh``, run again
+       for M3: ``pass`` for the mutant and a counterexample for its control,
+       in 61 s
+   * - ``maputo_cta_x2``, 24
+     - left with its reason: one more cycle a row in the ID decoder, with the
+       same beats, which the interface specification leaves free
+   * - ``maputo_cta_x2``, 91
+     - left with its reason: no output changes while ``scan_en`` is low, and
+       the proof of that stayed undecided
+   * - ``maputo_cta_x2``, 111
+     - left with its reason: extra unused reads of the settled bank, so frames
+       with new tracks can end a cycle sooner with the same beats, which the
+       interface specification leaves free
+
+The testbench document gives each reason in full, under Survivors of the
+derivative's default draw and Equivalent mutants.
+
+The patched logic is in the draws and is caught. ``maputo_cta``'s mutant 14
+holds the new ready condition
+``!((stored_next != 7'd0 || pose_take) && !head_valid_next && !read_now)``
+at 0, and ``+test=bist +bist_order`` fails with ``blob_ready or
+dsp_pose_ready not high in the cycle after edge 133 of the release``. In
+``maputo_cta_x2`` the queue's room condition (15) fails the functional
+probes, and ``in_valid`` stuck at 0 (90) hangs them. The tightened burst
+probe passes on the patched RTL at both levels, with the first pose of a
+burst scoring with the latency of a lone pose at each phase:
+
+.. code-block:: text
+
+   maputo_cta_x2:
+   lone pose latency 34 33 32 35 cycles by phase
+   first pose of a burst: latency 34 33 32 35 cycles by phase
+
+   maputo_cta:
+   lone pose latency 41 40 39 42 cycles by phase
+   first pose of a burst: latency 41 40 39 42 cycles by phase
+
+Sign-off proved mutants 25 and 26 of ``maputo_cta`` and 96 and 97 of
+``maputo_cta_x2`` equivalent on its own and drew others in their place. No
+test or proof changed, so each design file still holds 12 bench runs.
+
+What was not run: gate-level simulation, the draws at seeds 2 and 3 on the
+patched copy, and any whole sign-off run. The record of release 1.1 keeps
+the survivors of R2 and R3 but not every drawn mutant, so the draws were
+compared by their survivors and by the caught mutants that run M1 names
+(13, 27, 95, 98 and 108 of ``maputo_cta_x2``, each caught again by the same
+run). The bench checks a burst's first-pose latency, but not the edges at
+which the burst is taken (T, T + 3, T + 4 in the interface specification's
+Pose scoring).

@@ -282,15 +282,15 @@ the largest optimistic one is 0.9 ps (``AXI in``, hold at the slow corner).
      - Result
    * - DSP poses in
      - 0.81 ns
-     - -17 ps
+     - 45 ps
      - 124 ps
-     - -40 ps
+     - -9 ps
      - 100 ps
      - 19 ps
      - meets
    * - DSP pose ready
      - 0.81 ns
-     - 396 ps
+     - 397 ps
      - 328 ps
      - 226 ps
      - 193 ps
@@ -870,18 +870,18 @@ hold at the slow corner).
      - Result
    * - DSP poses in
      - 0.81 ns
-     - 2 ps
+     - 46 ps
      - 127 ps
-     - -36 ps
+     - -13 ps
      - 101 ps
      - 23 ps
      - meets
    * - DSP pose ready
      - 0.81 ns
-     - 360 ps
+     - 361 ps
      - 304 ps
      - 217 ps
-     - 188 ps
+     - 189 ps
      - 47 ps
      - meets
    * - DSP results out
@@ -989,7 +989,7 @@ hold at the slow corner).
      - Hold: views less flat
      - Result
    * - DSP poses in
-     - -0.1 ps
+     - -0.4 ps
      - +0.1 ps
      - within
    * - DSP pose ready

@@ -108,6 +108,6 @@ functional-eco-difference: $(STAMPS)/eco.done $(STAMPS)/eco_synth.done
 
 # what the SoC sees change: the committed views against those just built, before make views-commit replaces them
 .PHONY: views-changes
-views-changes: $(VIEWS)/views.done
+views-changes: views
 	$(PYTHON) scripts/view_changes.py --before $(COMMITTED_VIEW_DIR) --after $(VIEWS) > $(VIEWS)/changes.rst
 	cat $(VIEWS)/changes.rst

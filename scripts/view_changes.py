@@ -85,16 +85,19 @@ def main():
             new = after[key]
             if len(new) != len(values):
                 sys.exit(f"{name}: table {key} changed its size")
-            largest = max(abs(a - b) for a, b in zip(values, new))
+            largest = max((b - a for a, b in zip(values, new)), key=abs)
             arc = key[:4]
-            change[arc] = max(change.get(arc, 0.0), largest)
-        moved = sorted(((value, arc) for arc, value in change.items() if value >= args.threshold), reverse=True)
+            if abs(largest) >= abs(change.get(arc, 0.0)):
+                change[arc] = largest
+        moved = sorted(((abs(value), value, arc) for arc, value in change.items() if abs(value) >= args.threshold),
+                       reverse=True)
         print(f"\n``{name}``: {len(moved)} of {len(change)} arcs moved by {args.threshold} ps or more")
         if not moved:
             continue
-        print("\n.. list-table::\n   :header-rows: 1\n\n   * - Pin\n     - Related pin\n     - Type\n     - Largest change (ps)")
-        for value, (pin, _, related, kind) in moved[: args.rows]:
-            print(f"   * - ``{pin}``\n     - ``{related}``\n     - {kind}\n     - {value:.2f}")
+        print("\n.. list-table::\n   :header-rows: 1\n\n   * - Pin\n     - Related pin\n     - Type\n"
+              "     - Largest change (ps, new less old)")
+        for _, value, (pin, _, related, kind) in moved[: args.rows]:
+            print(f"   * - ``{pin}``\n     - ``{related}``\n     - {kind}\n     - {value:+.2f}")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 The first head read of a pose taken into an empty queue no longer waits behind the write of a second pose
 taken in the next cycle: pose ready also drops for the cycle after such a take. The burst probe then holds
-the first pose of a burst to the latency of a lone pose at every slot phase.
+the first pose of a burst to the latency of a lone pose at every slot phase, and the burst's second and
+third poses to the edges that the interface specification gives for them.
 
 diff -ru a/rtl/hyp_queue.sv b/rtl/hyp_queue.sv
 --- a/rtl/hyp_queue.sv
@@ -61,7 +62,20 @@ diff -ru a/tb/maputo_cta_tb.sv b/tb/maputo_cta_tb.sv
      for (int phase = 0; phase < 4; phase++) begin
        pose_accept_ns.delete();
        score_ns.delete();
-@@ -2736,7 +2735,7 @@
+@@ -2733,10 +2732,20 @@
+       pose_phase = -1;
+       result_wait(2000, $sformatf("burst of poses at phase %0d", phase));
+       burst[phase] = pose_accept_ns.size() > 0 && score_ns.size() > 0 ? cycles_between(pose_accept_ns[0], score_ns[0]) : -1;
++
++      // ready is low for one cycle after the take into the empty queue
++      if (pose_accept_ns.size() < 3) begin
++        fail($sformatf("burst at phase %0d: %0d poses taken", phase, pose_accept_ns.size()));
++      end else if (cycles_between(pose_accept_ns[0], pose_accept_ns[1]) != 3
++                   || cycles_between(pose_accept_ns[1], pose_accept_ns[2]) != 1) begin
++        fail($sformatf("burst at phase %0d: second and third poses taken %0d and %0d cycles after the first, not 3 and 4",
++                       phase, cycles_between(pose_accept_ns[0], pose_accept_ns[1]),
++                       cycles_between(pose_accept_ns[0], pose_accept_ns[2])));
++      end
      end
      $display("first pose of a burst: latency %0d %0d %0d %0d cycles by phase", burst[0], burst[1], burst[2], burst[3]);
      for (int phase = 0; phase < 4; phase++) begin

@@ -569,8 +569,8 @@ is an estimate.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed layout after the ECO, the
-one that sign-off judges, into ``build/views``. The views are timed on
+``make views`` builds the views from the routed layout after the functional
+ECO of release 1.2, the one that sign-off judges, into ``build/views``. The views are timed on
 sign-off's own parasitics of that layout: ``make views`` runs sign-off's
 ``parasitics`` group on it once a layout, and its slow and fast SPEF become
 the views' SPEF files. ``VIEW_FLOW``, ``VIEW_CHAINS`` and ``VIEWS`` select
@@ -653,6 +653,45 @@ slack than the flat layout on the output groups (``Blob stream out``, setup
 at the slow corner). No port path passes a memory macro, so the macros'
 wider derate does not apply to the views. The SRAM macros have a single
 typical Liberty view, so memory timing inside the block is an estimate.
+
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a functional ECO of release 1.1's layouts: pose ready also
+drops for the cycle after a pose is taken into an empty queue (interface
+specification, Pose scoring). Outline, pins, macros, clock tree and every
+existing cell stay where release 1.1 put them, and two cells are added in
+each level. The SoC must replace the Liberty views; nothing changes at the
+pins.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - LEF, both levels
+     - none (byte for byte)
+   * - SDC views, every mode
+     - none (byte for byte)
+   * - Liberty, every mode
+     - four arcs; the three modes move alike
+   * - ``dsp_pose_valid`` setup to ``clk``
+     - up to +75.6 ps (``maputo_cta``) and +76.1 ps (``maputo_cta_x2``) at
+       the slow corner, +38.7 and +36.7 ps at the fast one
+   * - ``dsp_pose_valid`` hold to ``clk``
+     - down by up to 7.5 and 8.4 ps at the slow corner, 4.0 and 4.2 ps at
+       the fast one
+   * - ``dsp_pose_ready`` clock to output
+     - up to +0.3 and +0.4 ps
+
+``dsp_pose_valid`` now also reaches the pose ready register, through the two
+new cells beside it. In the read-back, the ``DSP poses in`` group's setup at
+the slow corner rose from -17 to 45 ps (``maputo_cta``) and from 2 to 46 ps
+(``maputo_cta_x2``), well inside the 0.44 ns that the port's 0.81 ns input
+delay leaves, and its least slack is unchanged (19 and 23 ps). Both levels
+meet all 76 port-group budgets.
+The figures come from ``make views-changes`` before ``make views-commit``
+(run record of the functional ECO).
 
 Layout checks
 -------------

@@ -4,8 +4,9 @@ Maputo-CTA releases
 Release 1.1
 -----------
 
-Release 1.1 is commit 0bd7381 (0bd73812a93162f4c487a3b5972b27755da9aa48), tagged ``v1.1``. It
-contains both levels of the block:
+Release 1.1 is commit 0bd7381 (0bd73812a93162f4c487a3b5972b27755da9aa48). The tag ``v1.1`` was set
+on it where the release was made, but a clone need not carry tags, so the
+commit names the release. It contains both levels of the block:
 
 * ``maputo_cta``, one projection lane and 18 SRAM macros, die 238.302 x
   159.030 um, with the RTL and layout of release 1.0 unchanged (the same
@@ -85,7 +86,8 @@ Known limits of both levels:
 * A row's 4-bit frame stamp aliases poses a multiple of 16 frames old.
 * A pose taken into an empty queue with a second pose right behind it can
   have its first read 11 cycles after the take, one more than the interface
-  specification states (testbench document, Probes).
+  specification states (testbench document, Probes). Release 1.2 fixes
+  it.
 * Sign-off's mutant figures still count the survivors that the project's
   proofs decide. Survivors that remain, with their reasons, are in the
   testbench document.
@@ -96,8 +98,8 @@ this release and have been read back only around the block, not in an SoC.
 Release 1.0
 -----------
 
-Release 1.0 of ``maputo_cta`` is commit 2e9115f (2e9115f31005fe7ae7156f4c14dd3a9166cdad69), tagged
-``v1.0``.
+Release 1.0 of ``maputo_cta`` is commit 2e9115f (2e9115f31005fe7ae7156f4c14dd3a9166cdad69); the
+tag ``v1.0`` on it is a convenience that a clone need not carry.
 The block is one flat ASAP7 block of 238.302 x 159.030 um at 800 MHz, with
 one projection lane, 18 SRAM macros, memory BIST and 16 scan chains. Run
 F6 ran ``make signoff`` in a fresh clone of that commit, and release run R1

@@ -280,3 +280,23 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - \-
      - \-
      - mutants.rst
+   * - P1
+     - 48385f2
+     - burst probe of the patched testbench: fails on release 1.1's RTL of both levels (first pose of a burst one cycle late at phase 2), passes on the patched RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - functional_eco.rst
+   * - E1
+     - 612dc68
+     - functional ECO of both levels in the development build: 2 cells added a level, router clean; whole sign-off of maputo_cta_x2 failed only rebuilt (views not yet committed), frozen 6 of 6 with 4 cells added, 0 removed, resized or moved, 9 nets rerouted; maputo_cta's run killed for lack of memory after frozen passed
+     - +30.5 (x2), +29.8
+     - 0
+     - +8.54 (x2), +7.46 (FF)
+     - 0
+     - 0
+     - 11,938 (x2)
+     - functional_eco.rst

@@ -201,10 +201,14 @@ and the views were within 1.0 ps (``maputo_cta``) and 0.86 ps
 Sign-off in the development build
 ---------------------------------
 
-A whole sign-off run of ``maputo_cta_x2`` on E1's layout before the views
-were committed passed every check that had finished, frozen (6 of 6),
-equiv, rtl, gatesim, bench, slack and LVS among them, and failed
-``rebuilt`` on the six Liberty views, which were then committed. The same
+A whole sign-off run of ``maputo_cta_x2`` on E1's layout, made before the
+views were committed, passed 30 checks and failed only ``rebuilt``, on the
+six Liberty views, which were then committed (``SIGNOFF FAIL
+maputo_cta_x2 (not signed off): 30 passed; failed: rebuilt``). Frozen
+passed 6 of 6 with 4 cells added (the two patch cells and two hold
+buffers), 0 removed, 0 resized, 0 moved and 9 nets rerouted; record passed
+21 of 21 against release 1.1's figures, and the project's own checks
+passed, the final equivalence proof and its failing case among them. The same
 run of ``maputo_cta`` was killed by the kernel for lack of memory after
 frozen had passed (6 of 6), because three sign-off runs shared the
 machine; its own scripts passed. The release runs repeat both in full.

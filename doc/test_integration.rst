@@ -15,12 +15,20 @@ Maputo-CTA specification, section Clocks, resets and modes. Memory BIST and
 scan must time in their own modes, while every functional memory path keeps
 closing at 800 MHz with no exception beyond the case analysis of ``func``.
 
-Figures of ``maputo_cta`` are from sign-off run F5 (``make signoff`` from a
-clean checkout of commit 299fce3, the ECO layout on the frozen outline).
-Figures of ``maputo_cta_x2`` are from run F7 (``make signoff`` of both
-levels from a clean checkout of commit 0d104a9, ``SIGNOFF PASS`` for each).
-A table that rests on another run names it. Memory timing rests on the
-single typical-only Liberty view of each macro and is an estimate.
+The generated tables of both parts (``doc/timing`` and ``doc/timing_x2``)
+are from run F9 (``make signoff`` of both levels in a fresh clone of commit
+48385f2, release 1.2, ``SIGNOFF PASS`` for each), on the layouts after the
+functional ECO. Those layouts are release 1.1's with two cells added in each
+part beside the pose ready register, and two hold buffers in
+``maputo_cta_x2``. The figures in the text below were read on the earlier
+runs that they name: F5 (``make signoff`` from a clean checkout of commit
+299fce3) for ``maputo_cta`` and F7 (commit 0d104a9) for ``maputo_cta_x2``.
+F9's tables repeat their figures to within 0.2 ps, except the DSP pose
+inputs, whose worst setup slack at SS is now +135.34 ps in ``maputo_cta`` (+192.48 in F5)
+and +127.64 ps in ``maputo_cta_x2`` (+175.33 in F7), because ``dsp_pose_valid`` also
+feeds the pose ready register through the new cells. A table that rests on
+another run names it. Memory timing rests on the single typical-only
+Liberty view of each macro and is an estimate.
 
 Timing tables
 -------------
@@ -43,7 +51,7 @@ writes the tables into ``build/tables`` (reStructuredText, TSV and
 With ``LEVEL=maputo_cta_x2`` the same target times the derivative, writes
 into ``build/maputo_cta_x2/tables`` and ``doc/timing_x2``, and names the
 model copies by their lane. ``FLOW_LAYOUT`` defaults to the
-level's ECO results folder, ``SIGNOFF_OUT`` to the folder that
+level's results folder after the functional ECO, ``SIGNOFF_OUT`` to the folder that
 ``make signoff`` writes for the level and ``TABLES_CHAINS`` to the level's
 chain report, so on a rebuilt layout only the run's name needs giving. The
 F5 tables were made from the ECO results folder, the sign-off folder and the

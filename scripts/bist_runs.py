@@ -53,6 +53,17 @@ def verdict(entries):
     return "PASS" if len(entries) == 1 else f"PASS from {len(entries)} start states"
 
 
+def plusargs_of(command_path, key):
+    """The run's plusargs as its command line gave them; the log's name shortens long runs and joins values with
+    commas."""
+    if not os.path.exists(command_path):
+        return " ".join("+" + word for word in key.split(","))
+    with open(command_path) as text:
+        words = text.read().split()
+    return " ".join(word for word in words
+                    if word.startswith("+") and not word.startswith(("+verilator", "+period_ns")))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff-out", required=True, help="folder of the sign-off run")
@@ -73,8 +84,8 @@ def main():
 
     rows = []
     for key in runs:
-        plusargs = " ".join("+" + word for word in key.split(","))
         bench_log = os.path.join(args.signoff_out, "bench", f"run.{key}.log")
+        plusargs = plusargs_of(bench_log + ".cmd", key)
         if not os.path.exists(bench_log):
             sys.exit(f"no bench log {bench_log}")
         bench = read_log(bench_log)

@@ -1,6 +1,153 @@
 Maputo-CTA releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 48385f2 (48385f2e26a4ddf2c4b9f5ea74f9e5f7ae70a57d), a functional ECO of release 1.1
+(commit 0bd7381) in both levels. It is named by its commit; no tag is
+needed to find it.
+
+The fix
+~~~~~~~
+
+The interface specification (Pose scoring) gives a pose taken into an empty
+queue its first model read 7 to 10 cycles after the take, and the DSP
+schedules its RANSAC passes on that range. In release 1.1 a second pose
+taken in the next cycle pushed the first pose's head read back by a cycle,
+because the queue's write goes ahead of its read, so at one slot phase in
+four the first read came 11 cycles after the take. Pose ready now also
+drops for the cycle after a pose is taken into an empty queue. A burst is
+taken at edges T, T + 3, T + 4 and on (T, T + 1, T + 4 before); no pose
+starts later, so scoring throughput is unchanged. The specification's queue
+section says so, and it now also states that a BIST start is ignored while
+a march runs, as the controller and the bench already did.
+
+The patch
+~~~~~~~~~
+
+``rtl/`` and ``tb/`` stay as release 1.1 left them, so ``make`` rebuilds
+the released layouts bit for bit; the change is ``eco/queue_first_read.patch``,
+which ``make eco-source`` applies to a copy (``eco/README.rst``). It changes
+one expression of ``hyp_queue``'s ready register and the burst probe, which
+now holds the first pose of a burst to a lone pose's latency at every slot
+phase and the next two poses to T + 3 and T + 4. The probe fails on release
+1.1's RTL and passes on the fix (run P1).
+
+Sign-off's register-by-register comparison of each released layout with
+the synthesis of the patched RTL names one register whose next state
+differs, the pose ready register. Each level's gate patch
+(``eco/LEVEL.tcl``) adds two cells between existing nets and that
+register's D pin, placed in free sites beside the logic that they join,
+with every other cell locked, and the router reroutes the touched nets
+incrementally. The release's timing ECO then runs on the patched layout's
+sign-off parasitics. No register was added, so the scan chains and clock
+tree are unchanged.
+
+.. list-table:: Frozen figures against the released ECO layout
+   :header-rows: 1
+
+   * - Figure
+     - ``maputo_cta``
+     - ``maputo_cta_x2``
+   * - cells_added
+     - 2
+     - 4
+   * - cells_removed
+     - 0
+     - 0
+   * - cells_resized
+     - 0
+     - 0
+   * - cells_moved
+     - 0
+     - 0
+   * - nets_rerouted
+     - 5
+     - 9
+
+``maputo_cta_x2``'s two more cells are hold buffers of its timing ECO. The
+frozen check kept ports, pins, pin order, outline, placement and clock tree
+with no exception.
+
+The runs
+~~~~~~~~
+
+Run F9 ran ``make signoff-level`` for both levels, side by side, in a fresh
+clone of commit 48385f2 with an empty build folder. It rebuilt release
+1.1's layouts with release 1.1's digests, then the functional ECO, the
+views and sign-off, which gave ``SIGNOFF PASS maputo_cta: 31 passed`` and
+``SIGNOFF PASS maputo_cta_x2: 31 passed`` (not applicable: antenna, levels,
+faults), and the project's own checks passed for both: scan shift through
+16 of 16 chains, the four-state checks of RTL, synthesis and layout, BIST
+paths 18 of 18 and 19 of 19, SLVT 3.3% and 6.5%, and the final netlist
+proved equal to the patched RTL, with the one-gate case refused. Release
+runs R4 and R5 then ran ``signoff run signoff/LEVEL.toml --release`` on
+F9's layouts, each with its own output folder: ``SIGNOFF PASS maputo_cta: 31 passed`` (R4, 37 minutes) and ``SIGNOFF PASS maputo_cta_x2: 31 passed`` (R5, 44 minutes), not applicable: antenna, levels, faults. Nothing was pending.
+
+.. list-table:: Time of F9 on the 15-core machine, sign-off at eight jobs
+   :header-rows: 1
+
+   * - Level
+     - Wall time
+   * - ``maputo_cta``
+     - 94 min
+   * - ``maputo_cta_x2``
+     - 113 min
+   * - both, side by side
+     - 113 min
+
+Figures of F9 (unchanged from release 1.1 where not named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``maputo_cta``
+     - ``maputo_cta_x2``
+   * - Setup slack at SS, hold slack at FF
+     - +29.8 ps, +7.46 ps
+     - +30.5 ps, +8.54 ps
+   * - DSP pose inputs, worst setup slack at SS (own tables)
+     - +135.3 ps (+192.5 ps in release 1.1)
+     - +127.6 ps (+175.3 ps in release 1.1)
+   * - Scan shift setup
+     - +1,192 ps
+     - +1,187 ps
+   * - Static drop, worse rail
+     - 1.22%
+     - 1.25%
+   * - Workload power (macros estimated)
+     - 91.3 mW
+     - 97.7 mW
+   * - Mutants caught, default draw (run M3 and F9)
+     - 30 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+   * - Coverage of lines and branches
+     - 99.4%, 98.9%
+     - 99.7%, 99.1%
+
+What the SoC must do
+~~~~~~~~~~~~~~~~~~~~
+
+Replace the Liberty views of the level that it uses, and the netlist, GDS
+and SPEF. Nothing changes at the pins: the LEF and the SDC views are byte
+for byte those of release 1.1, and outline, pins, macros and clock tree are
+where release 1.1 put them. In the Liberty views four arcs moved, the
+largest being ``dsp_pose_valid``'s setup to ``clk``, by up to +76 ps at the
+slow corner (integration notes, Changes in release 1.2). The DSP's pose
+handshake sees ``dsp_pose_ready`` low for one cycle after a pose taken into
+an empty queue, as the interface specification states.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.1 hold, except the queue's first read, which this
+release fixes. The seed 2 and 3 mutant draws and the further DRC draws ran
+on release 1.1's RTL and layouts, not on the patched ones. The result
+port's assertion that stops the RTL bench from a random two-state start was
+left as it is; release 1.2's patch keeps to the queue fix.
+
 Release 1.1
 -----------
 

@@ -300,3 +300,43 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - 0
      - 11,938 (x2)
      - functional_eco.rst
+   * - C2
+     - 5328e92
+     - continuous integration (.ci/run) end to end in a fresh clone with an empty HOME: exit 0, 29 min 23 s, make test 94 passed, 0 failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_2.rst
+   * - F9
+     - 48385f2
+     - make signoff of both levels side by side in a fresh clone: SIGNOFF PASS maputo_cta: 31 passed (94 min), SIGNOFF PASS maputo_cta_x2: 31 passed (113 min), own checks pass; release 1.1 and E1 digests
+     - +29.8, +30.5 (x2)
+     - 0
+     - +7.46, +8.54 (x2) (FF)
+     - 0
+     - 0
+     - 10,266; 11,938 (x2)
+     - release_1_2.rst
+   * - R4
+     - 48385f2
+     - sign-off --release of maputo_cta on F9's layout: SIGNOFF PASS, 31 passed, frozen 2 added, 0 removed, resized or moved, 5 nets rerouted
+     - +29.8
+     - 0
+     - +7.46 (FF)
+     - 0
+     - 0
+     - 10,266
+     - release_1_2.rst
+   * - R5
+     - 48385f2
+     - sign-off --release of maputo_cta_x2 on F9's layout: SIGNOFF PASS, 31 passed, frozen 4 added, 0 removed, resized or moved, 9 nets rerouted
+     - +30.5
+     - 0
+     - +8.54 (FF)
+     - 0
+     - 0
+     - 11,938
+     - release_1_2.rst

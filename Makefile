@@ -283,20 +283,14 @@ eco-margin:
 	$(PYTHON) scripts/extraction_margin.py $(MARGIN_DIR) > $(MARGIN_DIR)/margin.txt; status=$$?; \
 	  cat $(MARGIN_DIR)/margin.txt; exit $$status
 
-# digests of the synthesized netlist and of the base and ECO layouts of the release, then of the patched synthesis and
-# the layout after the functional ECO, to compare two rebuilds
+# digests of the synthesized netlist and of the base and ECO layouts, to compare two rebuilds
 layout-digest:
 	$(PYTHON) scripts/layout_digest.py $(NETLIST) $(CHAIN_REPORT) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds \
-	  $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds \
-	  $(if $(wildcard $(FECO_RESULTS)/6_final.def),$(FECO_NETLIST) $(FECO_RESULTS)/6_final.def $(FECO_RESULTS)/6_final.gds)
+	  $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 
 # libraries of one corner, for the sessions that load a single corner
 CORNER_LIBS_slow = $(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)
 CORNER_LIBS_fast = $(FAST_STANDARD_LIBS) $(MEMORY_LIBS)
-
-# the functional ECO of the released layouts, which the views, the pictures and sign-off take
-include flow/functional_eco.mk
-VIEW_FLOW = $(FECO)
 
 # pictures, hand-off views and timing tables of the layout
 include flow/picture.mk
@@ -331,19 +325,16 @@ test:
 	echo "own script cases: $$good passed, $$bad failed, see $$log"; passed=$$((passed + good)); failed=$$((failed + bad)); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# sign-off of the layout after the functional ECO: every stage, both ECOs and the views, then the command and the
-# project's own checks of what it does not measure; a check is added to the run by adding its make target to
-# SIGNOFF_SCRIPTS. The four-state checks of the RTL and of its synthesis take the patched copy.
-SIGNOFF_SCRIPTS = scan-sim xcheck-layout bist-paths vt-share equivalence-final equivalence-final-case
+# sign-off of the layout after the ECO: every stage, the ECO and the views, then the command and the project's own
+# checks of what it does not measure; a check is added to the run by adding its make target to SIGNOFF_SCRIPTS
+SIGNOFF_SCRIPTS = scan-sim xcheck xcheck-layout bist-paths vt-share equivalence-final equivalence-final-case
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 SIGNOFF_JOBS = 8
-signoff-level: $(STAMPS)/functional_eco.done $(VIEWS)/views.done
+signoff-level: $(STAMPS)/eco.done $(VIEWS)/views.done
 	rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FECO) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) FINAL_NETLIST=$(FECO_RESULTS)/6_final.v \
-	  FINAL_DEF=$(FECO_RESULTS)/6_final.def || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory xcheck-rtl RTL_FILES="$(ECO_RTL_FILES)" || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory xcheck-synth NETLIST=$(FECO_NETLIST) || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(ECO) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  FINAL_DEF=$(ECO_RESULTS)/6_final.def || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
 # every level in turn, each in its own build folder; the derivative runs even when the released part fails

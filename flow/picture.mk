@@ -8,9 +8,9 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(CELL_LEFS) $(MEMORY_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$(abspath $@) \
 	  FLOW_RESOLUTION=0.25 openroad -no_init -exit flow/picture.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
 
-# the layout after the functional ECO by default; PICTURE_RUN names the run in the title
-PICTURE_DEF = $(FECO_RESULTS)/6_final.def
-PICTURE_RUN = functional ECO layout
+# the ECO layout by default; PICTURE_RUN names the run in the title
+PICTURE_DEF = $(ECO_RESULTS)/6_final.def
+PICTURE_RUN = ECO layout
 PICTURE_BUILD = $(BUILD)/picture
 PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
 PICTURE_LAYOUT = QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(CELL_LEFS) $(MEMORY_LEFS)" FLOW_DEF=$(PICTURE_DEF) \
@@ -19,7 +19,7 @@ FLOORPLAN_PICTURE = doc/layout$(LEVEL_SUFFIX).png
 ROUTED_PICTURE = doc/layout_routed$(LEVEL_SUFFIX).png
 
 # a DEF given on the command line is taken as it stands, without the ECO
-PICTURE_AFTER = $(if $(filter $(FECO_RESULTS)/6_final.def,$(PICTURE_DEF)),$(STAMPS)/functional_eco.done)
+PICTURE_AFTER = $(if $(filter $(ECO_RESULTS)/6_final.def,$(PICTURE_DEF)),$(STAMPS)/eco.done)
 
 picture: $(FLOORPLAN_PICTURE) $(ROUTED_PICTURE)
 

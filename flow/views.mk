@@ -1,4 +1,4 @@
-# hand-off views of a routed layout, by default the one after the functional ECO, in a flow folder laid out as the base one; each
+# hand-off views of a routed layout, by default the one after the ECO, in a flow folder laid out as the base one; each
 # Liberty view in a session with one corner, from constraints without the driving cells, which the model would
 # otherwise count into every arc
 VIEWS ?= $(if $(LEVEL_SUFFIX),$(BUILD)/views,build/views)
@@ -118,3 +118,9 @@ views-readback-case:
 	  $(PYTHON) scripts/view_readback.py --views views --budgets doc/integration.rst $(READBACK_OPTIONS) --modes func \
 	  --flat-rows tests/cases/view_readback_stale --bound-ps $(READBACK_BOUND_PS) --work $(CASE_LOGS)/view_readback_stale \
 	  --report $(CASE_LOGS)/view_readback_stale/readback.txt
+
+# what the SoC sees change: the committed views against those just built, before make views-commit replaces them
+.PHONY: views-changes
+views-changes: views
+	$(PYTHON) scripts/view_changes.py --before $(COMMITTED_VIEW_DIR) --after $(VIEWS) > $(VIEWS)/changes.rst
+	cat $(VIEWS)/changes.rst

@@ -26,6 +26,7 @@ module hyp_queue
   localparam int POSE_COUNT = 240;
 
   logic [1:0]   slot;
+  logic         pose_take;
   logic         in_valid;
   logic [255:0] in_data;
   logic [5:0]   tail;
@@ -52,11 +53,13 @@ module hyp_queue
   end
 
   // input register behind the pins
+  assign pose_take = dsp_pose_valid && dsp_pose_ready;
+
   always_ff @(posedge clk) begin
     if (rst_port) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= dsp_pose_valid && dsp_pose_ready;
+      in_valid <= pose_take;
     end
     in_data <= dsp_pose_data;
   end
@@ -94,13 +97,15 @@ module hyp_queue
   end
 
   // ready drops in the cycle before a head read so that the read finds a free cycle; it leaves room for
-  // a pose taken in the cycle that it falls, so at most 64 poses wait in the macro and the head register
+  // a pose taken in the cycle that it falls, so at most 64 poses wait in the macro and the head register.
+  // A pose taken into an empty queue also drops it for the next cycle, because a second pose written in
+  // the cycle after the first one's write would push the first head read back by a cycle.
   always_ff @(posedge clk) begin
     if (rst_port) begin
       dsp_pose_ready <= 1'b0;
     end else begin
       dsp_pose_ready <= init_done && stored_next + 7'(head_valid_next) + 7'(read_now) <= 7'd62
-                        && !(stored_next != 7'd0 && !head_valid_next && !read_now);
+                        && !((stored_next != 7'd0 || pose_take) && !head_valid_next && !read_now);
     end
   end
 

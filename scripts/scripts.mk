@@ -103,20 +103,20 @@ pin-map-case:
 	  $(PYTHON) scripts/pin_map.py --chains tests/cases/pin_map_missing_pin/chains.tsv \
 	  --def tests/cases/pin_map_missing_pin/layout.def --output $(CASE_LOGS)/pin_map.rst
 
-# further draws of sign-off's DRC windows on the layout after the functional ECO, beside the draw of the last whole
+# further draws of sign-off's DRC windows on the ECO layout, beside the draw of the last whole
 # sign-off run, each run once a layout; the tally fails when a draw's drc check failed or its windows cannot be placed
 DRC_SEEDS = 2 3 4
 DRC_DRAWS_DIR = $(BUILD)/drc_draws
 DRC_DEFAULT_RUN ?= build/signoff/$(LEVEL)
 DRC_PYTHON = $(or $(PYTHON_EXE),python3)
-drc-draws: $(STAMPS)/functional_eco.done
+drc-draws: $(STAMPS)/eco.done
 	mkdir -p $(DRC_DRAWS_DIR)
 	for seed in $(DRC_SEEDS); do \
-	  $(PYTHON) flow/parasitics_of.py $(DRC_DRAWS_DIR)/seed$$seed/report.json $(FECO_RESULTS)/6_final.def 2>/dev/null \
-	    || signoff run $(SIGNOFF_CONFIG) -D flow=$(FECO) --only drc --seed $$seed -j 4 --out $(DRC_DRAWS_DIR)/seed$$seed \
+	  $(PYTHON) flow/parasitics_of.py $(DRC_DRAWS_DIR)/seed$$seed/report.json $(ECO_RESULTS)/6_final.def 2>/dev/null \
+	    || signoff run $(SIGNOFF_CONFIG) -D flow=$(ECO) --only drc --seed $$seed -j 4 --out $(DRC_DRAWS_DIR)/seed$$seed \
 	    > $(DRC_DRAWS_DIR)/seed$$seed.log 2>&1; tail -1 $(DRC_DRAWS_DIR)/seed$$seed.log; \
 	done
-	$(DRC_PYTHON) scripts/drc_windows.py --def $(FECO_RESULTS)/6_final.def --run default=$(DRC_DEFAULT_RUN) \
+	$(DRC_PYTHON) scripts/drc_windows.py --def $(ECO_RESULTS)/6_final.def --run default=$(DRC_DEFAULT_RUN) \
 	  $(foreach seed,$(DRC_SEEDS),--run seed$(seed)=$(DRC_DRAWS_DIR)/seed$(seed)) --table $(DRC_DRAWS_DIR)/draws.rst \
 	  --title "DRC window draws of $(LEVEL)"
 

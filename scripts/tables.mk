@@ -1,8 +1,8 @@
 # timing tables of the signed-off layout, by interface, unit and macro
 .PHONY: tables
 
-# the layout after the functional ECO and the sign-off run that judged it; make signoff writes that run's folder
-FLOW_LAYOUT ?= $(FECO_RESULTS)
+# the layout after the ECO and the sign-off run that judged it; make signoff writes that run's folder
+FLOW_LAYOUT ?= $(ECO_RESULTS)
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json

@@ -2719,9 +2719,8 @@ module maputo_cta_tb;
                      ACCEPT_TO_READ + last_read + 16 + DECISION_TO_SCORE, ACCEPT_TO_READ + last_read + 19 + DECISION_TO_SCORE));
     end
 
-    // a burst into the empty queue must start at once; the second pose's write
-    // delays the head read by a cycle, so at one phase the first pose scores a
-    // cycle after the worst lone pose (first read 11 cycles after its take)
+    // a burst into the empty queue must start at once, with the first pose's
+    // latency within that of a lone pose at every phase
     for (int phase = 0; phase < 4; phase++) begin
       pose_accept_ns.delete();
       score_ns.delete();
@@ -2733,10 +2732,20 @@ module maputo_cta_tb;
       pose_phase = -1;
       result_wait(2000, $sformatf("burst of poses at phase %0d", phase));
       burst[phase] = pose_accept_ns.size() > 0 && score_ns.size() > 0 ? cycles_between(pose_accept_ns[0], score_ns[0]) : -1;
+
+      // ready is low for one cycle after the take into the empty queue
+      if (pose_accept_ns.size() < 3) begin
+        fail($sformatf("burst at phase %0d: %0d poses taken", phase, pose_accept_ns.size()));
+      end else if (cycles_between(pose_accept_ns[0], pose_accept_ns[1]) != 3
+                   || cycles_between(pose_accept_ns[1], pose_accept_ns[2]) != 1) begin
+        fail($sformatf("burst at phase %0d: second and third poses taken %0d and %0d cycles after the first, not 3 and 4",
+                       phase, cycles_between(pose_accept_ns[0], pose_accept_ns[1]),
+                       cycles_between(pose_accept_ns[0], pose_accept_ns[2])));
+      end
     end
     $display("first pose of a burst: latency %0d %0d %0d %0d cycles by phase", burst[0], burst[1], burst[2], burst[3]);
     for (int phase = 0; phase < 4; phase++) begin
-      if (burst[phase] < least || burst[phase] > most + 1) begin
+      if (burst[phase] < least || burst[phase] > most) begin
         fail($sformatf("the first pose of a burst at phase %0d scored after %0d cycles, a lone pose after %0d to %0d", phase,
                        burst[phase], least, most));
       end

@@ -21,23 +21,23 @@ equivalence: place
 	EQ_LIBS="$(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)" EQ_TOP=$(LEVEL) EQ_PARAMETERS="$(SYNTH_PARAMETERS)" THREADS=$(THREADS) \
 	  EQ_BUDGET_S=$(EQUIVALENCE_BUDGET_S) $(EQUIVALENCE) $(EQUIVALENCE_DIR) $(BUILD)/placed.v $(SYNTH_DIR)/stages -- $(RTL_FILES)
 
-# the final netlist after the functional ECO against the patched rtl, which also decides the registers that sign-off's
-# comparison with the rtl leaves to random cycles
+# the final netlist after the ECO against the rtl, which also decides the registers that sign-off's comparison with
+# the rtl leaves to random cycles
 FINAL_EQUIVALENCE_DIR = $(BUILD)/eqcheck_final
 .PHONY: equivalence-final equivalence-final-case
 equivalence-final: private THREADS = 4
-equivalence-final: functional-eco
+equivalence-final: eco
 	EQ_LIBS="$(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)" EQ_TOP=$(LEVEL) EQ_PARAMETERS="$(SYNTH_PARAMETERS)" THREADS=$(THREADS) \
-	  EQ_BUDGET_S=$(EQUIVALENCE_BUDGET_S) $(EQUIVALENCE) $(FINAL_EQUIVALENCE_DIR) $(FECO_RESULTS)/6_final.v \
-	  $(FECO_SYNTH_DIR)/stages -- $(ECO_RTL_FILES)
+	  EQ_BUDGET_S=$(EQUIVALENCE_BUDGET_S) $(EQUIVALENCE) $(FINAL_EQUIVALENCE_DIR) $(ECO_RESULTS)/6_final.v \
+	  $(SYNTH_DIR)/stages -- $(RTL_FILES)
 
 # the same proof on a copy of the final netlist whose irq output buffer is an inverter, which it must refuse
 equivalence-final-case: private THREADS = 4
-equivalence-final-case: functional-eco
+equivalence-final-case: eco
 	mkdir -p $(FINAL_EQUIVALENCE_DIR)_case
 	perl -0pe 's/ BUF(x\d+)_ASAP7_75t_(\w+) (\w+) \((\.A\(\w+\),\s*\.Y\(irq\)\))/ INV$$1_ASAP7_75t_$$2 $$3 ($$4/' \
-	  $(FECO_RESULTS)/6_final.v > $(FINAL_EQUIVALENCE_DIR)_case/6_final.v
-	! cmp -s $(FECO_RESULTS)/6_final.v $(FINAL_EQUIVALENCE_DIR)_case/6_final.v
+	  $(ECO_RESULTS)/6_final.v > $(FINAL_EQUIVALENCE_DIR)_case/6_final.v
+	! cmp -s $(ECO_RESULTS)/6_final.v $(FINAL_EQUIVALENCE_DIR)_case/6_final.v
 	EQ_LIBS="$(SLOW_STANDARD_LIBS) $(MEMORY_LIBS)" EQ_TOP=$(LEVEL) EQ_PARAMETERS="$(SYNTH_PARAMETERS)" THREADS=$(THREADS) \
 	  EQ_BUDGET_S=$(EQUIVALENCE_BUDGET_S) scripts/expect_failure.sh $(FINAL_EQUIVALENCE_DIR)_case.log "Verdict: NOT-EQUIVALENT (exit 1)" -- \
-	  $(EQUIVALENCE) $(FINAL_EQUIVALENCE_DIR)_case/work $(FINAL_EQUIVALENCE_DIR)_case/6_final.v $(FECO_SYNTH_DIR)/stages -- $(ECO_RTL_FILES)
+	  $(EQUIVALENCE) $(FINAL_EQUIVALENCE_DIR)_case/work $(FINAL_EQUIVALENCE_DIR)_case/6_final.v $(SYNTH_DIR)/stages -- $(RTL_FILES)

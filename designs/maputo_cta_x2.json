@@ -4,6 +4,7 @@
     "rtl/maputo_cta_pkg.sv",
     "rtl/cta_sync.sv",
     "rtl/cta_clock_gate.sv",
+    "rtl/cta_macro_clock_gate.sv",
     "rtl/reset_ctrl.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_128x64.sv",

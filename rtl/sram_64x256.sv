@@ -5,6 +5,7 @@ module sram_64x256 (
   input  logic [5:0]   addr,
   input  logic [255:0] wdata,
   output logic [255:0] rdata,
+  input  logic         scan_en,
   input  logic         bist_mode,
   input  logic         bist_ce,
   input  logic         bist_we,
@@ -30,6 +31,7 @@ module sram_64x256 (
   logic                  odd_bit;
   logic [WIDTH-1:0]      bist_word;
   logic                  macro_ce;
+  logic                  macro_clock;
   logic                  macro_we;
   logic [ADDR_WIDTH-1:0] macro_addr;
   logic [WIDTH-1:0]      macro_wdata;
@@ -64,8 +66,20 @@ module sram_64x256 (
   assign macro_addr = bist_mode ? command_addr : addr;
   assign macro_wdata = bist_mode ? bist_word : wdata;
 
-  fakeram7_64x256 u_macro (
+  // the macro is clocked only in cycles that select it
+  cta_macro_clock_gate u_clock_gate (
     .clk(clk),
+    .en(macro_ce),
+    .se(scan_en),
+    .gclk(macro_clock)
+  );
+
+  // in the high phase the gated clock is high exactly when the cycle selected the macro
+  assert property (@(negedge clk) disable iff (scan_en !== 1'b0)
+    !$isunknown($past(macro_ce)) |-> $past(macro_ce) == macro_clock);
+
+  fakeram7_64x256 u_macro (
+    .clk(macro_clock),
     .ce_in(macro_ce),
     .we_in(macro_we),
     .addr_in(macro_addr),

@@ -79,6 +79,7 @@ module blob_ingest_tb;
       .addr(mem_addr[m]),
       .wdata(mem_wdata),
       .rdata(mem_rdata[m]),
+      .scan_en(1'b0),
       .bist_mode(1'b0),
       .bist_ce(1'b0),
       .bist_we(1'b0),

@@ -29,6 +29,7 @@ module mbist_unit_tb;
   logic              clk = 1'b0;
   logic              rst = 1'b1;
   logic              bist_mode = 1'b0;
+  logic              scan_en = 1'b0;
   logic              start = 1'b0;
   logic              bist_ce;
   logic              bist_we;

@@ -8,3 +8,5 @@ sim/macros/fakeram7_256x32.sv
 sim/macros/fakeram7_64x256.sv
 tests/unit/sram_port_check.sv
 tests/unit/sram_unit_tb.sv
+rtl/cta_macro_clock_gate.sv
+sim/cells/ICGx5_ASAP7_75t_SL.sv

@@ -41,24 +41,28 @@ module sram_unit_tb;
 
   sram_256x64 u_blob (
     .clk(clk), .ce(ce_256x64), .we(we_256x64), .addr(addr_256x64), .wdata(wdata_256x64), .rdata(rdata_256x64),
+    .scan_en(1'b0),
     .bist_mode(1'b0), .bist_ce(bist_ce), .bist_we(bist_we), .bist_check(bist_check), .bist_addr(bist_addr),
     .bist_pattern(bist_pattern), .bist_clear(bist_clear), .bist_fail()
   );
 
   sram_128x64 u_track (
     .clk(clk), .ce(ce_128x64), .we(we_128x64), .addr(addr_128x64), .wdata(wdata_128x64), .rdata(rdata_128x64),
+    .scan_en(1'b0),
     .bist_mode(1'b0), .bist_ce(bist_ce), .bist_we(bist_we), .bist_check(bist_check), .bist_addr(bist_addr),
     .bist_pattern(bist_pattern), .bist_clear(bist_clear), .bist_fail()
   );
 
   sram_256x32 u_history (
     .clk(clk), .ce(ce_256x32), .we(we_256x32), .addr(addr_256x32), .wdata(wdata_256x32), .rdata(rdata_256x32),
+    .scan_en(1'b0),
     .bist_mode(1'b0), .bist_ce(bist_ce), .bist_we(bist_we), .bist_check(bist_check), .bist_addr(bist_addr),
     .bist_pattern(bist_pattern), .bist_clear(bist_clear), .bist_fail()
   );
 
   sram_64x256 u_queue (
     .clk(clk), .ce(ce_64x256), .we(we_64x256), .addr(addr_64x256), .wdata(wdata_64x256), .rdata(rdata_64x256),
+    .scan_en(1'b0),
     .bist_mode(1'b0), .bist_ce(bist_ce), .bist_we(bist_we), .bist_check(bist_check), .bist_addr(bist_addr),
     .bist_pattern(bist_pattern), .bist_clear(bist_clear), .bist_fail()
   );

@@ -1,6 +1,7 @@
 # the project's own checks of what sign-off does not measure
 .PHONY: scan-sim xcheck xcheck-rtl xcheck-synth xcheck-layout bist-paths vt-share scripts-cases \
-  scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case drc-draws drc-draws-case view-changes-case
+  scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case drc-draws drc-draws-case view-changes-case \
+  macro-activity macro-activity-case
 
 SCRIPTS_DIR = $(if $(filter maputo_cta,$(LEVEL)),build/scripts,$(BUILD)/scripts)
 SCRIPTS_THREADS = 3
@@ -67,9 +68,17 @@ bist-paths: $(LAYOUT_NETLIST)
 vt-share: $(LAYOUT_NETLIST)
 	$(PYTHON) scripts/vt_share.py $(LAYOUT_NETLIST) --max-slvt-pct $(SLVT_MAX_PCT)
 
+# macro clock cycles, chip-enable duty and workload power of a whole sign-off run; MACRO_ACTIVITY_RST also writes
+# the tables for a run record
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
+MACRO_ACTIVITY_LABEL ?= $(SIGNOFF_OUT)
+macro-activity:
+	$(PYTHON) scripts/macro_activity.py $(SIGNOFF_OUT) --limits signoff/$(LEVEL).limits.toml --macros $(MACRO_COUNT) \
+	  $(if $(MACRO_ACTIVITY_RST),--rst $(MACRO_ACTIVITY_RST) --label "$(MACRO_ACTIVITY_LABEL)")
+
 # each check on a small faulty input, where it must fail and name the fault
 scripts-cases: scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-case views-readback-case drc-draws-case \
-  view-changes-case
+  view-changes-case macro-activity-case
 
 CASE_LOGS = $(SCRIPTS_DIR)/cases
 
@@ -129,3 +138,8 @@ drc-draws-case:
 	scripts/expect_failure.sh $(CASE_LOGS)/drc_windows.log "0 window layouts for 2 windows run" -- \
 	  $(DRC_PYTHON) scripts/drc_windows.py --def tests/cases/drc_windows_missing/layout.def \
 	  --run short=tests/cases/drc_windows_missing
+
+macro-activity-case:
+	scripts/expect_failure.sh $(CASE_LOGS)/macro_activity.log "no activity line for u_track_mem_c2.u_macro.clk" -- \
+	  $(PYTHON) scripts/macro_activity.py tests/cases/macro_activity_missing_clock \
+	  --limits signoff/maputo_cta.limits.toml --macros 18

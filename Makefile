@@ -147,12 +147,12 @@ $(eval $(call stage,tapcell,$(RESULTS)/2_2_floorplan_macro.odb,,do-2_3_floorplan
 $(STAMPS)/pdn.sha: $(STAMPS)/tapcell.done
 $(eval $(call stage,pdn,$(RESULTS)/2_3_floorplan_tapcell.odb,flow/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(STAMPS)/global_place.sha: $(STAMPS)/pdn.done
-$(eval $(call stage,global_place,$(RESULTS)/2_floorplan.odb,flow/scan_stitch.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,global_place,$(RESULTS)/2_floorplan.odb,flow/place_post.tcl flow/macro_clocks.tcl flow/spares.tcl flow/scan_stitch.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(STAMPS)/place.sha: $(STAMPS)/global_place.done
 $(eval $(call stage,place,$(RESULTS)/3_3_place_gp.odb,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done
-$(eval $(call stage,cts,$(RESULTS)/3_place.odb,flow/cts_pre.tcl flow/cts_post.tcl,do-4_1_cts do-4_cts))
+$(eval $(call stage,cts,$(RESULTS)/3_place.odb,flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clocks.tcl,do-4_1_cts do-4_cts))
 $(STAMPS)/grt.sha: $(STAMPS)/cts.done
 $(eval $(call stage,grt,$(RESULTS)/4_cts.odb,flow/grt_pre.tcl,do-5_1_grt))
 $(STAMPS)/route.sha: $(STAMPS)/grt.done

@@ -32,7 +32,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 
 # timing repair: ends that already meet hold get no padding, which took 1,639 buffers at global route for five
 # ends that missed; the ECO mends what the sign-off parasitics still show

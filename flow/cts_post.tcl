@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] macro_clocks.tcl]
+
 set block [ord::get_db_block]
 
 # clock nets that pass only buffers and an even number of inverters from the clk port
@@ -43,8 +45,8 @@ foreach net [$block getNets] {
   }
 }
 
-# each memory gets a copy of the leaf buffer nearest to its clock pin, on that leaf's input net, so that it is
-# clocked with the registers around it; its 25 fF pin on the leaf itself would make that leaf about 30 ps late
+# each memory's gate joins the input net of the leaf buffer nearest to it, so that the gate's delay takes the place of
+# the leaf's and the memory is clocked with the registers around it
 foreach pin $::memory_clock_pins {
   lassign [$pin getAvgXY] found x y
   set nearest ""
@@ -61,16 +63,16 @@ foreach pin $::memory_clock_pins {
   if { $nearest eq "" } {
     utl::error FLW 803 "no register leaf for [[$pin getInst] getName]"
   }
-  set wrapper [regsub {\.u_macro$} [[$pin getInst] getName] ""]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_$wrapper]
-  set net [odb::dbNet_create $block clknet_$wrapper]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
-  $buffer setPlacementStatus PLACED
+  $pin connect [[$nearest findITerm A] getNet]
   utl::info FLW 804 "[[$pin getInst] getName] clocked beside [$nearest getName], [format %.1f [expr { $distance / 1000.0 }]] um away"
+}
+
+# every memory clock pin still on its own gate, and every gate on the clock tree
+foreach pair [macro_clock_gates] {
+  set net [[[lindex $pair 1] findITerm CLK] getNet]
+  if { $net eq "NULL" || ![free_running $net] } {
+    utl::error FLW 807 "gate [[lindex $pair 1] getName] is not clocked from the clk tree"
+  }
 }
 global_connect
 detailed_placement

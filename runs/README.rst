@@ -340,3 +340,13 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - 0
      - 11,938
      - release_1_2.rst
+   * - B1
+     - 48385f2
+     - release 2.0 baseline from R4 and R5: 1,368,360 and 1,437,958 macro clock cycles (chip enable high in 3.9% and 3.8%), workload power 91.30 and 97.72 mW, standard cells 13.22 and 15.36 mW; register gating candidates
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_2_0_baseline.rst

@@ -344,8 +344,17 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
 	done; exit $$status
 
-# continuous integration: synthesis to placement, held to its constraints, macros and supplies
 CHECK_DIR = $(BUILD)/checks
+
+# the clock tree hooks' check that every macro clock pin is driven by its own gate, on the placed layout and on a
+# copy in which one macro pin is moved onto the free-running clock net, which it must refuse
+macro-gates-case: $(STAMPS)/place.done
+	mkdir -p $(CHECK_DIR)
+	FLOW_DATABASE=$(RESULTS)/3_place.odb $(LAYOUT_SHELL) flow/macro_gates_case.tcl > $(CHECK_DIR)/macro_gates_case.log 2>&1 \
+	  || { tail -3 $(CHECK_DIR)/macro_gates_case.log; exit 1; }
+	grep -E '^(pass|FAIL) ' $(CHECK_DIR)/macro_gates_case.log
+
+# continuous integration: synthesis to placement, held to its constraints, macros and supplies
 ci-flow: $(STAMPS)/place.done placed-def
 	mkdir -p $(CHECK_DIR)
 	for sdc in $(FLOW_SDC) $(foreach m,$(MODES),constraints/$(m).sdc); do \

@@ -240,7 +240,8 @@ $(STAMPS)/eco.sha: STAMP_WORDS = setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGI
 # that are missing or not those of this layout stop it
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
-	$(PYTHON) flow/parasitics_of.py $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def 2>/dev/null \
+	{ $(PYTHON) flow/parasitics_of.py $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def \
+	  && test -s $(ECO_PARASITICS)/SS.spef -a -s $(ECO_PARASITICS)/FF.spef; } 2>/dev/null \
 	  || signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) --only slack,electrical,clocks -j 4 --out $(SIGNOFF_SUBSET) \
 	  > $(BUILD)/signoff_subset.log 2>&1 || tail -1 $(BUILD)/signoff_subset.log
 	$(PYTHON) flow/parasitics_of.py $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def

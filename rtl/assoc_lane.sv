@@ -57,7 +57,8 @@ module assoc_lane
   input  logic                        obs_done,
 
   output logic                        track_full_event,
-  output logic                        busy
+  output logic                        busy,
+  input  logic                        scan_en
 );
 
   typedef enum logic [4:0] {
@@ -142,6 +143,39 @@ module assoc_lane
 
   logic          unused_record;
 
+  logic          frame_start;
+  logic          claimed_enable;
+  logic          claimed_clock;
+  logic [255:0]  claimed_next;
+  logic          live_enable;
+  logic          live_clock;
+  logic [126:0]  live_next;
+  logic          read_enable;
+  logic          read_clock;
+  logic [63:0]   row_word_next;
+  logic [31:0]   history_next;
+  logic [29:0]   blob_word_next;
+  logic          match_enable;
+  logic          match_clock;
+  logic [8:0]    compared_next;
+  logic          best_valid_next;
+  logic [24:0]   best_distance_next;
+  logic [7:0]    best_index_next;
+  logic          build_enable;
+  logic          build_clock;
+  logic [17:0]   velocity_next;
+  logic [63:0]   own_wdata_next;
+  logic [31:0]   hist_wdata_next;
+  logic          frame_enable;
+  logic          frame_clock;
+  logic          bank_next;
+  logic [8:0]    count_next;
+  logic [15:0]   cur_frame_next;
+  logic [5:0]    delta_next;
+  logic          merge_ok_next;
+  logic [6:0]    merge_row_next;
+  logic [6:0]    merge_led_next;
+
   // upper record bits are not needed by the association
   assign unused_record = ^{blob_rdata0[63:30], blob_rdata1[63:30]};
 
@@ -196,9 +230,6 @@ module assoc_lane
     scan_free1 <= !blob_claimed;
     scan_valid2 <= scan_valid1;
     scan_free2 <= scan_free1;
-    if (blob_read_done) begin
-      blob_word <= bank ? blob_rdata1[29:0] : blob_rdata0[29:0];
-    end
   end
 
   assoc_distance u_distance (
@@ -218,12 +249,43 @@ module assoc_lane
   always_ff @(posedge clk) begin
     own_read_done <= own_ce & ~own_we;
     hist_read_done <= hist_ce & ~hist_we;
+  end
+
+  // read data registers
+  assign read_enable = own_read_done | hist_read_done | blob_read_done;
+
+  cta_clock_gate u_read_gate (
+    .clk(clk),
+    .en(read_enable),
+    .se(scan_en),
+    .gclk(read_clock)
+  );
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+    !$isunknown(read_enable) && {row_word_next, history_next, blob_word_next} !== {row_word, history, blob_word}
+    |-> read_enable);
+`endif
+
+  always_comb begin
+    row_word_next = row_word;
+    history_next = history;
+    blob_word_next = blob_word;
     if (own_read_done) begin
-      row_word <= trk_rdata;
+      row_word_next = trk_rdata;
     end
     if (hist_read_done) begin
-      history <= hist_rdata;
+      history_next = hist_rdata;
     end
+    if (blob_read_done) begin
+      blob_word_next = bank ? blob_rdata1[29:0] : blob_rdata0[29:0];
+    end
+  end
+
+  always_ff @(posedge read_clock) begin
+    row_word <= row_word_next;
+    history <= history_next;
+    blob_word <= blob_word_next;
   end
 
   // row update
@@ -278,6 +340,221 @@ module assoc_lane
     end
   end
 
+  // frame start
+  assign frame_start = state == IDLE && frame_valid;
+
+  // claimed blobs
+  assign claimed_enable = frame_start || state == ROW_FETCH;
+
+  cta_clock_gate u_claimed_gate (
+    .clk(clk),
+    .en(claimed_enable),
+    .se(scan_en),
+    .gclk(claimed_clock)
+  );
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+    !$isunknown(claimed_enable) && claimed_next !== claimed |-> claimed_enable);
+`endif
+
+  always_comb begin
+    claimed_next = claimed;
+    if (frame_start) begin
+      claimed_next = '0;
+    end
+    if (state == ROW_FETCH) begin
+      claimed_next = claimed | blob_select;
+    end
+  end
+
+  always_ff @(posedge claimed_clock) begin
+    claimed <= claimed_next;
+  end
+
+  // live rows
+  assign live_enable = rst || (own_next && (state == ROW_WRITE || state == NEW_WRITE));
+
+  cta_clock_gate u_live_gate (
+    .clk(clk),
+    .en(live_enable),
+    .se(scan_en),
+    .gclk(live_clock)
+  );
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+    !$isunknown(live_enable) && live_next !== live |-> live_enable);
+`endif
+
+  always_comb begin
+    live_next = live;
+    if (state == ROW_WRITE && own_next) begin
+      live_next = freed ? live & ~row_select : live | row_select;
+    end
+    if (state == NEW_WRITE && own_next) begin
+      live_next = live | row_select;
+    end
+    if (rst) begin
+      live_next = '0;
+    end
+  end
+
+  always_ff @(posedge live_clock) begin
+    live <= live_next;
+  end
+
+  // best match, one blob a cycle; the gate compare does not depend on the
+  // loop and sits beside it
+  assign match_enable = compare_valid || state == ROW_FIND;
+
+  cta_clock_gate u_match_gate (
+    .clk(clk),
+    .en(match_enable),
+    .se(scan_en),
+    .gclk(match_clock)
+  );
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+    !$isunknown(match_enable)
+    && {compared_next, best_valid_next, best_distance_next, best_index_next}
+       !== {compared, best_valid, best_distance, best_index}
+    |-> match_enable);
+`endif
+
+  always_comb begin
+    compared_next = compared;
+    best_valid_next = best_valid;
+    best_distance_next = best_distance;
+    best_index_next = best_index;
+    if (compare_valid) begin
+      compared_next = compared + 9'd1;
+      if (compare_usable && compare_distance < gate && compare_distance < best_distance) begin
+        best_valid_next = 1'b1;
+        best_distance_next = compare_distance;
+        best_index_next = compared[7:0];
+      end
+    end
+    if (state == ROW_FIND && row != 7'(TRACK_ROWS) && row_live && own_next) begin
+      compared_next = 9'd0;
+      best_valid_next = 1'b0;
+      best_distance_next = '1;
+    end
+  end
+
+  always_ff @(posedge match_clock) begin
+    compared <= compared_next;
+    best_valid <= best_valid_next;
+    best_distance <= best_distance_next;
+    best_index <= best_index_next;
+  end
+
+  // row and history words
+  assign build_enable = init_busy || state inside {ROW_VELOCITY, ROW_BUILD, NEW_BUILD, MERGE_BUILD};
+
+  cta_clock_gate u_build_gate (
+    .clk(clk),
+    .en(build_enable),
+    .se(scan_en),
+    .gclk(build_clock)
+  );
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+    !$isunknown(build_enable) && {velocity_next, own_wdata_next, hist_wdata_next} !== {velocity, own_wdata, hist_wdata}
+    |-> build_enable);
+`endif
+
+  always_comb begin
+    velocity_next = velocity;
+    own_wdata_next = own_wdata;
+    hist_wdata_next = hist_wdata;
+    if (state == ROW_VELOCITY) begin
+      if (best_valid) begin
+        velocity_next[8:0] = saturated_velocity(blob_word[14:0], row_word[ROW_PX +: 15], row_word[ROW_VX +: 9]);
+        velocity_next[17:9] = saturated_velocity(blob_word[29:15], row_word[ROW_PY +: 15], row_word[ROW_VY +: 9]);
+      end else begin
+        velocity_next = {row_word[ROW_VY +: 9], row_word[ROW_VX +: 9]};
+      end
+    end
+    if (state == ROW_BUILD) begin
+      own_wdata_next = updated_row;
+      hist_wdata_next = (history >> delta) | {best_valid, 31'd0};
+    end
+    if (state == NEW_BUILD) begin
+      own_wdata_next = created_row;
+      hist_wdata_next = 32'h8000_0000;
+    end
+    if (state == MERGE_BUILD) begin
+      own_wdata_next = merged_row;
+    end
+    if (init_busy) begin
+      own_wdata_next = '0;
+    end
+  end
+
+  always_ff @(posedge build_clock) begin
+    velocity <= velocity_next;
+    own_wdata <= own_wdata_next;
+    hist_wdata <= hist_wdata_next;
+  end
+
+  // frame and posted id
+  assign frame_enable = frame_start || (state == MERGE_IDLE && !decode_seen && post_valid);
+
+  cta_clock_gate u_frame_gate (
+    .clk(clk),
+    .en(frame_enable),
+    .se(scan_en),
+    .gclk(frame_clock)
+  );
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+    !$isunknown(frame_enable)
+    && {bank_next, count_next, cur_frame_next, delta_next, merge_ok_next, merge_row_next, merge_led_next}
+       !== {bank, count, cur_frame, delta, merge_ok, merge_row, merge_led}
+    |-> frame_enable);
+`endif
+
+  always_comb begin
+    bank_next = bank;
+    count_next = count;
+    cur_frame_next = cur_frame;
+    delta_next = delta;
+    merge_ok_next = merge_ok;
+    merge_row_next = merge_row;
+    merge_led_next = merge_led;
+    if (frame_start) begin
+      bank_next = frame_bank;
+      count_next = frame_count;
+      cur_frame_next = frame_number;
+      if (!cur_frame_valid || frame_step == 16'd0) begin
+        delta_next = 6'd1;
+      end else if (frame_step > 16'd32) begin
+        delta_next = 6'd32;
+      end else begin
+        delta_next = frame_step[5:0];
+      end
+    end
+    if (state == MERGE_IDLE && !decode_seen && post_valid) begin
+      merge_row_next = post_row;
+      merge_led_next = post_led;
+      merge_ok_next = post_ok;
+    end
+  end
+
+  always_ff @(posedge frame_clock) begin
+    bank <= bank_next;
+    count <= count_next;
+    cur_frame <= cur_frame_next;
+    delta <= delta_next;
+    merge_ok <= merge_ok_next;
+    merge_row <= merge_row_next;
+    merge_led <= merge_led_next;
+  end
+
   // sequence; the reset at the end of this block overrides only the control
   // registers, so the data registers need no reset term
   always_ff @(posedge clk) begin
@@ -288,32 +565,10 @@ module assoc_lane
     frame_done <= 1'b0;
     track_full_event <= 1'b0;
 
-    // best match, one blob a cycle; the gate compare does not depend on the
-    // loop and sits beside it
-    if (compare_valid) begin
-      compared <= compared + 9'd1;
-      if (compare_usable && compare_distance < gate && compare_distance < best_distance) begin
-        best_valid <= 1'b1;
-        best_distance <= compare_distance;
-        best_index <= compared[7:0];
-      end
-    end
-
     case (state)
       IDLE: begin
         if (frame_valid) begin
-          bank <= frame_bank;
-          count <= frame_count;
-          cur_frame <= frame_number;
           cur_frame_valid <= 1'b1;
-          if (!cur_frame_valid || frame_step == 16'd0) begin
-            delta <= 6'd1;
-          end else if (frame_step > 16'd32) begin
-            delta <= 6'd32;
-          end else begin
-            delta <= frame_step[5:0];
-          end
-          claimed <= '0;
           row <= 7'd0;
           state <= ROW_FIND;
         end
@@ -334,9 +589,6 @@ module assoc_lane
           hist_addr <= {half, row};
           blob <= 9'd0;
           blob_rd_en <= count != 9'd0;
-          compared <= 9'd0;
-          best_valid <= 1'b0;
-          best_distance <= '1;
           state <= ROW_SCAN;
         end
       end
@@ -362,25 +614,16 @@ module assoc_lane
 
       ROW_FETCH: begin
         blob_rd_en <= 1'b0;
-        claimed <= claimed | blob_select;
         if (blob_read_done) begin
           state <= ROW_VELOCITY;
         end
       end
 
       ROW_VELOCITY: begin
-        if (best_valid) begin
-          velocity[8:0] <= saturated_velocity(blob_word[14:0], row_word[ROW_PX +: 15], row_word[ROW_VX +: 9]);
-          velocity[17:9] <= saturated_velocity(blob_word[29:15], row_word[ROW_PY +: 15], row_word[ROW_VY +: 9]);
-        end else begin
-          velocity <= {row_word[ROW_VY +: 9], row_word[ROW_VX +: 9]};
-        end
         state <= ROW_BUILD;
       end
 
       ROW_BUILD: begin
-        own_wdata <= updated_row;
-        hist_wdata <= (history >> delta) | {best_valid, 31'd0};
         state <= ROW_WRITE;
       end
 
@@ -392,7 +635,6 @@ module assoc_lane
           hist_ce <= 1'b1;
           hist_we <= 1'b1;
           hist_addr <= {~half, row};
-          live <= freed ? live & ~row_select : live | row_select;
           row <= row + 7'd1;
           state <= ROW_FIND;
         end
@@ -429,8 +671,6 @@ module assoc_lane
       end
 
       NEW_BUILD: begin
-        own_wdata <= created_row;
-        hist_wdata <= 32'h8000_0000;
         state <= NEW_WRITE;
       end
 
@@ -442,7 +682,6 @@ module assoc_lane
           hist_ce <= 1'b1;
           hist_we <= 1'b1;
           hist_addr <= {~half, row};
-          live <= live | row_select;
           row <= row + 7'd1;
           blob <= blob + 9'd1;
           state <= NEW_FIND;
@@ -454,9 +693,6 @@ module assoc_lane
         if (decode_seen) begin
           state <= OBSERVE;
         end else if (post_valid) begin
-          merge_row <= post_row;
-          merge_led <= post_led;
-          merge_ok <= post_ok;
           state <= MERGE_READ;
         end
       end
@@ -476,7 +712,6 @@ module assoc_lane
       end
 
       MERGE_BUILD: begin
-        own_wdata <= merged_row;
         state <= MERGE_WRITE;
       end
 
@@ -513,12 +748,10 @@ module assoc_lane
       own_ce <= 1'b1;
       own_we <= 1'b1;
       own_addr <= init_addr;
-      own_wdata <= '0;
     end
 
     if (rst) begin
       state <= IDLE;
-      live <= '0;
       half <= 1'b0;
       cur_frame_valid <= 1'b0;
       blob_rd_en <= 1'b0;

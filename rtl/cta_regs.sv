@@ -52,7 +52,8 @@ module cta_regs
   input  logic [3:0][15:0]       cur_frame,
   input  logic [3:0]             cur_frame_valid,
 
-  output logic                   irq_level
+  output logic                   irq_level,
+  input  logic                   scan_en
 );
 
   localparam logic [31:0] VERSION = 32'h43540100;
@@ -92,6 +93,17 @@ module cta_regs
   logic [11:0]           model_z;
   logic [31:0]           read_value;
   logic [1:0]            init_tail;
+  logic                  config_clock;
+  logic [EVENT_BITS-1:0] irq_enable_next;
+  logic [24:0]           gate_next;
+  logic [24:0]           inlier_thresh_next;
+  logic [5:0]            max_distance_next;
+  logic [5:0]            min_margin_next;
+  logic [6:0]            led_count_raw0_next;
+  logic [6:0]            led_count_raw1_next;
+  logic [11:0]           model_x_next;
+  logic [11:0]           model_y_next;
+  logic [11:0]           model_z_next;
 
   function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] strobe);
     logic [31:0] result;
@@ -127,75 +139,133 @@ module cta_regs
     end
   end
 
+  // configuration and camera registers change only on a core reset or a write, so they share one clock gate
+  cta_clock_gate u_config_gate (
+    .clk(clk),
+    .en(rst || write_start),
+    .se(scan_en),
+    .gclk(config_clock)
+  );
+
   // configuration registers
-  always_ff @(posedge clk) begin
+  always_comb begin
+    irq_enable_next = irq_enable;
+    gate_next = gate;
+    inlier_thresh_next = inlier_thresh;
+    max_distance_next = max_distance;
+    min_margin_next = min_margin;
+    led_count_raw0_next = led_count_raw0;
+    led_count_raw1_next = led_count_raw1;
+    model_x_next = model_x;
+    model_y_next = model_y;
+    model_z_next = model_z;
     if (rst) begin
-      irq_enable <= '0;
-      gate <= 25'd102400;
-      inlier_thresh <= 25'd2304;
-      max_distance <= 6'd4;
-      min_margin <= 6'd4;
-      led_count_raw0 <= '0;
-      led_count_raw1 <= '0;
-      model_x <= '0;
-      model_y <= '0;
-      model_z <= '0;
+      irq_enable_next = '0;
+      gate_next = 25'd102400;
+      inlier_thresh_next = 25'd2304;
+      max_distance_next = 6'd4;
+      min_margin_next = 6'd4;
+      led_count_raw0_next = '0;
+      led_count_raw1_next = '0;
+      model_x_next = '0;
+      model_y_next = '0;
+      model_z_next = '0;
     end else if (write_start) begin
       case (word)
-        WORD_IRQ_ENABLE: irq_enable <= EVENT_BITS'(merge(32'(irq_enable), req_wdata, req_wstrb));
-        WORD_GATE: gate <= 25'(merge(32'(gate), req_wdata, req_wstrb));
-        WORD_INLIER_THRESH: inlier_thresh <= 25'(merge(32'(inlier_thresh), req_wdata, req_wstrb));
+        WORD_IRQ_ENABLE: irq_enable_next = EVENT_BITS'(merge(32'(irq_enable), req_wdata, req_wstrb));
+        WORD_GATE: gate_next = 25'(merge(32'(gate), req_wdata, req_wstrb));
+        WORD_INLIER_THRESH: inlier_thresh_next = 25'(merge(32'(inlier_thresh), req_wdata, req_wstrb));
         WORD_ID_DECODE: begin
           if (req_wstrb[0]) begin
-            max_distance <= req_wdata[5:0];
+            max_distance_next = req_wdata[5:0];
           end
           if (req_wstrb[1]) begin
-            min_margin <= req_wdata[13:8];
+            min_margin_next = req_wdata[13:8];
           end
         end
         WORD_LED_COUNT: begin
           if (req_wstrb[0]) begin
-            led_count_raw0 <= req_wdata[6:0];
+            led_count_raw0_next = req_wdata[6:0];
           end
           if (req_wstrb[1]) begin
-            led_count_raw1 <= req_wdata[14:8];
+            led_count_raw1_next = req_wdata[14:8];
           end
         end
-        WORD_MODEL_XY: {model_y, model_x} <= 24'(merge({8'd0, model_y, model_x}, req_wdata, req_wstrb));
-        WORD_MODEL_Z: model_z <= 12'(merge({20'd0, model_z}, req_wdata, req_wstrb));
+        WORD_MODEL_XY: {model_y_next, model_x_next} = 24'(merge({8'd0, model_y, model_x}, req_wdata, req_wstrb));
+        WORD_MODEL_Z: model_z_next = 12'(merge({20'd0, model_z}, req_wdata, req_wstrb));
         default: begin
         end
       endcase
     end
   end
 
+  always_ff @(posedge config_clock) begin
+    irq_enable <= irq_enable_next;
+    gate <= gate_next;
+    inlier_thresh <= inlier_thresh_next;
+    max_distance <= max_distance_next;
+    min_margin <= min_margin_next;
+    led_count_raw0 <= led_count_raw0_next;
+    led_count_raw1 <= led_count_raw1_next;
+    model_x <= model_x_next;
+    model_y <= model_y_next;
+    model_z <= model_z_next;
+  end
+
+`ifndef SYNTHESIS
+  // no change of a register passes a closed gate
+  assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+    {irq_enable_next, gate_next, inlier_thresh_next, max_distance_next, min_margin_next, led_count_raw0_next,
+     led_count_raw1_next, model_x_next, model_y_next, model_z_next}
+    !== {irq_enable, gate, inlier_thresh, max_distance, min_margin, led_count_raw0, led_count_raw1, model_x,
+         model_y, model_z}
+    |-> u_config_gate.en);
+`endif
+
   // camera registers
   for (genvar c = 0; c < 4; c++) begin : gen_camera
+    logic [31:0] focal_next;
     logic [14:0] centre_x;
     logic [14:0] centre_y;
+    logic [14:0] centre_x_next;
+    logic [14:0] centre_y_next;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
+      focal_next = focal[c];
+      centre_x_next = centre_x;
+      centre_y_next = centre_y;
       if (rst) begin
-        focal[c] <= '0;
-        centre_x <= '0;
-        centre_y <= '0;
+        focal_next = '0;
+        centre_x_next = '0;
+        centre_y_next = '0;
       end else if (write_start && word == WORD_CAMERA + 10'(2 * c)) begin
-        focal[c] <= merge(focal[c], req_wdata, req_wstrb);
+        focal_next = merge(focal[c], req_wdata, req_wstrb);
       end else if (write_start && word == WORD_CAMERA + 10'(2 * c + 1)) begin
         if (req_wstrb[0]) begin
-          centre_x[7:0] <= req_wdata[7:0];
+          centre_x_next[7:0] = req_wdata[7:0];
         end
         if (req_wstrb[1]) begin
-          centre_x[14:8] <= req_wdata[14:8];
+          centre_x_next[14:8] = req_wdata[14:8];
         end
         if (req_wstrb[2]) begin
-          centre_y[7:0] <= req_wdata[23:16];
+          centre_y_next[7:0] = req_wdata[23:16];
         end
         if (req_wstrb[3]) begin
-          centre_y[14:8] <= req_wdata[30:24];
+          centre_y_next[14:8] = req_wdata[30:24];
         end
       end
     end
+
+    always_ff @(posedge config_clock) begin
+      focal[c] <= focal_next;
+      centre_x <= centre_x_next;
+      centre_y <= centre_y_next;
+    end
+
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+      {focal_next, centre_x_next, centre_y_next} !== {focal[c], centre_x, centre_y} |-> u_config_gate.en);
+`endif
 
     assign centre[c] = {1'b0, centre_y, 1'b0, centre_x};
   end

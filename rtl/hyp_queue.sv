@@ -20,7 +20,8 @@ module hyp_queue
   input  logic [4:0]   result_rows_free,
   input  logic [6:0]   led_count0,
   input  logic [6:0]   led_count1,
-  output logic         queue_empty
+  output logic         queue_empty,
+  input  logic         scan_en
 );
 
   localparam int POSE_COUNT = 240;
@@ -38,6 +39,9 @@ module hyp_queue
   logic         head_valid;
   logic         head_valid_next;
   logic [255:0] head_pose;
+  logic         head_clock;
+  logic [255:0] pose_load;
+  logic         pose_clock;
   logic [6:0]   led_count;
   logic [6:0]   count_held;
   logic         room_held;
@@ -90,10 +94,16 @@ module hyp_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      head_pose <= q_rdata;
-    end
+  // head and pose registers load through clock gates, in place of a hold multiplexer on every bit
+  cta_clock_gate u_head_gate (
+    .clk(clk),
+    .en(read_pending),
+    .se(scan_en),
+    .gclk(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_pose <= q_rdata;
   end
 
   // ready drops in the cycle before a head read so that the read finds a free cycle; it leaves room for
@@ -121,12 +131,42 @@ module hyp_queue
 
   assign pose_start = !rst && slot == 2'd3 && head_valid && head_held && room_held && lanes_ready;
 
-  always_ff @(posedge clk) begin
-    if (pose_start) begin
-      pose <= {9'd0, count_held, head_pose[POSE_COUNT-1:0]};
-    end
+  assign pose_load = {9'd0, count_held, head_pose[POSE_COUNT-1:0]};
+
+  cta_clock_gate u_pose_gate (
+    .clk(clk),
+    .en(pose_start),
+    .se(scan_en),
+    .gclk(pose_clock)
+  );
+
+  always_ff @(posedge pose_clock) begin
+    pose <= pose_load;
   end
 
   assign queue_empty = !in_valid && stored == 7'd0 && !read_pending && !head_valid;
+
+`ifndef SYNTHESIS
+  // no change of a register passes a closed gate
+  logic [255:0] head_pose_next;
+  logic [255:0] pose_next;
+
+  always_comb begin
+    head_pose_next = head_pose;
+    pose_next = pose;
+    if (read_pending) begin
+      head_pose_next = q_rdata;
+    end
+    if (pose_start) begin
+      pose_next = pose_load;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+    head_pose_next !== head_pose |-> u_head_gate.en);
+
+  assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+    pose_next !== pose |-> u_pose_gate.en);
+`endif
 
 endmodule

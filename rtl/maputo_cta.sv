@@ -297,7 +297,8 @@ module maputo_cta
     .queue_empty(queue_empty),
     .cur_frame(cur_frame),
     .cur_frame_valid(cur_frame_valid),
-    .irq_level(irq_level)
+    .irq_level(irq_level),
+    .scan_en(scan_en)
   );
 
   // blob stream
@@ -380,7 +381,8 @@ module maputo_cta
       .obs_rd_addr(obs_rd_addr),
       .obs_done(obs_done[c]),
       .track_full_event(track_full_event[c]),
-      .busy(camera_busy[c])
+      .busy(camera_busy[c]),
+      .scan_en(scan_en)
     );
   end
 
@@ -437,7 +439,8 @@ module maputo_cta
     .result_rows_free(result_rows_free),
     .led_count0(led_count0),
     .led_count1(led_count1),
-    .queue_empty(queue_empty)
+    .queue_empty(queue_empty),
+    .scan_en(scan_en)
   );
 
   // projection lanes

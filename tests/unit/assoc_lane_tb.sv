@@ -122,7 +122,8 @@ module assoc_lane_tb;
     .obs_rd_addr(obs_rd_addr),
     .obs_done(obs_done),
     .track_full_event(track_full_event),
-    .busy(busy)
+    .busy(busy),
+    .scan_en(1'b0)
   );
 
   sram_128x64 u_track (

@@ -55,7 +55,8 @@ module hyp_queue_tb;
     .result_rows_free(result_rows_free),
     .led_count0(led_count0),
     .led_count1(led_count1),
-    .queue_empty(queue_empty)
+    .queue_empty(queue_empty),
+    .scan_en(1'b0)
   );
 
   // queue macro

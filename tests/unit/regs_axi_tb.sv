@@ -128,6 +128,7 @@ module regs_axi_tb;
     .MACROS(MACROS)
   ) u_regs (
     .req_abort(axi_in_reset),
+    .scan_en(1'b0),
     .*
   );
 

@@ -373,4 +373,5 @@ print-%:
 clean:
 	rm -rf $(BUILD)
 include scripts/scripts.mk
+include tests/macro_clock/macro_clock.mk
 include scripts/targets.mk

@@ -116,6 +116,29 @@ module fakeram7_128x64 (
     end
   endfunction
 
+  // clock pulses, in the time unit of this model. A gated pulse keeps the
+  // full high phase of the core clock, so twice the width of the last pulse
+  // is the clock period with or without gating, whatever the timescale.
+  realtime pulse_rise = 0.0;
+  realtime pulse_high = 0.0;
+
+  always @(posedge clk) begin
+    pulse_rise <= $realtime;
+  end
+
+  always @(negedge clk) begin
+    pulse_high = $realtime - pulse_rise;
+  end
+
+  function automatic realtime clock_period(realtime high);
+    return 2.0 * high;
+  endfunction
+
+  // whole idle cycles between two rising edges, or between the last one and the end of the run
+  function automatic int idle_cycles(realtime period, realtime earlier, realtime later);
+    return $rtoi((later - earlier) / period + 0.5) - 1;
+  endfunction
+
   // +bist_sweep=LIST shorts bits 0 and 1 of the word at address 5 in a new
   // way each march, so that every compare branch of a wrapper is needed:
   // bit 0 reads the and of both, then their or, then bit 1 the and and the
@@ -124,7 +147,9 @@ module fakeram7_128x64 (
   // bist_done waits for the last compare. Each background ends with a read
   // of the top address right after a read of the one below, which no other
   // step of March C- has, and these reads alone count the marches, so that
-  // the data written cannot move the count.
+  // the data written cannot move the count. Right after means one clock
+  // period later, because a gated clock has no edge between two accesses
+  // that idle cycles separate.
   localparam int SWEEP_FAULTS = 5;
 
   bit    sweep_follows = 1'b0;
@@ -132,7 +157,8 @@ module fakeram7_128x64 (
   string sweep_list;
 
   function automatic bit sweep_top_read();
-    return ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in) && int'(addr_in) == DEPTH - 1 && sweep_follows;
+    return ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in) && int'(addr_in) == DEPTH - 1 && sweep_follows
+           && $realtime - pulse_rise < 1.5 * clock_period(pulse_high);
   endfunction
 
   function automatic logic [WIDTH-1:0] swept_read(logic [WIDTH-1:0] word, logic at_fault);
@@ -199,6 +225,11 @@ module fakeram7_128x64 (
   // one. The check arms once the pins have been idle for ORDER_QUIET cycles,
   // because accesses before the core reset has acted are not judged, and it
   // ends after both backgrounds.
+  //
+  // A gated clock has no edge in an idle cycle, so idle time is measured
+  // from the rising edge of one access to that of the next and counted in
+  // clock periods. Each access is judged at the falling edge of its own
+  // pulse, which gives the period even when no pulse came before it.
   localparam int ORDER_QUIET = 16;
   localparam int ORDER_ELEMENTS = 12;
 
@@ -213,12 +244,21 @@ module fakeram7_128x64 (
   bit    order_armed = 1'b0;
   bit    order_running = 1'b0;
   bit    order_finished = 1'b0;
-  int    order_quiet = 0;
   int    order_element = 0;
   int    order_step = 0;
   int    order_address = 0;
   bit    order_down = 1'b0;
   string order_name;
+
+  // the last access, or the start of the run
+  realtime order_busy = 0.0;
+
+  // the access of the current pulse, sampled at its rising edge
+  bit                       order_pulse = 1'b0;
+  realtime                  order_rise = 0.0;
+  logic                     order_ce;
+  logic                     order_we;
+  logic [$clog2(DEPTH)-1:0] order_addr;
 
   // march c-: any w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, any r0
   function automatic int element_steps(int element);
@@ -299,34 +339,70 @@ module fakeram7_128x64 (
     order_check = $test$plusargs("bist_order");
   end
 
+  task automatic order_edge(realtime period);
+    int idle;
+
+    // an idle edge of an ungated clock
+    if (order_ce === 1'b0) begin
+      return;
+    end
+
+    if (period <= 0.0) begin
+      $error("%s: a clock pulse of no width, so the idle time before address %0d cannot be measured",
+             order_name, order_address);
+      order_finished = 1'b1;
+      return;
+    end
+    idle = idle_cycles(period, order_busy, order_rise);
+    order_busy = order_rise;
+
+    if (!order_armed) begin
+      if (idle < ORDER_QUIET) begin
+        return;
+      end
+      order_armed = 1'b1;
+    end
+
+    if (order_running && idle > ORDER_STALL) begin
+      $error("%s: the BIST march stopped in element %0d of background %0d at address %0d, idle for %0d cycles",
+             order_name, order_element % 6, order_element / 6, order_address, idle);
+      order_finished = 1'b1;
+    end else if ($isunknown({order_ce, order_we, order_addr})) begin
+      $error("%s: unknown control during the BIST march, after address %0d", order_name, order_address);
+      order_finished = 1'b1;
+    end else begin
+      order_access(order_we, int'(order_addr));
+    end
+  endtask
+
   always @(posedge clk) begin
     if (order_check && !order_finished) begin
-      if (ce_in === 1'b0) begin
-        order_quiet = order_quiet + 1;
-        if (!order_running && order_quiet >= ORDER_QUIET) begin
-          order_armed = 1'b1;
-        end
-        if (order_running && order_quiet > ORDER_STALL) begin
-          $error("%s: the BIST march stopped in element %0d of background %0d at address %0d",
-                 order_name, order_element % 6, order_element / 6, order_address);
-          order_finished = 1'b1;
-        end
-      end else if (!order_armed) begin
-        order_quiet = 0;
-      end else if ($isunknown({ce_in, we_in, addr_in})) begin
-        $error("%s: unknown control during the BIST march, after address %0d", order_name, order_address);
-        order_finished = 1'b1;
-      end else begin
-        order_quiet = 0;
-        order_access(we_in, int'(addr_in));
-      end
+      order_pulse = 1'b1;
+      order_rise = $realtime;
+      order_ce = ce_in;
+      order_we = we_in;
+      order_addr = addr_in;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (order_pulse && !order_finished) begin
+      order_pulse = 1'b0;
+      order_edge(clock_period($realtime - order_rise));
     end
   end
 
   final begin
     if (order_check && !order_finished) begin
-      $error("%s: the run ended in element %0d of background %0d of the BIST march at address %0d",
-             order_name, order_element % 6, order_element / 6, order_address);
+      if (order_running && pulse_high > 0.0
+          && idle_cycles(clock_period(pulse_high), order_busy, $realtime) > ORDER_STALL) begin
+        $error("%s: the BIST march stopped in element %0d of background %0d at address %0d, idle for %0d cycles to the end of the run",
+               order_name, order_element % 6, order_element / 6, order_address,
+               idle_cycles(clock_period(pulse_high), order_busy, $realtime));
+      end else begin
+        $error("%s: the run ended in element %0d of background %0d of the BIST march at address %0d",
+               order_name, order_element % 6, order_element / 6, order_address);
+      end
     end
   end
 

@@ -331,9 +331,11 @@ test:
 SIGNOFF_SCRIPTS = scan-sim xcheck xcheck-layout bist-paths vt-share equivalence-final equivalence-final-case
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 SIGNOFF_JOBS = 8
+# --record renews runs/signoff.csv after a change that moves the figures; --release judges the release bars
+SIGNOFF_FLAGS =
 signoff-level: $(STAMPS)/eco.done $(VIEWS)/views.done
 	rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(ECO) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  FINAL_DEF=$(ECO_RESULTS)/6_final.def || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)

@@ -11,28 +11,34 @@ mkdir -p "$out/count" "$out/control"
 # to the lane, and it gives the signal correspondence a point at which the
 # two counts agree, without which the induction does not close.
 view() {
-  sed -e 's/^  output logic                        busy$/  output logic                        busy,\n  output logic [8:0]                  count_view/' \
+  sed -e 's/^  output logic                        busy,$/  output logic                        busy,\n  output logic [8:0]                  count_view,/' \
       -e "s/^endmodule\$/  assign count_view = state == IDLE ? 9'd0 : count;\n\nendmodule/" rtl/assoc_lane.sv
 }
 
 # a copy whose idle state also loads REGISTER from SOURCE while frame_valid is low
+# The load moved from the idle arm of the sequence into the frame group's
+# next value, whose gate then opens in every idle cycle so that it can land.
 mutant() {
   view | sed -e 's/^module assoc_lane$/module assoc_lane_mutant/' \
-             -e "s/^      IDLE: begin\$/      IDLE: begin\n        $1 <= $2;/"
+             -e 's/^  assign frame_enable = frame_start || /  assign frame_enable = state == IDLE || /' \
+             -e "s/^    merge_led_next = merge_led;\$/    merge_led_next = merge_led;\n    if (state == IDLE) begin\n      $1_next = $2;\n    end/"
 }
 
 # miter of the lane and one copy from a start of zeros, proved in abc; the
 # x of unreachable case arms and out-of-range selects reads as 0 in both
+# The clock gates' latches and gated clocks are turned into logic on one
+# global step, so every clock cycle takes two frames of the proof.
 prove() {
   name=$1
   mutant "$2" "$3" > "$out/$name/assoc_lane_mutant.sv"
-  if [ "$(grep -c "^        $2 <= $3;\$" "$out/$name/assoc_lane_mutant.sv")" != 1 ] \
+  if [ "$(grep -c "^      $2_next = $3;\$" "$out/$name/assoc_lane_mutant.sv")" != 2 ] \
+      || ! grep -q '^  assign frame_enable = state == IDLE || ' "$out/$name/assoc_lane_mutant.sv" \
       || ! grep -q count_view "$out/$name/assoc_lane_mutant.sv"; then
     echo "FAIL: the copy of rtl/assoc_lane.sv for $name did not take its change"
     exit 1
   fi
   cat > "$out/$name/miter.ys" <<YOSYS
-read_slang -G PROJ_LANES=$lanes --top assoc_lane --top assoc_lane_mutant rtl/maputo_cta_pkg.sv rtl/assoc_distance.sv $out/assoc_lane.sv $out/$name/assoc_lane_mutant.sv
+read_slang --ignore-assertions -G PROJ_LANES=$lanes --top assoc_lane --top assoc_lane_mutant rtl/maputo_cta_pkg.sv sim/cells/ICGx1_ASAP7_75t_R.sv rtl/cta_clock_gate.sv rtl/assoc_distance.sv $out/assoc_lane.sv $out/$name/assoc_lane_mutant.sv
 proc
 setattr -mod -unset top
 flatten
@@ -40,6 +46,7 @@ opt_clean
 miter -equiv -flatten assoc_lane assoc_lane_mutant miter
 hierarchy -top miter
 flatten
+clk2fflogic
 setundef -zero -init
 techmap
 opt -fast

@@ -14,7 +14,7 @@ mkdir -p "$out/write" "$out/control"
 # to the lane and gives the induction the lane's own invariant.
 view() {
   sed -e 's/^  input  logic                        init_busy,$/  input  logic                        init_request,/' \
-      -e 's/^  output logic                        busy$/  output logic                        busy,\n  output logic                        address_view/' \
+      -e 's/^  output logic                        busy,$/  output logic                        busy,\n  output logic                        address_view,/' \
       -e 's/^  state_t        state;$/  state_t        state;\n  logic          init_busy;\n  logic          started;/' \
       -e 's/^endmodule$/  always_ff @(posedge clk) begin\n    if (rst) begin\n      started <= 1'"'"'b0;\n    end else if (frame_valid) begin\n      started <= 1'"'"'b1;\n    end\n  end\n\n  assign init_busy = init_request \&\& !started;\n  assign address_view = (state != IDLE \&\& !started)\n                        || (state inside {ROW_SCAN, ROW_FETCH, ROW_VELOCITY, ROW_BUILD, ROW_WRITE} \&\& own_addr != row);\n\nendmodule/' \
       rtl/assoc_lane.sv
@@ -30,6 +30,8 @@ mutant() {
 
 # miter of the lane and one copy from a start of zeros, proved in abc; the
 # x of unreachable case arms and out-of-range selects reads as 0 in both
+# The clock gates' latches and gated clocks are turned into logic on one
+# global step, so every clock cycle takes two frames of the proof.
 prove() {
   name=$1
   mutant "$2" > "$out/$name/assoc_lane_mutant.sv"
@@ -40,7 +42,7 @@ prove() {
     exit 1
   fi
   cat > "$out/$name/miter.ys" <<YOSYS
-read_slang -G PROJ_LANES=$lanes --top assoc_lane --top assoc_lane_mutant rtl/maputo_cta_pkg.sv rtl/assoc_distance.sv $out/assoc_lane.sv $out/$name/assoc_lane_mutant.sv
+read_slang --ignore-assertions -G PROJ_LANES=$lanes --top assoc_lane --top assoc_lane_mutant rtl/maputo_cta_pkg.sv sim/cells/ICGx1_ASAP7_75t_R.sv rtl/cta_clock_gate.sv rtl/assoc_distance.sv $out/assoc_lane.sv $out/$name/assoc_lane_mutant.sv
 proc
 setattr -mod -unset top
 flatten
@@ -48,6 +50,7 @@ opt_clean
 miter -equiv -flatten assoc_lane assoc_lane_mutant miter
 hierarchy -top miter
 flatten
+clk2fflogic
 setundef -zero -init
 techmap
 opt -fast

@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
-"""Build the top-level testbench in Verilator, optionally on a patched copy of the sources, and run it.
-
-With --simulator the project's simulator wrapper compiles and runs each run from a file list instead."""
+"""Runs of the top-level testbench through the simulator wrapper, optionally on a patched copy of the sources."""
 
 import argparse
-import hashlib
 import os
 import re
 import shlex
@@ -15,12 +12,6 @@ import time
 
 import bench_run
 
-# the build options of the bench runs: two-state with random initial values, delays honoured
-VERILATOR_OPTIONS = [
-    "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
-    "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique",
-    "--output-groups", "4", "--output-split-cfuncs", "1000",
-]
 ERROR_LINE = re.compile(r"%Error|^ERROR\b|BENCH FAIL")
 
 
@@ -59,55 +50,14 @@ def timescale_wrapper(work, models, timescale):
     return path
 
 
-def digest(files, words):
-    hasher = hashlib.sha256(" ".join(words).encode())
-    for name in files:
-        with open(name, "rb") as text:
-            hasher.update(name.encode() + b"\0" + text.read())
-    return hasher.hexdigest()
-
-
-def build(work, top, files, defines, threads, timeout_s):
-    """Verilate and compile once for each set of inputs; return the binary and the build time in seconds."""
-    obj = os.path.join(work, "obj")
-    binary = os.path.join(obj, "bench")
-    words = [top] + defines + VERILATOR_OPTIONS
-    stamp = os.path.join(work, "build.sha")
-    key = digest(files, words)
-    if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == key:
-        return binary, 0.0
-    shutil.rmtree(obj, ignore_errors=True)
-    command = ["verilator"] + VERILATOR_OPTIONS + ["-j", str(threads), "--timescale", "1ns/1ps",
-                                                   "--top-module", top, "--Mdir", obj, "-o", "bench",
-                                                   "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O1"]
-    command += [f"-D{name}" for name in defines] + files
-    log = os.path.join(work, "build.log")
-    start = time.time()
-    with open(log, "w") as out:
-        out.write(" ".join(command) + "\n")
-        out.flush()
-        try:
-            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout_s).returncode
-        except subprocess.TimeoutExpired:
-            status = "timeout"
-    if status != 0 or not os.path.isfile(binary):
-        raise RuntimeError(f"the bench does not build (status {status}), see {log}")
-    with open(stamp, "w") as out:
-        out.write(key)
-    return binary, time.time() - start
-
-
 def run_name(plusargs):
     return re.sub(r"[^A-Za-z0-9_=,.-]", "_", ",".join(word.lstrip("+") for word in plusargs.split()))
 
 
-def run(work, binary, plusargs, seed, timeout_s):
+def run(work, command, plusargs, timeout_s):
     """One run of the bench; return its log path, exit status, printed lines and wall time."""
     log = os.path.join(work, f"run.{run_name(plusargs)}.log")
-    if isinstance(binary, list):
-        command = binary + plusargs.split()
-    else:
-        command = [binary, f"+verilator+seed+{seed}"] + plusargs.split()
+    command = command + plusargs.split()
     start = time.time()
     with open(log, "w") as out:
         try:
@@ -151,17 +101,17 @@ def parser_with_build_options(description):
     parser.add_argument("--patch", action="append", default=[], help="patch applied to a copy of the sources")
     parser.add_argument("--define", action="append", default=[], help="bench define")
     parser.add_argument("--run", action="append", required=True, help="plusargs of one run, such as '+test=bist'")
-    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout-s", type=int, default=1800)
-    parser.add_argument("--simulator", help="simulator wrapper, called as SIMULATOR TOP FILELIST PLUSARGS...")
+    parser.add_argument("--simulator", required=True,
+                        help="simulator wrapper, called as SIMULATOR TOP FILELIST PLUSARGS...")
     parser.add_argument("--expect-fail", action="append", default=[], metavar="PATTERN",
                         help="every run must fail and print a line matching each PATTERN")
     return parser
 
 
 def prepare(args):
-    """Build the bench; return its binary, or None after printing why it cannot run."""
+    """Write the file list; return the simulator command, or None after printing why it cannot run."""
     os.makedirs(args.work, exist_ok=True)
     try:
         files = source_tree(args.work, args.files + args.models, args.patch)
@@ -169,28 +119,25 @@ def prepare(args):
         files = files[:len(args.files)]
         if args.models_timescale:
             models = [timescale_wrapper(args.work, models, args.models_timescale)]
-        if args.simulator:
-            # the wrapper compiles the bench anew in every run
-            os.environ["SIM_THREADS"] = str(args.threads)
-            listing = os.path.join(args.work, "files.f")
-            bench_run.write_file_list(listing, models + files, args.define)
-            return shlex.split(args.simulator) + [args.top, listing]
-        binary, seconds = build(args.work, args.top, models + files, args.define, args.threads, args.timeout_s)
-    except (OSError, RuntimeError, FileNotFoundError) as error:
-        print(f"FAIL build in {args.work}: {error}")
+
+        # the wrapper compiles the bench anew in every run
+        os.environ["SIM_THREADS"] = str(args.threads)
+        listing = os.path.join(args.work, "files.f")
+        bench_run.write_file_list(listing, models + files, args.define)
+    except (OSError, RuntimeError) as error:
+        print(f"FAIL file list in {args.work}: {error}")
         return None
-    print(f"bench built in {seconds:.0f} s" if seconds else "bench up to date")
-    return binary
+    return shlex.split(args.simulator) + [args.top, listing]
 
 
 def main():
     args = parser_with_build_options(__doc__).parse_args()
-    binary = prepare(args)
-    if binary is None:
+    command = prepare(args)
+    if command is None:
         return 2
     failed = 0
     for plusargs in args.run:
-        log, status, lines, seconds = run(args.work, binary, plusargs, args.seed, args.timeout_s)
+        log, status, lines, seconds = run(args.work, command, plusargs, args.timeout_s)
         errors = case_verdict(status, lines, args.expect_fail) if args.expect_fail else bench_verdict(status, lines)
         if errors:
             failed += 1

@@ -71,13 +71,13 @@ def main():
     parser.add_argument("--macros", type=int, required=True, help="memory wrappers in the design")
     parser.add_argument("--held", help="the wrapper whose gate enable +gate_held forces, in a failing case")
     args = parser.parse_args()
-    binary = bench.prepare(args)
-    if binary is None:
+    command = bench.prepare(args)
+    if command is None:
         return 2
 
     failed = 0
     for plusargs in args.run:
-        log, status, lines, seconds = bench.run(args.work, binary, plusargs, args.seed, args.timeout_s)
+        log, status, lines, seconds = bench.run(args.work, command, plusargs, args.timeout_s)
         if args.held:
             errors = judge_held(status, lines, args.macros, args.held)
         else:

@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import bench_run  # noqa: E402
 import macro_activity  # noqa: E402
-import verilator_bench  # noqa: E402
+import patched_bench  # noqa: E402
 
 WINDOW = re.compile(r"^MACRO_COUNT_WINDOW (\S+) (\S+) (\S+)\s*$")
 ROW = re.compile(r"^MACRO_COUNT (\S.*?)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\S+)\s*$")
@@ -94,7 +94,7 @@ def run(args):
                 f"+macro_count_to_ns={window['to_ns']:.3f}"]
     status, lines = bench_run.simulate(args.simulator, args.top, listing, plusargs, log, args.threads, args.timeout_s)
 
-    errors = verilator_bench.bench_verdict(status, lines)
+    errors = patched_bench.bench_verdict(status, lines)
     counted, rows, figures = read_run(lines)
     if counted is None:
         errors.append("the counter printed no window")

@@ -8,7 +8,7 @@ MACRO_CLOCK_SOURCES = $(RTL_CELL_MODELS) \
 MACRO_CLOCK_BENCH = $(PYTHON) tests/macro_clock/macro_clock.py --simulator "$(SIMULATE)" --threads 1 --macros 18 \
   --top macro_clock_harness --models $(MACRO_MODELS) \
   --files $(MACRO_CLOCK_SOURCES) tests/macro_clock/macro_clock_check.sv tests/macro_clock/macro_clock_harness.sv
-MACRO_ORDER_BENCH = $(PYTHON) scripts/verilator_bench.py --simulator "$(SIMULATE)" --threads 1 \
+MACRO_ORDER_BENCH = $(PYTHON) scripts/patched_bench.py --simulator "$(SIMULATE)" --threads 1 \
   --models $(MACRO_MODELS) --files $(MACRO_CLOCK_SOURCES)
 MACRO_CLOCK_PERIOD = +period_ns=1.25
 

@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-import verilator_bench as bench  # noqa: E402
+import patched_bench as bench  # noqa: E402
 
 ROW = re.compile(r"^MACRO_CLOCK (\S+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(pass|FAIL)\s*$")
 CHECK_ERROR = re.compile(r"macro clock edges")

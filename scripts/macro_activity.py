@@ -99,6 +99,14 @@ def read_allowance(path):
     return {cell: number(value, f"{path} power.macro_mw.{cell}") for cell, value in allowance.items()}
 
 
+def read_period(path):
+    limits = tomllib.loads(read_text(path))
+    for clock in limits.get("timing", {}).get("clock", []):
+        if clock.get("name") == "clk":
+            return number(clock.get("period_ns"), f"{path} period of clk")
+    fail(f"{path} has no timing.clock named clk")
+
+
 def read_macro_power(run, cells):
     path = os.path.join(run, "power", "instances.tsv")
     lines = read_text(path).splitlines()
@@ -143,15 +151,17 @@ def summarize(run, limits, expected_macros):
     if expected_macros is not None and len(macros) != expected_macros:
         fail(f"{len(macros)} macros in {run}/power/instances.tsv, {expected_macros} expected")
 
-    # rising edges in the window, and the share of them with the chip enable high
+    # rising edges in the window, and the core cycles in which the chip enable is high; a gated clock has no edge in
+    # the others, so the enable's duty is taken over the window's cycles and not over the macro's edges
     window_s = figures["workload_ns"] * 1e-9
+    window_cycles = figures["workload_ns"] / read_period(limits)
     clock_toggles = 0.0
     for name, macro in sorted(macros.items()):
         clock_rate, _ = pin_activity(activity, f"{name}.clk")
         _, enable_duty = pin_activity(activity, f"{name}.ce_in")
         macro["clock_cycles"] = round(clock_rate / 2 * window_s)
         macro["enable_duty_pct"] = 100 * enable_duty
-        macro["enabled_cycles"] = round(enable_duty * macro["clock_cycles"])
+        macro["enabled_cycles"] = round(enable_duty * window_cycles)
         clock_toggles += clock_rate
 
     allowance_mw = sum(allowance[macro["cell"]] for macro in macros.values())

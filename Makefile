@@ -220,15 +220,15 @@ ECO = $(BUILD)/eco
 ECO_RESULTS = $(abspath $(ECO))/results/asap7/$(LEVEL)/base
 
 # repair targets in ps: the flow's own extraction's optimism against sign-off's on the worst ends of every clock
-# pair, plus 3 ps to keep at sign-off, as make eco-margin derives for each level's layout. maputo_cta: 5.2 ps of
-# setup at SS and 4.4 ps of hold at FF on its ECO layout. maputo_cta_x2: 7.0 ps of setup at SS and 5.2 ps of hold
-# at FF on its base layout, against the parasitics of the sign-off subset.
+# pair, plus 3 ps to keep at sign-off, as make eco-margin derives for each level's layout against the parasitics of
+# the sign-off subset. maputo_cta: 8.7 ps of setup at SS and 3.8 ps of hold at FF on its base layout.
+# maputo_cta_x2: 3.1 ps of setup at SS and 3.0 ps of hold at FF on its base layout.
 ifeq ($(LEVEL),maputo_cta)
-ECO_SETUP_MARGIN = 9
-ECO_HOLD_MARGIN = 8
+ECO_SETUP_MARGIN = 12
+ECO_HOLD_MARGIN = 7
 else
-ECO_SETUP_MARGIN = 11
-ECO_HOLD_MARGIN = 9
+ECO_SETUP_MARGIN = 7
+ECO_HOLD_MARGIN = 7
 endif
 
 $(STAMPS)/eco.sha: $(STAMPS)/final.done

@@ -37,6 +37,23 @@ foreach inst [$block getInsts] {
   set pin_box [odb::Rect]
   $pin_box init {*}$pins
   puts $out "macro [$inst getName] [$master getName] [$inst getOrient] [microns [$inst getBBox]] [microns $pin_box]"
+
+  # the cell that drives the macro clock pin, which must be its own clock gate
+  set clock_pin [$inst findITerm clk]
+  set gate "- - 0 0 0 0"
+  set clock_box [$inst getBBox]
+  if { $clock_pin ne "NULL" } {
+    set clock_box [$clock_pin getBBox]
+    if { [$clock_pin getNet] ne "NULL" } {
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+          set gate "[$driver getName] [[$driver getMaster] getName] [microns [$driver getBBox]]"
+        }
+      }
+    }
+  }
+  puts $out "gate [$inst getName] $gate [microns $clock_box]"
 }
 
 foreach blockage [$block getBlockages] {
@@ -60,6 +77,9 @@ foreach inst [$block getInsts] {
   set scope -
   regexp {^([^.]+)\.} $name -> scope
   puts $out "cell [microns [$inst getBBox]] $scope"
+  if { [string match spare_* $name] } {
+    puts $out "spare $name [[$inst getMaster] getName] [microns [$inst getBBox]]"
+  }
 }
 
 close $out

@@ -43,6 +43,9 @@ DENSITY_COLOURS = [0xffffff, 0xedf8b1, 0xc7e9b4, 0x7fcdbb, 0x41b6c4, 0x1d91c0, 0
 MACRO_FILL = 0xf3dfb8
 MACRO_FRAME = 0x7f4f1f
 PIN_EDGE = 0xd7301f
+GATE_FILL = 0xe7298a
+SPARE_FILL = 0xff7f00
+MARKER_FRAME = 0x000000
 CORE_FRAME = 0x808080
 TEXT = 0x000000
 GLYPH = 0.7
@@ -53,7 +56,7 @@ def fail(message):
 
 
 def read_data(path, prefix):
-    data = {"macros": [], "blockages": [], "pins": [], "cells": [], "scopes": []}
+    data = {"macros": [], "gates": [], "spares": [], "blockages": [], "pins": [], "cells": [], "scopes": []}
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
             fields = line.split()
@@ -68,6 +71,13 @@ def read_data(path, prefix):
                 name = fields[1][len(prefix):] if prefix and fields[1].startswith(prefix) else fields[1]
                 data["macros"].append((name, fields[2], fields[3],
                                        db.DBox(*map(float, fields[4:8])), db.DBox(*map(float, fields[8:12]))))
+            elif kind == "gate":
+                macro, gate = (name[len(prefix):] if prefix and name.startswith(prefix) else name
+                               for name in fields[1:3])
+                data["gates"].append((macro, gate, fields[3], db.DBox(*map(float, fields[4:8])),
+                                      db.DBox(*map(float, fields[8:12]))))
+            elif kind == "spare":
+                data["spares"].append((fields[1], fields[2], db.DBox(*map(float, fields[3:7]))))
             elif kind == "blockage":
                 data["blockages"].append((fields[1], db.DBox(*map(float, fields[2:6]))))
             elif kind == "pin":
@@ -155,6 +165,9 @@ class Picture:
 
     def box(self, layer, box):
         self.top.shapes(layer).insert(box)
+
+    def polygon(self, layer, points):
+        self.top.shapes(layer).insert(db.DPolygon([db.DPoint(x, y) for x, y in points]))
 
     def path(self, layer, points, width):
         self.top.shapes(layer).insert(db.DPath([db.DPoint(x, y) for x, y in points], width))
@@ -317,13 +330,66 @@ def draw_macros(picture, data, macro_layer, edge_layer, text):
                 picture.text(text, line, centre.x, centre.y - shift, height)
 
 
-def draw_units(picture, data, halo, unit_text):
+def gate_marker(picture, layer, centre):
+    half = 1.1
+    box = db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
+    picture.box(layer, box)
+    return box
+
+
+def spare_marker(picture, layer, centre):
+    half = 1.8
+    picture.polygon(layer, [(centre.x - half, centre.y), (centre.x, centre.y + half),
+                            (centre.x + half, centre.y), (centre.x, centre.y - half)])
+    return db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
+
+
+def draw_gates(picture, data, gate_layer, leader_layer):
+    gates = {macro: (gate, master, box, pin) for macro, gate, master, box, pin in data["gates"]}
+    markers = []
+    for name, _, _, _, _ in data["macros"]:
+        if name not in gates:
+            fail(f"no clock pin record for macro {name}")
+        gate, master, box, pin = gates[name]
+        expected = re.sub(r"u_macro$", "u_clock_gate.u_cell", name)
+        if gate != expected:
+            fail(f"the clock pin of {name} is driven by {gate} ({master}), not by {expected}")
+        picture.path(leader_layer, [(box.center().x, box.center().y), (pin.center().x, pin.center().y)], 0.4)
+        markers.append(gate_marker(picture, gate_layer, box.center()))
+    return markers
+
+
+def draw_spares(picture, data, spare_layer):
+    clusters = {}
+    clock_gate = None
+    for name, _, box in data["spares"]:
+        match = re.fullmatch(r"spare_(\d+)_[a-z0-9]+", name)
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append(box.center())
+        elif name == "spare_clock_gate":
+            clock_gate = box.center()
+        elif not name.startswith("spare_clock_gate_"):
+            fail(f"spare cell {name} belongs to no cluster")
+    if not clusters or clock_gate is None:
+        fail("the layout has no spare clusters or no spare clock gate")
+
+    markers = []
+    for members in clusters.values():
+        centre = db.DPoint(sum(point.x for point in members) / len(members),
+                           sum(point.y for point in members) / len(members))
+        markers.append(spare_marker(picture, spare_layer, centre))
+    markers.append(gate_marker(picture, spare_layer, clock_gate))
+    cells = sum(len(members) for members in clusters.values())
+    return markers, len(clusters), cells
+
+
+def draw_units(picture, data, halo, unit_text, markers):
     core = data["core"]
     scopes = {}
     for index, scope in enumerate(data["scopes"]):
         if scope != "-":
             scopes.setdefault(scope, []).append(index)
-    taken = [box for _, _, _, box, _ in data["macros"]]
+    taken = [box for _, _, _, box, _ in data["macros"]] + [box.enlarged(0.4, 0.4) for box in markers]
     height = 2.2
     for scope, members in sorted(scopes.items(), key=lambda item: -len(item[1])):
         match = re.fullmatch(r"(u_[a-z_]+?)(?:\\?\[(\d+)\\?\])?", scope)
@@ -428,14 +494,19 @@ def main():
     edge_layer = picture.layer(PIN_EDGE)
     text = picture.layer(TEXT)
     draw_macros(picture, data, macro_layer, edge_layer, text)
+    leader_layer = picture.layer(GATE_FILL)
+    gate_layer = picture.layer(GATE_FILL, MARKER_FRAME, pattern=0, width=1)
+    spare_layer = picture.layer(SPARE_FILL, MARKER_FRAME, pattern=0, width=1)
+    gate_markers = draw_gates(picture, data, gate_layer, leader_layer)
+    spare_markers, spare_clusters, spare_cells = draw_spares(picture, data, spare_layer)
     halo = picture.layer(0xffffff)
     unit_text = picture.layer(TEXT)
-    draw_units(picture, data, halo, unit_text)
+    draw_units(picture, data, halo, unit_text, gate_markers + spare_markers)
     extents = draw_pins(picture, data)
 
     # title above, scale bar and legend below
     margin_top = extents.get("north", 0.0) + 12.0
-    margin_bottom = extents.get("south", 0.0) + 16.0
+    margin_bottom = extents.get("south", 0.0) + 21.0
     view_box = db.DBox(die.left - extents.get("west", 0.0) - 3.0, die.bottom - margin_bottom,
                        die.right + extents.get("east", 0.0) + 6.0, die.top + margin_top)
     title = f"{data['design']} floorplan" + (f", {arguments.title}" if arguments.title else "")
@@ -444,7 +515,7 @@ def main():
                f"{len(data['macros'])} macros, {len(data['cells']):,} standard cells of {cell_area:,.0f} um2")
     picture.text(text, summary, die.left, die.top + margin_top - 6.5, 2.2, align="left")
 
-    base = die.bottom - margin_bottom + 5.0
+    base = die.bottom - margin_bottom + 10.0
     scale = 50.0
     black = picture.layer(0x000000)
     white = picture.layer(0xffffff, 0x000000, pattern=0, width=1)
@@ -476,6 +547,19 @@ def main():
     picture.text(text, "placement blockage", x + 8.0, upper, 2.2, align="left")
     picture.box(unit_text, db.DBox(x + 2.3, lower - 0.7, x + 3.7, lower + 0.7))
     picture.text(text, "unit, median of its cells", x + 8.0, lower, 2.2, align="left")
+
+    # clock gates and spare cells on a row of their own
+    lowest = base - 6.5
+    x = die.left
+    picture.path(leader_layer, [(x, lowest), (x + 6.0, lowest)], 0.4)
+    gate_marker(picture, gate_layer, db.DPoint(x + 3.0, lowest))
+    picture.text(text, f"macro clock gate ({len(gate_markers)})", x + 8.0, lowest, 2.2, align="left")
+    x += 68.0
+    spare_marker(picture, spare_layer, db.DPoint(x + 3.0, lowest))
+    picture.text(text, f"spare cluster ({spare_clusters}, {spare_cells} cells)", x + 8.0, lowest, 2.2, align="left")
+    x += 72.0
+    gate_marker(picture, spare_layer, db.DPoint(x + 3.0, lowest))
+    picture.text(text, "spare clock gate (1)", x + 8.0, lowest, 2.2, align="left")
 
     picture.save(arguments.png, view_box, arguments.width)
     note_generator(arguments.png, f"generated by flow/floorplan_picture.py (make picture) from {arguments.source}")

@@ -236,13 +236,13 @@ $(STAMPS)/eco.sha: STAMP_FILES = $(RESULTS)/6_final.def $(NETLIST) flow/eco.tcl 
   signoff/$(LEVEL).limits.toml $(ORFS_FILES)
 $(STAMPS)/eco.sha: STAMP_WORDS = setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) $(ORFS_WORDS)
 
-# the subset runs once a layout, and may fail on the misses that the ECO is there to repair, so only parasitics
+# the subset (the slack check, which extracts the parasitics) runs once a layout, and may fail on the misses that the ECO is there to repair, so only parasitics
 # that are missing or not those of this layout stop it
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 	{ $(PYTHON) flow/parasitics_of.py $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def \
 	  && test -s $(ECO_PARASITICS)/SS.spef -a -s $(ECO_PARASITICS)/FF.spef; } 2>/dev/null \
-	  || signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) --only slack,electrical,clocks -j 4 --out $(SIGNOFF_SUBSET) \
+	  || signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) --only slack -j 4 --out $(SIGNOFF_SUBSET) \
 	  > $(BUILD)/signoff_subset.log 2>&1 || tail -1 $(BUILD)/signoff_subset.log
 	$(PYTHON) flow/parasitics_of.py $(SIGNOFF_SUBSET)/report.json $(RESULTS)/6_final.def
 	test -s $(ECO_PARASITICS)/SS.spef -a -s $(ECO_PARASITICS)/FF.spef

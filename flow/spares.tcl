@@ -82,15 +82,23 @@ foreach {name pattern weight} $units {
   }
 }
 
-# spare flip-flops shift with the chains but are clocked through a gate whose functional enable is tied off
+# spare flip-flops shift with the chains but are clocked through a gate whose functional enable is tied off.
+# The enable comes from a scan flip-flop with its data input tied high, whose inverted output holds the gate shut
+# from the first clock edge in func. A tie cell on the enable would be a constant to timing, which then sees no
+# clock at the spare flip-flops and leaves the scan inputs after them untimed in every mode.
 set clock_net [[$block findBTerm clk] getNet]
 set scan_net [[$block findBTerm scan_en] getNet]
 set spare_clock [odb::dbNet_create $block spare_clock]
 $spare_clock setSigType CLOCK
 set clock_gate [odb::dbInst_create $block [$db findMaster ICGx2_ASAP7_75t_R] spare_clock_gate]
-set gate_tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_clock_gate_tie]
+set enable_flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_R] spare_clock_gate_enable]
+set enable_tie [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_R] spare_clock_gate_enable_tie]
+set enable_high [odb::dbNet_create $block spare_clock_gate_enable_high]
 set gate_off [odb::dbNet_create $block spare_clock_gate_off]
-[$gate_tie findITerm L] connect $gate_off
+[$enable_tie findITerm H] connect $enable_high
+[$enable_flop findITerm D] connect $enable_high
+[$enable_flop findITerm CLK] connect $clock_net
+[$enable_flop findITerm QN] connect $gate_off
 [$clock_gate findITerm ENA] connect $gate_off
 [$clock_gate findITerm SE] connect $scan_net
 [$clock_gate findITerm CLK] connect $clock_net
@@ -139,11 +147,12 @@ foreach anchor $anchors {
 # the spare clock gate at the middle of its flip-flops
 set gate_x [expr { round([tcl::mathop::+ {*}[lmap place $flop_places { lindex $place 0 }]] / double([llength $flop_places])) }]
 set gate_y [expr { round([tcl::mathop::+ {*}[lmap place $flop_places { lindex $place 1 }]] / double([llength $flop_places])) }]
-foreach inst [list $clock_gate $gate_tie] {
+foreach inst [list $clock_gate $enable_flop $enable_tie] {
   $inst setLocation $gate_x $gate_y
   $inst setPlacementStatus PLACED
   set gate_x [expr { $gate_x + [[$inst getMaster] getWidth] }]
 }
-$gate_tie setDoNotTouch 1
+$enable_tie setDoNotTouch 1
+$enable_high setDoNotTouch 1
 global_connect
 utl::info FLW 822 "$cluster spare clusters of $cluster_size cells for $cells cells ([llength $flop_places] spare flip-flops)"

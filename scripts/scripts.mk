@@ -143,3 +143,11 @@ macro-activity-case:
 	scripts/expect_failure.sh $(CASE_LOGS)/macro_activity.log "no activity line for u_track_mem_c2.u_macro.clk" -- \
 	  $(PYTHON) scripts/macro_activity.py tests/cases/macro_activity_missing_clock \
 	  --limits signoff/maputo_cta.limits.toml --macros 18
+
+# the spare cells of the ECO layout, for the integration notes
+SPARE_LIST = doc/spares$(LEVEL_SUFFIX).rst
+spare-list: $(STAMPS)/eco.done
+	$(PYTHON) scripts/spare_list.py $(ECO_RESULTS)/6_final.def --cell $(LEVEL) \
+	  --command "make spare-list$(if $(LEVEL_SUFFIX), LEVEL=$(LEVEL))" > $(SPARE_LIST).new
+	mv $(SPARE_LIST).new $(SPARE_LIST)
+.PHONY: spare-list

@@ -221,13 +221,13 @@ ECO_RESULTS = $(abspath $(ECO))/results/asap7/$(LEVEL)/base
 
 # repair targets in ps: the flow's own extraction's optimism against sign-off's on the worst ends of every clock
 # pair, plus 3 ps to keep at sign-off, as make eco-margin derives for each level's layout against the parasitics of
-# the sign-off subset. maputo_cta: 8.7 ps of setup at SS and 3.8 ps of hold at FF on its base layout.
-# maputo_cta_x2: 3.1 ps of setup at SS and 3.0 ps of hold at FF on its base layout.
+# the sign-off subset. maputo_cta: 2.3 ps of setup at SS and 4.5 ps of hold at FF on its base layout.
+# maputo_cta_x2: 2.8 ps of setup at SS and 3.7 ps of hold at FF on its base layout.
 ifeq ($(LEVEL),maputo_cta)
-ECO_SETUP_MARGIN = 12
-ECO_HOLD_MARGIN = 7
+ECO_SETUP_MARGIN = 6
+ECO_HOLD_MARGIN = 8
 else
-ECO_SETUP_MARGIN = 7
+ECO_SETUP_MARGIN = 6
 ECO_HOLD_MARGIN = 7
 endif
 
@@ -376,4 +376,5 @@ clean:
 	rm -rf $(BUILD)
 include scripts/scripts.mk
 include tests/macro_clock/macro_clock.mk
+include tests/survivors/survivors.mk
 include scripts/targets.mk

@@ -302,3 +302,98 @@ compared by their survivors and by the caught mutants that run M1 names
 run). The bench checks a burst's first-pose latency, but not the edges at
 which the burst is taken (T, T + 3, T + 4 in the interface specification's
 Pose scoring).
+
+Seed draws on release 2.0's RTL (run M4)
+----------------------------------------
+
+Release 2.0 gates every macro clock in its memory wrapper and the clocks of
+idle register groups in the association lanes, the registers and the
+hypothesis queue. Run M4 drew seeds 2 and 3 of both levels on that RTL
+(commit 4819e6f), with
+
+.. code-block:: text
+
+   signoff run signoff/LEVEL.toml --only mutants --seed N -j 3
+
+Three draws pass. Seed 3 of ``maputo_cta`` fails the 85% bar over all
+modules with 25 of 30 caught, and it stays a listed miss:
+
+.. code-block:: text
+
+   maputo_cta, seed 2:
+   PASS  mutants      2 of 2 items passed, 434 s
+           note: all: set aside by rule, without proof, and redrawn: 6. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+   maputo_cta, seed 3:
+   FAIL  mutants      1 of 2 items passed, 554 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); see .../mut_s3_maputo_cta/mutants/mutants.csv
+
+   maputo_cta_x2, seed 2:
+   PASS  mutants      2 of 2 items passed, 504 s
+
+   maputo_cta_x2, seed 3:
+   PASS  mutants      2 of 2 items passed, 623 s
+
+.. list-table:: Mutants caught on release 2.0's RTL
+   :header-rows: 1
+
+   * - Level, seed
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``maputo_cta``, 2
+     - 29 of 30, 1 set aside
+     - 19 of 20
+     - 18, 91
+   * - ``maputo_cta``, 3
+     - 25 of 30 (FAIL)
+     - 19 of 20
+     - 2, 12, 19, 23, 27, 96
+   * - ``maputo_cta_x2``, 2
+     - 29 of 30
+     - 18 of 20
+     - 9, 92, 97
+   * - ``maputo_cta_x2``, 3
+     - 28 of 30
+     - 16 of 20
+     - 26, 30, 94, 104, 105, 109
+
+Nine of the seventeen survivors are expressions that the earlier draws
+already left, on lines whose code release 2.0 did not change, and their
+answers stand. The proofs among them were run again on the current RTL and pass,
+each with its control mutant failing: ``assoc_write_address.sh`` at one and
+two lanes (control asserted in frames 273 and 267),
+``id_decoder_rest.sh``, and ``result_port_slot.sh`` at one and two lanes.
+
+The other eight are new. Four are caught by own tests on a patched copy of the RTL, which ``make
+survivor-cases`` repeats as failing cases. A macro gate enable stuck at 1
+(18, 19) is flagged by the macro clock checker in the workload, with the
+bench's own checks passing. Row 76's live bit inverted (26) fails the
+association lane's unit bench, whose table check sees the phantom row. The
+history word built in every cycle (97) fails only the build gate's
+assertion in the same unit bench, because the word written is unchanged.
+
+Four change no output. The model copy read in every cycle (9) and camera
+0's track table read in lane 0's slot for every camera (23) only add reads
+whose data no register takes, and macro clock edges with the chip enable
+high: 85,673 against 3,800 at ``u_model_mem_l0`` and 7,928 against 4,586
+at ``u_track_mem_c0`` in the workload. ``history`` reloaded on every read
+(30) takes the history macro's held data, which is still the current row's
+read when it is used. Residual entry 3 of row 4 loaded when nothing is
+written (109) is either written again or sent as zero beyond the row's
+count. The testbench document gives each answer under Survivors of the seed
+draws.
+
+Not run or open:
+
+* No test bounds how often a macro is accessed, so extra unused reads (9,
+  23) are not caught, though each adds macro clock cycles to the release's
+  figure of merit.
+* Seed 3 of ``maputo_cta`` stays below the bar. Sign-off's count does not
+  include own tests or proofs, and of its five survivors over all modules
+  only 19 is caught by an own test.
+* 2, 9, 12, 23, 27, 30, 91, 96, 105 and 109 rest on written reasons,
+  without a proof.
+* The draws were not repeated after ``survivor-cases`` was written, since
+  that target does not change sign-off's bench. No gate-level run or
+  coverage run belongs to M4.

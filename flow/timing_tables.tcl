@@ -37,6 +37,30 @@ proc write_paths {report query paths} {
   }
 }
 
+proc ui_nanoseconds {value} {
+  if {![string is double -strict $value]} {
+    return -
+  }
+  return [format %.6f [expr {[sta::time_ui_sta $value] * 1e9}]]
+}
+
+# mean clock arrival of the flip-flops of each clock, for comparison with the macro pins
+foreach clock [all_clocks] {
+  set count 0
+  set sum 0.0
+  foreach pin [all_registers -edge_triggered -clock [get_full_name $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_${delay}_rise]
+    if {[string is double -strict $arrival]} {
+      incr count
+      set sum [expr {$sum + [sta::time_ui_sta $arrival]}]
+    }
+  }
+  if {$count} {
+    set mean [format %.6f [expr {$sum / $count * 1e9}]]
+    puts $report [join [list register_clock [get_full_name $clock] $count $mean] \t]
+  }
+}
+
 puts $report [join [list worst [format %.6f [expr {[sta::worst_slack_cmd $delay] * 1e9}]]] \t]
 
 # worst path to every endpoint
@@ -82,6 +106,20 @@ foreach cell [get_cells *] {
     error "macro $name: no clock pin, or no bist command or compare register named ${wrapper}.command_* and ${wrapper}.bist_fail*"
   }
   puts $report [join [list macro $name [get_property $cell ref_name] $wrapper] \t]
+
+  # clock at the macro pin and at its driver, rising edge, late in setup and early in hold sessions; the timer
+  # gives each slew in the thresholds of its own pin's library, which differ between the macro and cell views
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    set driver_name [get_full_name $driver]
+    set driver_slew [ui_nanoseconds [get_property $driver slew_${delay}]]
+  } else {
+    set driver_name -
+    set driver_slew -
+  }
+  puts $report [join [list macro_clock $name [get_property $clock_pin lib_pin_name] $driver_name \
+    [ui_nanoseconds [get_property $clock_pin arrival_${delay}_rise]] \
+    [ui_nanoseconds [get_property $clock_pin slew_${delay}]] $driver_slew] \t]
 
   set timed 0
   foreach pin $inputs {

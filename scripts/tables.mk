@@ -47,6 +47,7 @@ tables: $(TABLES_SESSIONS)
 	$(PYTHON) scripts/timing_tables.py --sessions $(TABLES_DIR)/sessions --chains $(TABLES_CHAINS) \
 	  --signoff-report $(SIGNOFF_REPORT) --layout-def $(FLOW_LAYOUT)/6_final.def \
 	  --constraints $(foreach mode,$(MODES),constraints/$(mode).sdc) --run "$(TABLES_RUN)" \
-	  --out $(TABLES_DIR) --doc $(TABLES_DOC) $(if $(INSTANCE_PREFIX),--instance-prefix $(INSTANCE_PREFIX))
+	  --macro-libs $(MEMORY_LIBS) --out $(TABLES_DIR) --doc $(TABLES_DOC) \
+	  $(if $(INSTANCE_PREFIX),--instance-prefix $(INSTANCE_PREFIX))
 	$(PYTHON) scripts/bist_runs.py --signoff-out $(SIGNOFF_OUT) --lanes $(PROJ_LANES) --run "$(TABLES_RUN)" \
 	  --out $(TABLES_DIR) --doc $(TABLES_DOC)

@@ -17,6 +17,9 @@ VIEWS = (("SS", "setup"), ("FF", "hold"))
 ROLES = {"setup": {"setup", "latch setup", "output setup", "recovery"},
          "hold": {"hold", "latch hold", "output hold", "removal"}}
 WORST_COUNT = 5
+# the macro clock pins are shown at the corners of the setup sessions that bound their slew
+CLOCK_CORNERS = ("SS", "TT")
+CORE_CLOCK = "clk"
 AGREEMENT_PS = 1.0
 
 # path classes, first match wins; a path belongs to a row when its start matches the start pattern or its end
@@ -74,6 +77,8 @@ class Session:
         self.untimed = set()
         self.macros = {}
         self.macro_inputs = {}
+        self.macro_clocks = {}
+        self.register_clocks = {}
         self.reach = []
         ended = False
         with open(path) as text:
@@ -94,6 +99,13 @@ class Session:
                     self.macros[fields[1]] = {"master": fields[2], "wrapper": fields[3]}
                 elif kind == "macro_inputs" and len(fields) == 4:
                     self.macro_inputs[fields[1]] = (int(fields[2]), int(fields[3]))
+                elif kind == "macro_clock" and len(fields) == 7:
+                    self.macro_clocks[fields[1]] = {"pin": fields[2], "driver": fields[3],
+                                                    "arrival_ns": nanoseconds(fields[4]),
+                                                    "slew_ns": nanoseconds(fields[5]),
+                                                    "driver_slew_ns": nanoseconds(fields[6])}
+                elif kind == "register_clock" and len(fields) == 4:
+                    self.register_clocks[fields[1]] = (int(fields[2]), float(fields[3]))
                 elif kind == "reach" and len(fields) == 3:
                     self.reach.append((fields[1], fields[2]))
                 elif kind == "end" and len(fields) == 1:
@@ -107,6 +119,39 @@ class Session:
 
     def query(self, name):
         return [path for path in self.paths if path["query"] == name]
+
+
+def nanoseconds(field):
+    return None if field == "-" else float(field)
+
+
+def liberty_slew_limits(paths):
+    """max_transition of every pin in the given Liberty files, in ns, by cell and pin, with the library's
+    default_max_transition where a pin sets none."""
+    limits = {}
+    for path in paths:
+        with open(path) as text:
+            source = re.sub(r"/\*.*?\*/", "", text.read(), flags=re.S)
+        unit = re.search(r'time_unit\s*:\s*"?1(ns|ps)"?', source)
+        scale = 1e-3 if unit and unit.group(1) == "ps" else 1.0
+        default = re.search(r"default_max_transition\s*:\s*([\d.eE+-]+)", source)
+        default = None if default is None else float(default.group(1)) * scale
+        groups = []
+        cell = None
+        for token in re.finditer(r"(\w+)\s*\(([^)]*)\)\s*\{|\}|\bmax_transition\s*:\s*([\d.eE+-]+)", source):
+            if token.group(0) == "}":
+                if groups and groups.pop()[0] == "cell":
+                    cell = None
+            elif token.group(1):
+                name = token.group(2).strip().strip('"')
+                groups.append((token.group(1), name))
+                if token.group(1) == "cell":
+                    cell = name
+                elif token.group(1) == "pin" and cell is not None:
+                    limits[cell, name] = (default, "library default")
+            elif groups and groups[-1][0] == "pin" and cell is not None:
+                limits[cell, groups[-1][1]] = (float(token.group(3)) * scale, "pin")
+    return limits
 
 
 def local(name, prefix):
@@ -172,6 +217,10 @@ def worst(paths):
 
 def ranked_paths(session):
     return sorted(session.query("all"), key=lambda path: path["slack_ns"])[:WORST_COUNT]
+
+
+def unsigned_picoseconds(value):
+    return "no clock" if value is None else f"{value * 1000:.2f}"
 
 
 def picoseconds(value):
@@ -243,6 +292,8 @@ def main():
     parser.add_argument("--run", required=True, help="the run's name, as the documents cite it")
     parser.add_argument("--out", required=True, help="folder for the tables, TSV and JSON")
     parser.add_argument("--doc", help="folder that receives the reStructuredText tables")
+    parser.add_argument("--macro-libs", nargs="+", required=True,
+                        help="the macros' Liberty files, for the slew limit of their clock pins")
     parser.add_argument("--instance-prefix", default="",
                         help="wrapper instance that every instance name starts with, left out where names are matched")
     args = parser.parse_args()
@@ -469,6 +520,66 @@ def main():
     lines += list_table("BIST paths of each macro in bist (ps)",
                         ["Macro", "Instance", "Commands setup SS", "Commands hold FF", "Compare setup SS",
                          "Compare hold FF"], bist_rows)
+
+    # clock at each macro pin in func, late arrival and slew at the setup sessions' corners
+    limits = liberty_slew_limits(args.macro_libs)
+    rows = []
+    limit_sources = set()
+    for entry in result["macros"]:
+        name = entry["macro"]
+        clocks = {corner: sessions["func", corner, "setup"].macro_clocks.get(name) for corner in CLOCK_CORNERS}
+        missing = [corner for corner, clock in clocks.items() if clock is None]
+        if missing:
+            sys.exit(f"macro {name}: no clock pin line in the func setup session at {', '.join(missing)}")
+        pin = clocks["SS"]["pin"]
+        if (entry["master"], pin) not in limits:
+            sys.exit(f"macro {name}: no pin {pin} of {entry['master']} in " + " ".join(args.macro_libs))
+        limit, source = limits[entry["master"], pin]
+        limit_sources.add(source)
+        entry["clock_pin"] = pin
+        entry["clock_driver"] = clocks["SS"]["driver"]
+        entry["clock_slew_limit_ns"] = limit
+        row = [entry["function"], literal(f"{name}/{pin}")]
+        for corner in CLOCK_CORNERS:
+            entry[f"clock_arrival_{corner}_ns"] = clocks[corner]["arrival_ns"]
+            row.append(unsigned_picoseconds(clocks[corner]["arrival_ns"]))
+        for corner in CLOCK_CORNERS:
+            entry[f"clock_slew_{corner}_ns"] = clocks[corner]["slew_ns"]
+            row.append(unsigned_picoseconds(clocks[corner]["slew_ns"]))
+        for corner in CLOCK_CORNERS:
+            entry[f"clock_driver_slew_{corner}_ns"] = clocks[corner]["driver_slew_ns"]
+            row.append(unsigned_picoseconds(clocks[corner]["driver_slew_ns"]))
+        row.append(unsigned_picoseconds(limit))
+        rows.append(row)
+    lines += list_table("Clock at each macro clock pin in func (ps)",
+                        ["Macro", "Pin"] + [f"Arrival {corner}" for corner in CLOCK_CORNERS] +
+                        [f"Slew {corner}" for corner in CLOCK_CORNERS] +
+                        [f"Driver slew {corner}" for corner in CLOCK_CORNERS] + ["Slew limit SS"], rows)
+    means = []
+    for corner in CLOCK_CORNERS:
+        registers = sessions["func", corner, "setup"].register_clocks.get(CORE_CLOCK)
+        result[f"register_clock_{corner}"] = registers
+        if registers is None:
+            sys.exit(f"no {CORE_CLOCK} registers in the func setup session at {corner}")
+        means.append(f"{registers[1] * 1000:.2f} ps at {corner}")
+    strays = [entry["macro"] for entry in result["macros"]
+              if not entry["clock_driver"].startswith(macros[entry["macro"]]["wrapper"] + ".u_clock_gate.u_cell/")]
+    if strays:
+        driven = "The clock pin of " + ", ".join(literal(name) for name in strays) + " is not on its own clock gate."
+    else:
+        driven = "Every macro clock pin is driven by its own wrapper's clock gate."
+    lines += [f"Arrival is the rising edge's late arrival on the propagated clock, and slew the worse of rising and "
+              f"falling. The pin's slew is measured at the macro view's thresholds (20 and 80%) and the driver's at "
+              f"the cell library's (10 and 90%), so the first is about three quarters of the second. {driven} The "
+              f"{registers[0]:,} flip-flops on ``{CORE_CLOCK}`` have a mean clock arrival of {' and '.join(means)}.",
+              ""]
+    if limit_sources == {"library default"}:
+        lines += ["The slew limit is the default_max_transition of the macro views, whose clock pins set none. The "
+                  "views are typical only and serve every corner, so the limit is an estimate.", ""]
+    else:
+        lines += ["The slew limit is the max_transition of the macro views' clock pins, or the library's "
+                  "default_max_transition where a pin sets none. The views are typical only and serve every corner, "
+                  "so the limit is an estimate.", ""]
     rst["macros"] = lines
 
     # where the inputs that carry exceptions reach in func
@@ -582,6 +693,8 @@ def main():
          for entry in result["classes"]])
     keys = [f"{kind}_{check}_{corner}_ns" for kind in ("func_in", "func_out", "bist_in", "bist_out")
             for corner, check in VIEWS]
+    keys += [f"clock_{kind}_{corner}_ns" for kind in ("arrival", "slew", "driver_slew") for corner in CLOCK_CORNERS]
+    keys += ["clock_slew_limit_ns"]
     tsv(os.path.join(args.out, "macros.tsv"), generator, ["macro", "function", "master"] + keys,
         [[entry["macro"], entry["function"], entry["master"]] + [entry[key] for key in keys]
          for entry in result["macros"]])

@@ -139,7 +139,7 @@ $(STAMPS)/netlist.done: $(STAMPS)/netlist.sha
 	cp $< $@
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/netlist.done
-$(eval $(call stage,floorplan,$(RESULTS)/1_synth.odb,flow/pins.tcl flow/geometry.tcl flow/scan_swap.tcl,do-2_1_floorplan))
+$(eval $(call stage,floorplan,$(RESULTS)/1_synth.odb,flow/pins.tcl $(wildcard flow/pins/$(LEVEL).tcl) flow/geometry.tcl flow/scan_swap.tcl,do-2_1_floorplan))
 $(STAMPS)/macros.sha: $(STAMPS)/floorplan.done
 $(eval $(call stage,macros,$(RESULTS)/2_1_floorplan.odb,flow/macros.tcl flow/geometry.tcl,do-2_2_floorplan_macro))
 $(STAMPS)/tapcell.sha: $(STAMPS)/macros.done

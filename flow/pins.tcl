@@ -56,4 +56,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set_io_pin_constraint -pin_names {scan_en scan_mode} -region bottom:[span [expr { $south_centre - 20.0 }] 4.0 $edge_low $edge_high]
 
-place_pins -hor_layers M6 -ver_layers M5
+# a released level keeps its released pins, placed one by one; a new level has them placed within the regions above
+set frozen [file join [file dirname [info script]] pins $::env(DESIGN_NAME).tcl]
+if { [file exists $frozen] } {
+  source $frozen
+} else {
+  place_pins -hor_layers M6 -ver_layers M5
+}

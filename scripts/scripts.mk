@@ -151,3 +151,13 @@ spare-list: $(STAMPS)/eco.done
 	  --command "make spare-list$(if $(LEVEL_SUFFIX), LEVEL=$(LEVEL))" > $(SPARE_LIST).new
 	mv $(SPARE_LIST).new $(SPARE_LIST)
 .PHONY: spare-list
+
+# the released pins of a level, from the LEF abstract of a release, for the floorplan of a new layout
+FROZEN_PINS_RELEASE = 48385f2
+FROZEN_PINS_LEF = views/$(if $(LEVEL_SUFFIX),$(LEVEL)/)$(LEVEL).lef
+frozen-pins:
+	mkdir -p build/scripts
+	git show $(FROZEN_PINS_RELEASE):$(FROZEN_PINS_LEF) > build/scripts/$(LEVEL).released.lef
+	$(PYTHON) scripts/frozen_pins.py build/scripts/$(LEVEL).released.lef \
+	  --source "release $(FROZEN_PINS_RELEASE)'s $(FROZEN_PINS_LEF)" > flow/pins/$(LEVEL).tcl
+.PHONY: frozen-pins

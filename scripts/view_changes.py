@@ -78,20 +78,32 @@ def main():
             continue
         before = read_arcs(os.path.join(args.before, name))
         after = read_arcs(os.path.join(args.after, name))
-        if before.keys() != after.keys():
-            sys.exit(f"{name}: the arcs differ in number or kind ({len(before)} against {len(after)} tables)")
+        removed = sorted({key[:4] for key in before.keys() - after.keys()})
+        added = sorted({key[:4] for key in after.keys() - before.keys()})
         change = {}
+        resized = 0
         for key, values in before.items():
-            new = after[key]
+            new = after.get(key)
+            if new is None:
+                continue
+            # a table that a new layout indexes at other slews or loads is compared by its largest entry
             if len(new) != len(values):
-                sys.exit(f"{name}: table {key} changed its size")
-            largest = max((b - a for a, b in zip(values, new)), key=abs)
+                resized += 1
+                largest = max(new) - max(values)
+            else:
+                largest = max((b - a for a, b in zip(values, new)), key=abs)
             arc = key[:4]
             if abs(largest) >= abs(change.get(arc, 0.0)):
                 change[arc] = largest
         moved = sorted(((abs(value), value, arc) for arc, value in change.items() if abs(value) >= args.threshold),
                        reverse=True)
         print(f"\n``{name}``: {len(moved)} of {len(change)} arcs moved by {args.threshold} ps or more")
+        if resized:
+            print(f"\n{resized} tables have another size, and are compared by their largest entry.")
+        for title, arcs in (("removed", removed), ("added", added)):
+            if arcs:
+                listed = ", ".join(f"``{pin}`` from ``{related}`` ({kind})" for pin, _, related, kind in arcs)
+                print(f"\nArcs {title}: {listed}.")
         if not moved:
             continue
         print("\n.. list-table::\n   :header-rows: 1\n\n   * - Pin\n     - Related pin\n     - Type\n"

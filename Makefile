@@ -221,11 +221,11 @@ ECO_RESULTS = $(abspath $(ECO))/results/asap7/$(LEVEL)/base
 
 # repair targets in ps: the flow's own extraction's optimism against sign-off's on the worst ends of every clock
 # pair, plus 3 ps to keep at sign-off, as make eco-margin derives for each level's layout against the parasitics of
-# the sign-off subset. maputo_cta: 2.3 ps of setup at SS and 4.5 ps of hold at FF on its base layout.
-# maputo_cta_x2: 2.8 ps of setup at SS and 3.7 ps of hold at FF on its base layout.
+# the sign-off subset. maputo_cta: 6.3 ps of setup at SS and 3.7 ps of hold at FF on its base layout.
+# maputo_cta_x2: 2.3 ps of setup at SS and 3.5 ps of hold at FF on its base layout.
 ifeq ($(LEVEL),maputo_cta)
-ECO_SETUP_MARGIN = 6
-ECO_HOLD_MARGIN = 8
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN = 7
 else
 ECO_SETUP_MARGIN = 6
 ECO_HOLD_MARGIN = 7

@@ -328,7 +328,8 @@ test:
 
 # sign-off of the layout after the ECO: every stage, the ECO and the views, then the command and the project's own
 # checks of what it does not measure; a check is added to the run by adding its make target to SIGNOFF_SCRIPTS
-SIGNOFF_SCRIPTS = scan-sim xcheck xcheck-layout bist-paths vt-share equivalence-final equivalence-final-case
+SIGNOFF_SCRIPTS = scan-sim xcheck xcheck-layout bist-paths vt-share equivalence-final equivalence-final-case \
+  macro-activity macro-clock-netlist
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 SIGNOFF_JOBS = 8
 # --record renews runs/signoff.csv after a change that moves the figures; --release judges the release bars

@@ -97,7 +97,8 @@ module result_port_tb #(
     .result_rows_free(result_rows_free),
     .led_count0(led_count0),
     .led_count1(led_count1),
-    .queue_empty(queue_empty)
+    .queue_empty(queue_empty),
+    .scan_en(1'b0)
   );
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane

@@ -263,11 +263,11 @@ the largest optimistic one is 0.9 ps (``AXI in``, hold at the slow corner).
      - Slow
      - Fast
    * - ``clk``
-     - 197.2 ps
-     - 126.9 ps
+     - 205.0 ps
+     - 128.8 ps
    * - ``aclk``
-     - 201.7 ps
-     - 129.9 ps
+     - 204.1 ps
+     - 131.1 ps
 
 .. list-table:: Port timing of the views
    :header-rows: 1
@@ -282,83 +282,83 @@ the largest optimistic one is 0.9 ps (``AXI in``, hold at the slow corner).
      - Result
    * - DSP poses in
      - 0.81 ns
-     - 45 ps
-     - 124 ps
-     - -9 ps
-     - 100 ps
+     - 10 ps
+     - 144 ps
+     - -33 ps
+     - 104 ps
      - 19 ps
      - meets
    * - DSP pose ready
      - 0.81 ns
-     - 397 ps
-     - 328 ps
-     - 226 ps
-     - 193 ps
-     - 56 ps
+     - 431 ps
+     - 354 ps
+     - 246 ps
+     - 210 ps
+     - 72 ps
      - meets
    * - DSP results out
      - 0.81 ns
-     - 433 ps
-     - 307 ps
-     - 239 ps
-     - 185 ps
-     - 48 ps
+     - 449 ps
+     - 319 ps
+     - 252 ps
+     - 188 ps
+     - 49 ps
      - meets
    * - DSP result ready
      - 0.81 ns
-     - 94 ps
-     - 134 ps
-     - 25 ps
-     - 97 ps
-     - 21 ps
+     - 72 ps
+     - 117 ps
+     - 26 ps
+     - 85 ps
+     - 35 ps
      - meets
    * - Blob stream in
      - 0.56 ns
-     - -11 ps
-     - 138 ps
-     - -38 ps
-     - 103 ps
-     - 20 ps
+     - -3 ps
+     - 143 ps
+     - -36 ps
+     - 107 ps
+     - 19 ps
      - meets
    * - Blob stream out
      - 0.56 ns
-     - 623 ps
-     - 514 ps
-     - 331 ps
-     - 282 ps
-     - 145 ps
+     - 632 ps
+     - 512 ps
+     - 350 ps
+     - 294 ps
+     - 155 ps
      - meets
    * - AXI in
      - 1.25 ns
-     - 178 ps
-     - 158 ps
-     - 65 ps
+     - 127 ps
+     - 152 ps
+     - 36 ps
      - 109 ps
-     - 17 ps
+     - 15 ps
      - meets
    * - AXI out
      - 1.25 ns
-     - 442 ps
-     - 328 ps
-     - 241 ps
+     - 410 ps
+     - 331 ps
+     - 227 ps
      - 190 ps
-     - 50 ps
+     - 48 ps
      - meets
    * - Interrupt
      - 1.25 ns
-     - 431 ps
-     - 374 ps
-     - 235 ps
-     - 206 ps
-     - 66 ps
+     - 389 ps
+     - 332 ps
+     - 219 ps
+     - 192 ps
+     - 51 ps
      - meets
    * - BIST status
      - 1.25 ns
-     - 396 ps
-     - 334 ps
-     - 221 ps
-     - 192 ps
-     - 52 ps
+     - 455 ps
+     - 384 ps
+     - 250 ps
+     - 215 ps
+     - 74 ps
      - meets
    * - BIST mode
      - static
@@ -370,19 +370,19 @@ the largest optimistic one is 0.9 ps (``AXI in``, hold at the slow corner).
      - static
    * - Scan in
      - 4 ns
-     - -11 ps
-     - 133 ps
-     - -39 ps
-     - 98 ps
-     - 20 ps
+     - -7 ps
+     - 129 ps
+     - -34 ps
+     - 99 ps
+     - 21 ps
      - meets
    * - Scan out
      - 4 ns
-     - 509 ps
-     - 325 ps
-     - 276 ps
-     - 189 ps
-     - 34 ps
+     - 508 ps
+     - 326 ps
+     - 275 ps
+     - 190 ps
+     - 39 ps
      - meets
    * - Scan controls
      - static
@@ -402,31 +402,31 @@ the largest optimistic one is 0.9 ps (``AXI in``, hold at the slow corner).
      - Result
    * - DSP poses in
      - -0.5 ps
-     - +0.2 ps
+     - +0.5 ps
      - within
    * - DSP pose ready
-     - -0.1 ps
-     - -0.2 ps
+     - -0.3 ps
+     - -0.0 ps
      - within
    * - DSP results out
-     - -0.2 ps
-     - -0.2 ps
+     - -0.5 ps
+     - -0.1 ps
      - within
    * - DSP result ready
-     - -0.1 ps
+     - -0.2 ps
      - +0.1 ps
      - within
    * - Blob stream in
-     - -1.0 ps
-     - +0.5 ps
+     - -0.5 ps
+     - +1.1 ps
      - within
    * - Blob stream out
-     - -0.6 ps
+     - -0.5 ps
      - -0.4 ps
      - within
    * - AXI in
-     - -0.2 ps
-     - +0.9 ps
+     - -0.1 ps
+     - +0.4 ps
      - within
    * - AXI out
      - -0.3 ps
@@ -438,15 +438,15 @@ the largest optimistic one is 0.9 ps (``AXI in``, hold at the slow corner).
      - within
    * - BIST status
      - -0.2 ps
-     - -0.3 ps
+     - -0.4 ps
      - within
    * - Scan in
      - -0.1 ps
-     - +0.0 ps
+     - +0.1 ps
      - within
    * - Scan out
      - -0.3 ps
-     - -0.0 ps
+     - +0.0 ps
      - within
 
 .. end read-back table
@@ -890,11 +890,11 @@ hold at the slow corner).
      - Slow
      - Fast
    * - ``clk``
-     - 200.1 ps
-     - 131.2 ps
+     - 228.0 ps
+     - 140.1 ps
    * - ``aclk``
-     - 203.4 ps
-     - 131.2 ps
+     - 244.5 ps
+     - 157.4 ps
 
 .. list-table:: Port timing of the views
    :header-rows: 1
@@ -909,83 +909,83 @@ hold at the slow corner).
      - Result
    * - DSP poses in
      - 0.81 ns
-     - 46 ps
-     - 127 ps
-     - -13 ps
-     - 101 ps
-     - 23 ps
+     - -3 ps
+     - 142 ps
+     - -19 ps
+     - 108 ps
+     - 25 ps
      - meets
    * - DSP pose ready
      - 0.81 ns
-     - 361 ps
-     - 304 ps
-     - 217 ps
-     - 189 ps
-     - 47 ps
+     - 438 ps
+     - 364 ps
+     - 245 ps
+     - 211 ps
+     - 61 ps
      - meets
    * - DSP results out
      - 0.81 ns
-     - 369 ps
-     - 265 ps
-     - 221 ps
-     - 168 ps
-     - 27 ps
+     - 478 ps
+     - 346 ps
+     - 261 ps
+     - 199 ps
+     - 49 ps
      - meets
    * - DSP result ready
      - 0.81 ns
-     - 102 ps
-     - 127 ps
-     - 39 ps
-     - 96 ps
-     - 26 ps
+     - 77 ps
+     - 131 ps
+     - 24 ps
+     - 97 ps
+     - 34 ps
      - meets
    * - Blob stream in
      - 0.56 ns
-     - 25 ps
-     - 124 ps
-     - -36 ps
-     - 104 ps
-     - 21 ps
+     - 16 ps
+     - 156 ps
+     - -30 ps
+     - 113 ps
+     - 20 ps
      - meets
    * - Blob stream out
      - 0.56 ns
-     - 410 ps
-     - 344 ps
-     - 257 ps
-     - 221 ps
-     - 79 ps
+     - 573 ps
+     - 465 ps
+     - 305 ps
+     - 256 ps
+     - 106 ps
      - meets
    * - AXI in
      - 1.25 ns
-     - 148 ps
-     - 161 ps
-     - 46 ps
-     - 110 ps
-     - 19 ps
+     - 111 ps
+     - 198 ps
+     - 17 ps
+     - 137 ps
+     - 17 ps
      - meets
    * - AXI out
      - 1.25 ns
-     - 456 ps
-     - 306 ps
-     - 248 ps
-     - 182 ps
-     - 41 ps
+     - 502 ps
+     - 370 ps
+     - 277 ps
+     - 216 ps
+     - 49 ps
      - meets
    * - Interrupt
      - 1.25 ns
-     - 368 ps
-     - 316 ps
-     - 212 ps
-     - 186 ps
-     - 45 ps
+     - 434 ps
+     - 372 ps
+     - 246 ps
+     - 216 ps
+     - 49 ps
      - meets
    * - BIST status
      - 1.25 ns
-     - 432 ps
-     - 374 ps
-     - 241 ps
-     - 212 ps
-     - 71 ps
+     - 448 ps
+     - 382 ps
+     - 256 ps
+     - 222 ps
+     - 55 ps
      - meets
    * - BIST mode
      - static
@@ -997,19 +997,19 @@ hold at the slow corner).
      - static
    * - Scan in
      - 4 ns
-     - 2 ps
-     - 124 ps
-     - -39 ps
-     - 101 ps
-     - 21 ps
+     - -10 ps
+     - 155 ps
+     - -43 ps
+     - 107 ps
+     - 24 ps
      - meets
    * - Scan out
      - 4 ns
-     - 515 ps
-     - 322 ps
-     - 281 ps
-     - 192 ps
-     - 40 ps
+     - 524 ps
+     - 350 ps
+     - 287 ps
+     - 201 ps
+     - 38 ps
      - meets
    * - Scan controls
      - static
@@ -1028,7 +1028,7 @@ hold at the slow corner).
      - Hold: views less flat
      - Result
    * - DSP poses in
-     - -0.4 ps
+     - -1.4 ps
      - +0.1 ps
      - within
    * - DSP pose ready
@@ -1036,43 +1036,43 @@ hold at the slow corner).
      - -0.1 ps
      - within
    * - DSP results out
+     - -0.5 ps
      - -0.2 ps
-     - -0.1 ps
      - within
    * - DSP result ready
      - -0.1 ps
-     - +0.0 ps
+     - +0.1 ps
      - within
    * - Blob stream in
-     - -0.9 ps
-     - +0.4 ps
+     - -0.4 ps
+     - +0.3 ps
      - within
    * - Blob stream out
-     - -0.4 ps
      - -0.2 ps
+     - -0.1 ps
      - within
    * - AXI in
      - -0.1 ps
-     - +0.8 ps
+     - +1.2 ps
      - within
    * - AXI out
      - -0.2 ps
-     - -0.3 ps
+     - -0.5 ps
      - within
    * - Interrupt
-     - -0.2 ps
-     - -0.4 ps
+     - -0.3 ps
+     - -0.5 ps
      - within
    * - BIST status
-     - -0.2 ps
-     - -0.5 ps
+     - -0.3 ps
+     - -0.4 ps
      - within
    * - Scan in
      - -0.1 ps
      - +0.1 ps
      - within
    * - Scan out
-     - -0.1 ps
+     - -0.3 ps
      - +0.0 ps
      - within
 

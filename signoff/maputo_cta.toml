@@ -79,6 +79,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
 
+[[inserted]]
+hold = { "spare_clock_gate/ENA" = 1 }
+stage = "layout"
+reason = "spare cells are added after global placement and feed only scan inputs, which scan_en = 0 masks. In functional use their clock gate is shut by an enable flip-flop with its data tied high, and a spare flip-flop that holds a power-up value matches no RTL register, so the check could not decide 32 of them; with the gate held open each loads its tied-low data, and no other register's next state depends on the gate"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]

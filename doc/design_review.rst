@@ -265,3 +265,90 @@ commit dcfaa46) and C1 (``maputo_cta`` rebuilt in a fresh clone).
        sign-off's slack in X2; ``doc/layout_x2.png``
      - not a simulation; timed on the placed and
        routed layout
+
+Release 2.0 stops each macro's clock in the cycles in which the macro is
+idle, gates the clocks of register groups that change in few cycles, and
+carries spare cells. Its plan was reviewed once in the same way, against
+the released RTL, models, flow hooks, scripts, configurations and run
+records and the kit's macro and clock-gate Liberty tables. Its faults are
+P1 to P5, each fixed in the specification. The runs named below are F10
+(the build of both levels in a fresh clone), F11 (``make signoff-level`` of
+both levels again in F10's clone after a change of sign-off's
+configuration, on F10's layouts, with its figures recorded), R6 and R7
+(``signoff run --release`` of both levels on those layouts) and M4 (the
+seed draws of the mutants).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 24 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Final netlist
+   * - P1
+     - The clock tree hooks took every macro clock pin off its net and
+       clocked it from a copy of the nearest leaf buffer, so with a gate in
+       the wrapper each macro pin would leave the gate for a free-running
+       leaf and the gate would drive nothing.
+     - high
+     - The hooks take the gate's clock pin off the tree and join it to the
+       nearest register leaf net; the macro pin stays on the gate's output,
+       and the hooks stop (FLW-0812) when a macro clock pin is not driven by
+       its own gate.
+     - ``make macro-gates-case`` (the placed layout passes, a copy with one
+       macro clock pin moved onto the clock net is refused), run by CI;
+       sign-off's equiv and rtl checks in F11; the macro clock edges
+       counted on the final netlist (``make macro-clock-netlist``) against
+       sign-off's activity
+     - counted on the final netlist
+   * - P2
+     - The general clock gate ``ICGx1`` gives 237 ps of slew at TT into a
+       macro clock pin and its wire, beyond the 60 ps bar, and the later
+       macro clock costs hold at macro inputs.
+     - high
+     - Each macro has its own ``ICGx5_ASAP7_75t_SL`` gate beside its clock
+       pin; the ECO repairs hold against the new arrival.
+     - sign-off's clocks and electrical checks in F11; the table of the
+       clock at every macro clock pin (test integration document, Timing
+       tables), with 31 to 33 ps of slew at TT at every macro clock pin in
+       F11's tables
+     - timed on the routed layout, not simulated
+   * - P3
+     - The macro models armed their BIST order check and stall check on
+       idle clock edges, which a gated macro no longer sees, so four of the
+       twelve locked runs would fail at both levels.
+     - high
+     - The models count idle cycles by time, in clock periods.
+     - the locked bench's four BIST runs at both levels (sign-off's bench
+       and gatesim in F11); ``make macro-order-cases`` (a march out of
+       order and a march held for 2,000 cycles, each caught, the second
+       with the models at a picosecond timescale)
+     - the locked runs in gate-level simulation
+   * - P4
+     - Spare flip-flops with tied inputs outside the chains fail the target
+       check; with a tied clock they stop their chain; on the free-running
+       tree they add clock power.
+     - medium
+     - Spare flip-flops are scan flip-flops stitched into the chains by
+       location, clocked through one gate whose functional enable is held
+       off and whose test enable is ``scan_en``. The enable comes from a
+       scan flip-flop with its data tied high, because a tie cell there
+       left the scan inputs after the spares untimed in every mode.
+     - the target check's 16 chains within 0.1% (CI); the scan shift
+       simulation of the final netlist through 16 chains (``make
+       scan-sim`` in F11); the spare list of the integration notes
+     - shifted on the final netlist
+   * - P5
+     - The macro views charge 1.345 pJ on every clock edge whatever the
+       chip enable, so a power figure would mostly measure the view.
+     - medium
+     - The release claims the cut in macro clock cycles and the
+       standard-cell power, both measured; the workload power is given with
+       the allowance and the views' share as estimates.
+     - the release 2.0 run record's before-and-after table (runs B1 and
+       F11), the standard-cell power goal in each level's sign-off
+       configuration
+     - the workload run of the final netlist

@@ -250,9 +250,8 @@ least slack, and its largest difference from the flat slack (the views'
 slack less the flat slack, so a positive figure is optimistic). They are
 written by ``make views-commit`` from the read-back of the committed views,
 which come from the ECO layout on sign-off's parasitics. In the read-back of
-commit 0a53119 the largest difference of ``maputo_cta`` is 1.0 ps
-(``Blob stream in``, setup in ``func`` at the slow corner, pessimistic), and
-the largest optimistic one is 0.9 ps (``AXI in``, hold at the slow corner).
+release 2.0's views the largest difference of ``maputo_cta`` is +1.10 ps
+(``Blob stream in``, hold in ``func`` at the slow corner, optimistic).
 
 .. begin read-back table, written by make views-commit; edit scripts/view_readback.py, not the table
 
@@ -485,16 +484,17 @@ interface specification (sections Registers and Memory BIST).
 Scan
 ----
 
-The block has 16 scan chains of 938 and 939 flip-flops. In the ``shift``
+The block has 16 scan chains of 941 and 942 flip-flops, the 58 spare
+flip-flops and the spare clock gate's enable flip-flop among them. In the ``shift``
 mode ``scan_mode`` and ``scan_en`` are high and ``bist_mode`` is low, all
 three static, and both clocks run at 10 ns with their rising edges aligned
 as in functional use. ``scan_in[i]`` feeds chain i and is sampled at the
 rising edges. ``scan_out[i]`` shows the chain's last flip-flop ANDed with
 ``scan_mode``, so it is 0 outside the test mode. ASAP7's scan flip-flop has
-only an inverted output, so a chain of odd length inverts (chain 0 in the
+only an inverted output, so a chain of odd length inverts (chains 12 to 15 in the
 pin map).
 
-Chains 5, 7, 8 and 9 pass from registers on ``clk`` to registers on
+Chains 7, 8 and 9 pass from registers on ``clk`` to registers on
 ``aclk``. A lockup latch (``DLLx1``) on ``clk`` sits at each crossing. It is
 open while ``clk`` is low, so it adds no cycle to the chain. Chain lengths,
 parity, lockup latches and pin locations are listed in the Maputo-CTA scan
@@ -536,41 +536,40 @@ from the bump array of the frozen outline. A bump plan with other positions
 or a smaller footprint needs the drop analysis run again.
 
 The static IR drop limit is 3% per rail from the supply to the cells, and
-the drops of the block and of the SoC add. In sign-off run F5 the block's
-own drop from the bumps was 1.12% on VDD (7.85 mV) and 1.22% on VSS
-(8.52 mV) at 0.7 V. The block therefore takes 1.22% of the limit on its
-worse rail, and the SoC's grid, bumps and package may take 1.78% per rail
-at most. The analysis took
-each instance's power from the sustained workload, with each macro at its
-Liberty power plus the 2 mW (3 mW for the 64x256 queue) of an access every
-cycle.
+the drops of the block and of the SoC add. In sign-off run F11 (release
+2.0) the block's own drop from the bumps was 0.64% (4.47 mV) at 0.7 V on its
+worse rail, so the SoC's grid, bumps and package may take 2.36% per rail at
+most. Release 1.2 took 1.22%; the drop fell with the macro power that the
+analysis spreads over the macros. The analysis took each instance's power
+from the sustained workload, with each macro at its Liberty power plus the
+2 mW (3 mW for the 64x256 queue) of an access every cycle.
 
-.. list-table:: Power on the sustained workload (run F5, typical corner, 0.7 V, 25 C)
+.. list-table:: Power on the sustained workload (run F11, typical corner, 0.7 V, 25 C)
    :header-rows: 1
 
    * - Part
      - Power
    * - Macros (estimate)
-     - 78.1 mW
+     - 40.8 mW
    * - Registers
-     - 7.7 mW
+     - 4.2 mW
    * - Clock network
-     - 4.0 mW
+     - 2.4 mW
    * - Other logic
-     - 1.5 mW
+     - 1.6 mW
    * - Total
-     - 91.3 mW
+     - 49.1 mW
 
-The figures are averages over the 95,030 ns of the testbench's sustained
+The figures are averages over the 95,025 ns of the testbench's sustained
 workload. Leakage is 2.4 mW of the total at this corner. The macro power
 rests on the typical-only macro views and on the access power above, so it
-is an estimate.
+is an estimate (section Changes in release 2.0).
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed layout after the functional
-ECO of release 1.2, the one that sign-off judges, into ``build/views``. The views are timed on
+``make views`` builds the views from the ECO layout, the one that sign-off
+judges, into ``build/views``. The views are timed on
 sign-off's own parasitics of that layout: ``make views`` runs sign-off's
 ``parasitics`` group on it once a layout, and its slow and fast SPEF become
 the views' SPEF files. ``VIEW_FLOW``, ``VIEW_CHAINS`` and ``VIEWS`` select
@@ -648,11 +647,137 @@ to 5 ps better than sign-off's parasitics on the same layout.
 The arcs of the Liberty views carry no on-chip variation. The SoC must
 derate the block's cell delays by 0.95 early and 1.05 late, as the block's
 own constraints do, and the read-back above applies the same derates.
-Without them, the read-back of commit 0a53119 reads up to 29.0 ps more
+Without them, the read-back of release 1.2's views (commit 0a53119) read up to 29.0 ps more
 slack than the flat layout on the output groups (``Blob stream out``, setup
 at the slow corner). No port path passes a memory macro, so the macros'
 wider derate does not apply to the views. The SRAM macros have a single
 typical Liberty view, so memory timing inside the block is an estimate.
+
+Changes in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a new layout of each level, built from the RTL with release
+1.2's outline, pins, macro placement and floorplan. It stops each macro's
+clock in the cycles in which the macro is idle, gates the clocks of
+register groups that change in few cycles, and carries spare cells for
+later metal-only changes. Every signal pin of both LEF abstracts stands
+where release 1.2 put it, because the floorplan places the released pins
+one by one, and both LEF files are byte for byte release 1.2's.
+
+Each memory wrapper clocks its macro through its own clock gate,
+``ICGx5_ASAP7_75t_SL`` (instance ``WRAPPER.u_clock_gate.u_cell``). Its
+enable is the macro's chip enable after the BIST multiplexer and its test
+enable is ``scan_en``, so a macro's clock pin toggles only in cycles in
+which the macro is read or written by the function, the initialization pass
+or BIST, and in every cycle of a shift. The gate stands in the row beside
+the macro's pin edge, and its own clock pin joins the input net of the
+nearest register leaf buffer. The macro clock therefore arrives later than
+the registers around it by the gate's delay. In F11's layouts the macro clock pins
+of ``maputo_cta`` see the clock 142 to 258 ps after the block's pin at the
+slow corner, against a mean of 229 ps at the registers on ``clk`` (107 to
+194 ps against 173 ps at TT); the track tables of cameras 1 to 3 are the
+earliest. The slew at every macro clock pin is 31 to 33 ps at TT and 45
+to 47 ps at SS at the macro view's thresholds of 20 and 80% (41 to 42 ps
+and 60 to 61 ps at the gate's output, at 10 and 90%), within the pins'
+limit of 227 ps (test integration document, Timing tables). The macro input
+hold that the later clock costs is repaired in the channels beside the pin
+edges, as before.
+
+The association lanes, the configuration registers and the queue's pose
+registers are clocked through the general gate ``ICGx1_ASAP7_75t_R`` with
+enables that follow their load conditions. They change nothing at the pins.
+
+The spare cells are listed below. Each cluster holds a tie cell, an
+inverter, a buffer, a two-input NAND and NOR, an AOI21, an OAI21 and an
+AO22, whose select through the cluster's inverter makes a multiplexer, all
+with their inputs tied low, and two scan flip-flops. Half of the clusters
+stand on an even grid over the standard-cell area, clear of the macros,
+and half among the registers of the association lanes, the projection
+lanes and the queue control. The spare flip-flops are in the scan chains by
+location and are clocked through ``spare_clock_gate``, whose test enable is
+``scan_en`` and whose functional enable is held low by the inverted output
+of ``spare_clock_gate_enable``, a scan flip-flop with its data input tied
+high. They shift with the chains and see no clock edge in ``func`` or
+``bist`` after the first. A metal-only change that uses a spare flip-flop
+must also open the gate, for example by tying the enable flip-flop's data
+input low.
+
+.. include:: spares.rst
+
+Workload power
+^^^^^^^^^^^^^^
+
+Sign-off's power check on the locked workload (run F11, TT, 95,025 and
+94,603 ns) gives three figures, each on its own basis.
+
+.. list-table:: Workload power of release 2.0 (run F11) and release 1.2 (run B1)
+   :header-rows: 1
+
+   * - Figure
+     - Basis
+     - ``maputo_cta``
+     - ``maputo_cta_x2``
+   * - Standard cells, gates and spares included
+     - measured on the final netlist's activity
+     - 8.29 mW (13.22)
+     - 10.67 mW (15.36)
+   * - Macros
+     - estimate: the locked drop allowance of 2 mW a macro (3 mW for the
+       queue) as if every macro were accessed in every cycle, plus the
+       macros' typical-only views
+     - 40.85 mW (78.07), of which 37.00 allowance and 3.85 views
+     - 43.03 mW (82.36), of which 39.00 allowance and 4.03 views
+   * - Workload power
+     - the sum
+     - 49.14 mW (91.30)
+     - 53.71 mW (97.72)
+
+The release claims the measured figures: the macro clock edges in the
+workload window fell from 1,368,360 to 53,316 (``maputo_cta``) and from
+1,437,958 to 55,038 (``maputo_cta_x2``), each now equal to the cycles in
+which its macro's chip enable is high, and the standard cells fell by 4.93
+and 4.69 mW. The macros' share rests on views that charge every clock edge
+alike, so a compiled SRAM's real saving from the gating is not known here.
+The SoC's power budget should keep the allowance.
+
+The SoC must replace every Liberty and SDC view; nothing changes at the
+pins. Both LEF abstracts are release 1.2's byte for byte. The SDC views keep
+their constraints and name new reference registers, because each port
+budget counts from the mean clock arrival at the registers, which the new
+clock tree sets. Every Liberty arc was written again from the new layout,
+and about 70% of each view's tables are indexed at other slews or loads,
+so the views can only be compared group by group. One arc changes its
+clock: ``scan_out[5]`` of ``maputo_cta`` is launched from ``clk``, because
+chain 5 now ends on a register on ``clk``, and chains 7, 8 and 9 cross to
+``aclk`` through their lockup latches.
+
+.. list-table:: Mean clock arrival at the registers, slow corner, release 1.2 and release 2.0
+   :header-rows: 1
+
+   * - Clock
+     - ``maputo_cta``
+     - ``maputo_cta_x2``
+   * - ``clk``
+     - 197.2 ps, 205.0 ps
+     - 200.1 ps, 228.0 ps
+   * - ``aclk``
+     - 201.7 ps, 204.1 ps
+     - 203.4 ps, 244.5 ps
+
+In the derivative ``aclk`` now arrives 16.5 ps after ``clk`` at the slow
+corner (3.3 ps in release 1.2). Sign-off times the paths between the clocks
+with these arrivals, and the read-back counts each budget from its own
+clock's mean.
+
+Every port group of both levels meets its budget in the read-back of the
+new views (76 of 76 checks at each level), and every group lies within
+1.43 ps of the flat layout. Against release 1.2's read-back, the least
+slack of a group rose by up to 22 ps (``maputo_cta``, ``BIST status``) and
+fell by at most 16 ps (``maputo_cta_x2``, ``BIST status``; ``maputo_cta``,
+``Interrupt``, 15 ps). The tightest groups stay ``AXI in`` (15 and 17 ps),
+``DSP poses in`` (19 and 25 ps) and ``Blob stream in`` (19 and 20 ps). The
+figures come from ``make views-changes`` and ``make views-commit`` on the
+release 2.0 layouts.
 
 Changes in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -838,13 +963,18 @@ library.
      - 192 cycles
      - 96 cycles
    * - Scan chains
-     - 16 of 938 to 939
-     - 16 of 1,032 to 1,033
+     - 16 of 941 to 942
+     - 16 of 1,036 to 1,037
 
 The views are built with ``make views LEVEL=maputo_cta_x2`` into
 ``build/maputo_cta_x2/views``, and the committed copies are in
 ``views/maputo_cta_x2/`` with the pin map in ``doc/pin_map_x2.rst``. Every
 file name starts with ``maputo_cta_x2`` in place of ``maputo_cta``.
+
+The derivative carries 35 spare clusters, placed as the section Changes in
+release 2.0 describes.
+
+.. include:: spares_x2.rst
 
 Power
    The M9 straps are 1.6 um wide and upright, 10 um apart on each rail (VDD
@@ -854,11 +984,12 @@ Power
    each row and from row to row, fed at points every 2 um along each M9
    strap of the bump's rail under its footprint (440 points on each rail,
    written into the sign-off configuration by ``make power-sources
-   LEVEL=maputo_cta_x2``). In sign-off run X2 the block's own drop was
-   1.19% on VDD (8.33 mV) and 1.25% on VSS (8.78 mV), both at the track
-   table of camera 2, so the SoC's grid, bumps and package may take 1.75%
-   per rail at most. Power on the sustained workload was 97.7 mW, of which
-   82.4 mW is the macros' estimate.
+   LEVEL=maputo_cta_x2``). In sign-off run F11 (release 2.0) the block's
+   own drop was 0.65% (4.57 mV) on its worse rail, so the SoC's grid, bumps
+   and package may take 2.35% per rail at most (1.25% in release 1.2's run
+   X2). Power on the sustained workload was 53.7 mW, of which 43.0 mW is the
+   macros' estimate and 10.7 mW the standard cells (section Changes in
+   release 2.0).
 
 .. list-table:: Bump centres of ``maputo_cta_x2`` (um)
    :header-rows: 1
@@ -876,10 +1007,9 @@ Power
 The read-back below times the committed views of ``maputo_cta_x2`` from the
 SoC's side and compares them with its flat ECO layout on sign-off's
 parasitics, as for ``maputo_cta``. The views are timed on sign-off's
-parasitics of that layout. In the read-back of commit 0a53119 the largest
-difference is 0.9 ps (``Blob stream in``, setup in ``func`` at the slow
-corner, pessimistic), and the largest optimistic one is 0.8 ps (``AXI in``,
-hold at the slow corner).
+parasitics of that layout. In the read-back of release 2.0's views the
+largest difference is -1.43 ps (``DSP poses in``, setup in ``shift`` at the
+fast corner, pessimistic).
 
 .. begin read-back table of maputo_cta_x2, written by make views-commit LEVEL=maputo_cta_x2; edit scripts/view_readback.py, not the table
 

@@ -16,17 +16,12 @@ scan must time in their own modes, while every functional memory path keeps
 closing at 800 MHz with no exception beyond the case analysis of ``func``.
 
 The generated tables of both parts (``doc/timing`` and ``doc/timing_x2``)
-are from run F9 (``make signoff`` of both levels in a fresh clone of commit
-48385f2, release 1.2, ``SIGNOFF PASS`` for each), on the layouts after the
-functional ECO. Those layouts are release 1.1's with two cells added in each
-part beside the pose ready register, and two hold buffers in
-``maputo_cta_x2``. The figures in the text below were read on the earlier
-runs that they name: F5 (``make signoff`` from a clean checkout of commit
-299fce3) for ``maputo_cta`` and F7 (commit 0d104a9) for ``maputo_cta_x2``.
-F9's tables repeat their figures to within 0.2 ps, except the DSP pose
-inputs, whose worst setup slack at SS is now +135.34 ps in ``maputo_cta`` (+192.48 in F5)
-and +127.64 ps in ``maputo_cta_x2`` (+175.33 in F7), because ``dsp_pose_valid`` also
-feeds the pose ready register through the new cells. A table that rests on
+are from run F11 (release 2.0: ``make signoff-level`` of both levels on the
+layouts that run F10 built in a fresh clone of commit ca231f6, ``SIGNOFF
+PASS`` for each). The figures in the text below were read on the earlier
+runs that they name, F5 (commit 299fce3) for ``maputo_cta`` and F7 (commit
+0d104a9) for ``maputo_cta_x2``, on release 1.x layouts, except where a
+paragraph names F11; the tables hold release 2.0's figures. A table that rests on
 another run names it. Memory timing rests on the single typical-only
 Liberty view of each macro and is an estimate.
 
@@ -51,7 +46,7 @@ writes the tables into ``build/tables`` (reStructuredText, TSV and
 With ``LEVEL=maputo_cta_x2`` the same target times the derivative, writes
 into ``build/maputo_cta_x2/tables`` and ``doc/timing_x2``, and names the
 model copies by their lane. ``FLOW_LAYOUT`` defaults to the
-level's results folder after the functional ECO, ``SIGNOFF_OUT`` to the folder that
+level's ECO results folder, ``SIGNOFF_OUT`` to the folder that
 ``make signoff`` writes for the level and ``TABLES_CHAINS`` to the level's
 chain report, so on a rebuilt layout only the run's name needs giving. The
 F5 tables were made from the ECO results folder, the sign-off folder and the
@@ -352,7 +347,10 @@ address, write data and enable pins, and from the read data to the
 functional registers that take it (the wrapper's own compare left out). The
 second gives the BIST paths in ``bist``: from the wrapper's command
 registers into the macro, and from the read data into the compare register
-``bist_fail``. The derivative's tables have the same columns.
+``bist_fail``. The third gives the clock at each macro's clock pin, which
+its own clock gate drives: the arrival at SS and TT, the slew at the pin and
+at the gate's output, and the pin's limit. The derivative's tables have the
+same columns.
 
 .. include:: timing/macros.rst
 
@@ -378,17 +376,18 @@ Scan chains
 
 .. include:: timing/scan_chains.rst
 
-In run F5 the 16 chains hold 938 or 939 flip-flops, and four chains (5, 7,
-8 and 9) cross once from the ``clk`` tree to the ``aclk`` tree, near their
-ends, through their lockup latch. No chain crosses without a latch.
+In run F11 the 16 chains hold 941 or 942 flip-flops, the 58 spare
+flip-flops and the spare gate's enable flip-flop among them, and three
+chains (7, 8 and 9) cross once from the ``clk`` tree to the ``aclk`` tree,
+near their ends, through their lockup latch. No chain crosses without a
+latch.
 
-``make scan-sim``, run by ``make signoff`` on the final netlist of F5 with
-the chain report of the same flow, passed every chain::
+``make scan-sim``, run by ``make signoff-level`` on the final netlist of F11
+with the chain report of the same flow, passed every chain::
 
-   CHAIN 0 PASS length 939 inverting, 1003 bits shifted through
-   CHAIN 5 PASS length 938 non-inverting, 1004 bits shifted through
-   SCAN SHIFT PASS 16 chains, 1942 cycles at 10.0 ns
-   scan_shift: 16 of 16 chains passed on build/flow/eco/results/asap7/maputo_cta/base/6_final.v against build/flow/scan_chains.tsv
+   CHAIN 0 PASS length 942 non-inverting, 1006 bits shifted through
+   CHAIN 12 PASS length 941 inverting, 1007 bits shifted through
+   SCAN SHIFT PASS 16 chains, 1948 cycles at 10.0 ns
 
 .. include:: timing/scan_ports.rst
 
@@ -489,19 +488,18 @@ Scan chains
 
 .. include:: timing_x2/scan_chains.rst
 
-In run F7 the 16 chains hold 1,032 or 1,033 flip-flops (0.1% apart), and
-chains 0 to 5 invert. Four chains (6, 7, 8 and 9) cross once from the
+In run F11 the 16 chains hold 1,036 or 1,037 flip-flops (0.1% apart), the
+70 spare flip-flops and the spare gate's enable flip-flop among them, and
+chains 0 to 12 invert. Four chains (6, 7, 8 and 9) cross once from the
 ``clk`` tree to the ``aclk`` tree, near their ends, through their lockup
 latch. No chain crosses without a latch.
 
-``make scan-sim``, run by ``make signoff`` on the final netlist of F7 with
-the chain report of the same flow, passed every chain. Paths are relative to
-the clone::
+``make scan-sim``, run by ``make signoff-level`` on the final netlist of F11
+with the chain report of the same flow, passed every chain::
 
-   CHAIN 0 PASS length 1033 inverting, 1097 bits shifted through
-   CHAIN 6 PASS length 1032 non-inverting, 1098 bits shifted through
-   SCAN SHIFT PASS 16 chains, 2130 cycles at 10.0 ns
-   scan_shift: 16 of 16 chains passed on build/maputo_cta_x2/eco/results/asap7/maputo_cta_x2/base/6_final.v against build/maputo_cta_x2/scan_chains.tsv
+   CHAIN 0 PASS length 1037 inverting, 1101 bits shifted through
+   CHAIN 13 PASS length 1036 non-inverting, 1102 bits shifted through
+   SCAN SHIFT PASS 16 chains, 2138 cycles at 10.0 ns
 
 .. include:: timing_x2/scan_ports.rst
 

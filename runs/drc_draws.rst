@@ -100,3 +100,20 @@ window (the centre of the layers' boxes, then their overlap) put two
 windows on one tile or found no overlap where a window lay over a macro;
 the tile whose centre lies inside the most layers' boxes placed every window
 of all eight draws on a tile of its own.
+
+Release 2.0 (runs D5 to D7)
+---------------------------
+
+``make drc-draws`` ran sign-off's DRC at seeds 2, 3 and 4 on the release 2.0
+ECO layouts of both levels, built in the working tree at the commits of
+run F10, whose ECO DEF and GDS digests equal those of F10's fresh clone
+(2e69085ab65feb7a and 2aac85644ec029f1 for ``maputo_cta``, DEF 63d296bffdaf1d43
+for the derivative). The default draw is F11's. Every draw found no marker
+in a judged rule.
+
+.. include:: drc_draws_2_0.rst
+
+.. include:: drc_draws_2_0_x2.rst
+
+With the default draw the four draws covered 186 of the 384 windows of
+``maputo_cta`` (48.4%) and 213 of the 425 of ``maputo_cta_x2`` (50.1%).

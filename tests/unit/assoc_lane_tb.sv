@@ -679,6 +679,15 @@ module assoc_lane_tb;
     bank = 1'b0;
     run_frame(2, 0, bank, 1'b1);
 
+    // a later blob nearer than the first match: squared distances 100, then 49
+    bank = 1'b1;
+    place(bank, 0, 5000, 5000);
+    run_frame(3, 1, bank, 1'b1);
+    bank = 1'b0;
+    place(bank, 0, 5010, 5000);
+    place(bank, 1, 4993, 5000);
+    run_frame(4, 2, bank, 1'b1);
+
     // moving objects with clutter and dropouts, random gates
     for (int k = 0; k < 64; k++) begin
       scene_x[k] = $urandom_range(32767);

@@ -397,3 +397,19 @@ Not run or open:
 * The draws were not repeated after ``survivor-cases`` was written, since
   that target does not change sign-off's bench. No gate-level run or
   coverage run belongs to M4.
+
+Default draws of release 2.0 (run F11)
+--------------------------------------
+
+Sign-off's default draws in run F11 caught 29 of 30 and 20 of 20 at
+``maputo_cta`` and 26 of 30 and 18 of 20 at ``maputo_cta_x2``, both above
+the bars. ``maputo_cta``'s survivor 30 (the association lane's best
+distance bit 6 stuck at 0) changes the association when a later blob lies
+nearer than the first match by less than 64 in squared distance, which no
+frame of the bench held. The association lane's unit bench gained such a
+frame, and ``make survivor-cases`` sees it fail on the mutant. The
+derivative's survivors are answered in the testbench document: 18 (a macro
+gate's test enable stuck at 1) is caught by the survivor and macro clock
+cases, 11 is proved by ``tests/proofs/proj_recip_round.sh``, and 22, 26, 91
+and 110 keep the reasons of their earlier twins. Sign-off's count is
+unchanged by the own tests, and the draws were not repeated.

@@ -863,27 +863,26 @@ layout, with the memories' layout in place.
      - Markers not judged
      - LVS
    * - ``maputo_cta``
-     - F6, R1
+     - F11
      - 77 of 384
      - 0
-     - 51,130 in 13 rules
-     - 0 shorts, 0 of 64,960 nets open, 734 of 734 ports labelled, 0 n-wells
-       without a tap
+     - 50,502 in 14 rules
+     - passed (sign-off's lvs check, 7 of 7 items)
    * - ``maputo_cta_x2``
-     - X2, X2r
+     - F11
      - 85 of 425
      - 0
-     - 55,925 in 13 rules
-     - 0 shorts, 0 of 78,748 nets open, 734 of 734 ports labelled, 0 n-wells
-       without a tap
+     - 55,609 in 13 rules
+     - passed (sign-off's lvs check, 7 of 7 items)
 
-Run R1 judged the same GDS as run F6, drew the same 77 windows and listed
-the same markers. Run X2r judged the same GDS of ``maputo_cta_x2`` as run X2.
-Three more draws of each level's ECO layout (runs D2 to D4, ``make
-drc-draws``) found no marker in a judged rule either. With the default draw
-they covered 180 of the 384 windows of ``maputo_cta`` (46.9%) and 210 of the
-425 of ``maputo_cta_x2`` (49.4%). The rest of the die was not checked by any
-draw. The markers that were not judged lie in these rules.
+Release 2.0's layouts were checked in run F11, and the release runs R6 and
+R7 judged the same GDS. Three more draws of each level's ECO layout (runs
+D5 to D7, ``make drc-draws``) found no marker in a judged rule either. With
+the default draw they covered 186 of the 384 windows of ``maputo_cta``
+(48.4%) and 213 of the 425 of ``maputo_cta_x2`` (50.1%). The rest of the
+die was not checked by any draw. The table of markers not judged below is
+release 1.2's (runs F6, R1 and X2); release 2.0's totals are those above.
+
 
 .. list-table:: Markers not judged, by rule
    :header-rows: 1

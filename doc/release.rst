@@ -1,6 +1,94 @@
 Maputo-CTA releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is commit bc20af4 (bc20af4797cf823c16b9c75621cb5cb700d47082), new layouts of both levels from the
+RTL. It is named by its commit.
+
+What changed
+~~~~~~~~~~~~
+
+- Each memory wrapper clocks its macro through its own clock gate
+  (``ICGx5_ASAP7_75t_SL``), enabled by the macro's chip enable after the
+  BIST multiplexer and, in test, by ``scan_en``. An assertion in each
+  wrapper holds the gated clock high in exactly the cycles that select the
+  macro. No register stage and no cycle were added to any path.
+- Register groups that change in few cycles are clocked through the
+  general gate: six groups in each association lane (the track maps and the
+  read, match, build and frame registers), the configuration registers and
+  the queue's pose registers, about 3,700 flip-flops in the RTL of ``maputo_cta``. Each
+  enable is the group's own load condition or wider, with an assertion that
+  no change of the group is hidden.
+- Spare cells, 0.47% of each layout's cells, with their flip-flops in the
+  scan chains behind a gate that is shut in ``func`` (integration notes,
+  Changes in release 2.0).
+- The queue fix of release 1.2 is part of ``rtl/hyp_queue.sv``, and the
+  bench is the locked one. The functional-ECO stage and its patches are
+  gone, so both levels build from ``rtl/`` and ``tb/`` alone.
+- The macro models count idle BIST cycles by time, since a gated macro sees
+  no idle clock edge.
+- The floorplan places release 1.2's pins one by one, so both LEF
+  abstracts are unchanged. The SDC views name new reference registers, and
+  every Liberty arc moved with the new layout (integration notes).
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 2.0 against release 1.2 on the locked workload (runs F11 and B1)
+   :header-rows: 1
+
+   * - Figure
+     - ``maputo_cta``
+     - ``maputo_cta_x2``
+   * - Macro clock edges in the workload window
+     - 53,316 (3.90% of 1,368,360)
+     - 55,038 (3.83% of 1,437,958)
+   * - Standard-cell power, measured
+     - 8.29 mW (13.22)
+     - 10.67 mW (15.36)
+   * - Workload power, with the macros as estimates
+     - 49.14 mW (91.30)
+     - 53.71 mW (97.72)
+   * - Setup at SS, hold at FF
+     - +43.9 ps, +6.77 ps
+     - +38.5 ps, +7.02 ps
+   * - Spare cells
+     - 293 in 29 clusters
+     - 353 in 35 clusters
+
+The macros' share of the workload power is the locked drop allowance and
+what the typical-only macro views charge, so the release claims the cut in
+macro clock edges and the standard-cell power, and no milliwatts of the
+macros (integration notes, Changes in release 2.0).
+
+The runs
+~~~~~~~~
+
+Run F10 built both levels side by side in a fresh clone of commit ca231f6
+with an empty build folder. Its sign-off failed only the equivalence of the
+spare flip-flops, which a shut gate leaves holding their power-up value.
+Run F11 ran ``make signoff-level`` again in that clone at commit 423b813,
+which holds the spare gate open for that comparison, reusing F10's stages
+by their content stamps: ``SIGNOFF PASS maputo_cta: 29 passed`` and
+``SIGNOFF PASS maputo_cta_x2: 29 passed``, with the figures recorded in
+``runs/signoff.csv``. Release runs R6 and R7 ran ``signoff run signoff/LEVEL.toml --release`` on F10's layouts at commit bc20af4, which adds to F11's commit
+the own count's change and the recorded figures: ``SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna, levels, faults`` and ``SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen, antenna, levels, faults``. The run record is
+``runs/release_2_0.rst``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The seed-3 mutant draw of ``maputo_cta`` catches 25 of 30, one short of
+  the bar; every survivor is answered by an own test, a proof or a reason.
+- The even half of the spare clusters stands in one row across the die.
+- Sign-off's equivalence compares with the spare gate held open.
+- The memory views are typical only, so memory timing and the macros'
+  power are estimates.
+- Release 1.2 (commit 48385f2) builds from its own commit, with ``make
+  eco-source`` before ``make signoff``.
+
 Release 1.2
 -----------
 

@@ -350,3 +350,53 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - \-
      - \-
      - release_2_0_baseline.rst
+   * - F10
+     - ca231f6
+     - release 2.0 layouts of both levels built in a fresh clone; sign-off failed equiv on 32 and 39 undecided spare flip-flops
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 10,401.8; 12,173.9
+     - release_2_0.rst
+   * - F11
+     - 423b813
+     - make signoff-level of both levels again in F10's clone, figures recorded: SIGNOFF PASS, 29 passed each; standard cells 8.29 and 10.67 mW, macro clock edges 3.90% and 3.83% of release 1.2's
+     - +43.9; +38.5
+     - 0
+     - +6.77; +7.02
+     - 0
+     - 0 (77 of 384; 85 of 425)
+     - 10,401.8; 12,173.9
+     - release_2_0.rst
+   * - R6
+     - bc20af4
+     - sign-off --release of maputo_cta on F10's layout: SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna, levels, faults
+     - +43.9
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_2_0.rst
+   * - R7
+     - bc20af4
+     - sign-off --release of maputo_cta_x2 on F10's layout: SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen, antenna, levels, faults
+     - +38.5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_2_0.rst
+   * - M4
+     - c594e4e
+     - mutant draws at seeds 2 and 3 of both levels on release 2.0's RTL; maputo_cta seed 3 at 25 of 30 (bar 26)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants.rst

@@ -11,134 +11,137 @@ Derivative below).
 
 ![Floorplan of the routed layout: macros by function, cell density, pin groups by edge](doc/layout.png)
 
-**Status: release 1.2, both levels signed off.** Release 1.2 is commit
-48385f2 and holds both levels (`doc/release.rst`); releases are named by
-their commits, and a tag, where one exists, is only a convenience. It is a
-functional ECO of release 1.1 (commit 0bd7381): pose ready also drops for
-the cycle after a pose is taken into an empty queue, so that the first
-model read comes 7 to 10 cycles after the take, as the interface
-specification states (`eco/README.rst`). Run F9 built both levels with
-`make signoff-level` in a fresh clone of that commit with an empty build
-folder, side by side: release 1.1's layouts, rebuilt with release 1.1's
-digests, the gate patch of two cells a level, the timing ECO, the views and
-the project's own checks, which passed for both, and sign-off, which gave
-`SIGNOFF PASS maputo_cta: 31 passed` and `SIGNOFF PASS maputo_cta_x2: 31
-passed`. Its frozen check found 2 and 4 cells added and none removed,
-resized or moved. Release runs R4 and R5 ran `signoff run
-signoff/LEVEL.toml --release` on F9's layouts: `SIGNOFF PASS maputo_cta:
-31 passed` and `SIGNOFF PASS maputo_cta_x2: 31 passed`. Nothing
-is pending in `signoff/pending` (`runs/release_1_2.rst`). Antenna does not
-apply, because the ASAP7 kit has no antenna rules, and levels and faults
-have nothing to judge.
+**Status: release 2.0, both levels signed off.** Release 2.0 is commit
+bc20af4 and holds both levels (`doc/release.rst`); releases are named by
+their commits. It is a new layout of each level from the RTL, with release
+1.2's outline, pins and floorplan: each memory wrapper gates its macro's
+clock with the macro's chip enable, register groups that change in few
+cycles are clocked through gates, and spare cells stand ready for later
+metal-only changes. Run F10 built both levels with `make signoff-level` in a
+fresh clone of commit ca231f6 with an empty build folder, side by side;
+its sign-off failed only on the equivalence of the spare flip-flops, and
+run F11 ran sign-off again in that clone at commit 423b813, which holds
+the spare gate open for that comparison, on F10's layouts: `SIGNOFF PASS
+maputo_cta: 29 passed` and `SIGNOFF PASS maputo_cta_x2: 29 passed`, with
+the figures recorded (`--record`). Release runs R6 and R7 ran `signoff
+run signoff/LEVEL.toml --release` on F10's layouts at commit bc20af4, which adds to F11's commit
+the own count's change and the recorded figures: `SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna, levels, faults` and `SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen, antenna, levels, faults`
+(`runs/release_2_0.rst`). Later commits add records, documents and own
+tests only, and change nothing that the flow or sign-off reads. Nothing is pending in `signoff/pending`. Frozen has nothing to judge in a new layout, antenna does not apply because the kit has no antenna rules, and levels and faults have nothing to judge.
 
-The requirements plan two projection lanes and 19 SRAMs, which is
-`maputo_cta_x2` (section Derivative below). `maputo_cta`, with one lane and
-18 SRAMs, keeps release 1.0's layout under the functional ECO: its
-released netlist, DEF and GDS digests in F9 equal those of release 1.0
-(commit 2e9115f, run R1), and its figures below come from release 1.2's
-layout unless a row names an older run.
+In the workload window of the locked bench, the macro clock pins see
+53,316 rising edges against release 1.2's 1,368,360 (3.90%), and
+sign-off's clock-pin activity and the project's own count on the final
+netlist agree macro by macro. The standard cells, with the gates and
+spares, take 8.29 mW against 13.2 mW. The workload power is 49.14
+mW, of which 40.85 mW is the macros: the locked drop allowance of 37.0
+mW, which takes every macro as accessed in every cycle, and 3.85 mW
+from the macros' typical-only views. Both are estimates, and the release
+claims no milliwatts that rest on them.
 
-The RTL in `rtl/` is frozen at release 1.1, and release 1.2's change
-stands as a patch in `eco/` that the build applies to a copy. The outline
-is fixed in `flow/outline.json` and held by the limits' die area goal: die
-238.302 x 159.030 um, core 236.142 x 156.870 um, 53.9% start utilization
-at 3:2. The block has one projection
-lane, the count within one to three that comes nearest 50,000 cells (53,136
-at synthesis; run S1). The block is flat, so there is no hierarchy to time
+Release 1.2 (commit 48385f2) builds from its own commit: check it out, run
+`make eco-source`, then `make signoff`, as its README says. Its RTL fix of
+the queue is part of `rtl/` since release 2.0.
+
+The outline is fixed in `flow/outline.json` and held by the limits' die
+area goal: die 238.302 x 159.030 um, core 236.142 x 156.870 um, 53.9% start
+utilization at 3:2. The block has one projection lane; the requirements
+plan two projection lanes and 19 SRAMs, which is `maputo_cta_x2` (section
+Derivative below). The block is flat, so there is no hierarchy to time
 flat.
 
 ## Targets and results
 
-Figures are from run F9 (release 1.2, commit 48385f2) on the layout after
-the functional ECO, unless the row names another source; release run R4
-judged the same layout. Memory timing and power rest on typical-only macro
-views and are estimates. Port groups give the worst setup slack at SS and
-hold slack at FF over `func` and `bist` (scan pins in `shift`), from
-`make tables` on F9's layout and sign-off's parasitics; these own sessions
-agree with sign-off's worst slack of each mode within 1 ps, but a single
-port path can read up to 27 ps lower than in sign-off's timer (test
-integration document, Timing tables).
+Figures are from run F11 (release 2.0 layouts, built by F10 from commit
+ca231f6) unless the row names another source; release run R6 judged the
+same layout. Memory timing and power rest on typical-only macro views and
+are estimates. Port groups give the worst setup slack at SS and hold slack
+at FF over `func` and `bist` (scan pins in `shift`), from `make tables` on
+F11's layout and sign-off's parasitics (`doc/timing/`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns, 40 ps uncertainty | +29.8 ps (func, bist) | F9 |
-| Hold at FF, every mode | >= 0, 10 ps uncertainty (60 ps clk to aclk) | +7.46 ps (+0.34 ps in F4, before the derived ECO targets) | F9 |
-| AXI4-Lite clock | 400 MHz, synchronous | timed with the core clock | F9 |
-| Scan shift | 100 MHz | +1,192 ps setup | F9 |
-| DSP pose inputs | 810 ps outside | setup +135 ps (+192 ps in release 1.1, before `dsp_pose_valid` also fed the ready register), hold +8.9 ps | F9 tables |
-| DSP result outputs | 810 ps outside | setup +156 ps, hold +42.8 ps | F9 tables |
-| `dsp_result_ready` to the result hold enables | 0.40 ns inside | setup +90.5 ps, hold +10.3 ps | F9 tables |
-| Blob stream in, out | 560 ps each way | in +438 / +9.0 ps, out +222 / +140 ps | F9 tables |
-| AXI4-Lite in, out; `irq`; BIST pins | 1.25 ns each way | in +814 / +8.2 ps, out +983 / +54.8 ps; +988 / +70.9 ps; +1,024 / +56.8 ps | F9 tables |
-| Scan pins in, out | 4 ns each way | in +5,756 / +9.3 ps, out +5,584 / +22.9 ps | F9 tables |
-| Modes | func, shift, bist | all timed at SS, TT, FF | F9 |
-| Outline | 3:2 rectangle, 54% start utilization | 238.302 x 159.030 um (37,897 um2), 53.9% | F9 goals |
-| Layers | signals M1 to M7, power M8 and M9 | met (routing, targets check) | F6, CI |
-| Static IR drop | 3% per rail | 1.22% (blob-buffer band 1.12% in F6) | F9 |
-| SLVT share | at most 35% of cells | 3.3% | `make vt-share` in F9 |
-| Scan chains | 16, lengths within 5% | 16 of 938 to 939 (0.1%) | `doc/pin_map.rst` |
-| BIST march of every macro | under 20,000 cycles | 5,129 cycles, every macro passes | F9 bench and gatesim |
-| Functional SRAM paths | no register stage added by BIST | 18 of 18 macros pass | `make bist-paths` in F9 |
-| Hypothesis time x lanes | at most 192 lane-cycles | 192 (1 lane) | F9 bench |
-| Inlier latency | at most 20 cycles | 16 | F9 bench |
-| Cells | ceiling 100,000 | 53,352 at synthesis of the patched RTL, 60,736 placed (60,734 at release 1.1 and the 2 patch cells) | F9 |
-| Routing and DRC | no violation | 0 router violations. The deck ran on 77 of the die's 384 windows of 10 um, with the memory macros as black boxes by their LEF pins, and found no marker in a judged rule; three more draws on release 1.1's layout found none either, and the four covered 180 of the 384 windows (46.9%). It does not judge the 51,130 markers in the 13 rules that stock blocks also break. The SoC must run the full deck on the whole die with the memories' layout (integration notes, Layout checks) | F9, D2 to D4 |
-| Antennas | no violation | not checked, because the kit has no antenna rules. The SoC must apply its own process flow's antenna rules after the merge | F6, R1 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 on the patched RTL; the survivor is proved equivalent (`tests/proofs/assoc_count.sh`). Seeds 2 and 3 on release 1.1's RTL: 30 of 30 and 19 of 20, 27 of 30 and 19 of 20 | F9, M3, M2 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | F9 |
+| Macro clock edges in the workload window | at most 20% of release 1.2's 1,368,360 | 53,316 (3.90%), equal to the cycles with a chip enable high, macro by macro, in sign-off's activity and the own count on the final netlist | F11, `make macro-clock-netlist` |
+| Standard-cell power (`power_mw` - `macro_power_mw`) | at most release 1.2's 13.2 mW | 8.29 mW (clock 2.44, sequential 4.23, combinational 1.62), a goal of the sign-off configuration | F11 |
+| Workload power | reported, macros as estimates | 49.14 mW: macros 40.85 mW (allowance 37.00 and views 3.85, both estimates) and standard cells 8.29 mW; release 1.2 91.30 mW | F11 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns, 40 ps uncertainty | +43.9 ps (func, bist) | F11 |
+| Hold at FF, every mode | >= 0, 10 ps uncertainty (60 ps clk to aclk) | +6.77 ps | F11 |
+| Scan shift | 100 MHz | +1,185 ps setup; 16 of 16 chains shift on the final netlist | F11 |
+| Macro clock pins | at most 60 ps slew at TT, within the pin's limit at SS | 31 to 33 ps at TT, 45 to 47 ps at SS (limit 227 ps); 41 to 42 and 60 to 61 ps at the gates' outputs (10 to 90%) | F11 tables |
+| Outline and pins | release 1.2's | 238.302 x 159.030 um (37,897 um2); LEF abstract byte for byte release 1.2's | F11 goals, views |
+| Layers | signals M1 to M7, power M8 and M9 | met (routing, targets check) | F11, CI |
+| Static IR drop | 3% per rail | 0.64% on the worse rail | F11 |
+| SLVT share | at most 35% of cells | 3.6% | `make vt-share` in F11 |
+| Scan chains | 16, lengths within 5% | 16 of 941 to 942 (0.1%), with 58 spare flip-flops | `doc/pin_map.rst` |
+| BIST march of every macro | under 20,000 cycles | 5,129 cycles, every macro passes | F11 bench and gatesim |
+| Functional SRAM paths | no register stage added by BIST | 18 of 18 macros pass | `make bist-paths` in F11 |
+| Hypothesis time x lanes | at most 192 lane-cycles | 192 (1 lane) | F11 bench |
+| Inlier latency | at most 20 cycles | 16 | F11 bench |
+| Cells | ceiling 100,000 | 54,258 at synthesis, 62,204 placed | F11 |
+| Spare cells | about 0.5% | 293 cells (0.47%) in 29 clusters | `doc/spares.rst` |
+| Routing and DRC | no violation | 0 router violations. The deck ran on 77 of the die's 384 windows, with the memory macros as black boxes by their LEF pins, and found no marker in a judged rule; three more draws (D5 to D7) found none either, and the four covered 186 of the 384 windows (48.4%). It does not judge the 50,502 markers in the 14 rules that stock blocks also break. The SoC must run the full deck on the whole die with the memories' layout (integration notes, Layout checks) | F11, D5 to D7 |
+| Antennas | no violation | not checked, because the kit has no antenna rules. The SoC must apply its own process flow's antenna rules after the merge | F11 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20; seed 2: 29 of 30 and 19 of 20; seed 3: 25 of 30 (a miss of one) and 19 of 20 | F11, M4 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | F11 |
 
 ## Open and known limits
 
+- The seed-3 mutant draw of `maputo_cta` misses the 85% bar by one (25 of
+  30). Every survivor of the seed and default draws is answered by an own
+  test, a proof or a reason (`runs/mutants.rst`, `tb/README.rst`), but
+  sign-off's count includes only its own bench.
+- The even half of the spare clusters stands in one row across the middle
+  of the die at each level (`doc/layout.png`), because the grid search
+  widened the columns until enough points cleared the macros. The other
+  half stands among the association, projection and queue registers.
+- Sign-off's equivalence compares the layouts with the spare flip-flops'
+  clock gate held open. Shut, as in functional use, a spare flip-flop holds
+  its power-up value, which the check cannot decide; the spares feed only
+  scan inputs, which `scan_en` = 0 masks.
 - Memory timing and power rest on the macros' typical-only views and are
-  estimates; their paths carry a wider derate (10%) than the cells' 5%.
-- The ECO repairs hold to 8 ps and setup to 9 ps on sign-off's parasitics,
-  derived from the flow's extraction error (run F5's record); a layout
-  change that moves that error beyond 5 ps needs the derivation again
-  (`make eco-margin`).
-- The timing ECO is part of the flow and rebuilds from the routed
-  database. The functional ECO of release 1.2 starts from the released ECO
-  layout, which the flow rebuilds from the frozen `rtl/` and `tb/`, and
-  sign-off's frozen check holds it to that start (`eco/README.rst`).
+  estimates; their paths carry a wider derate (10%) than the cells' 5%. The
+  macro views charge every clock edge alike, so the saving of a compiled
+  SRAM from the gating is not known, and the drop allowance still takes
+  every macro as accessed in every cycle.
+- The ECO repairs setup to 10 ps and hold to 7 ps (`maputo_cta`) and to 6
+  and 7 ps (`maputo_cta_x2`) on sign-off's parasitics, derived from the
+  flow's extraction error on these layouts (`make eco-margin`); a layout
+  change needs the derivation again. Three layouts of this release gave
+  targets from 6 to 12 ps of setup, so the error moves by several ps from
+  layout to layout.
+- The bench's workload end marker differs between sign-off's simulator and
+  the project's (95,776 against 95,761 ns at `maputo_cta`, 95,359 against
+  95,369 ns at the derivative, whose sign-off end moved by 10 ns from
+  release 1.2). The macro clock counts agree over sign-off's window, and the
+  cause was not looked into.
+- The project's own scan shift and four-state benches compile the cell
+  models ahead of the bench, whose timescale then follows the models'
+  (1ns/10ps), so their clock may run at 1.26 ns instead of 1.25 ns. Their
+  checks are of function, not timing; the macro clock count compiles the
+  models last.
 - A row's 4-bit frame stamp cannot tell a pose exactly a multiple of 16
   frames old from a current one, which only the late flag shows (interface
   specification, Pose scoring).
 - The inlier latency figure is measured at the ports, less the fixed queue
   and result-port latencies that the unit benches assert.
-- Sign-off's mutant check still counts mutant 95 (the association lane's
-  `count` loaded in every idle cycle) as a survivor, because its own
-  analysis does not decide it; `tests/proofs/assoc_count.sh` proves it
-  equivalent, and CI runs the proof.
 - From a random two-state start (`+verilator+rand+reset+2`), the RTL bench
   stops at 1 ns on the result port's assertion that bounds its committed
-  row count: the core's reset register can start at 0, so the assertion is
-  not yet disabled, before the reset has acted. Sign-off's RTL runs start
-  from zeros and its gate-level runs from random states carry no
-  assertions, so no verdict rests on it. Release 1.2's patch keeps to the
-  queue fix and leaves that assertion as it is.
+  row count, before the reset has acted. Sign-off's RTL runs start from
+  zeros and its gate-level runs from random states carry no assertions, so
+  no verdict rests on it. Release 2.0 leaves that assertion as it is.
 - The timing tables are the project's own sessions on sign-off's
-  parasitics. They agree with sign-off's worst slack of each mode and corner
-  within 1 ps in 14 of 18 cases (setup at TT and FF in `func` and `bist`
-  reads 1.9 to 4.7 ps lower), and single endpoints differ by up to 59 ps.
+  parasitics, and single endpoints can read differently from sign-off's
+  timer by tens of ps (test integration document, Timing tables).
 - The Liberty views carry no on-chip variation: the SoC must derate the
   block's arcs by 0.95 early and 1.05 late (integration notes).
-- Mutants of the seed draws that survive without a proof (seed 2: 93; seed
-  3: 2, 12, 25, 98 of `maputo_cta`; seed 2: 2 and seed 3: 106 of the
-  derivative; default draw of the derivative: 24, 91, 111; the seed draws
-  were run on release 1.1's RTL, not on the patched one) change only
-  orders or timing that the specification leaves free, or no output at
-  all where a proof would need several units in one miter. Each is listed
-  with its reason in the testbench document (`runs/mutants.rst`).
 - Sign-off's comparison of each final netlist with the RTL leaves the
-  arithmetic registers (515 of `maputo_cta`, 862 of the derivative) to
-  random cycles; the project's own proof of the final netlist against the
-  RTL decides them (`runs/equivalence.rst`).
-- DRC has run on 46.9% and 49.4% of the two dies' windows over four draws,
-  with the memories as black boxes; the rest is for the SoC's full deck.
-  Three of the four draws ran on release 1.1's layouts; release 1.2 changes
-  two cells a level, which the default draw's windows may not contain.
-- Release 1.2 rests on one fresh clone (F9); no second clone was made.
-  Continuous integration ran end to end on commit 5328e92 (29 minutes,
-  longer than its 20-minute aim, with F9 on the same machine).
+  arithmetic registers to random cycles; the project's own proof of the
+  final netlist against the RTL decides them (`make equivalence-final`).
+- Release 2.0 rests on one fresh clone (F10), whose sign-off ran again in
+  the same clone (F11); no second clone was made. Continuous integration
+  was not run end to end on the release commit; its parts ran on the
+  working tree (unit benches, the flow through placement, the constraint,
+  macro and target checks, the macro clock and survivor cases).
 - The burst probe checks the first three takes of a burst (T, T + 3,
   T + 4), not the rest of the intake that the specification's queue
   section describes.
@@ -156,35 +159,35 @@ placed paths are in the specification's derivative section.
 
 ![Floorplan of the derivative's ECO layout](doc/layout_x2.png)
 
-**Status: release 1.2 (commit 48385f2), signed off.** Figures are from
-run F9, which built the layout after the functional ECO in a fresh clone of
-that commit, and from release run R5 on that layout
-(`runs/release_1_2.rst`), unless the row names another run. Its released
-ECO layout is release 1.1's (ECO DEF digest 94fb35b504a2e17e), and the
-functional ECO added two patch cells and two hold buffers to it.
+**Status: release 2.0 (commit bc20af4), signed off.** Figures are from
+run F11 on the layout that F10 built in a fresh clone of commit ca231f6, and
+from release run R7 on that layout (`runs/release_2_0.rst`), unless the row
+names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, every mode | 1.25 ns, 40 ps uncertainty | +30.5 ps (func, bist), shift +1,187 ps | F9 |
-| Hold at FF | >= 0 | +8.54 ps | F9 |
-| Placed setup at SS before routing | within 5% of the period | +19.6 ps | X1 |
-| Outline | 3:2, 54% start utilization | 249.588 x 166.590 um (41,579 um2), 53.9% | F9 goals |
-| Static IR drop | 3% per rail | 1.25% (worse rail) | F9 |
-| SLVT share | at most 35% | 6.5% | F9 |
-| Scan chains | 16 within 5% | 16 of 1,032 to 1,033, all 16 shift | F9 |
-| BIST | under 20,000 cycles, every macro | 5,129 cycles, 19 macros; lane 1's copy flagged by its planted fault | F9 bench |
-| Functional SRAM paths | no BIST register stage | 19 of 19 | F9 |
-| Hypothesis, lanes, inlier latency | at most 96 cycles at 2 lanes, at most 20 | 96, 2, 16 | F9 bench |
-| Cells | ceiling 100,000 | 64,045 at synthesis of the patched RTL, 73,076 placed | F9 |
-| Workload power | estimate | 97.7 mW (macros 82.4 mW, estimated) | F9 |
-| Routing, DRC | no violation | 0 router violations; the deck on 85 of 425 windows, no marker in a judged rule, 55,925 markers in 13 stock-broken rules not judged; four draws, three of them on release 1.1's layout, covered 210 of 425 windows (49.4%) | F9, D2 to D4 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 on the patched RTL (11 proved equivalent by the project); seeds 2 and 3 on release 1.1's RTL: 29 of 30 and 19 of 20, 30 of 30 and 17 of 20 | F9, M3, M2 |
-| Coverage | 90% | 99.7% of lines, 99.1% of branches | F9 |
-| Hand-off views | read back within budgets | 76 of 76 port-group checks, at most 0.86 ps from the flat layout | commit 6516f62 |
+| Macro clock edges in the workload window | at most 20% of release 1.2's 1,437,958 | 55,038 (3.83%), equal to the cycles with a chip enable high, macro by macro, in sign-off's activity and the own count | F11 |
+| Standard-cell power | at most release 1.2's 15.4 mW | 10.67 mW (clock 3.14, sequential 5.49, combinational 2.04) | F11 |
+| Workload power | reported, macros as estimates | 53.71 mW: macros 43.03 mW (allowance 39.00 and views 4.03, estimates), standard cells 10.67 mW; release 1.2 97.72 mW | F11 |
+| Setup at SS, every mode | 1.25 ns, 40 ps uncertainty | +38.5 ps (func, bist), shift +1,173 ps | F11 |
+| Hold at FF | >= 0 | +7.02 ps | F11 |
+| Outline and pins | release 1.2's | 249.588 x 166.590 um (41,579 um2); LEF abstract byte for byte release 1.2's | F11 goals, views |
+| Static IR drop | 3% per rail | 0.65% (worse rail) | F11 |
+| SLVT share | at most 35% | 4.3% | F11 |
+| Scan chains | 16 within 5% | 16 of 1,036 to 1,037, all 16 shift, with 70 spare flip-flops | F11 |
+| Spare cells | about 0.5% | 353 cells (0.47%) in 35 clusters | `doc/spares_x2.rst` |
+| BIST | under 20,000 cycles, every macro | 5,129 cycles, 19 macros; lane 1's copy flagged by its planted fault | F11 bench |
+| Functional SRAM paths | no BIST register stage | 19 of 19 | F11 |
+| Hypothesis, lanes, inlier latency | at most 96 cycles at 2 lanes, at most 20 | 96, 2, 16 | F11 bench |
+| Cells | ceiling 100,000 | 64,627 at synthesis, 75,413 placed | F11 |
+| Routing, DRC | no violation | 0 router violations; the deck on 85 of 425 windows, no marker in a judged rule, 55,609 markers in stock-broken rules not judged; four draws covered 213 of 425 windows (50.1%) | F11, D5 to D7 |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20; seed 2: 29 of 30 and 18 of 20; seed 3: 28 of 30 and 16 of 20 | F11, M4 |
+| Coverage | 90% | 99.7% of lines, 99.1% of branches | F11 |
+| Hand-off views | read back within budgets | 76 of 76 port-group checks, at most 1.43 ps from the flat layout | commit 2686207 |
 
 Open for the derivative: memory timing and power are estimates as for
-`maputo_cta`; the mutant survivors listed above; its views have been read
-back around the block only.
+`maputo_cta`; the spare clusters' row and the mutant survivors listed
+above; its views have been read back around the block only.
 
 ## Documents
 
@@ -198,15 +201,15 @@ back around the block only.
   timing exceptions, scan and BIST results (tables generated in `doc/timing/`)
 - `doc/pin_map.rst`: the scan and BIST pin map with chain lengths (generated)
 - `doc/design_review.rst`: the faults found in the plan and what covers them
-- `doc/release.rst`: the contents and known limitations of releases 1.2, 1.1 and 1.0
-- `eco/README.rst`: the functional ECO of release 1.2, its patches and how the gate patch was derived
+- `doc/release.rst`: the contents and known limitations of releases 2.0, 1.2, 1.1 and 1.0
+- `doc/spares.rst`, `doc/spares_x2.rst`: the spare cells of each layout (generated)
 - `tb/README.rst`: the testbench's runs and what each checks
 - `runs/`: the table of runs and a record of each run that decided something
 
 ## Hand-off views
 
-`make views` builds them for each level from its layout after the
-functional ECO into `build/views/` (`build/maputo_cta_x2/views/` for the
+`make views` builds them for each level from its ECO layout into
+`build/views/` (`build/maputo_cta_x2/views/` for the
 derivative): the GDS,
 the netlist, the LEF abstract, Liberty for `func`, `shift` and `bist` at the
 slow and fast corners, SPEF for both corners, an SDC per mode and the pin
@@ -216,10 +219,11 @@ them in a session with one corner loaded, so the views carry none of the
 flow extraction's optimism (up to 7 ps of setup on the derivative). The
 read-back times each view around the block and compares every port group
 with the flat layout on the same parasitics: the largest difference was
-1.0 ps for `maputo_cta` and 0.86 ps for `maputo_cta_x2` (commit 6516f62,
-views of release 1.2), against a bound of 3 ps. Release 1.2 changed four
-arcs of each Liberty view and neither the LEF nor the SDC views (integration
-notes, Changes in release 1.2). The Liberty arcs carry no on-chip variation, so
+1.10 ps for `maputo_cta` and 1.43 ps for `maputo_cta_x2` (commit 2686207,
+views of release 2.0), against a bound of 3 ps, and 76 of 76 group checks
+meet their budgets at each level. Release 2.0 keeps both LEF abstracts byte
+for byte, names new reference registers in the SDC views and rewrites every
+Liberty arc (integration notes, Changes in release 2.0). The Liberty arcs carry no on-chip variation, so
 the SoC must derate the block's arcs by 5% as the integration notes say.
 The GDS contains the memories as empty cells, because the kit ships no
 layout for them, and the SoC's merge supplies it. Sign-off's LVS on this kit
@@ -244,20 +248,24 @@ with their versions and steps. Every step pins its thread count.
 | `make ci-flow` | synthesis through global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make final` | the flow to the routed GDS |
 | `make eco` | the sign-off subset that times the routed layout, then the scripted ECO on its parasitics |
-| `make eco-source` | copies `rtl/` and `tb/` to `build/eco_source/` and applies the patches of `eco/`; sign-off's configurations name that copy |
-| `make functional-eco` | the gate patch of `eco/LEVEL.tcl` on the released ECO layout, incremental routing, and the ECO on the patched layout's sign-off parasitics (`eco/README.rst`) |
-| `make functional-eco-difference` | sign-off's register-by-register comparison of the released layout with the patched synthesis, which names the registers that the gate patch must change |
 | `make views-changes` | the committed views against those just built, arc by arc |
 | `make eco-margin` | the flow's extraction against sign-off's on the worst ends of each clock pair, and the ECO targets that follow |
 | `make views` | the hand-off views in `build/views/`; `make views-readback` reads them back around the block |
 | `make tables` | the timing tables of the test integration document, from a sign-off run's parasitics |
-| `make picture` | `doc/layout.png` and `doc/layout_routed.png` from the layout after the functional ECO |
+| `make picture` | `doc/layout.png` and `doc/layout_routed.png` from the ECO layout, with the macro clock gates and the spare clusters marked |
+| `make macro-clock` | a checker bound to every memory wrapper counts gated clock edges against cycles with the chip enable high in the workload and BIST runs; `make macro-clock-cases` sees it flag a gate enable held open and held closed, and `make macro-order-cases` sees the macro models' BIST order and stall checks fail on their planted faults |
+| `make macro-clock-netlist` | the bench's workload on the final netlist with a counter in every macro model, compared macro by macro with the clock-pin activity of a sign-off run (run in `make signoff`); `make macro-clock-netlist-case` sees the comparison fail on a doctored activity |
+| `make macro-activity` | each macro's chip-enable duty and clock cycles in a sign-off run's workload window, and the workload power split into the drop allowance, the macro views' estimate and the standard cells |
+| `make macro-gates-case` | the clock tree hooks' check that every macro clock pin is driven by its own gate, on the placed layout and on a copy with one pin moved onto the clock net, which it must refuse |
+| `make survivor-cases` | own tests that catch mutant survivors of the seed and default draws (`runs/mutants.rst`, `tb/README.rst`) |
+| `make spare-list` | the spare cells of the ECO layout for the integration notes (`doc/spares.rst`) |
+| `make frozen-pins` | `flow/pins/LEVEL.tcl`, the released pins of a level from release 1.2's LEF abstract, which the floorplan places |
 | `make layout-digest` | digests of the netlist and layouts, to compare two rebuilds |
-| `make signoff` | both levels in turn, each from a clean build: every stage, the ECO, the functional ECO, the views, `signoff run signoff/LEVEL.toml` and the project's own checks; `make signoff-level LEVEL=...` for one level. In run F9 (fresh clone of release 1.2, sign-off at its default eight jobs on 15 cores) `maputo_cta` took 94 minutes and `maputo_cta_x2` 113 minutes, side by side, so both levels took 113 minutes; one after the other they take up to the sum, 3 hours 27 minutes |
-| `make equivalence-final` | proves the final netlist after the functional ECO equal to the patched RTL; `make equivalence-final-case` sees the proof refuse a netlist with its `irq` buffer made an inverter (both run in `make signoff`) |
-| `make drc-draws` | sign-off's DRC on three more window draws of the layout after the functional ECO, and the share of windows that the four draws cover |
+| `make signoff` | both levels in turn, each from a clean build: every stage, the ECO, the views, `signoff run signoff/LEVEL.toml` (with `SIGNOFF_FLAGS`, for example `--record`) and the project's own checks; `make signoff-level LEVEL=...` for one level. In run F10 (fresh clone of commit ca231f6, both levels side by side on 15 cores) each level built its layout, ECO and views in about 30 minutes; sign-off and the own checks then took 55 and 60 minutes in run F11 |
+| `make equivalence-final` | proves the final netlist after the ECO equal to the RTL; `make equivalence-final-case` sees the proof refuse a netlist with its `irq` buffer made an inverter (both run in `make signoff`) |
+| `make drc-draws` | sign-off's DRC on three more window draws of the ECO layout, and the share of windows that the four draws cover |
 | `tests/proofs/*.sh` | each proves that a surviving mutant changes no output, and that the same proof fails on a change that does (20 s to a minute each) |
-| `bash .ci/run` | what continuous integration runs: the patched copy of the sources, sign-off's lock, design, bench, mutants and coverage groups of both parts, every mutant proof, the flow through global placement, equivalence, the early sign-off, the target check and the feed points of both levels, and the test command `make test` (29 minutes in a fresh clone of commit 5328e92 with an empty HOME, while two layout runs shared the machine; `94 passed, 0 failed`) |
+| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups of both parts, every mutant proof, the flow through global placement with the macro gate check and its refused case, equivalence, the early sign-off, the target check and the feed points of both levels, the test command `make test`, the macro clock tests and the survivor cases. It was not run end to end on release 2.0's commit |
 
 The derivative `maputo_cta_x2` runs the same testbench from its own design
 file, `designs/maputo_cta_x2.json`, whose bench define makes the testbench

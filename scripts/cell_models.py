@@ -42,6 +42,10 @@ def main():
         for flavour in FLAVOURS:
             for source in modules:
                 out.write(source.replace(SUFFIX, flavour) + "\n")
+
+        # end the kit's 1ns/10ps here, so that a macro model or netlist compiled next takes the simulator's
+        # default, as in the rtl runs, and not the kit's precision
+        out.write("`resetall\n")
     print(f"{len(primitives)} primitives and {sum(s.count('endmodule') for s in modules)} cells "
           f"in {len(FLAVOURS)} flavours written to {args.output}")
     return 0

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -10,6 +11,23 @@ import bench_run  # noqa: E402
 
 CHAINS = 16
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
+CLOCK_LINE = re.compile(r"CLOCK (\w+) period ([0-9.]+) ns$")
+
+
+def clock_faults(lines, expected_ns):
+    """Clocks whose period, measured by the bench between two rising edges, is missing or not the expected one."""
+    measured = {}
+    for line in lines:
+        match = CLOCK_LINE.match(line)
+        if match:
+            measured[match.group(1)] = float(match.group(2))
+    faults = []
+    for clock, period in expected_ns.items():
+        if clock not in measured:
+            faults.append(f"the bench printed no {clock} period")
+        elif abs(measured[clock] - period) > 0.0005:
+            faults.append(f"{clock} period {measured[clock]:.3f} ns, not {period:.3f} ns")
+    return faults
 
 
 def main():
@@ -24,6 +42,7 @@ def main():
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--timeout-s", type=int, default=3600)
+    parser.add_argument("--bench", default=BENCH, help="a copy of the bench, for a case")
     args = parser.parse_args()
 
     for path in (args.netlist, args.chains):
@@ -47,7 +66,7 @@ def main():
 
     file_list = os.path.join(args.work, "files.f")
     try:
-        bench_run.write_file_list(file_list, args.models + [args.netlist, BENCH], args.define)
+        bench_run.write_file_list(file_list, args.models + [args.netlist, args.bench], args.define)
     except FileNotFoundError as error:
         print(f"FAIL scan_shift: missing {error}")
         return 2
@@ -56,12 +75,15 @@ def main():
                                        [f"+chains={table}", f"+period_ns={args.period_ns}"], log, args.threads,
                                        args.timeout_s)
 
-    results = [line for line in lines if line.startswith(("CHAIN ", "SCAN SHIFT "))]
+    results = [line for line in lines if line.startswith(("CLOCK ", "CHAIN ", "SCAN SHIFT "))]
     for line in results:
         print(line)
     passed = [line for line in results if line.startswith("CHAIN ") and " PASS " in line]
     verdict = [line for line in results if line.startswith("SCAN SHIFT ")]
-    ok = status == 0 and len(passed) == CHAINS and verdict and verdict[-1].startswith("SCAN SHIFT PASS")
+    faults = clock_faults(lines, {"clk": args.period_ns, "aclk": args.period_ns})
+    for fault in faults:
+        print(f"FAIL scan_shift: {fault}")
+    ok = status == 0 and len(passed) == CHAINS and verdict and verdict[-1].startswith("SCAN SHIFT PASS") and not faults
     if not verdict:
         print(f"FAIL scan_shift: the bench gave no verdict (simulator status {status}); see {log}")
         for line in lines[-10:]:

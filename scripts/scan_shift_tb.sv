@@ -1,6 +1,9 @@
-`timescale 1ns/1ps
-
 module scan_shift_tb;
+
+  // unit and precision are declared in the module, because a `timescale left by an earlier file, such as the
+  // kit's 1ns/10ps, would round a 0.625 ns half period to 0.63 ns
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam int CHAINS = 16;
   localparam int MAX_BITS = 8192;
@@ -62,6 +65,9 @@ module scan_shift_tb;
 
   // both clocks at the shift period, rising edges aligned
   initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 10.0;
+    end
     clk = 1'b0;
     aclk = 1'b0;
     forever begin
@@ -69,6 +75,24 @@ module scan_shift_tb;
       clk = ~clk;
       aclk = ~aclk;
     end
+  end
+
+  // clock periods as simulated
+  initial begin
+    realtime rise;
+    $timeformat(-9, 3, " ns", 0);
+    @(posedge clk);
+    rise = $realtime;
+    @(posedge clk);
+    $display("CLOCK clk period %t", $realtime - rise);
+  end
+
+  initial begin
+    realtime rise;
+    @(posedge aclk);
+    rise = $realtime;
+    @(posedge aclk);
+    $display("CLOCK aclk period %t", $realtime - rise);
   end
 
   function automatic void read_chains();
@@ -177,9 +201,6 @@ module scan_shift_tb;
     int first;
     logic expected;
 
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 10.0;
-    end
     read_chains();
     make_patterns();
     longest = 0;

@@ -82,6 +82,11 @@ scripts-cases: scan-sim-case xcheck-case bist-paths-case vt-share-case pin-map-c
 
 CASE_LOGS = $(SCRIPTS_DIR)/cases
 
+# The precision cases run a copy of each bench at the cell models' 10 ps precision, which rounds the 0.625 ns half
+# period of a 1.25 ns clock to 0.63 ns, so the measured periods must fail. The shift copy runs at 1.25 ns, because
+# the 10 ns shift period is exact at 10 ps, and the reset copy runs on the rtl, where only the clocks are wrong.
+PRECISION_CASE = sed 's/timeprecision 1ps;/timeprecision 10ps;/'
+
 scan-sim-case: $(CELL_MODELS)
 	scripts/expect_failure.sh $(CASE_LOGS)/scan_shift.log "CHAIN 2 FAIL" "reads as length 2" \
 	  "CHAIN 9 FAIL" "stream of scan_in[10]" "CHAIN 10 FAIL" "CHAIN 12 FAIL" "length 3, non-inverting" \
@@ -89,12 +94,29 @@ scan-sim-case: $(CELL_MODELS)
 	  $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift_faults/maputo_cta.sv \
 	  --chains tests/cases/scan_shift_faults/chains.tsv --models $(CELL_MODELS) --simulator "$(SIMULATE)" \
 	  --work $(CASE_LOGS)/scan_shift --threads 1
+	mkdir -p $(CASE_LOGS)/scan_shift_precision
+	$(PRECISION_CASE) scripts/scan_shift_tb.sv > $(CASE_LOGS)/scan_shift_precision/scan_shift_tb.sv
+	! cmp -s scripts/scan_shift_tb.sv $(CASE_LOGS)/scan_shift_precision/scan_shift_tb.sv
+	scripts/expect_failure.sh $(CASE_LOGS)/scan_shift_precision.log "CLOCK clk period 1.260 ns" \
+	  "FAIL scan_shift: clk period 1.260 ns, not 1.250 ns" "FAIL scan_shift: aclk period 1.260 ns, not 1.250 ns" -- \
+	  $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift_faults/maputo_cta.sv \
+	  --chains tests/cases/scan_shift_faults/chains.tsv --models $(CELL_MODELS) --simulator "$(SIMULATE)" \
+	  --work $(CASE_LOGS)/scan_shift_precision --threads 1 --period-ns 1.25 \
+	  --bench $(CASE_LOGS)/scan_shift_precision/scan_shift_tb.sv
 
 xcheck-case:
 	scripts/expect_failure.sh $(CASE_LOGS)/xcheck.log "XCHECK FAIL irq unknown" \
 	  "XCHECK FAIL dsp_result_data while dsp_result_valid unknown" -- \
 	  $(PYTHON) scripts/xcheck.py --label unreset --files tests/cases/xcheck_unreset/maputo_cta.sv \
 	  --simulator "$(SIMULATE)" --work $(CASE_LOGS)/xcheck --threads 1
+	mkdir -p $(CASE_LOGS)/xcheck_precision
+	$(PRECISION_CASE) scripts/xcheck_tb.sv > $(CASE_LOGS)/xcheck_precision/xcheck_tb.sv
+	! cmp -s scripts/xcheck_tb.sv $(CASE_LOGS)/xcheck_precision/xcheck_tb.sv
+	scripts/expect_failure.sh $(CASE_LOGS)/xcheck_precision.log "rtl: XCHECK PASS" \
+	  "FAIL xcheck rtl: clk period 1.260 ns, not 1.250 ns" "FAIL xcheck rtl: aclk period 2.520 ns, not 2.500 ns" -- \
+	  $(PYTHON) scripts/xcheck.py --label rtl --files $(RTL_FILES) $(RTL_CELL_MODELS) $(MACRO_MODELS) \
+	  $(DEFINE_OPTIONS) --simulator "$(SIMULATE)" --work $(CASE_LOGS)/xcheck_precision --threads 1 \
+	  --bench $(CASE_LOGS)/xcheck_precision/xcheck_tb.sv
 
 bist-paths-case:
 	scripts/expect_failure.sh $(CASE_LOGS)/bist_paths.log "PASS u_good_mem.u_macro" \
@@ -161,3 +183,4 @@ frozen-pins:
 	$(PYTHON) scripts/frozen_pins.py build/scripts/$(LEVEL).released.lef \
 	  --source "release $(FROZEN_PINS_RELEASE)'s $(FROZEN_PINS_LEF)" > flow/pins/$(LEVEL).tcl
 .PHONY: frozen-pins
+

@@ -1,6 +1,9 @@
-`timescale 1ns/1ps
-
 module xcheck_tb;
+
+  // unit and precision are declared in the module, because a `timescale left by an earlier file, such as the
+  // kit's 1ns/10ps, would round a 0.625 ns half period to 0.63 ns
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam real CLK_PERIOD_NS = 1.25;
   localparam int RESET_CYCLES = 16;
@@ -80,6 +83,24 @@ module xcheck_tb;
         aclk = ~aclk;
       end
     end
+  end
+
+  // clock periods as simulated
+  initial begin
+    realtime rise;
+    $timeformat(-9, 3, " ns", 0);
+    @(posedge clk);
+    rise = $realtime;
+    @(posedge clk);
+    $display("CLOCK clk period %t", $realtime - rise);
+  end
+
+  initial begin
+    realtime rise;
+    @(posedge aclk);
+    rise = $realtime;
+    @(posedge aclk);
+    $display("CLOCK aclk period %t", $realtime - rise);
   end
 
   initial begin

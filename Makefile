@@ -1,22 +1,48 @@
 include tools/tools.mk
 
-# the level: the released one-lane part, or the two-lane derivative, each with its own design file, frozen outline
-# and build folder
+# the level: the released one-lane part, the two-lane derivative, or the one-lane part in the compact outline, each
+# with its own design file, frozen outline and build folder; CELL is the design top and the name of the hand-off cell
 LEVEL ?= maputo_cta
 ifeq ($(LEVEL),maputo_cta)
 DESIGN_FILE = design.json
+CELL = maputo_cta
 PROJ_LANES = 1
 SYNTH_PARAMETERS = PROJ_LANES=$(PROJ_LANES)
 LEVEL_DIR = flow
 BUILD ?= build/flow
+PLACE_DENSITY = 0.62
+UTILIZATION_PCT = 54
+OUTLINE_OPTIONS = --utilization 0.54
+SPARE_GRID = widen
 else ifeq ($(LEVEL),maputo_cta_x2)
 DESIGN_FILE = designs/maputo_cta_x2.json
+CELL = maputo_cta_x2
 PROJ_LANES = 2
 SYNTH_PARAMETERS =
 LEVEL_DIR = flow/maputo_cta_x2
 BUILD ?= build/maputo_cta_x2
+PLACE_DENSITY = 0.62
+UTILIZATION_PCT = 54
+OUTLINE_OPTIONS = --utilization 0.54
+SPARE_GRID = widen
+else ifeq ($(LEVEL),maputo_cta_compact)
+DESIGN_FILE = design.json
+CELL = maputo_cta
+PROJ_LANES = 1
+SYNTH_PARAMETERS = PROJ_LANES=$(PROJ_LANES)
+LEVEL_DIR = flow/maputo_cta_compact
+BUILD ?= build/maputo_cta_compact
+# the rows left beside the macros fall to about 15,000 um2, so global placement needs a higher target density
+PLACE_DENSITY = 0.75
+# spare clusters on a grid whose rows and columns keep the core's proportion
+SPARE_GRID = proportional
+UTILIZATION_PCT = 68
+OUTLINE_OPTIONS = --max-die-area 30300
+# the pose pins over the queue channel (queue_x - 9 um), the result pins over the middle of the north band between
+# the lane channel and the queue channel, as the floorplan's geometry gives them
+MAPPED_PINS_GROUPS = --group dsp_result=126.916 --group dsp_pose=169.592
 else
-$(error LEVEL is maputo_cta or maputo_cta_x2, not $(LEVEL))
+$(error LEVEL is maputo_cta, maputo_cta_x2 or maputo_cta_compact, not $(LEVEL))
 endif
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 
@@ -61,21 +87,21 @@ $(STAMPS)/%.sha: FORCE
 
 # synthesis
 SYNTH_DIR = $(BUILD)/synth
-NETLIST = $(SYNTH_DIR)/$(LEVEL).v
-SYNTH_SETTINGS = SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+NETLIST = $(SYNTH_DIR)/$(CELL).v
+SYNTH_SETTINGS = SYNTH_TOP=$(CELL) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
   SYNTH_LIBS="$(SLOW_STANDARD_LIBS)" SYNTH_MACRO_LIBS="$(MEMORY_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MEMORY_LEFS)" \
   SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL_FILES)" \
   SYNTH_INCLUDE=rtl SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)"
 
 $(STAMPS)/synth.sha: STAMP_FILES = $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/tools.mk flow/cell_report.py flow/outline.py
-$(STAMPS)/synth.sha: STAMP_WORDS = $(LEVEL) $(SYNTH_PARAMETERS) $(SYNTH_DONT_USE)
+$(STAMPS)/synth.sha: STAMP_WORDS = $(CELL) $(SYNTH_PARAMETERS) $(SYNTH_DONT_USE)
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_SETTINGS) $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	$(PYTHON) flow/cell_report.py --netlist $(NETLIST) --liberty $(SLOW_STANDARD_LIBS) \
 	  --macro-lef $(MEMORY_LEFS) --json $(SYNTH_DIR)/cells.json --text $(SYNTH_DIR)/cells.txt
-	$(PYTHON) flow/outline.py --cells $(SYNTH_DIR)/cells.json --json $(SYNTH_DIR)/outline.json --tcl $(SYNTH_DIR)/outline.tcl
+	$(PYTHON) flow/outline.py $(OUTLINE_OPTIONS) --cells $(SYNTH_DIR)/cells.json --json $(SYNTH_DIR)/outline.json --tcl $(SYNTH_DIR)/outline.tcl
 	cat $(SYNTH_DIR)/cells.txt
 	cp $< $@
 
@@ -89,7 +115,7 @@ unit-areas: $(STAMPS)/synth.done
 	mkdir -p $(UNIT_DIR)
 	for unit in $(UNITS); do \
 	  mkdir -p $(UNIT_DIR)/$$unit; \
-	  $(subst SYNTH_OUT=$(SYNTH_DIR),SYNTH_OUT=$(UNIT_DIR)/$$unit,$(subst SYNTH_TOP=$(LEVEL),SYNTH_TOP=$$unit,$(SYNTH_SETTINGS))) \
+	  $(subst SYNTH_OUT=$(SYNTH_DIR),SYNTH_OUT=$(UNIT_DIR)/$$unit,$(subst SYNTH_TOP=$(CELL),SYNTH_TOP=$$unit,$(SYNTH_SETTINGS))) \
 	    SYNTH_PARAMETERS= $(SYNTHESIZE) > $(UNIT_DIR)/$$unit/synth.log 2>&1 || { tail $(UNIT_DIR)/$$unit/synth.log; exit 1; }; \
 	  $(PYTHON) flow/cell_report.py --netlist $(UNIT_DIR)/$$unit/$$unit.v --liberty $(SLOW_STANDARD_LIBS) \
 	    --macro-lef $(MEMORY_LEFS) --json $(UNIT_DIR)/$$unit/cells.json --text $(UNIT_DIR)/$$unit/cells.txt || exit 1; \
@@ -110,14 +136,14 @@ outline_box = $(shell $(PYTHON) -c "import json; print(' '.join(str(v) for v in 
 ORFS_HOME = $(abspath $(BUILD))
 RESULTS = $(ORFS_HOME)/results/asap7/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_LEVEL=$(LEVEL) WORK_HOME=$(ORFS_HOME) NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_LEVEL=$(LEVEL) FLOW_CELL=$(CELL) FLOW_PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SPARE_GRID=$(SPARE_GRID) WORK_HOME=$(ORFS_HOME) NUM_CORES=$(THREADS) \
   FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   FLOW_OUTLINE=$(abspath $(OUTLINE).tcl) FLOW_SCAN_REPORT=$(abspath $(BUILD)/scan_chains.tsv) \
   FLOW_DIE_AREA="$(call outline_box,die)" FLOW_CORE_AREA="$(call outline_box,core)" \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(FILL_CELLS)" $(LAYOUT_TOOL) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 ORFS_FILES = flow/config.mk tools/tools.mk $(OUTLINE).json
-ORFS_WORDS = $(LEVEL) $(LAYOUT_DONT_USE) $(FILL_CELLS)
+ORFS_WORDS = $(LEVEL) $(CELL) $(PLACE_DENSITY) $(SPARE_GRID) $(LAYOUT_DONT_USE) $(FILL_CELLS)
 
 # stage name, upstream file, own inputs, steps of the flow
 define stage
@@ -226,8 +252,11 @@ ECO_RESULTS = $(abspath $(ECO))/results/asap7/$(LEVEL)/base
 ifeq ($(LEVEL),maputo_cta)
 ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 7
-else
+else ifeq ($(LEVEL),maputo_cta_x2)
 ECO_SETUP_MARGIN = 6
+ECO_HOLD_MARGIN = 7
+else
+ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 7
 endif
 
@@ -342,7 +371,7 @@ signoff-level: $(STAMPS)/eco.done $(VIEWS)/views.done
 	test ! -e $(SIGNOFF_FAILED)
 
 # every level in turn, each in its own build folder; the derivative runs even when the released part fails
-LEVELS = maputo_cta maputo_cta_x2
+LEVELS = maputo_cta maputo_cta_x2 maputo_cta_compact
 signoff:
 	status=0; for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
@@ -357,6 +386,34 @@ macro-gates-case: $(STAMPS)/place.done
 	FLOW_DATABASE=$(RESULTS)/3_place.odb $(LAYOUT_SHELL) flow/macro_gates_case.tcl > $(CHECK_DIR)/macro_gates_case.log 2>&1 \
 	  || { tail -3 $(CHECK_DIR)/macro_gates_case.log; exit 1; }
 	grep -E '^(pass|FAIL) ' $(CHECK_DIR)/macro_gates_case.log
+
+# the table of regions of a level with its own arrangement: the rows left in each region of the floorplan, the cells
+# of the units planned there from maputo_cta's placed layout, and the cells that this level's placement put there
+REGIONS = $(LEVEL_DIR)/regions.json
+REGION_SOURCE = build/flow/results/asap7/maputo_cta/base/3_place.odb
+REGION_DIR = $(BUILD)/regions
+REGION_TABLE = doc/regions$(LEVEL_SUFFIX).rst
+region-table: placed-def
+	$(MAKE) --no-print-directory place LEVEL=maputo_cta
+	mkdir -p $(REGION_DIR)
+	FLOW_DATABASE=$(REGION_SOURCE) FLOW_UNIT_CELLS=$(REGION_DIR)/maputo_cta_placed.tsv $(LAYOUT_SHELL) flow/unit_cells.tcl \
+	  > $(REGION_DIR)/maputo_cta_placed.log 2>&1 || { tail -3 $(REGION_DIR)/maputo_cta_placed.log; exit 1; }
+	FLOW_DATABASE=$(RESULTS)/3_place.odb FLOW_UNIT_CELLS=$(REGION_DIR)/placed.tsv $(LAYOUT_SHELL) flow/unit_cells.tcl \
+	  > $(REGION_DIR)/placed.log 2>&1 || { tail -3 $(REGION_DIR)/placed.log; exit 1; }
+	$(PYTHON) scripts/region_table.py --floorplan $(FLOORPLAN_DEF) $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS)) \
+	  --regions $(REGIONS) --units $(REGION_DIR)/maputo_cta_placed.tsv --placed $(REGION_DIR)/placed.tsv \
+	  --density $(PLACE_DENSITY) --output $(REGION_TABLE)
+.PHONY: region-table
+
+# the floorplan's check that every macro pin edge faces a clear channel, on the floorplan as built and on a copy in
+# which the model copy stands in the queue's pin channel, which it must refuse
+channels-case: $(STAMPS)/pdn.done
+	mkdir -p $(CHECK_DIR)
+	FLOW_DATABASE=$(RESULTS)/2_floorplan.odb FLOW_OUTLINE=$(abspath $(OUTLINE).tcl) FLOW_LEVEL=$(LEVEL) \
+	  $(LAYOUT_SHELL) flow/channels_case.tcl > $(CHECK_DIR)/channels_case.log 2>&1 \
+	  || { tail -3 $(CHECK_DIR)/channels_case.log; exit 1; }
+	grep -E '^(pass|FAIL) ' $(CHECK_DIR)/channels_case.log
+.PHONY: channels-case
 
 # continuous integration: synthesis to placement, held to its constraints, macros and supplies
 ci-flow: $(STAMPS)/place.done placed-def

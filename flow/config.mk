@@ -1,6 +1,7 @@
 FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
-export DESIGN_NAME = $(FLOW_LEVEL)
+# the cell keeps the design's name, and the level names the result folders
+export DESIGN_NAME = $(FLOW_CELL)
 export DESIGN_NICKNAME = $(FLOW_LEVEL)
 export PLATFORM = asap7
 
@@ -31,7 +32,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = $(FLOW_PLACE_DENSITY)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 
 # timing repair: ends that already meet hold get no padding, which took 1,639 buffers at global route for five

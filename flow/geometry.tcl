@@ -15,9 +15,19 @@ set pair_channel 18.0
 set lane_channel 24.0
 set decoder_channel 40.0
 set queue_channel 18.0
+# the least clear width in front of any macro pin edge, for its BIST multiplexers, hold buffers and pin access
+set pin_channel 18.0
 set south_band 20.0
 # stacked macros keep a gap, or the router cannot reach the corner pin beside the next macro's obstruction
 set stack_gap 1.0
+
+# a level with its own arrangement sets its channels and options in its folder
+set model_beside_queue 0
+set mapped_pins 0
+set level_geometry [file join [file dirname [info script]] $::env(FLOW_LEVEL) geometry.tcl]
+if { [file exists $level_geometry] } {
+  source $level_geometry
+}
 
 # west band
 lassign [master_size fakeram_256x64] blob_w blob_h

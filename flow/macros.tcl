@@ -80,6 +80,8 @@ lassign [master_size $table_master] model_w model_h
 if { $lanes == 2 } {
   put [memory u_model_mem_l0 $table_master] $model_x0 [expr { $core_y1 - $model_h }] R0
   put [memory u_model_mem_l1 $table_master] $model_x1 $model_y1 R0
+} elseif { $model_beside_queue } {
+  put [memory u_model_mem_l0 $table_master] [expr { $core_x1 - $model_w }] [expr { $queue_y - $stack_gap - $model_h }] R0
 } else {
   set pairs [expr { ([llength $models] + 1) / 2 }]
   set row_w [expr { [llength $models] * $model_w + ($pairs - 1) * $lane_channel }]
@@ -98,3 +100,13 @@ foreach inst [$block getInsts] {
     utl::error FLW 503 "[$inst getName] has no place in the floorplan"
   }
 }
+
+source [file join [file dirname [info script]] channels.tcl]
+set faults [pin_channel_faults $pin_channel]
+foreach fault $faults {
+  utl::warn FLW 506 $fault
+}
+if { [llength $faults] } {
+  utl::error FLW 505 "[llength $faults] macro pin edges lack a clear channel of $pin_channel um"
+}
+utl::info FLW 507 "every macro pin edge faces a clear channel of $pin_channel um"

@@ -4,8 +4,8 @@
 import argparse
 import json
 import math
+import sys
 
-UTILIZATION = 0.54
 ASPECT = 1.5
 MARGIN = 1.08
 ROW_HEIGHT = 0.27
@@ -20,6 +20,18 @@ FEED_STEP = 2.0
 
 def snap_up(value, step):
     return math.ceil(round(value / step, 6)) * step
+
+
+def die_size(area, utilization):
+    # (aspect * h - 2m)(h - 2m) = core area, with h the die height
+    core_target = area / utilization
+    a = ASPECT
+    b = -2 * MARGIN * (ASPECT + 1)
+    c = 4 * MARGIN * MARGIN - core_target
+    die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    core_height = snap_up(die_height - 2 * MARGIN, ROW_HEIGHT)
+    core_width = snap_up(ASPECT * die_height - 2 * MARGIN, SITE_WIDTH)
+    return round(core_width + 2 * MARGIN, 3), round(core_height + 2 * MARGIN, 3), core_width, core_height
 
 
 def bump_array(width, height):
@@ -42,6 +54,10 @@ def main():
     parser.add_argument("--cells", required=True, help="cell report of the synthesized netlist")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True, help="the same figures for the layout's scripts")
+    target = parser.add_mutually_exclusive_group(required=True)
+    target.add_argument("--utilization", type=float, help="start utilization of cells and macros over the core")
+    target.add_argument("--max-die-area", type=float,
+                        help="take the lowest start utilization, in steps of 0.1%%, whose die is within this area (um2)")
     args = parser.parse_args()
 
     with open(args.cells) as text:
@@ -50,17 +66,15 @@ def main():
     # scan flip-flops replace the plain ones right after the floorplan, so the core is sized for them
     cell_area = cells["cell_area_with_scan_um2"]
     macro_area = cells["macro_area_um2"]
-    core_target = (cell_area + macro_area) / UTILIZATION
-
-    # (aspect * h - 2m)(h - 2m) = core area, with h the die height
-    a = ASPECT
-    b = -2 * MARGIN * (ASPECT + 1)
-    c = 4 * MARGIN * MARGIN - core_target
-    die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_height = snap_up(die_height - 2 * MARGIN, ROW_HEIGHT)
-    core_width = snap_up(ASPECT * die_height - 2 * MARGIN, SITE_WIDTH)
-    width = round(core_width + 2 * MARGIN, 3)
-    height = round(core_height + 2 * MARGIN, 3)
+    utilization = args.utilization
+    if utilization is None:
+        utilization = 0.5
+        while die_size(cell_area + macro_area, utilization)[0] * die_size(cell_area + macro_area, utilization)[1] \
+                > args.max_die_area:
+            utilization = round(utilization + 0.001, 3)
+            if utilization > 0.95:
+                sys.exit(f"no start utilization up to 95% gives a die within {args.max_die_area} um2")
+    width, height, core_width, core_height = die_size(cell_area + macro_area, utilization)
     core = [MARGIN, MARGIN, round(MARGIN + core_width, 3), round(MARGIN + core_height, 3)]
 
     x0, bumps = bump_array(width, height)
@@ -82,7 +96,7 @@ def main():
         "netlist": cells["netlist"],
         "cell_area_um2": round(cell_area, 3),
         "macro_area_um2": round(macro_area, 3),
-        "utilization": UTILIZATION,
+        "utilization": utilization,
         "die": [0.0, 0.0, width, height],
         "core": core,
         "core_area_um2": round(core_width * core_height, 3),

@@ -57,9 +57,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set_io_pin_constraint -pin_names {scan_en scan_mode} -region bottom:[span [expr { $south_centre - 20.0 }] 4.0 $edge_low $edge_high]
 
 # a released level keeps its released pins, placed one by one; a new level has them placed within the regions above
-set frozen [file join [file dirname [info script]] pins $::env(DESIGN_NAME).tcl]
+set frozen [file join [file dirname [info script]] pins $::env(FLOW_LEVEL).tcl]
 if { [file exists $frozen] } {
   source $frozen
 } else {
   place_pins -hor_layers M6 -ver_layers M5
+}
+
+# pins mapped from another outline must still stand over the queue channel and over the lanes
+if { $mapped_pins } {
+  foreach {prefix centre} [list dsp_pose $pose_centre dsp_result $result_centre] {
+    set xs {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if { [string match ${prefix}* [$bterm getName]] } {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            lappend xs [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+          }
+        }
+      }
+    }
+    set placed [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }]
+    if { abs($placed - $centre) > 1.0 } {
+      utl::error FLW 508 [format "%s pins are centred at %.3f um, the floorplan wants %.3f" $prefix $placed $centre]
+    }
+  }
 }

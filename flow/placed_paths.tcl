@@ -82,4 +82,9 @@ set tables [get_pins -quiet "${prefix}u_track_mem_c*.u_macro/rd_out*"]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   group "track-table read data to lane $lane" $tables [registers "u_proj\[$lane\].*"]
 }
+set best {}
+foreach camera {0 1 2 3} {
+  lappend best {*}[registers "u_assoc\[$camera\].u_lane.best_*"]
+}
+group "association compare-and-select loop" $best $best
 close $report

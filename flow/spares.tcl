@@ -31,10 +31,12 @@ proc blocked {x y keepout} {
 set even [expr { $clusters / 2 }]
 set width [expr { [$core xMax] - [$core xMin] }]
 set height [expr { [$core yMax] - [$core yMin] }]
-set columns [expr { max(1, round(sqrt($even * double($width) / $height))) }]
-set anchors {}
-while { [llength $anchors] < $even } {
-  set rows [expr { int(ceil($even / double($columns))) }]
+
+# The widening grid adds columns until enough points clear the macros, which can end in a single row. The
+# proportional grid keeps rows and columns in the core's proportion and grows both.
+proc grid_anchors {core columns rows keepout} {
+  set width [expr { [$core xMax] - [$core xMin] }]
+  set height [expr { [$core yMax] - [$core yMin] }]
   set anchors {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
@@ -45,7 +47,25 @@ while { [llength $anchors] < $even } {
       }
     }
   }
-  incr columns
+  return $anchors
+}
+set anchors {}
+if { $::env(FLOW_SPARE_GRID) eq "proportional" } {
+  set points $even
+  while { [llength $anchors] < $even } {
+    set columns [expr { max(1, round(sqrt($points * double($width) / $height))) }]
+    set rows [expr { max(1, round($points / double($columns))) }]
+    set anchors [grid_anchors $core $columns $rows $keepout]
+    incr points
+  }
+  utl::info FLW 823 "spare grid of $columns columns and $rows rows, [llength $anchors] points clear of the macros"
+} else {
+  set columns [expr { max(1, round(sqrt($even * double($width) / $height))) }]
+  while { [llength $anchors] < $even } {
+    set rows [expr { int(ceil($even / double($columns))) }]
+    set anchors [grid_anchors $core $columns $rows $keepout]
+    incr columns
+  }
 }
 set step [expr { [llength $anchors] / double($even) }]
 set anchors [lmap index [lsearch -all $anchors *] { if { $index >= $even } break; lindex $anchors [expr { int($index * $step) }] }]

@@ -8,9 +8,9 @@ VIEW_CHAINS ?= $(CHAIN_REPORT)
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_THREADS = 4
 VIEW_CORNERS = slow fast
-VIEW_LIBERTY = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(LEVEL)_$(mode)_$(corner).lib))
-VIEW_SDC = $(foreach mode,$(MODES),$(LEVEL)_$(mode).sdc)
-COMMITTED_VIEWS = $(LEVEL).lef $(VIEW_LIBERTY) $(VIEW_SDC)
+VIEW_LIBERTY = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(CELL)_$(mode)_$(corner).lib))
+VIEW_SDC = $(foreach mode,$(MODES),$(CELL)_$(mode).sdc)
+COMMITTED_VIEWS = $(CELL).lef $(VIEW_LIBERTY) $(VIEW_SDC)
 VIEW_COMMAND = make views$(if $(LEVEL_SUFFIX), LEVEL=$(LEVEL))
 
 # The derivative's views are committed in a folder of their own, where the globs of maputo_cta's views do not reach
@@ -47,25 +47,25 @@ $(VIEWS)/views.done: private THREADS = $(VIEW_THREADS)
 $(VIEWS)/views.done: $(VIEWS)/views.sha
 	find $(VIEWS) -mindepth 1 -not -name views.sha -delete
 	mkdir -p $(VIEW_LOGS)/constraints
-	cp $(VIEW_LAYOUT)/6_final.gds $(VIEWS)/$(LEVEL).gds
+	cp $(VIEW_LAYOUT)/6_final.gds $(VIEWS)/$(CELL).gds
 	cp $(VIEW_CHAINS) $(VIEWS)/scan_chains.tsv
-	$(PYTHON) scripts/pin_map.py --chains $(VIEW_CHAINS) --def $(VIEW_LAYOUT)/6_final.def --cell $(LEVEL) \
+	$(PYTHON) scripts/pin_map.py --chains $(VIEW_CHAINS) --def $(VIEW_LAYOUT)/6_final.def --cell $(CELL) \
 	  --output $(VIEWS)/pin_map.rst --command "$(VIEW_COMMAND)"
-	FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW_CELL=$(LEVEL) \
+	FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW_CELL=$(CELL) \
 	  $(LAYOUT_SHELL) flow/view_layout.tcl > $(VIEW_LOGS)/layout.log 2>&1 || (tail $(VIEW_LOGS)/layout.log; exit 1)
-	cp $(VIEW_SPEF_slow) $(VIEWS)/$(LEVEL)_slow.spef
-	cp $(VIEW_SPEF_fast) $(VIEWS)/$(LEVEL)_fast.spef
+	cp $(VIEW_SPEF_slow) $(VIEWS)/$(CELL)_slow.spef
+	cp $(VIEW_SPEF_fast) $(VIEWS)/$(CELL)_fast.spef
 	for mode in $(MODES); do \
 	  FLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
-	    FLOW_VIEW_SDC=$(VIEWS)/$(LEVEL)_$$mode.sdc $(LAYOUT_SHELL) flow/view_sdc.tcl > $(VIEW_LOGS)/$$mode.sdc.log 2>&1 \
+	    FLOW_VIEW_SDC=$(VIEWS)/$(CELL)_$$mode.sdc $(LAYOUT_SHELL) flow/view_sdc.tcl > $(VIEW_LOGS)/$$mode.sdc.log 2>&1 \
 	    || { tail $(VIEW_LOGS)/$$mode.sdc.log; exit 1; }; \
 	done
 	for sdc in $(CONSTRAINT_FILES); do grep -v '^set_driving_cell' $$sdc > $(VIEW_LOGS)/constraints/$$(basename $$sdc); done
 	for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
 	  libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
 	  FLOW_LIBS="$$libs" FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_MODE_SDC=$(VIEW_LOGS)/constraints/$$mode.sdc \
-	    FLOW_SPEF=$(VIEWS)/$(LEVEL)_$$corner.spef FLOW_VIEW_NAME=$(LEVEL)_$${mode}_$$corner FLOW_VIEW_CELL=$(LEVEL) \
-	    FLOW_LIBERTY=$(VIEWS)/$(LEVEL)_$${mode}_$$corner.lib $(LAYOUT_SHELL) flow/view_liberty.tcl \
+	    FLOW_SPEF=$(VIEWS)/$(CELL)_$$corner.spef FLOW_VIEW_NAME=$(LEVEL)_$${mode}_$$corner FLOW_VIEW_CELL=$(CELL) \
+	    FLOW_LIBERTY=$(VIEWS)/$(CELL)_$${mode}_$$corner.lib $(LAYOUT_SHELL) flow/view_liberty.tcl \
 	    > $(VIEW_LOGS)/$${mode}_$$corner.lib.log 2>&1 || { tail $(VIEW_LOGS)/$${mode}_$$corner.lib.log; exit 1; }; \
 	done; done
 	ls $(VIEWS)
@@ -82,9 +82,9 @@ READBACK_OPTIONS = --wrapper flow/view_readback.v --script flow/view_readback.tc
   --libs-fast "$(FAST_STANDARD_LIBS)" --modes $(MODES)
 READBACK_FLAT = --flat-script flow/view_flat.tcl --flat-database $(VIEW_LAYOUT)/6_final.odb \
   --constraints $(VIEW_LOGS)/constraints \
-  --flat-spef-slow $(VIEWS)/$(LEVEL)_slow.spef --flat-spef-fast $(VIEWS)/$(LEVEL)_fast.spef \
+  --flat-spef-slow $(VIEWS)/$(CELL)_slow.spef --flat-spef-fast $(VIEWS)/$(CELL)_fast.spef \
   --flat-libs-slow "$(CORNER_LIBS_slow)" --flat-libs-fast "$(CORNER_LIBS_fast)" --bound-ps $(READBACK_BOUND_PS)
-READBACK_RUN = $(PYTHON) scripts/view_readback.py --views $(VIEWS) --cell $(LEVEL) --budgets doc/integration.rst \
+READBACK_RUN = $(PYTHON) scripts/view_readback.py --views $(VIEWS) --cell $(CELL) --budgets doc/integration.rst \
   $(READBACK_OPTIONS) $(READBACK_FLAT) --work $(READBACK) --report $(READBACK)/readback.txt \
   --table $(READBACK)/readback.rst
 

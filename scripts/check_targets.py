@@ -10,7 +10,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_files  # noqa: E402
 
-UTILIZATION_PCT = 54
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 CHAINS = 16
@@ -94,7 +93,7 @@ def outline(placed):
     return ok, f"die {width:.3f} x {height:.3f} um, {shape}, {ratio:.4f}:1 (3:2 is 1.5, within {ASPECT_TOLERANCE:.0%})"
 
 
-def utilization(floorplan, masters, sites):
+def utilization(floorplan, masters, sites, target):
     core = floorplan.core(sites)
     if core is None:
         return False, "the floorplan DEF has no rows"
@@ -117,9 +116,9 @@ def utilization(floorplan, masters, sites):
     if unknown:
         return False, f"no LEF for {len(unknown)} masters: {', '.join(sorted(unknown)[:5])}"
     percent = 100 * (cells + macros) / core_area
-    ok = round(percent) == UTILIZATION_PCT
+    ok = round(percent) == target
     return ok, (f"{percent:.2f}% of the core ({cells:.0f} um2 of cells and {macros:.0f} um2 of macros "
-                f"over {core_area:.0f} um2), against {UTILIZATION_PCT}%")
+                f"over {core_area:.0f} um2), against {target}%")
 
 
 def macro_placement(placed, masters):
@@ -332,6 +331,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, after the scan swap")
     parser.add_argument("--settings", required=True, help="the flow's configuration (make syntax)")
     parser.add_argument("--level", default="maputo_cta", help="the level that the configuration is read for")
+    parser.add_argument("--utilization", type=int, default=54, help="the level's start utilization in percent")
     parser.add_argument("--chains", help="the flow's scan chain report")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
     args = parser.parse_args()
@@ -358,7 +358,7 @@ def main():
     results = []
     ok, detail = outline(placed)
     results.append((ok, "outline", detail))
-    ok, detail = utilization(floorplan, masters, sites)
+    ok, detail = utilization(floorplan, masters, sites, args.utilization)
     results.append((ok, "utilization", detail))
     results.extend(macro_placement(placed, masters))
     ok, detail = pin_sides(placed)

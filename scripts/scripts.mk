@@ -17,7 +17,7 @@ SLVT_MAX_PCT = 35
 
 # The derivative's top holds maputo_cta as u_cta, so every instance name of its netlist and layout starts with
 # that prefix, and its benches take the design file's define that instantiates it.
-INSTANCE_PREFIX ?= $(if $(filter maputo_cta,$(LEVEL)),,u_cta.)
+INSTANCE_PREFIX ?= $(if $(filter maputo_cta,$(CELL)),,u_cta.)
 BENCH_DEFINES ?= $(shell $(PYTHON) -c "import json, sys; \
   print(' '.join(json.load(open(sys.argv[1]))['bench'].get('defines', [])))" $(DESIGN_FILE))
 DEFINE_OPTIONS = $(addprefix --define ,$(BENCH_DEFINES))
@@ -169,7 +169,7 @@ macro-activity-case:
 # the spare cells of the ECO layout, for the integration notes
 SPARE_LIST = doc/spares$(LEVEL_SUFFIX).rst
 spare-list: $(STAMPS)/eco.done
-	$(PYTHON) scripts/spare_list.py $(ECO_RESULTS)/6_final.def --cell $(LEVEL) \
+	$(PYTHON) scripts/spare_list.py $(ECO_RESULTS)/6_final.def --cell $(CELL) \
 	  --command "make spare-list$(if $(LEVEL_SUFFIX), LEVEL=$(LEVEL))" > $(SPARE_LIST).new
 	mv $(SPARE_LIST).new $(SPARE_LIST)
 .PHONY: spare-list
@@ -184,3 +184,11 @@ frozen-pins:
 	  --source "release $(FROZEN_PINS_RELEASE)'s $(FROZEN_PINS_LEF)" > flow/pins/$(LEVEL).tcl
 .PHONY: frozen-pins
 
+# a level in another outline takes maputo_cta's released pins, each on its edge and layer and in its order, the
+# north interfaces moved as blocks to the centres that the level's floorplan gives them
+MAPPED_PINS_LEF = views/maputo_cta.lef
+mapped-pins:
+	$(PYTHON) scripts/mapped_pins.py $(MAPPED_PINS_LEF) --released-outline flow/outline.json --outline $(OUTLINE).json \
+	  $(MAPPED_PINS_GROUPS) --source "maputo_cta's $(MAPPED_PINS_LEF), mapped onto $(OUTLINE).json" \
+	  > flow/pins/$(LEVEL).tcl
+.PHONY: mapped-pins

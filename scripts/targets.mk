@@ -3,7 +3,7 @@
 
 check-targets: placed-def
 	$(PYTHON) scripts/check_targets.py --placed $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) \
-	  --settings flow/config.mk --level $(LEVEL) --chains $(CHAIN_REPORT)
+	  --settings flow/config.mk --level $(LEVEL) --utilization $(UTILIZATION_PCT) --chains $(CHAIN_REPORT)
 
 check-targets-cases:
 	tests/cases/targets/run_cases.sh

@@ -50,14 +50,15 @@ MACRO_COUNT_LABEL ?= $(SIGNOFF_OUT)
 MACRO_COUNT_THREADS = 4
 
 # release 1.2's macro clock cycles in its power window (run record B1)
-ifeq ($(LEVEL),maputo_cta)
+ifeq ($(CELL),maputo_cta)
 MACRO_CLOCK_RELEASE_1_2 = 1368360
 else
 MACRO_CLOCK_RELEASE_1_2 = 1437958
 endif
 
-# The kit's cell models set a 10 ps precision and never reset it, so they are compiled last. Ahead of the bench they
-# would round its 0.625 ns half period to 0.63 ns and stretch the workload past sign-off's window.
+# The kit's cell models set a 10 ps precision, which the locked bench does not override, so they are compiled last.
+# Ahead of the bench they would round its 0.625 ns half period to 0.63 ns and stretch the workload past sign-off's
+# window.
 MACRO_COUNT_FILES = tb/maputo_cta_tb.sv tests/macro_clock/macro_clock_count.sv $(MACRO_COUNT_NETLIST) $(MACRO_MODELS) \
   $(CELL_MODELS)
 

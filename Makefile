@@ -248,7 +248,8 @@ ECO_RESULTS = $(abspath $(ECO))/results/asap7/$(LEVEL)/base
 # repair targets in ps: the flow's own extraction's optimism against sign-off's on the worst ends of every clock
 # pair, plus 3 ps to keep at sign-off, as make eco-margin derives for each level's layout against the parasitics of
 # the sign-off subset. maputo_cta: 6.3 ps of setup at SS and 3.7 ps of hold at FF on its base layout.
-# maputo_cta_x2: 2.3 ps of setup at SS and 3.5 ps of hold at FF on its base layout.
+# maputo_cta_x2: 2.3 ps of setup at SS and 3.5 ps of hold at FF on its base layout. maputo_cta_compact: 12.6 ps of
+# setup at SS and 2.6 ps of hold at FF on its first ECO layout (run K1).
 ifeq ($(LEVEL),maputo_cta)
 ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 7
@@ -256,8 +257,8 @@ else ifeq ($(LEVEL),maputo_cta_x2)
 ECO_SETUP_MARGIN = 6
 ECO_HOLD_MARGIN = 7
 else
-ECO_SETUP_MARGIN = 10
-ECO_HOLD_MARGIN = 7
+ECO_SETUP_MARGIN = 16
+ECO_HOLD_MARGIN = 6
 endif
 
 $(STAMPS)/eco.sha: $(STAMPS)/final.done
@@ -404,6 +405,18 @@ region-table: placed-def
 	  --regions $(REGIONS) --units $(REGION_DIR)/maputo_cta_placed.tsv --placed $(REGION_DIR)/placed.tsv \
 	  --density $(PLACE_DENSITY) --output $(REGION_TABLE)
 .PHONY: region-table
+
+# the same table with the whole ID decoder planned in the history channel, which it must refuse
+region-table-case: region-table
+	$(PYTHON) -c "import json, sys; plan = json.load(open(sys.argv[1])); \
+	  [region['units'].update({'u_id_decoder': 1.0}) if 'u_id_decoder' in region['units'] and region['units']['u_id_decoder'] < 0.5 \
+	  else region['units'].pop('u_id_decoder', None) for region in plan['regions']]; \
+	  json.dump(plan, open(sys.argv[2], 'w'))" $(REGIONS) $(REGION_DIR)/case.json
+	scripts/expect_failure.sh $(REGION_DIR)/case.log "FAIL history channel" "FAIL region table: 1 regions lie above" -- \
+	  $(PYTHON) scripts/region_table.py --floorplan $(FLOORPLAN_DEF) $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS)) \
+	  --regions $(REGION_DIR)/case.json --units $(REGION_DIR)/maputo_cta_placed.tsv --density $(PLACE_DENSITY) \
+	  --output $(REGION_DIR)/case.rst
+.PHONY: region-table-case
 
 # the floorplan's check that every macro pin edge faces a clear channel, on the floorplan as built and on a copy in
 # which the model copy stands in the queue's pin channel, which it must refuse

@@ -352,3 +352,87 @@ seed draws of the mutants).
        F11), the standard-cell power goal in each level's sign-off
        configuration
      - the workload run of the final netlist
+
+Release 2.1 adds ``maputo_cta_compact``, ``maputo_cta`` in a die at least
+20% smaller. Its plan was reviewed once against the requirements, the whole
+plan, the locked limits of ``maputo_cta``, the released floorplan scripts,
+outline, configuration, picture and figures, and the kit's macro LEFs,
+with release 2.0's macro arrangement placed by the released scripts' rules
+in the core that the outline rule gives at 70%; no flow was run. Its faults
+are C1 to C5, each fixed in the specification (section Compact outline).
+The runs named below are K1 (the level built in the working tree, from
+synthesis to the ECO, with its region table, placed paths and global
+routing judged before detailed routing) and K2 (``make signoff-level`` of
+the level on K1's layout, with its figures recorded).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 24 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Final netlist
+   * - C1
+     - With release 2.0's channels the macro columns end 41.9 um short of
+       the core's east edge, and the queue's 18 um pin channel runs into
+       the camera 2 history along the lowest 14.1 um of its pin edge, where
+       all 256 read data pins lie.
+     - high
+     - The floorplan is designed anew: the ID decoder leaves the channel
+       between the histories for the east region, the histories share an
+       18 um channel, and the queue's whole pin edge stands 33.9 um clear
+       of the nearest macro.
+     - the macro placement's check of an 18 um clear channel at every
+       macro pin edge, with ``make channels-case`` refusing a moved macro
+       at every level (CI); the queue's placed paths and the density of
+       the queue channel (69.4%) in K1
+     - timed on the routed layout (K2)
+   * - C2
+     - Keeping the macro columns, all the lost width and height comes out
+       of the north band and the east region, which then hold 115% of
+       their units' area while the core average hides it.
+     - high
+     - A table of regions (rows after macros and pin strips, the units
+       planned there from release 2.0's placed layout, density) was made
+       before the first placement, and units moved until no region lay
+       above the placement density.
+     - the region table of the specification with its placed columns
+       (K1), ``make region-table-case`` refusing an overfull region (CI),
+       the placed density map (``doc/layout_compact.png``)
+     - not applicable
+   * - C3
+     - The rows that global placement may use fall to about 14,000 um2, so
+       the shared density of 0.62 stops the placer.
+     - medium
+     - The level sets its own placement density of 0.75; the released
+       levels keep 0.62 and rebuild bit for bit.
+     - the released levels' layout digests equal to release 2.0's; the
+       compact level's global routing without overflow on any layer, at
+       19.3% of the resources against 14.8% (K1)
+     - not applicable
+   * - C4
+     - The outline rule at 70% gives 29,319 um2, and its input was release
+       1.x's cell area, while 2.0's netlist is larger.
+     - medium
+     - The outline comes from release 2.0's own synthesized netlist by the
+       project's rule at the lowest start utilization whose die lies
+       within the goal of 30,300 um2 (68.2%, 30,239 um2).
+     - sign-off's die-area goal (K2), ``flow/maputo_cta_compact/outline.json``
+       with its generator, CI's target check at 68%
+     - not applicable
+   * - C5
+     - The flow named the level, the design top and the cell alike, so a
+       new level took another level's pins, instance prefix, ECO targets
+       and utilization check, and a cell named after the level.
+     - medium
+     - The level and the cell are named apart (``CELL``), and each setting
+       says which it takes: the level's own pins, feed points, density,
+       spare grid, utilization target and ECO targets derived on its own
+       layout, no instance prefix, and the cell ``maputo_cta``.
+     - the level's configuration and views (``views/maputo_cta_compact/``,
+       cell ``maputo_cta``), sign-off's equivalence and RTL checks on the
+       level, the IR drop on its own feed points (K2)
+     - equivalence of the final netlist against ``maputo_cta``'s RTL (K2)

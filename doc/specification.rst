@@ -613,3 +613,169 @@ longest start-to-end distance among the worst path of every endpoint.
 The worst setup slack of the whole placed design in ``func`` at SS was
 +19.6 ps (an ID decoder rank register), within the specification's 5% of
 the period before routing.
+
+Compact outline ``maputo_cta_compact``
+--------------------------------------
+
+``maputo_cta_compact`` is ``maputo_cta`` in a smaller die, for the SoC's
+cost-down build: the same RTL, design top and bench, one projection lane
+and 18 macros, implemented anew in an outline of at most 30,300 um2, at
+least 20% below ``maputo_cta``'s 37,897 um2. Its netlist, GDS, LEF and
+Liberty name the cell ``maputo_cta``, so the two levels are one logical
+block in two outlines, of which the SoC takes one. Clocks, modes, port
+names and budgets, layers, the IR limit, the Vt rule, scan, BIST, the cell
+ceiling and the bench's figures are those of ``maputo_cta``. The level
+chooses its own outline, pins, feed points, floorplan geometry, placement
+density (0.75 against 0.62), spare grid, ECO targets and the utilization
+that CI's target check holds (68% against 54%), so that ``maputo_cta`` and
+``maputo_cta_x2`` rebuild their layouts bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``maputo_cta``
+     - ``maputo_cta_compact``
+   * - Start utilization (cells with scan flip-flops and macros over the core)
+     - 53.9%, the rule of 54%
+     - 68.2%, the lowest whose die lies within 30,300 um2
+   * - Die
+     - 238.302 x 159.030 um, 37,897 um2
+     - 212.922 x 142.020 um, 30,239 um2
+   * - Core
+     - 236.142 x 156.870 um
+     - 210.762 x 139.860 um
+   * - Rows left for cells (core less macros, row halos and pin strips)
+     - about 22,500 um2
+     - 14,813 um2
+   * - Bumps
+     - 27 VDD and 27 VSS
+     - 24 VDD and 24 VSS
+
+The outline follows the rule of the Floorplan section (3:2, rows and sites
+rounded up, 1.08 um margin), applied to release 2.0's synthesized netlist
+(54,276 cells, 9,705 um2 with scan flip-flops, and 10,384 um2 of macros) at
+the lowest start utilization, in steps of 0.1%, whose die lies within
+30,300 um2. It is fixed in ``flow/maputo_cta_compact/``.
+
+Floorplan
+   ``maputo_cta``'s arrangement does not fit: with its channels the macro
+   columns end 41.9 um short of the core's east edge, where the queue and
+   its 18 um pin channel need 51.3 um, and the queue's channel then runs
+   into the camera 2 history. The bands keep their order, which follows
+   the data flow and the pins, and the centre is narrowed. The ID decoder
+   leaves the 40 um channel between the histories for the east region, so
+   the histories of cameras 0 and 1 (mirrored) and of cameras 2 and 3 face
+   each other across an 18 um channel, and the track tables and histories
+   start 12 um above the core's south edge. The queue stays at the
+   north-east corner with its whole 46.8 um pin edge 33.9 um clear of the
+   nearest macro. The LED model copy stands on the east edge under the
+   queue, its pin edge facing the projection lane in the east region, so
+   that the north band over the track tables and histories keeps its rows
+   for the result port under the result pins. The west band is
+   ``maputo_cta``'s, 128 um of the 139.9 um core height.
+
+   Every macro pin edge faces at least 18 um of channel inside the core,
+   clear of every other macro over its whole length, for its BIST
+   multiplexers, hold buffers and pin access. The macro placement checks
+   this and stops otherwise (``make channels-case`` shows it refusing the
+   model copy moved into the queue's channel).
+
+Regions
+   Units were placed by the table below before the first placement. Rows
+   are the row area of the region after macros, row halos, pin strips and
+   well taps. Cells are the standard-cell area of each unit in
+   ``maputo_cta``'s placed layout of release 2.0 (every cell named in a
+   unit's scope, and every other cell counted to the unit of the nearest
+   named cell that it drives), in the share that the plan puts in the
+   region. No region may lie above the placement density of 75%. The
+   placed columns are the cells whose centre lies in the region after this
+   level's global placement and repair (run K1), and show where the placer
+   put the logic without fences. ``make region-table`` writes the table;
+   ``make region-table-case`` shows it refusing the whole ID decoder in the
+   history channel.
+
+.. include:: regions_compact.rst
+
+Pins
+   The pins are ``maputo_cta``'s released pins mapped onto the smaller die
+   (``make mapped-pins``), each on its edge and layer and in its order
+   along the edge. South and west pins scale with their edge. The 258 pose
+   pins and the 258 result pins keep their spacing of one M5 track pair,
+   24.8 um for each interface, and move as blocks: the pose pins over the
+   queue channel (x 157.3 to 181.9) and the result pins over the middle of
+   the north band between the lane channel and the queue channel (x 114.6
+   to 139.3). The floorplan stops if either block lies more than 1 um from
+   the centre that its geometry gives.
+
+The paths that the floorplan is set for, at global placement in ``func`` at
+SS (``make lane-paths-place``, run K1 for this level and ``maputo_cta``'s
+placed layout of release 2.0 with the same script), with ideal clocks,
+scan flip-flops, clock gates, OCV and uncertainty. Reach is the longest
+start-to-end distance among the worst path of every endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints (compact)
+     - Slack (ps), ``maputo_cta``
+     - Slack (ps), compact
+     - Reach (um), ``maputo_cta``
+     - Reach (um), compact
+   * - DSP pose pins to the channel registers
+     - 258
+     - +202.7
+     - +224.2
+     - 48.1
+     - 36.6
+   * - ``dsp_result_ready`` to the result hold enables
+     - 258
+     - +139.9
+     - +101.9
+     - 54.9
+     - 43.8
+   * - Queue ``pose`` register to the lane's control
+     - 295
+     - +544.7
+     - +532.5
+     - 91.7
+     - 53.7
+   * - ``lanes_ready`` to ``pose_start``
+     - 3
+     - +621.2
+     - +697.0
+     - 63.6
+     - 11.5
+   * - Track-table read data to the lane
+     - 62
+     - +737.9
+     - +744.4
+     - 64.4
+     - 51.5
+   * - Association compare-and-select loop
+     - 235
+     - +243.5
+     - +201.3
+     - 84.5
+     - 75.2
+
+The worst setup slack of the whole placed design in ``func`` at SS was +5.0
+ps (an ID decoder rank register), against -2.0 ps on ``maputo_cta``'s placed
+layout with the same script. Global routing had no overflow on any layer,
+at 19.3% of the routing resources (14.8% for ``maputo_cta``), with 0.3% of
+the die above what detailed routing can fill (0.2%).
+
+Power
+   The grid rule of the Power section holds: M8 and M9 mesh, flip-chip
+   bumps at 50 um on the straps, feed points along the straps under each
+   bump's footprint (308 a rail under 24 bumps of each rail), each macro
+   taking its allowance as if accessed every cycle. The macros average
+   about 1.25 W/mm2 over the smaller core, and the west band stays at about
+   1.9 W/mm2.
+
+Spares
+   About 0.5% of the cells, as in ``maputo_cta``: half on a grid whose
+   columns and rows keep the core's proportion (9 by 5 points, 17 of them
+   clear of the macros, of which 14 are taken evenly), half at the medians
+   of the association, projection and queue registers.

@@ -507,8 +507,9 @@ def main():
     # title above, scale bar and legend below
     margin_top = extents.get("north", 0.0) + 12.0
     margin_bottom = extents.get("south", 0.0) + 21.0
-    view_box = db.DBox(die.left - extents.get("west", 0.0) - 3.0, die.bottom - margin_bottom,
-                       die.right + extents.get("east", 0.0) + 6.0, die.top + margin_top)
+    # the legend needs about 244 um, which a narrow die does not give
+    right = max(die.right + extents.get("east", 0.0) + 6.0, die.left + 244.0)
+    view_box = db.DBox(die.left - extents.get("west", 0.0) - 3.0, die.bottom - margin_bottom, right, die.top + margin_top)
     title = f"{data['design']} floorplan" + (f", {arguments.title}" if arguments.title else "")
     picture.text(text, title, die.left, die.top + margin_top - 2.5, 3.0, align="left")
     summary = (f"die {die.width():.3f} x {die.height():.3f} um, core {core.width():.3f} x {core.height():.3f} um, "

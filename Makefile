@@ -14,6 +14,7 @@ PLACE_DENSITY = 0.62
 UTILIZATION_PCT = 54
 OUTLINE_OPTIONS = --utilization 0.54
 SPARE_GRID = widen
+CLOCK_VT = SL
 else ifeq ($(LEVEL),maputo_cta_x2)
 DESIGN_FILE = designs/maputo_cta_x2.json
 CELL = maputo_cta_x2
@@ -25,6 +26,7 @@ PLACE_DENSITY = 0.62
 UTILIZATION_PCT = 54
 OUTLINE_OPTIONS = --utilization 0.54
 SPARE_GRID = widen
+CLOCK_VT = SL
 else ifeq ($(LEVEL),maputo_cta_compact)
 DESIGN_FILE = design.json
 CELL = maputo_cta
@@ -36,6 +38,10 @@ BUILD ?= build/maputo_cta_compact
 PLACE_DENSITY = 0.75
 # spare clusters on a grid whose rows and columns keep the core's proportion
 SPARE_GRID = proportional
+# The denser rows split the free-running registers into more, smaller clusters, whose SLVT buffers took 0.2 mW
+# more than maputo_cta's tree on the workload. LVT buffers draw less on each edge and add about 28 ps of insertion
+# delay, which the port budgets and the 49 ps of setup slack take.
+CLOCK_VT = L
 UTILIZATION_PCT = 68
 OUTLINE_OPTIONS = --max-die-area 30300
 # the pose pins over the queue channel (queue_x - 9 um), the result pins over the middle of the north band between
@@ -136,14 +142,14 @@ outline_box = $(shell $(PYTHON) -c "import json; print(' '.join(str(v) for v in 
 ORFS_HOME = $(abspath $(BUILD))
 RESULTS = $(ORFS_HOME)/results/asap7/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_LEVEL=$(LEVEL) FLOW_CELL=$(CELL) FLOW_PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SPARE_GRID=$(SPARE_GRID) WORK_HOME=$(ORFS_HOME) NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_LEVEL=$(LEVEL) FLOW_CELL=$(CELL) FLOW_PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SPARE_GRID=$(SPARE_GRID) FLOW_CLOCK_VT=$(CLOCK_VT) WORK_HOME=$(ORFS_HOME) NUM_CORES=$(THREADS) \
   FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   FLOW_OUTLINE=$(abspath $(OUTLINE).tcl) FLOW_SCAN_REPORT=$(abspath $(BUILD)/scan_chains.tsv) \
   FLOW_DIE_AREA="$(call outline_box,die)" FLOW_CORE_AREA="$(call outline_box,core)" \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(FILL_CELLS)" $(LAYOUT_TOOL) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 ORFS_FILES = flow/config.mk tools/tools.mk $(OUTLINE).json
-ORFS_WORDS = $(LEVEL) $(CELL) $(PLACE_DENSITY) $(SPARE_GRID) $(LAYOUT_DONT_USE) $(FILL_CELLS)
+ORFS_WORDS = $(LEVEL) $(CELL) $(PLACE_DENSITY) $(SPARE_GRID) $(CLOCK_VT) $(LAYOUT_DONT_USE) $(FILL_CELLS)
 
 # stage name, upstream file, own inputs, steps of the flow
 define stage

@@ -1206,3 +1206,319 @@ fast corner, pessimistic).
      - within
 
 .. end read-back table of maputo_cta_x2
+
+Outline ``maputo_cta_compact``
+------------------------------
+
+``maputo_cta_compact`` is ``maputo_cta`` in a smaller die. Both levels are
+built from the same RTL and design top, and their netlist, GDS, LEF and
+Liberty name the cell ``maputo_cta``: they are one logical block in two
+outlines, and the SoC takes one of them, never both. Ports, clocks, resets,
+modes, port budgets, register map, BIST, scan and test integration are
+those of ``maputo_cta``, so everything above holds for it except what this
+section states.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``maputo_cta``
+     - ``maputo_cta_compact``
+   * - Die
+     - 238.302 x 159.030 um (37,897 um2)
+     - 212.922 x 142.020 um (30,239 um2)
+   * - Core
+     - 236.142 x 156.870 um
+     - 210.762 x 139.860 um
+   * - Bumps assumed in the drop analysis
+     - 27 VDD and 27 VSS, six rows
+     - 24 VDD and 24 VSS, six rows
+   * - Spare clusters
+     - 29, even half in one row
+     - 29, even half on a grid of 9 by 5 points
+
+Pins
+   Every pin keeps ``maputo_cta``'s edge, layer and order along the edge.
+   South and west pins move in proportion to their edge, and the two DSP
+   interfaces keep one pin per M5 track pair.
+
+.. list-table:: Pin sides of ``maputo_cta_compact``
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Along the edge
+   * - ``dsp_result_valid``, ``dsp_result_ready``, ``dsp_result_data``
+     - north
+     - M5
+     - x 114.6 to 139.3
+   * - ``dsp_pose_valid``, ``dsp_pose_ready``, ``dsp_pose_data``
+     - north
+     - M5
+     - x 157.3 to 181.9
+   * - ``blob_*``
+     - west
+     - M4
+     - y 89.5 to 96.0
+   * - ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+     - south
+     - M5
+     - x 107.9 to 108.2
+   * - ``s_axi_*``, ``irq``
+     - south
+     - M5
+     - x 113.7 to 203.8
+   * - ``bist_mode``, ``bist_done``, ``bist_fail``, ``scan_en``,
+       ``scan_mode``
+     - south
+     - M5
+     - x 86.8 to 98.4
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 4.5 to 208.2, in pairs
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - straps over the whole block
+
+Power
+   The M9 straps are 1.6 um wide and upright, 10 um apart on each rail (VDD
+   at x = 8.961 + 10k um, VSS at x = 3.961 + 10k um). The drop analysis
+   assumed 24 bumps on each rail with a 16 um footprint, in six rows 25 um
+   apart with bumps 50 um apart in each row, VDD and VSS alternating along
+   each row and from row to row, fed at points every 2 um along each M9
+   strap of the bump's rail under its footprint (308 points on each rail,
+   written into the sign-off configuration by ``make power-sources
+   LEVEL=maputo_cta_compact``). ``maputo_cta``'s feed points would leave
+   177 of them off this die.
+
+.. list-table:: Bump centres of ``maputo_cta_compact`` (um)
+   :header-rows: 1
+
+   * - Row y
+     - VDD bumps at x
+     - VSS bumps at x
+   * - 8.51, 58.51, 108.51
+     - 18.961, 68.961, 118.961, 168.961
+     - 43.961, 93.961, 143.961, 193.961
+   * - 33.51, 83.51, 133.51
+     - 43.961, 93.961, 143.961, 193.961
+     - 18.961, 68.961, 118.961, 168.961
+
+Views
+   ``make views LEVEL=maputo_cta_compact`` builds them into
+   ``build/maputo_cta_compact/views``. The committed copies are in
+   ``views/maputo_cta_compact/`` with the pin map in
+   ``doc/pin_map_compact.rst``. The file names are those of ``maputo_cta``
+   (``maputo_cta.lef``, ``maputo_cta_func_slow.lib`` and so on), since they
+   describe the same cell, and each Liberty library is named after the
+   level (``maputo_cta_compact_func_slow``), so the folder and the library
+   name tell the two outlines apart. The spare cells of this layout are
+   listed below.
+
+.. include:: spares_compact.rst
+
+The read-back below times the committed views of ``maputo_cta_compact``
+from the SoC's side and compares them with its flat ECO layout on
+sign-off's parasitics, as for ``maputo_cta``. Every timed port group meets
+its budget, and the largest difference from the flat layout is -1.2 ps
+(``Blob stream in``, setup at the fast corner, pessimistic).
+
+.. begin read-back table of maputo_cta_compact, written by make views-commit LEVEL=maputo_cta_compact; edit scripts/view_readback.py, not the table
+
+.. list-table:: Mean clock arrival at the registers
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Fast
+   * - ``clk``
+     - 227.6 ps
+     - 134.3 ps
+   * - ``aclk``
+     - 245.4 ps
+     - 144.6 ps
+
+.. list-table:: Port timing of the views
+   :header-rows: 1
+
+   * - Group
+     - Outside delay
+     - Slow: setup or longest output
+     - Slow: hold or shortest output
+     - Fast: setup or longest output
+     - Fast: hold or shortest output
+     - Least slack
+     - Result
+   * - DSP poses in
+     - 0.81 ns
+     - -8 ps
+     - 154 ps
+     - -22 ps
+     - 107 ps
+     - 19 ps
+     - meets
+   * - DSP pose ready
+     - 0.81 ns
+     - 421 ps
+     - 347 ps
+     - 231 ps
+     - 197 ps
+     - 52 ps
+     - meets
+   * - DSP results out
+     - 0.81 ns
+     - 422 ps
+     - 312 ps
+     - 232 ps
+     - 180 ps
+     - 36 ps
+     - meets
+   * - DSP result ready
+     - 0.81 ns
+     - 69 ps
+     - 134 ps
+     - 20 ps
+     - 94 ps
+     - 32 ps
+     - meets
+   * - Blob stream in
+     - 0.56 ns
+     - -35 ps
+     - 169 ps
+     - -47 ps
+     - 112 ps
+     - 18 ps
+     - meets
+   * - Blob stream out
+     - 0.56 ns
+     - 455 ps
+     - 378 ps
+     - 268 ps
+     - 228 ps
+     - 83 ps
+     - meets
+   * - AXI in
+     - 1.25 ns
+     - 173 ps
+     - 201 ps
+     - 56 ps
+     - 124 ps
+     - 16 ps
+     - meets
+   * - AXI out
+     - 1.25 ns
+     - 453 ps
+     - 346 ps
+     - 243 ps
+     - 194 ps
+     - 39 ps
+     - meets
+   * - Interrupt
+     - 1.25 ns
+     - 414 ps
+     - 356 ps
+     - 227 ps
+     - 198 ps
+     - 44 ps
+     - meets
+   * - BIST status
+     - 1.25 ns
+     - 425 ps
+     - 354 ps
+     - 233 ps
+     - 198 ps
+     - 44 ps
+     - meets
+   * - BIST mode
+     - static
+     - -
+     - -
+     - -
+     - -
+     - -
+     - static
+   * - Scan in
+     - 4 ns
+     - -31 ps
+     - 159 ps
+     - -41 ps
+     - 104 ps
+     - 21 ps
+     - meets
+   * - Scan out
+     - 4 ns
+     - 523 ps
+     - 340 ps
+     - 274 ps
+     - 190 ps
+     - 22 ps
+     - meets
+   * - Scan controls
+     - static
+     - -
+     - -
+     - -
+     - -
+     - -
+     - static
+
+.. list-table:: Port slack of the views against the flat layout
+   :header-rows: 1
+
+   * - Group
+     - Setup: views less flat
+     - Hold: views less flat
+     - Result
+   * - DSP poses in
+     - -0.0 ps
+     - +0.1 ps
+     - within
+   * - DSP pose ready
+     - -0.2 ps
+     - -0.1 ps
+     - within
+   * - DSP results out
+     - -0.2 ps
+     - -0.2 ps
+     - within
+   * - DSP result ready
+     - -0.1 ps
+     - +0.1 ps
+     - within
+   * - Blob stream in
+     - -1.2 ps
+     - +0.6 ps
+     - within
+   * - Blob stream out
+     - -0.2 ps
+     - -0.1 ps
+     - within
+   * - AXI in
+     - -0.1 ps
+     - +0.9 ps
+     - within
+   * - AXI out
+     - -0.2 ps
+     - -0.4 ps
+     - within
+   * - Interrupt
+     - -0.2 ps
+     - -0.4 ps
+     - within
+   * - BIST status
+     - -0.2 ps
+     - -0.2 ps
+     - within
+   * - Scan in
+     - -0.1 ps
+     - +0.1 ps
+     - within
+   * - Scan out
+     - -0.3 ps
+     - -0.2 ps
+     - within
+
+.. end read-back table of maputo_cta_compact

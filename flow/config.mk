@@ -39,8 +39,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 # ends that missed; the ECO mends what the sign-off parasitics still show
 export HOLD_SLACK_MARGIN = -0.1
 
-# clock tree, in SLVT buffers for a shorter insertion delay and so less on-chip variation at the ports
-export CTS_BUF_LIST = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+# clock tree, in SLVT buffers for a shorter insertion delay and so less on-chip variation at the ports, or in the
+# flavour that the level chooses
+export CTS_BUF_LIST = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_$(FLOW_CLOCK_VT))
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl

@@ -49,7 +49,7 @@ $(VIEWS)/views.done: $(VIEWS)/views.sha
 	mkdir -p $(VIEW_LOGS)/constraints
 	cp $(VIEW_LAYOUT)/6_final.gds $(VIEWS)/$(CELL).gds
 	cp $(VIEW_CHAINS) $(VIEWS)/scan_chains.tsv
-	$(PYTHON) scripts/pin_map.py --chains $(VIEW_CHAINS) --def $(VIEW_LAYOUT)/6_final.def --cell $(CELL) \
+	$(PYTHON) scripts/pin_map.py --chains $(VIEW_CHAINS) --def $(VIEW_LAYOUT)/6_final.def --cell $(CELL) --level $(LEVEL) \
 	  --output $(VIEWS)/pin_map.rst --command "$(VIEW_COMMAND)"
 	FLOW_DATABASE=$(VIEW_LAYOUT)/6_final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW_CELL=$(CELL) \
 	  $(LAYOUT_SHELL) flow/view_layout.tcl > $(VIEW_LOGS)/layout.log 2>&1 || (tail $(VIEW_LOGS)/layout.log; exit 1)

@@ -169,7 +169,7 @@ macro-activity-case:
 # the spare cells of the ECO layout, for the integration notes
 SPARE_LIST = doc/spares$(LEVEL_SUFFIX).rst
 spare-list: $(STAMPS)/eco.done
-	$(PYTHON) scripts/spare_list.py $(ECO_RESULTS)/6_final.def --cell $(CELL) \
+	$(PYTHON) scripts/spare_list.py $(ECO_RESULTS)/6_final.def --cell $(LEVEL) \
 	  --command "make spare-list$(if $(LEVEL_SUFFIX), LEVEL=$(LEVEL))" > $(SPARE_LIST).new
 	mv $(SPARE_LIST).new $(SPARE_LIST)
 .PHONY: spare-list

@@ -400,3 +400,34 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - \-
      - \-
      - mutants.rst
+   * - T1 to T3
+     - 64c399a
+     - port traces of the locked bench on release 1.2 (patched and not) and 2.0 RTL in both simulators at both levels, replays of the design alone from zero, ones and random starts; the workload end differs by a race in the bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bench_end.rst
+   * - K1
+     - ea91b68
+     - maputo_cta_compact from synthesis to its first ECO layout: region table, placed paths, global routing judged before detailed routing; ECO targets derived (16 and 6 ps)
+     - +49.5 (routed, before the ECO)
+     - \-
+     - +1.1
+     - none (19.3% used)
+     - 0 router violations
+     - 10,142 placed
+     - release_2_1.rst
+   * - K2
+     - 06e8f1c
+     - sign-off of maputo_cta_compact on its ECO layout with SLVT clock buffers: SIGNOFF FAIL, 27 passed; failed gatesim (a random start, G1) and goals (standard cells 8.51 mW, goal 8.29)
+     - +49.5
+     - \-
+     - +6.0
+     - \-
+     - 0
+     - 10,508
+     - release_2_1.rst
+

@@ -20,6 +20,27 @@ maputo_cta,std_cell_power_mw,8.29066
 maputo_cta,synth_cells,54258
 maputo_cta,timed_endpoints,96060
 maputo_cta,wire_length_um,432695
+maputo_cta_compact,bench_bist_cycles,5129
+maputo_cta_compact,bench_hypothesis_cycles,192
+maputo_cta_compact,bench_inlier_latency_cycles,16
+maputo_cta_compact,bench_projection_lanes,1
+maputo_cta_compact,bench_workload_end_ns,95776
+maputo_cta_compact,bench_workload_start_ns,746
+maputo_cta_compact,cell_area_um2,10499.4
+maputo_cta_compact,core_area_um2,29477.2
+maputo_cta_compact,die_area_um2,30239.2
+maputo_cta_compact,excepted_endpoints,6
+maputo_cta_compact,exceptions,13
+maputo_cta_compact,hold_slack_ns,0.006078
+maputo_cta_compact,hypothesis_lane_cycles,192
+maputo_cta_compact,max_delays_ns,1.25
+maputo_cta_compact,period_ns,1.25
+maputo_cta_compact,power_mw,49.0861
+maputo_cta_compact,setup_slack_ns,0.036571
+maputo_cta_compact,std_cell_power_mw,8.23665
+maputo_cta_compact,synth_cells,54258
+maputo_cta_compact,timed_endpoints,96063
+maputo_cta_compact,wire_length_um,424548
 maputo_cta_x2,bench_bist_cycles,5129
 maputo_cta_x2,bench_hypothesis_cycles,96
 maputo_cta_x2,bench_inlier_latency_cycles,16

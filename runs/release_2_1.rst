@@ -1,0 +1,170 @@
+Release 2.1 runs (K1 to K3, G1)
+===============================
+
+Release 2.1 adds ``maputo_cta_compact``: release 2.0's ``maputo_cta``, the
+same RTL, netlist and cell, in a die of 30,239 um2 against 37,897 um2
+(20.2% smaller). ``maputo_cta`` and ``maputo_cta_x2`` keep their release
+2.0 layouts. Every run below was made in the working tree, with ``build``
+a link to a cache folder.
+
+K1: the first layout
+--------------------
+
+K1 synthesized the level (the netlist's digest equals release 2.0's,
+``eb84263c29c541af``), froze the outline at the lowest start utilization
+whose die lies within 30,300 um2 (68.2%: 212.922 x 142.020 um), mapped the
+released pins onto it and placed the macros by the level's geometry. The
+macro placement's channel check passed (every pin edge faces 18 um of clear
+channel). The region table was made on the floorplan before placement and
+holds every region at 63 to 75% of its rows against the placement density
+of 75%; after global placement the regions hold 56 to 74%
+(specification, Compact outline).
+
+The placed paths, judged before routing, were within a few ps of
+``maputo_cta``'s or better, except ``dsp_result_ready`` to the result hold
+enables (+101.9 against +139.9 ps, reach 43.8 against 54.9 um) and the
+association compare-and-select loop (+201.3 against +243.5 ps), both with
+wide margin. The worst setup of the placed design was +5.0 ps against
+-2.0 ps for ``maputo_cta``. Global routing had no overflow:
+
+.. list-table:: Global routing, usage by layer (K1 and release 2.0's ``maputo_cta``)
+   :header-rows: 1
+
+   * - Layer
+     - ``maputo_cta``
+     - ``maputo_cta_compact``
+   * - M2
+     - 11.4%
+     - 16.3%
+   * - M3
+     - 21.4%
+     - 27.9%
+   * - M4
+     - 23.8%
+     - 32.1%
+   * - M5
+     - 10.4%
+     - 13.6%
+   * - M6
+     - 14.7%
+     - 18.8%
+   * - M7
+     - 8.7%
+     - 11.4%
+   * - All, overflow
+     - 14.8%, none
+     - 19.3%, none
+   * - Above what detailed routing can fill
+     - 0.2% of the die
+     - 0.3% of the die
+
+Detailed routing ended with 0 violations. Sign-off's slack subset on the
+routed layout read +49.5 ps of setup and +1.1 ps of hold. The ECO ran first
+with ``maputo_cta``'s targets (10 and 7 ps); ``make eco-margin`` on that
+ECO layout and the subset's parasitics then found the flow reading up to
+12.6 ps of setup better than sign-off (``bist`` and ``func``, ``aclk`` to
+``clk``) and 2.6 ps of hold, so the level's targets became 16 and 6 ps.
+
+K2: sign-off of the second ECO layout
+-------------------------------------
+
+K2 ran ``make signoff-level LEVEL=maputo_cta_compact
+SIGNOFF_FLAGS=--record`` on the ECO layout with the level's own targets:
+
+::
+
+   FAIL  gatesim      23 of 24 items passed, 1853 s
+           fail final/test=resets,part=traffic,seed=1: fails from seed3: BENCH FAIL: 1 errors, first: BVALID without an accepted write
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail std_cell_power_mw: 8.5127 (at most 8.29)
+   SIGNOFF FAIL maputo_cta_compact (not signed off): 27 passed; failed: gatesim, goals; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed, with +49.5 ps of setup at SS, +6.0 ps of hold at
+FF, 0.70% of IR drop, mutants 29 of 30 and 20 of 20, and coverage 99.4% of
+lines and 99.0% of branches. All of the project's own checks passed,
+among them the macro clock count (53,316 edges, equal to sign-off's
+activity macro by macro).
+
+Standard-cell power
+~~~~~~~~~~~~~~~~~~~
+
+The standard cells took 8.51 mW against 8.29 mW for ``maputo_cta``:
+clock 2.65 (2.44), sequential 4.21 (4.23), combinational 1.65 (1.62). The
+whole difference is in the clock network. Sorting sign-off's instance power
+by the activity of each buffer's output shows the free-running part of the
+tree at 259 buffers and 2.34 mW against 191 buffers and 2.14 mW, and 79 of
+the compact level's free-running buffers are ``BUFx4`` (4 in
+``maputo_cta``): the denser rows and narrower channels split the free-running
+registers into more, smaller clusters. The gated branches draw about the
+same. The clock wire was shorter (31.1 against 33.6 mm).
+
+The clock tree was then judged at the tree stage, on the same placement,
+by the standard-cell clock group of a power session that takes K2's
+workload activity for every pin that exists in both layouts (the session
+reproduces the 0.19 mW between the two levels' trees). Five settings of
+the tree builder were tried, each for a cause named above:
+
+.. list-table:: Clock network at the tree stage, K2's activity, TT
+   :header-rows: 1
+
+   * - Tree
+     - Buffers
+     - Clock buffers (mW)
+     - Clock group (mW)
+   * - SLVT buffers, as built (control)
+     - 866
+     - 2.696
+     - 2.82
+   * - no timing-driven skew
+     - 809
+     - 2.920
+     - 3.05
+   * - slew aim 60 ps
+     - 717
+     - 2.748
+     - 2.87
+   * - clusters up to 64 sinks and 60 um
+     - 731
+     - 2.684
+     - 2.81
+   * - RVT buffers
+     - stopped: the ``aclk`` balancing chain could not reach ``clk``'s arrival
+     -
+     -
+   * - LVT buffers
+     - 864
+     - 2.434
+     - 2.56
+   * - ``maputo_cta``'s tree (release 2.0)
+     - 779
+     - 2.501
+     - 2.63
+
+Fewer or larger clusters did not cut the power, because each saved buffer
+came back as a larger one. LVT buffers draw less on each edge and add
+about 28 ps of insertion delay (mean arrival 247 against 216 ps at SS),
+which the port budgets and the setup slack take. The level therefore
+builds its tree in LVT (``CLOCK_VT``); the released levels keep SLVT.
+
+Gate-level run from a random start (G1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gatesim failure is the locked bench's ``resets`` test with traffic,
+started from random flip-flop states (seed 3) on K2's final netlist. The
+bench drives AXI traffic from time 0 with ``aresetn`` high, before any
+reset. In this start the AXI slave's address register powered up full,
+took a write data beat at 58.1 ns and raised ``BVALID`` at 60.6 ns. The bench
+lowers ``aresetn`` at 61.25 ns, and at the first ``aclk`` edge that samples
+it low (63.125 ns) it counts the AXI reset as acted and checks ``BVALID``
+against the writes that it saw accepted since. ``BVALID`` still shows the
+value from before the reset, which clears it at that same edge, so the
+check fails. Seeds 1, 2 and 4 to 13 on the same netlist pass. The design
+answered a write that its power-up state had half taken, before any reset,
+and cleared it at the reset as specified; after reset no run differs. The
+cause is the bench's check at the edge that first samples the reset,
+which a zero start never exercises. The bench is locked, so the case is a
+listed miss; its failing case is K2's netlist with
+``+verilator+rand+reset+2 +verilator+seed+3`` in sign-off's gate-level
+build of ``+test=resets +part=traffic +seed=1``. A different netlist maps
+the seeds to other states, so a later layout may pass the same run
+without the weakness being gone.

@@ -503,6 +503,69 @@ with the chain report of the same flow, passed every chain::
 
 .. include:: timing_x2/scan_ports.rst
 
+Results of ``maputo_cta_compact``
+---------------------------------
+
+The compact level is ``maputo_cta``'s netlist in another outline, so its
+path classes, exceptions, BIST and scan rules are those above. Its tables
+(``doc/timing_compact``) are from the sign-off folder of run K3
+(``build/signoff/maputo_cta_compact``), on the ECO layout that the release
+signed off, made with ``make tables LEVEL=maputo_cta_compact``.
+
+Agreement with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: timing_compact/signoff.rst
+
+Worst paths
+~~~~~~~~~~~
+
+The worst setup paths of ``func`` and ``bist`` (+36.3 ps) lie in the
+association lanes' distance stage, from the row word into the offset
+registers. The LVT clock tree arrives about 28 ps later than
+``maputo_cta``'s SLVT tree, which the port groups below take.
+
+.. include:: timing_compact/worst_paths.rst
+
+.. include:: timing_compact/corner_paths.rst
+
+Port groups
+~~~~~~~~~~~
+
+.. include:: timing_compact/port_groups.rst
+
+Worst slack by class
+~~~~~~~~~~~~~~~~~~~~
+
+.. include:: timing_compact/classes.rst
+
+Memories
+~~~~~~~~
+
+.. include:: timing_compact/macros.rst
+
+``make bist-paths LEVEL=maputo_cta_compact``, run on the final netlist of
+K3 by ``make signoff-level``, passed on all 18 macros.
+
+BIST runs
+~~~~~~~~~
+
+.. include:: timing_compact/bist_runs.rst
+
+Scan chains
+~~~~~~~~~~~
+
+.. include:: timing_compact/scan_chains.rst
+
+``make scan-sim``, run by ``make signoff-level`` on the final netlist of K3,
+passed every chain at a measured shift period of 10.000 ns on both clocks::
+
+   CHAIN 0 PASS length 942 non-inverting, 1006 bits shifted through
+   CHAIN 15 PASS length 941 inverting, 1007 bits shifted through
+   SCAN SHIFT PASS 16 chains, 1948 cycles at 10.0 ns
+
+.. include:: timing_compact/scan_ports.rst
+
 What was not run
 ----------------
 
@@ -521,3 +584,6 @@ outside ``make tables``, by hand for F4 and F5 and by a script that is not
 part of the project for F7. The stage-by-stage comparisons of the
 worst TT and FF paths were made from report sessions outside
 ``make tables``.
+
+The compact level's tables were made once, from K3's sign-off folder; its
+endpoint lists were not compared with sign-off's one by one.

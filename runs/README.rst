@@ -430,4 +430,14 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - 0
      - 10,508
      - release_2_1.rst
+   * - K3
+     - 8ac3de4
+     - sign-off --record of maputo_cta_compact on its ECO layout with LVT clock buffers: SIGNOFF PASS maputo_cta_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record; own checks passed
+     - +36.6
+     - \-
+     - +6.1
+     - none (19.2% used)
+     - 0
+     - 10,499
+     - release_2_1.rst
 

@@ -168,3 +168,80 @@ listed miss; its failing case is K2's netlist with
 build of ``+test=resets +part=traffic +seed=1``. A different netlist maps
 the seeds to other states, so a later layout may pass the same run
 without the weakness being gone.
+
+K3: sign-off with LVT clock buffers
+-----------------------------------
+
+The level's flow then built its tree in LVT buffers. Placement was
+unchanged. The tree's mean arrival at SS rose from 216 to 247 ps, global
+routing again had no overflow (19.2% of the resources), and detailed
+routing ended with 0 violations. Sign-off's slack subset read +36.6 ps of
+setup on the routed layout, and the ECO with the level's targets (16 and
+6 ps) added 44 hold cells. K3 ran ``make signoff-level
+LEVEL=maputo_cta_compact SIGNOFF_FLAGS=--record`` on that layout at commit
+8ac3de4 (39 minutes for sign-off and the own checks):
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 1980 s
+   PASS  ir           2 of 2 items passed, 2040 s
+   SIGNOFF PASS maputo_cta_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The own checks all passed: scan shift through 16 chains at a measured
+10.000 ns, the four-state checks of RTL, synthesis and layout at a measured
+1.250 and 2.500 ns, BIST paths of 18 macros, SLVT share 5.0%, equivalence
+of the final netlist (EQUIVALENT) and its failing case (NOT-EQUIVALENT),
+the macro activity report and the macro clock count (53,316 edges, equal
+to sign-off's activity on every macro). The standard cells took 8.24 mW:
+clock 2.42, sequential 4.21, combinational 1.61. The goal of 8.29 mW
+holds by 0.05 mW.
+
+``make eco-margin`` on K3's layout and parasitics found the flow reading up
+to 8.2 ps of setup and 3.2 ps of hold better than sign-off, which gives
+targets of 12 and 7 ps. The layout was repaired with 16 and 6 ps, and
+sign-off's hold slack of +6.1 ps keeps more than the 3 ps that the targets
+are meant to leave, so no further ECO ran. A new layout of the level
+should take 12 and 7 ps.
+
+.. list-table:: ``maputo_cta_compact`` against ``maputo_cta`` 2.0
+   :header-rows: 1
+
+   * - Figure
+     - ``maputo_cta`` 2.0
+     - ``maputo_cta_compact``
+   * - Die area
+     - 37,897 um2 (F11)
+     - 30,239 um2 (K3)
+   * - Start utilization
+     - 53.9%
+     - 68.2%
+   * - Placed utilization, cells over the rows left beside macros, halos and pin strips
+     - 45% (10,172 of about 22,500 um2)
+     - 68.5% (10,142 of 14,813 um2, K1)
+   * - Placed cells
+     - 59,627 (F10)
+     - 59,623 (K1)
+   * - Wire length, routed
+     - 432,695 um (F11)
+     - 424,548 um (K3)
+   * - Global-routing overflow before detailed routing
+     - none, 14.8% used (F10)
+     - none, 19.2% used (K3)
+   * - Setup at SS, hold at FF after the ECO
+     - +43.9 ps, +6.77 ps (F11)
+     - +36.6 ps, +6.08 ps (K3)
+   * - Static IR drop, worse rail
+     - 0.64% (F11)
+     - 0.70% (K3)
+   * - Standard-cell power
+     - 8.29 mW (F11)
+     - 8.24 mW (K3); 8.51 mW with SLVT clock buffers (K2)
+   * - Macros, allowance and views (estimates)
+     - 40.85 mW (F11)
+     - 40.85 mW (K3)
+   * - Workload power
+     - 49.14 mW (F11)
+     - 49.09 mW (K3)
+
+Shorter wires lowered the combinational power by little (1.61 against
+1.62 mW); the denser rows cost clock power, which the LVT tree won back.

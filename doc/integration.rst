@@ -1292,7 +1292,18 @@ Power
    strap of the bump's rail under its footprint (308 points on each rail,
    written into the sign-off configuration by ``make power-sources
    LEVEL=maputo_cta_compact``). ``maputo_cta``'s feed points would leave
-   177 of them off this die.
+   177 of them off this die. In sign-off run K3 the block's own drop was
+   0.70% (4.89 mV) on its worse rail, so the SoC's grid, bumps and package
+   may take 2.30% per rail at most. Power on the sustained workload was
+   49.1 mW, of which 40.8 mW is the macros' estimate and 8.2 mW the
+   standard cells.
+
+Clock
+   The level's clock tree is built in LVT buffers, so its clock arrives
+   later than ``maputo_cta``'s: the mean arrival at the registers in the
+   views is 227.6 ps for ``clk`` and 245.4 ps for ``aclk`` at the slow
+   corner (134.3 and 144.6 ps at the fast one). The port budgets hold
+   with it, as the read-back below shows.
 
 .. list-table:: Bump centres of ``maputo_cta_compact`` (um)
    :header-rows: 1

@@ -440,4 +440,13 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - 0
      - 10,499
      - release_2_1.rst
-
+   * - D8
+     - 7344cb9
+     - sign-off DRC at seeds 2 to 4 on maputo_cta_compact's ECO layout (K3): no marker in a judged rule in any draw; with the default draw 166 of 330 windows (50.3%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - drc_draws.rst

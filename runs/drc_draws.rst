@@ -117,3 +117,13 @@ in a judged rule.
 
 With the default draw the four draws covered 186 of the 384 windows of
 ``maputo_cta`` (48.4%) and 213 of the 425 of ``maputo_cta_x2`` (50.1%).
+
+Release 2.1 (run D8)
+--------------------
+
+``make drc-draws LEVEL=maputo_cta_compact`` ran sign-off's DRC at seeds 2,
+3 and 4 on the compact level's ECO layout that run K3 signed off; the
+default draw is K3's. Every draw found no marker in a judged rule, and the
+four draws covered 166 of the die's 330 windows (50.3%).
+
+.. include:: drc_draws_2_1_compact.rst

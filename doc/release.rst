@@ -1,6 +1,94 @@
 Maputo-CTA releases
 ===================
 
+Release 2.1
+-----------
+
+Release 2.1 is commit f79eb8b (f79eb8b3c4bc6980e1e50446c42f8b1881436d60). It adds the level
+``maputo_cta_compact`` and keeps ``maputo_cta`` and ``maputo_cta_x2`` as
+release 2.0 built them. It is named by its commit.
+
+What changed
+~~~~~~~~~~~~
+
+- ``maputo_cta_compact`` is ``maputo_cta``, the same RTL, netlist and cell
+  name, in a die of 212.922 x 142.020 um (30,239 um2, 20.2% below
+  ``maputo_cta``'s 37,897 um2). The two levels are one logical block in
+  two outlines, and the SoC takes one of them.
+- Its floorplan was designed anew from a table of regions: the ID decoder
+  moves to the east region, the histories share an 18 um channel, the LED
+  model copy stands under the queue, and every macro pin edge faces 18 um
+  of clear channel, which the macro placement checks.
+- Its pins are ``maputo_cta``'s on the same edges, layers and order, mapped
+  onto the smaller die; its feed points lie under the bumps of this die.
+- It places at a density of 0.75, builds its clock tree in LVT buffers,
+  spreads its spare clusters on a grid in the core's proportion, and
+  derives its own ECO targets. ``maputo_cta`` and ``maputo_cta_x2`` keep
+  their settings, and their netlists and layouts rebuild with release
+  2.0's digests.
+- The project's own scan shift and four-state benches fix their time unit
+  and check both clock periods.
+
+Figures
+~~~~~~~
+
+.. list-table:: ``maputo_cta_compact`` against ``maputo_cta`` 2.0 (runs K1, K3 and F11)
+   :header-rows: 1
+
+   * - Figure
+     - ``maputo_cta``
+     - ``maputo_cta_compact``
+   * - Die area
+     - 37,897 um2
+     - 30,239 um2
+   * - Start utilization
+     - 53.9%
+     - 68.2%
+   * - Standard cells placed (after repair)
+     - 59,627 cells, 10,172 um2
+     - 59,623 cells, 10,142 um2
+   * - Wire length (routed)
+     - 432,695 um
+     - 424,548 um
+   * - Global-routing overflow before detailed routing
+     - none, 14.8% used
+     - none, 19.2% used
+   * - Setup at SS, hold at FF after the ECO
+     - +43.9 ps, +6.77 ps
+     - +36.6 ps, +6.08 ps
+   * - Static IR drop, worse rail
+     - 0.64%
+     - 0.70%
+   * - Standard-cell power
+     - 8.29 mW
+     - 8.24 mW
+   * - Workload power, macros as estimates
+     - 49.14 mW
+     - 49.09 mW
+
+The runs
+~~~~~~~~
+
+Run K3 signed ``maputo_cta_compact`` off on its ECO layout and recorded its
+figures (``SIGNOFF PASS maputo_cta_compact: 29 passed``). Release runs R8
+to R10 ran ``signoff run signoff/LEVEL.toml --release`` at commit f79eb8b on
+the three layouts: ``SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna, levels, faults``, ``SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen, antenna, levels, faults`` and ``SIGNOFF PASS maputo_cta_compact: 30 passed; not applicable: frozen, antenna, levels, faults``. The run records are
+``runs/release_2_1.rst`` and ``runs/bench_end.rst``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The locked bench's reset check fails from one random start on one
+  compact netlist (run G1), a weakness of the bench that later layouts do
+  not show.
+- The bench's workload end differs between the simulators by a race in
+  the locked bench.
+- The released levels keep their spare clusters' single row, and the
+  seed-3 mutant draw of ``maputo_cta`` stays one short of its bar.
+- No fresh clone ran ``make signoff`` of the three levels for this release.
+- The memory views are typical only, so memory timing and the macros'
+  power are estimates.
+
 Release 2.0
 -----------
 

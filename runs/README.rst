@@ -450,3 +450,33 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - 0
      - \-
      - drc_draws.rst
+   * - R8
+     - f79eb8b
+     - sign-off --release of maputo_cta: SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna, levels, faults
+     - +43.9
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_2_1.rst
+   * - R9
+     - f79eb8b
+     - sign-off --release of maputo_cta_x2: SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen, antenna, levels, faults
+     - +38.5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_2_1.rst
+   * - R10
+     - f79eb8b
+     - sign-off --release of maputo_cta_compact: SIGNOFF PASS maputo_cta_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+     - +36.6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_2_1.rst

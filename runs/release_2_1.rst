@@ -1,5 +1,5 @@
-Release 2.1 runs (K1 to K3, G1)
-===============================
+Release 2.1 runs (K1 to K3, G1, R8 to R10)
+==========================================
 
 Release 2.1 adds ``maputo_cta_compact``: release 2.0's ``maputo_cta``, the
 same RTL, netlist and cell, in a die of 30,239 um2 against 37,897 um2
@@ -245,3 +245,39 @@ should take 12 and 7 ps.
 
 Shorter wires lowered the combinational power by little (1.61 against
 1.62 mW); the denser rows cost clock power, which the LVT tree won back.
+
+R8 to R10: release runs
+-----------------------
+
+R8, R9 and R10 ran ``signoff run signoff/LEVEL.toml --release -j 5`` for
+``maputo_cta``, ``maputo_cta_x2`` and ``maputo_cta_compact`` side by side
+in the working tree at commit f79eb8b, which adds K3's recorded figures to
+the commit that K3 judged. The layouts of ``maputo_cta`` and
+``maputo_cta_x2`` were built at that commit and carry release 2.0's
+digests (netlists eb84263c29c541af and e28e413127e55a9d, ECO DEF
+2e69085ab65feb7a and 63d296bffdaf1d43, ECO GDS 2aac85644ec029f1 and
+c8e763af312b3ccd); the compact level's is K3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Wall time
+     - Sign-off
+   * - R8
+     - ``maputo_cta``
+     - 70 min
+     - ``SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna, levels, faults``
+   * - R9
+     - ``maputo_cta_x2``
+     - 77 min
+     - ``SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen, antenna, levels, faults``
+   * - R10
+     - ``maputo_cta_compact``
+     - 65 min
+     - ``SIGNOFF PASS maputo_cta_compact: 30 passed; not applicable: frozen, antenna, levels, faults``
+
+What was not run: ``make signoff`` of the three levels in a fresh clone of
+the release commit, and continuous integration end to end on it.
+

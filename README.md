@@ -7,27 +7,34 @@ and scores the DSP's P3P pose hypotheses by reprojecting the controllers' LED
 model. The block, `maputo_cta`, is one flat ASAP7 block at 800 MHz with 18
 SRAM macros at one projection lane, memory BIST and 16 scan chains. Its
 derivative `maputo_cta_x2` has two projection lanes and 19 macros (section
-Derivative below).
+Derivative below), and `maputo_cta_compact` is the same block and cell in a
+die 20.2% smaller (section Compact outline below). The SoC takes
+`maputo_cta` or `maputo_cta_compact`, never both.
 
 ![Floorplan of the routed layout: macros by function, cell density, pin groups by edge](doc/layout.png)
 
-**Status: release 2.0, both levels signed off.** Release 2.0 is commit
-bc20af4 and holds both levels (`doc/release.rst`); releases are named by
-their commits. It is a new layout of each level from the RTL, with release
-1.2's outline, pins and floorplan: each memory wrapper gates its macro's
-clock with the macro's chip enable, register groups that change in few
-cycles are clocked through gates, and spare cells stand ready for later
-metal-only changes. Run F10 built both levels with `make signoff-level` in a
-fresh clone of commit ca231f6 with an empty build folder, side by side;
-its sign-off failed only on the equivalence of the spare flip-flops, and
-run F11 ran sign-off again in that clone at commit 423b813, which holds
-the spare gate open for that comparison, on F10's layouts: `SIGNOFF PASS
-maputo_cta: 29 passed` and `SIGNOFF PASS maputo_cta_x2: 29 passed`, with
-the figures recorded (`--record`). Release runs R6 and R7 ran `signoff
-run signoff/LEVEL.toml --release` on F10's layouts at commit bc20af4, which adds to F11's commit
-the own count's change and the recorded figures: `SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna, levels, faults` and `SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen, antenna, levels, faults`
-(`runs/release_2_0.rst`). Later commits add records, documents and own
-tests only, and change nothing that the flow or sign-off reads. Nothing is pending in `signoff/pending`. Frozen has nothing to judge in a new layout, antenna does not apply because the kit has no antenna rules, and levels and faults have nothing to judge.
+**Status: release 2.1, all three levels signed off.** Release 2.1 is
+commit f79eb8b and holds the three levels (`doc/release.rst`); releases are
+named by their commits. It adds `maputo_cta_compact` and leaves the layouts
+of `maputo_cta` and `maputo_cta_x2` as release 2.0 built them: at commit
+f79eb8b their synthesized netlists, routed and ECO DEF and GDS rebuild with
+release 2.0's digests (`make layout-digest`). Run K3 signed the compact
+level off with its figures recorded (`SIGNOFF PASS maputo_cta_compact: 29
+passed`). Release runs R8 to R10 ran `signoff run signoff/LEVEL.toml
+--release` on the three layouts at commit f79eb8b: `SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna, levels, faults`, `SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen, antenna, levels, faults` and `SIGNOFF PASS maputo_cta_compact: 30 passed; not applicable: frozen, antenna, levels, faults`
+(`runs/release_2_1.rst`). Later commits add records and documents only, and
+change nothing that the flow or sign-off reads. Nothing is pending in
+`signoff/pending`. Frozen has nothing to judge in these layouts, antenna
+does not apply because the kit has no antenna rules, and levels and faults
+have nothing to judge.
+
+Release 2.0 (commit bc20af4) made the new layouts of both first levels from
+the RTL, with release 1.2's outline, pins and floorplan: each memory
+wrapper gates its macro's clock with the macro's chip enable, register
+groups that change in few cycles are clocked through gates, and spare cells
+stand ready for later metal-only changes. Its figures below are from run
+F11, in a fresh clone of its commit, and its release runs R6 and R7 passed
+(`runs/release_2_0.rst`).
 
 In the workload window of the locked bench, the macro clock pins see
 53,316 rising edges against release 1.2's 1,368,360 (3.90%), and
@@ -53,8 +60,8 @@ flat.
 ## Targets and results
 
 Figures are from run F11 (release 2.0 layouts, built by F10 from commit
-ca231f6) unless the row names another source; release run R6 judged the
-same layout. Memory timing and power rest on typical-only macro views and
+ca231f6) unless the row names another source; release runs R6 (commit
+bc20af4) and R8 (commit f79eb8b) judged the same layout. Memory timing and power rest on typical-only macro views and
 are estimates. Port groups give the worst setup slack at SS and hold slack
 at FF over `func` and `bist` (scan pins in `shift`), from `make tables` on
 F11's layout and sign-off's parasitics (`doc/timing/`).
@@ -91,9 +98,10 @@ F11's layout and sign-off's parasitics (`doc/timing/`).
   test, a proof or a reason (`runs/mutants.rst`, `tb/README.rst`), but
   sign-off's count includes only its own bench.
 - The even half of the spare clusters stands in one row across the middle
-  of the die at each level (`doc/layout.png`), because the grid search
-  widened the columns until enough points cleared the macros. The other
-  half stands among the association, projection and queue registers.
+  of the die at `maputo_cta` and `maputo_cta_x2` (`doc/layout.png`),
+  because their grid search widened the columns until enough points
+  cleared the macros; their release 2.0 layouts are kept as they are. The
+  compact level's grid keeps rows and columns in the core's proportion.
 - Sign-off's equivalence compares the layouts with the spare flip-flops'
   clock gate held open. Shut, as in functional use, a spare flip-flop holds
   its power-up value, which the check cannot decide; the spares feed only
@@ -103,22 +111,34 @@ F11's layout and sign-off's parasitics (`doc/timing/`).
   macro views charge every clock edge alike, so the saving of a compiled
   SRAM from the gating is not known, and the drop allowance still takes
   every macro as accessed in every cycle.
-- The ECO repairs setup to 10 ps and hold to 7 ps (`maputo_cta`) and to 6
-  and 7 ps (`maputo_cta_x2`) on sign-off's parasitics, derived from the
+- The ECO repairs setup to 10 ps and hold to 7 ps (`maputo_cta`), to 6
+  and 7 ps (`maputo_cta_x2`) and to 16 and 6 ps (`maputo_cta_compact`) on
+  sign-off's parasitics, derived from the
   flow's extraction error on these layouts (`make eco-margin`); a layout
   change needs the derivation again. Three layouts of this release gave
   targets from 6 to 12 ps of setup, so the error moves by several ps from
   layout to layout.
-- The bench's workload end marker differs between sign-off's simulator and
-  the project's (95,776 against 95,761 ns at `maputo_cta`, 95,359 against
-  95,369 ns at the derivative, whose sign-off end moved by 10 ns from
-  release 1.2). The macro clock counts agree over sign-off's window, and the
-  cause was not looked into.
-- The project's own scan shift and four-state benches compile the cell
-  models ahead of the bench, whose timescale then follows the models'
-  (1ns/10ps), so their clock may run at 1.26 ns instead of 1.25 ns. Their
-  checks are of function, not timing; the macro clock count compiles the
-  models last.
+- The bench's workload end differs between sign-off's simulator and the
+  project's (95,776 against 95,761 ns at `maputo_cta`, 95,359 against
+  95,369 ns at the derivative). Runs T1 to T3 (`runs/bench_end.rst`) found
+  the cause in the locked bench: its three stimulus drivers share one
+  random state, which the two simulators hand out in a different order
+  from cycle 1. Release 1.2 (with its queue fix) and release 2.0 give equal
+  port traces in every cycle, the derivative's sign-off end moved with the
+  queue fix, and the design alone behaves alike in both simulators and from
+  zero, ones and random starts. The bench is locked, so the difference
+  stays; the macro clock counts cover sign-off's window.
+- The locked bench's `resets` test with traffic checks the AXI responses
+  at the first `aclk` edge that samples `aresetn` low, when the slave still
+  shows its state from before the reset. From a random start in which that
+  state holds a write half taken, the check fails (run G1: K2's compact
+  netlist, random start seed 3; `runs/release_2_1.rst`). No run differs
+  after the reset. Later layouts map the seeds to other states and pass,
+  so the weakness remains and is listed here.
+- The project's own scan shift and four-state benches fix their own time
+  unit and precision and measure both clock periods, so the cell models can
+  no longer stretch their clock; each fails on a copy at the models' 10 ps
+  precision.
 - A row's 4-bit frame stamp cannot tell a pose exactly a multiple of 16
   frames old from a current one, which only the late flag shows (interface
   specification, Pose scoring).
@@ -137,11 +157,13 @@ F11's layout and sign-off's parasitics (`doc/timing/`).
 - Sign-off's comparison of each final netlist with the RTL leaves the
   arithmetic registers to random cycles; the project's own proof of the
   final netlist against the RTL decides them (`make equivalence-final`).
-- Release 2.0 rests on one fresh clone (F10), whose sign-off ran again in
-  the same clone (F11); no second clone was made. Continuous integration
-  was not run end to end on the release commit; its parts ran on the
-  working tree (unit benches, the flow through placement, the constraint,
-  macro and target checks, the macro clock and survivor cases).
+- Release 2.1 was built and signed off in the working tree, with `build`
+  a link to a cache folder; `make signoff` of the three levels in a fresh
+  clone was not run for it (release 2.0's two levels were, in F10).
+  Continuous integration was not run end to end on the release commit; its
+  parts ran on the working tree (`make test` 97 passed, the flow through
+  placement, the channel, macro gate, target and region checks, equivalence,
+  the early sign-off and the bench groups of the compact level).
 - The burst probe checks the first three takes of a burst (T, T + 3,
   T + 4), not the rest of the intake that the specification's queue
   section describes.
@@ -159,10 +181,11 @@ placed paths are in the specification's derivative section.
 
 ![Floorplan of the derivative's ECO layout](doc/layout_x2.png)
 
-**Status: release 2.0 (commit bc20af4), signed off.** Figures are from
-run F11 on the layout that F10 built in a fresh clone of commit ca231f6, and
-from release run R7 on that layout (`runs/release_2_0.rst`), unless the row
-names another run.
+**Status: release 2.1 (commit f79eb8b), signed off, with release 2.0's
+layout.** Figures are from run F11 on the layout that F10 built in a fresh
+clone of commit ca231f6, and from release runs R7 (release 2.0) and R9
+(release 2.1) on that layout (`runs/release_2_0.rst`,
+`runs/release_2_1.rst`), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -189,6 +212,54 @@ Open for the derivative: memory timing and power are estimates as for
 `maputo_cta`; the spare clusters' row and the mutant survivors listed
 above; its views have been read back around the block only.
 
+## Compact outline `maputo_cta_compact`
+
+`maputo_cta_compact` is `maputo_cta` in a die of 30,239 um2, 20.2% below
+37,897 um2: the same RTL, design top, bench, synthesized netlist and cell
+name, laid out anew. Its outline comes from release 2.0's synthesized
+netlist at the lowest start utilization whose die lies within 30,300 um2
+(68.2%), its floorplan from a table of regions made before the first
+placement, and its pins are `maputo_cta`'s, mapped onto the smaller die on
+the same edges, layers and order. Its configuration is
+`signoff/maputo_cta_compact.toml`, its outline and geometry are in
+`flow/maputo_cta_compact/`, and its views in `views/maputo_cta_compact/`
+(`doc/pin_map_compact.rst`). Every make target takes
+`LEVEL=maputo_cta_compact`. The specification's section Compact outline
+gives the region table and the placed paths, and the integration notes'
+section Outline `maputo_cta_compact` the pins, bumps and views.
+
+![Floorplan of the compact level's ECO layout](doc/layout_compact.png)
+
+Figures are from run K3 (`signoff run --record` on the ECO layout at
+commit 8ac3de4, whose flow inputs equal the release commit's) unless the
+row names another run; release run R10 judged the same layout.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Die area | at most 30,300 um2, 3:2 | 212.922 x 142.020 um, 30,239 um2 (37,897 for `maputo_cta`) | K3 goals |
+| Start and placed utilization | the level's own, by the outline rule | 68.2% start; 68.7% planned over the rows, 56 to 74% placed by region | K1, region table |
+| Setup at SS, every mode | 1.25 ns, 40 ps uncertainty, 5% OCV | +36.6 ps (func, bist), shift +1,196 ps | K3 |
+| Hold at FF | >= 0 | +6.08 ps | K3 |
+| ECO targets | derived on this layout | 16 ps setup and 6 ps hold, from K1's ECO layout; derived again on K3's layout, 12 and 7 ps, for the next layout (hold keeps +6.1 ps at sign-off) | K1, K3 |
+| Standard-cell power | no higher than `maputo_cta` 2.0's 8.29 mW | 8.24 mW (clock 2.42, sequential 4.21, combinational 1.61), a goal of the sign-off configuration; 8.51 mW with SLVT clock buffers (K2) | K3 |
+| Workload power | reported, macros as estimates | 49.09 mW: macros 40.85 mW (allowance 37.00 and views 3.85, estimates), standard cells 8.24 mW | K3 |
+| Macro clock edges | at most 20% of release 1.2's 1,368,360 | 53,316 (3.90%), sign-off's activity and the own count equal on every macro | K3 |
+| Static IR drop | 3% per rail, bumps of this die | 0.70% on the worse rail (308 feed points a rail) | K3 |
+| SLVT share | at most 35% | 5.0% | K3 |
+| Scan | 16 chains within 5%, spares included | 16 of 941 to 942, all 16 shift on the final netlist | K3 |
+| BIST | every macro, under 20,000 cycles; no BIST stage on a functional path | 5,129 cycles; 18 of 18 macros | K3 |
+| Hypothesis, lanes, latency | 192 lane-cycles at 1 lane, at most 20 | 192, 1, 16 | K3 bench |
+| Cells | ceiling 100,000 | 54,258 at synthesis, 62,995 in the ECO layout | K3 |
+| Spare cells | about 0.5%, half on a grid in proportion | 293 cells (0.47%) in 29 clusters, 14 on a 9 by 5 grid | `doc/spares_compact.rst` |
+| Global routing | no overflow before detailed routing | none on any layer, 19.2% of the resources (14.8% for `maputo_cta`) | K1, K3 |
+| Routing and DRC | no violation | 0 router violations; the deck on 66 of 330 windows, no marker in a judged rule, 42,722 markers in 13 stock-broken rules not judged; three more draws (D8) found none either, and the four covered 166 of the 330 windows (50.3%) | K3, D8 |
+| Wire length | reported | 424,548 um (`maputo_cta`: 432,695 um in F11) | K3 |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% | 29 of 30, 20 of 20; 99.4% of lines, 99.0% of branches | K3 |
+| Hand-off views | read back within budgets | 64 of 64 timed port-group checks, at most 1.2 ps from the flat layout | commit 8ac3de4 |
+
+Open for the compact level: the gate-level random start G1 and the other
+limits of `maputo_cta` above; memory timing and power are estimates.
+
 ## Documents
 
 - `doc/specification.rst`: the plan, with the floorplan, clocking and the
@@ -201,8 +272,9 @@ above; its views have been read back around the block only.
   timing exceptions, scan and BIST results (tables generated in `doc/timing/`)
 - `doc/pin_map.rst`: the scan and BIST pin map with chain lengths (generated)
 - `doc/design_review.rst`: the faults found in the plan and what covers them
-- `doc/release.rst`: the contents and known limitations of releases 2.0, 1.2, 1.1 and 1.0
-- `doc/spares.rst`, `doc/spares_x2.rst`: the spare cells of each layout (generated)
+- `doc/release.rst`: the contents and known limitations of releases 2.1, 2.0, 1.2, 1.1 and 1.0
+- `doc/spares.rst`, `doc/spares_x2.rst`, `doc/spares_compact.rst`: the spare cells of each layout (generated)
+- `doc/regions_compact.rst`: the compact level's region table (generated, part of the specification)
 - `tb/README.rst`: the testbench's runs and what each checks
 - `runs/`: the table of runs and a record of each run that decided something
 
@@ -259,13 +331,16 @@ with their versions and steps. Every step pins its thread count.
 | `make macro-gates-case` | the clock tree hooks' check that every macro clock pin is driven by its own gate, on the placed layout and on a copy with one pin moved onto the clock net, which it must refuse |
 | `make survivor-cases` | own tests that catch mutant survivors of the seed and default draws (`runs/mutants.rst`, `tb/README.rst`) |
 | `make spare-list` | the spare cells of the ECO layout for the integration notes (`doc/spares.rst`) |
+| `make mapped-pins` | `flow/pins/LEVEL.tcl` for a level in another outline: `maputo_cta`'s released pins on the same edges, layers and order, the DSP interfaces moved as blocks to the centres that the level's floorplan gives |
+| `make region-table` | the table of regions of a level with its own arrangement (`doc/regions_compact.rst`); `make region-table-case` sees it refuse an overfull region |
+| `make channels-case` | the macro placement's check that every macro pin edge faces 18 um of clear channel, on the floorplan and on a copy with a macro moved into the queue's channel, which it must refuse |
 | `make frozen-pins` | `flow/pins/LEVEL.tcl`, the released pins of a level from release 1.2's LEF abstract, which the floorplan places |
 | `make layout-digest` | digests of the netlist and layouts, to compare two rebuilds |
-| `make signoff` | both levels in turn, each from a clean build: every stage, the ECO, the views, `signoff run signoff/LEVEL.toml` (with `SIGNOFF_FLAGS`, for example `--record`) and the project's own checks; `make signoff-level LEVEL=...` for one level. In run F10 (fresh clone of commit ca231f6, both levels side by side on 15 cores) each level built its layout, ECO and views in about 30 minutes; sign-off and the own checks then took 55 and 60 minutes in run F11 |
+| `make signoff` | the three levels in turn, each from a clean build: every stage, the ECO, the views, `signoff run signoff/LEVEL.toml` (with `SIGNOFF_FLAGS`, for example `--record`) and the project's own checks; `make signoff-level LEVEL=...` for one level. In run F10 (fresh clone of commit ca231f6, both levels side by side on 15 cores) each level built its layout, ECO and views in about 30 minutes; sign-off and the own checks then took 55 and 60 minutes in run F11 |
 | `make equivalence-final` | proves the final netlist after the ECO equal to the RTL; `make equivalence-final-case` sees the proof refuse a netlist with its `irq` buffer made an inverter (both run in `make signoff`) |
 | `make drc-draws` | sign-off's DRC on three more window draws of the ECO layout, and the share of windows that the four draws cover |
 | `tests/proofs/*.sh` | each proves that a surviving mutant changes no output, and that the same proof fails on a change that does (20 s to a minute each) |
-| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups of both parts, every mutant proof, the flow through global placement with the macro gate check and its refused case, equivalence, the early sign-off, the target check and the feed points of both levels, the test command `make test`, the macro clock tests and the survivor cases. It was not run end to end on release 2.0's commit |
+| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups of both parts, the compact level's lock, design and bench groups, every mutant proof, the flow through global placement with the channel and macro gate checks and their refused cases, the compact level's region table and its refused case, equivalence, the early sign-off, the target check and the feed points of the three levels, the test command `make test`, the macro clock tests and the survivor cases. It was not run end to end on release 2.1's commit |
 
 The derivative `maputo_cta_x2` runs the same testbench from its own design
 file, `designs/maputo_cta_x2.json`, whose bench define makes the testbench

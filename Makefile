@@ -171,9 +171,10 @@ $(STAMPS)/netlist.done: $(STAMPS)/netlist.sha
 	cp $< $@
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/netlist.done
-$(eval $(call stage,floorplan,$(RESULTS)/1_synth.odb,flow/pins.tcl $(wildcard flow/pins/$(LEVEL).tcl) flow/geometry.tcl flow/scan_swap.tcl,do-2_1_floorplan))
+LEVEL_GEOMETRY = $(wildcard flow/$(LEVEL)/geometry.tcl)
+$(eval $(call stage,floorplan,$(RESULTS)/1_synth.odb,flow/pins.tcl $(wildcard flow/pins/$(LEVEL).tcl) flow/geometry.tcl $(LEVEL_GEOMETRY) flow/scan_swap.tcl,do-2_1_floorplan))
 $(STAMPS)/macros.sha: $(STAMPS)/floorplan.done
-$(eval $(call stage,macros,$(RESULTS)/2_1_floorplan.odb,flow/macros.tcl flow/geometry.tcl,do-2_2_floorplan_macro))
+$(eval $(call stage,macros,$(RESULTS)/2_1_floorplan.odb,flow/macros.tcl flow/geometry.tcl $(LEVEL_GEOMETRY) flow/channels.tcl,do-2_2_floorplan_macro))
 $(STAMPS)/tapcell.sha: $(STAMPS)/macros.done
 $(eval $(call stage,tapcell,$(RESULTS)/2_2_floorplan_macro.odb,,do-2_3_floorplan_tapcell))
 $(STAMPS)/pdn.sha: $(STAMPS)/tapcell.done

@@ -1,4 +1,4 @@
-# The compact outline is 27.4 um narrower and 17 um lower than maputo_cta's. The ID decoder leaves the channel
+# The compact outline is 25.4 um narrower and 17 um lower than maputo_cta's. The ID decoder leaves the channel
 # between the histories for the east region, so the histories of cameras 0 and 1 and of cameras 2 and 3 share an
 # 18 um channel, and the queue's pin channel stays clear of every macro over its whole pin edge.
 set decoder_channel 18.0

@@ -22,8 +22,10 @@ release 2.0's digests (`make layout-digest`). Run K3 signed the compact
 level off with its figures recorded (`SIGNOFF PASS maputo_cta_compact: 29
 passed`). Release runs R8 to R10 ran `signoff run signoff/LEVEL.toml
 --release` on the three layouts at commit f79eb8b: `SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna, levels, faults`, `SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen, antenna, levels, faults` and `SIGNOFF PASS maputo_cta_compact: 30 passed; not applicable: frozen, antenna, levels, faults`
-(`runs/release_2_1.rst`). Later commits add records and documents only, and
-change nothing that the flow or sign-off reads. Nothing is pending in
+(`runs/release_2_1.rst`). Later commits add records and documents, and one
+fix of the flow's content stamps (the level's geometry file and the
+channel check became inputs of the floorplan and macro stages, so that a
+change to them rebuilds those stages), which changes no layout. Nothing is pending in
 `signoff/pending`. Frozen has nothing to judge in these layouts, antenna
 does not apply because the kit has no antenna rules, and levels and faults
 have nothing to judge.

@@ -303,8 +303,11 @@ The GDS contains the memories as empty cells, because the kit ships no
 layout for them, and the SoC's merge supplies it. Sign-off's LVS on this kit
 traces the GDS's metal and vias to the cells' pins, with the memories as
 black boxes, and extracts no device. The LEF, the six Liberty files and the
-three SDCs of each level are committed in `views/` and
-`views/maputo_cta_x2/`, and the pin maps in `doc/`; sign-off's rebuilt
+three SDCs of each level are committed in `views/`,
+`views/maputo_cta_x2/` and `views/maputo_cta_compact/` (whose files carry
+the cell name `maputo_cta`, and whose read-back passed 64 of 64 timed
+port-group checks within 1.2 ps of the flat layout, commit 8ac3de4), and
+the pin maps in `doc/`; sign-off's rebuilt
 check holds them equal to the rebuilt ones. `make views-commit` refreshes
 them after a layout change. The integration notes say which file is which.
 

@@ -60,9 +60,10 @@ netlist.
      - The decode of frame f overlapped the association of f+1 on one
        camera, so frame f's observations and scores used f+1 rows.
      - high
-     - A camera's next association starts only after its previous frame's
-       observations have left; rows carry a frame stamp, poses their frame,
-       and stale rows are counted.
+     - A camera's next association starts once its previous frame's last
+       observation beat is presented (interface specification, Frame
+       processing); rows carry a frame stamp, poses their frame, and stale
+       rows are counted.
      - bench run ``+test=limits`` (end-of-frame records at the highest
        rate with poses of the previous frame queued, late and stale
        counts)
@@ -83,8 +84,10 @@ netlist.
        request toggle.
      - high
      - The handshake registers on both sides clear while either domain is
-       in reset, the slave accepts nothing until the core is initialized,
-       and an access cut by a core reset ends with SLVERR.
+       in reset, the slave accepts nothing from shortly after a core reset
+       until the core is initialized, and an access that a core reset cuts
+       ends with SLVERR, within the bounds of the interface specification
+       (Core reset alone).
      - bench runs ``+test=resets +part=cycles`` and ``+test=resets
        +part=traffic +seed=1`` (each reset alone and both, in each cycle of
        an access, with an access in the first cycle after release)
@@ -108,7 +111,8 @@ netlist.
        high for three cycles after ``aresetn``.
      - high
      - Three-stage core reset with the port handshake registers reset one
-       stage early; ``aresetn`` is the AXI domain's synchronous reset.
+       stage early; ``aresetn`` is the synchronous reset of the AXI slave's
+       handshake, response and interrupt registers.
      - bench assertions of every run, acting in the two ``+test=resets``
        runs: no transfer while the logic behind a port is in reset, BVALID
        and RVALID low from the first ``aclk`` edge of ``aresetn``
@@ -118,8 +122,8 @@ netlist.
        it left no channel for the wrapper and the 512 data wires.
      - medium
      - The queue sits at the east end of the north band, unrotated, so its
-       pin edge (the macro's west edge) faces a 12 um channel under the pose
-       pins.
+       pin edge (the macro's west edge) faces an 18 um channel under the
+       pose pins.
      - floorplan script (``flow/macros.tcl``); the floorplan and scan
        target check (``scripts/check_targets.py``: pin sides, macro
        orientation, keep-outs) on the placed layout in CI, 11 of 11 on the
@@ -165,9 +169,11 @@ netlist.
      - An end-of-frame record swapped banks while the other bank still held
        an unassociated frame, and a 257th blob had no defined outcome.
      - high
-     - The end-of-frame record waits with ``blob_ready`` low until the
-       camera's other bank has been associated; blobs beyond 256 are taken
-       and discarded and set an event bit.
+     - The end-of-frame record waits in the input registers until the
+       camera's other bank has been associated, and ``blob_ready`` falls
+       after at most one further record (interface specification, Blob
+       stream); blobs beyond 256 are taken and discarded and set an event
+       bit.
      - bench run ``+test=limits`` (overflow event, held end-of-frame
        record)
      - in gate-level simulation

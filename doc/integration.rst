@@ -48,9 +48,10 @@ section Clocks and resets, and are summarized here.
      - 8 ``clk`` cycles low
      - ``blob_ready``, ``dsp_pose_ready`` and ``dsp_result_valid`` fall
        within 3 ``clk`` cycles. All core state is cleared, and the codebook
-       and LED model must be loaded again. An AXI access that the core had
-       not answered ends with SLVERR, and the AXI slave takes no new access
-       until the initialization pass has ended.
+       and LED model must be loaded again. The AXI slave stops taking
+       accesses until the initialization pass has ended, and an access that
+       the reset cuts ends with SLVERR, within the bounds of the interface
+       specification.
    * - ``aresetn``
      - 4 ``aclk`` cycles low
      - ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low from the first
@@ -118,9 +119,11 @@ are listed one by one in the Maputo-CTA scan and BIST pin map.
      - M9
      - straps over the whole block
 
-Signals use M1 to M7 inside the block and the power grid M8 and M9. The
-LEF abstract blocks every metal layer from M1 to M9 over the whole block,
-so SoC signals route around it.
+Signals use M1 to M7 inside the block. The power grid is the M8 and M9
+mesh, joined to the cells' rails and the macros' supply pins by M5 straps
+over the whole block (Maputo-CTA specification, Power). The LEF abstract
+blocks every metal layer from M1 to M9 over the whole block, so SoC signals
+route around it.
 
 Port budgets
 ------------
@@ -479,7 +482,9 @@ interface specification (sections Registers and Memory BIST).
 6. BIST overwrites every memory, so the block must be reset, with
    ``bist_mode`` low, before functional use.
 
-``bist_done`` and ``bist_fail`` come from registers on ``aclk``.
+``bist_done`` and ``bist_fail`` come from registers on ``aclk`` that
+``aresetn`` does not reset. A core reset clears them (interface
+specification, Registers).
 
 Scan
 ----

@@ -42,7 +42,7 @@ Clocks and resets
 synchronizer's output resets the port handshake registers (``blob_ready``,
 ``dsp_pose_ready``, ``dsp_result_valid``); the register after it resets the
 rest of the core one cycle later. ``aresetn`` is the synchronous reset of
-every register on ``aclk``.
+the AXI slave's handshake, response and interrupt registers.
 
 Minimum reset lengths: ``rst_n`` low for at least 8 ``clk`` cycles;
 ``aresetn`` low for at least 4 ``aclk`` cycles. Both cover the synchronizer,
@@ -54,11 +54,13 @@ Core reset alone (``rst_n`` low, ``aresetn`` high)
    ``dsp_pose_ready`` and ``dsp_result_valid`` are low, and stay low until
    the initialization pass ends. All core state is cleared: queued poses,
    pending frames and records are dropped, registers return to their reset
-   values, and the codebook and LED model must be loaded again. An AXI
-   access that the core had not answered when the reset arrived ends with
-   SLVERR. The AXI slave then accepts no new access (``s_axi_awready``,
-   ``s_axi_wready`` and ``s_axi_arready`` low) until the initialization
-   pass has ended.
+   values, and the codebook and LED model must be loaded again.
+   ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low within
+   6 ``clk`` cycles of ``rst_n`` falling and stay low until the
+   initialization pass has ended. An AXI access that is answered
+   (``s_axi_bvalid`` or ``s_axi_rvalid`` rising) within 4 ``clk`` cycles of
+   ``rst_n`` falling ends with OKAY. Every access taken before the readies
+   fall and answered later ends with SLVERR.
 
 AXI reset alone (``aresetn`` low, ``rst_n`` high)
    ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the first ``aclk``
@@ -79,10 +81,13 @@ Initialization pass
    the first rising edge that samples ``rst_n`` high. ``STATUS.init_done``
    becomes 1 at edge 132. ``blob_ready`` and ``dsp_pose_ready`` rise at
    edge 133, so a record or a pose can first be taken at edge 134.
-   With ``aresetn`` high and no response waiting, ``s_axi_awready``,
-   ``s_axi_wready`` and ``s_axi_arready`` stay low up to the first ``aclk``
-   edge from edge 134 on and rise at that edge, so an access can first be
-   taken at the next ``aclk`` edge, and it reads ``STATUS.init_done`` as 1.
+   With ``aresetn`` high and no response or half of a write waiting,
+   ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low up to
+   the first ``aclk`` edge from edge 134 on and rise at that edge, so an
+   access can first be taken at the next ``aclk`` edge, and it reads
+   ``STATUS.init_done`` as 1. If only the address or only the data of a
+   write was taken before the reset, the ready of that half stays low, and
+   the write ends with SLVERR once its other half is taken.
 
 Blob stream
 -----------
@@ -120,19 +125,26 @@ block can take one record a cycle.
    :header-rows: 1
 
    * - Bits
-     - Blob (``[63]`` = 0)
-     - End of frame (``[63]`` = 1)
+     - Field
    * - ``[14:0]``
      - x, Q11.4
-     - frame number ``[15:0]`` of the frame that ends
    * - ``[29:15]``
      - y, Q11.4
-     -
    * - ``[62:30]``
-     - ignored
      - ignored
    * - ``[63]``
      - 0
+
+.. list-table:: End-of-frame record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[15:0]``
+     - number of the frame that ends
+   * - ``[62:16]``
+     - ignored
+   * - ``[63]``
      - 1
 
 Each camera has two blob banks of 256 records. Blobs of a frame are written
@@ -142,21 +154,23 @@ discarded, and sets ``EVENTS.blob_overflow[c]``.
 
 An end-of-frame record swaps the camera's banks: the fill bank becomes the
 settled bank of that frame, with its blob count and frame number, and the
-other bank becomes the fill bank, empty. The swap needs the other bank to be
-free, that is, its frame has been associated. Until it is, the end-of-frame
-record is not taken: ``blob_ready`` stays low, which holds back the records
-of every camera. Records of one camera are processed in arrival order;
-there is no ordering between cameras.
+other bank becomes the fill bank, empty. The swap needs the other bank to
+be free, that is, its frame has been associated. Until it is, the
+end-of-frame record waits in the input registers, and ``blob_ready`` falls
+after at most one further record, which holds back the records of every
+camera. Records of one camera are processed in arrival order; there is no
+ordering between cameras.
 
 Frame processing
 ----------------
 
-Each camera's frames pass four steps, one frame at a time: association,
-ID decoding, observation output, and then the camera is free for its next
-settled frame. The association of a frame starts only after the previous
-frame of the same camera has left the result port. Different cameras
-proceed independently, and the order in which their records leave the
-result port is free.
+Each camera's frames pass three steps in turn: association, ID decoding
+and observation output. The association of a frame starts once the last
+observation beat of the camera's previous frame is presented at the result
+port (it need not have been taken), so only that beat can still wait on
+the port while the next frame is processed. Different cameras proceed
+independently, and the order in which their records leave the result port
+is free.
 
 Track row
 ~~~~~~~~~
@@ -271,8 +285,9 @@ Observation output
 
 After decoding, the result port sends the camera's observation records:
 every row that is live, matched and identified, in row order, with its LED
-ID and measured position. They are packed into observation beats. A frame
-with no such row still sends one beat, with count 0.
+ID and measured position. They are packed six to a beat in row order, and
+only a frame's last beat holds fewer. A frame with no such row still sends
+one beat, with count 0.
 
 Pose scoring
 ------------
@@ -378,11 +393,17 @@ signed value rounds toward minus infinity):
 Results and latency: a lane issues one model read every 4 cycles, so a
 hypothesis of n LEDs takes ``4 * ceil(n / N)`` cycles of model reads, and
 the next pose's reads follow without a gap when it is queued and the result
-port has room. Latencies are counted in ``clk`` edges. A model read is at
-the edge at which the lane's model copy samples it, and an inlier decision
-at the edge at which the result port takes the lane's result. A model
-LED's inlier decision comes at most 20 cycles after its model read. The
-path around the lanes has two fixed latencies:
+port has room: fewer than four poses are between their start and the
+presentation of their score beat, and for a refinement pass of n LEDs at
+least ``ceil(n / 5)`` of the 14 residual rows are free. A started
+refinement pass holds rows for its undecided LEDs and for its inliers'
+entries until their residual beats are presented. Poses of at most N LEDs
+are limited by the four poses, not by the reads. Latencies are counted in
+``clk`` edges. A model read is at the edge at which the lane's model copy
+samples it, and an inlier decision at the edge at which the result port
+takes the lane's result. A model LED's inlier decision comes at most 20
+cycles after its model read. The path around the lanes has two fixed
+latencies:
 
 .. list-table:: Fixed latencies of the pose path
    :header-rows: 1
@@ -408,11 +429,11 @@ Lane j reads j cycles after lane 0.
 The same holds for the first pose of a burst. The queue's write of a taken
 pose goes ahead of its head read, so ``dsp_pose_ready`` is low in the cycle
 after a pose is taken into an empty queue, and the second pose's write
-cannot delay the first pose's head read. A burst into an empty queue is
-then taken at edges T, T + 3, T + 4 and on, where it would otherwise be
-taken at T, T + 1, T + 4 and on. Only the second pose is taken later, and
-no pose starts later: a second pose can start no earlier than 4 cycles
-after the first, by which time it is in the queue either way.
+cannot delay the first pose's head read. The first three poses of a burst
+into an empty queue are taken at edges T, T + 3 and T + 4. Later takes are
+free, because ready also falls in the cycle before each head read. No pose
+starts later for it: a second pose can start no earlier than 4 cycles after
+the first, by which time it is in the queue either way.
 
 Result port
 -----------
@@ -435,13 +456,14 @@ Result port
 
 A beat is transferred at a rising ``clk`` edge where valid and ready are
 both high. ``dsp_result_valid`` and ``dsp_result_data`` come straight from
-registers and hold while ready is low. Records of one group (a frame's
-observation beats, or a pose's residual beats and score beat) are sent
-together, never interleaved with another group. Pose groups leave in pose
-order. A camera's frames leave in frame order. The order between
-observation groups of different cameras, and between observation groups
-and pose groups, is free. Under back-pressure no record is lost: the
-lanes wait between poses.
+registers and hold while ready is low. A beat is presented at the edge at
+which these registers take it, and transferred at a later edge. Records of
+one group (a frame's observation beats, or a pose's residual beats and
+score beat) are sent together, never interleaved with another group. Pose
+groups leave in pose order. A camera's frames leave in frame order. The
+order between observation groups of different cameras, and between
+observation groups and pose groups, is free. Under back-pressure no record
+is lost: the lanes wait between poses.
 
 .. list-table:: Beat type 1, observations
    :header-rows: 1
@@ -462,6 +484,8 @@ lanes wait between poses.
      - entry k: ``led_id [6:0]``, x ``[21:7]``, y ``[36:22]`` (measured, Q11.4)
    * - ``[255:248]``
      - 0
+
+Unused entry fields are zero.
 
 .. list-table:: Beat type 2, score (the last beat of a pose group)
    :header-rows: 1
@@ -547,7 +571,8 @@ Registers
      - 0
      - [0] init_done, [1] bist_busy, [2] bist_done, [3] bist_fail,
        [5:4] projection lanes, [9:6] camera busy (a frame between its
-       swap and the end of its observation output), [10] queue empty;
+       swap and the presentation of its last observation beat), [10]
+       queue empty (no pose waits to start; started poses do not count);
        0x401 + 16 x lanes once the initialization pass has ended, when
        idle
    * - 0x008
@@ -598,8 +623,8 @@ Registers
      -
      - [6:0] LED index; the write stores ``MODEL_XY`` and ``MODEL_Z`` into
        that LED's word of every model copy, keeping its track references.
-       The write has landed in every copy 16 ``clk`` cycles after its
-       response; a pose accepted later sees it
+       The write has landed in every copy 16 ``clk`` cycles after
+       ``s_axi_bvalid`` rises; a pose accepted later sees it
    * - 0x02C
      - ``BIST_CTRL``
      - WO
@@ -633,8 +658,59 @@ Registers
      - blink code of LED L, L = 0 to 127
 
 ``irq`` is the OR of ``EVENTS & IRQ_ENABLE``, from a register on ``aclk``.
-``bist_done`` and ``bist_fail`` follow ``STATUS`` bits 2 and 3 from
-registers on ``aclk``.
+``bist_done`` and ``bist_fail`` follow ``STATUS`` bits 2 and 3 through
+registers on ``aclk`` that ``aresetn`` does not reset. A core reset clears
+them within 6 ``clk`` cycles of ``rst_n`` falling.
+
+Register fields follow the core within the bounds below. A bound of n
+cycles from an edge means that the field has changed at that edge or at
+one of the n edges after it.
+
+.. list-table:: Latencies seen in registers
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - From
+     - To
+     - Cycles
+   * - the edge that takes a blob that finds its fill bank full, with no
+       end-of-frame record waiting ahead of it
+     - ``EVENTS.blob_overflow[c]`` set
+     - 3
+   * - ``STATUS.bist_done`` rising
+     - ``EVENTS.bist_done`` set
+     - 1
+   * - a change of ``EVENTS & IRQ_ENABLE``
+     - ``irq`` follows
+     - 3
+   * - the edge that takes an end-of-frame record, with no end-of-frame
+       record of another camera waiting ahead of it
+     - ``STATUS`` camera busy 1 (it is 1 already while the record's own
+       swap waits)
+     - 2
+   * - the presentation of a frame's last observation beat
+     - ``STATUS`` camera busy 0, when the camera's next frame has not
+       swapped
+     - 2
+   * - the presentation of a frame's last observation beat, when the
+       camera's next frame has swapped
+     - the next association starts (``FRAME[c]`` and the late flag follow
+       it)
+     - 3
+   * - the edge that takes a pose
+     - ``STATUS`` queue empty 0
+     - 0
+   * - a pose start, 2 cycles before lane 0's first model read of the pose
+     - ``STATUS`` queue empty 1, when no other pose waits
+     - 0
+
+A next frame that swaps later starts its association 1 cycle after its
+swap. ``EVENTS.track_full[c]`` is set before the first observation beat of
+the frame whose new track found no free row is presented. A write to
+``EVENTS`` or ``IRQ_ENABLE`` has acted on ``irq`` by the ``aclk`` edge at
+which its response is presented. Every track-row write and LED model
+reference update of a frame has landed before the frame's first
+observation beat is presented, so every pose read from then on sees them.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -651,9 +727,12 @@ Requests that meet
   same cycle. Both updates land. The lane's own reads take their fixed
   cycle; a writer that needs it waits.
 * Registers: a register write and a read of the same register by the core
-  in the same cycle give the core the old value. A ``CODE`` or threshold
-  write during processing takes effect from the next cycle; which LEDs of a
-  hypothesis or rows of a decode see it is free.
+  in the same cycle give the core the old value. A write during processing
+  to ``GATE``, ``INLIER_THRESH``, ``ID_DECODE``, ``FOCAL``, ``CENTRE`` or
+  ``CODE`` takes effect from the next cycle, and which rows of an
+  association or a decode, or which LEDs of a hypothesis, see the new value
+  is free. A pose takes ``LED_COUNT`` once, as it starts. In a decode, a
+  ``LED_COUNT`` write acts like a ``CODE`` write.
 * ``EVENTS``: an event in the same cycle as a write of 1 to its bit leaves
   the bit set.
 
@@ -662,13 +741,13 @@ Memory BIST
 
 With ``bist_mode`` high, the memories' inputs come from the BIST
 controller. A write of 1 to ``BIST_CTRL.start`` runs March C- with a solid
-and a checkerboard background over every macro at once, in 5,120
-operations plus a short pipeline. ``STATUS.bist_busy`` is 1 meanwhile;
-then ``bist_done`` is 1 and ``BIST_FAIL`` gives a bit for each macro that
-read a wrong word. A start written while a march runs is ignored, and the
-march goes on to its own end and result. The memory contents are lost: a
-core reset must follow before functional use. ``bist_mode`` is static: it changes only while
-``rst_n`` is low.
+and a checkerboard background over every macro at once, in 5,120 operations
+plus a short pipeline. ``STATUS.bist_busy`` is 1 meanwhile; then
+``bist_done`` is 1 and ``BIST_FAIL`` gives a bit for each macro that read a
+wrong word. A start written while a march runs is ignored, and the march
+goes on to its own end and result. The memory contents are lost: a core
+reset must follow before functional use. ``bist_mode`` is static: it
+changes only while ``rst_n`` is low.
 
 .. list-table:: Memory map (BIST_FAIL bit order)
    :header-rows: 1

@@ -193,9 +193,9 @@ schedules its RANSAC passes on that range. In release 1.1 a second pose
 taken in the next cycle pushed the first pose's head read back by a cycle,
 because the queue's write goes ahead of its read, so at one slot phase in
 four the first read came 11 cycles after the take. Pose ready now also
-drops for the cycle after a pose is taken into an empty queue. A burst is
-taken at edges T, T + 3, T + 4 and on (T, T + 1, T + 4 before); no pose
-starts later, so scoring throughput is unchanged. The specification's queue
+drops for the cycle after a pose is taken into an empty queue. The first
+three poses of a burst are taken at edges T, T + 3 and T + 4 (T, T + 1 and
+T + 4 before); no pose starts later, so scoring throughput is unchanged. The specification's queue
 section says so, and it now also states that a BIST start is ignored while
 a march runs, as the controller and the bench already did.
 

@@ -25,8 +25,10 @@ settled bank, writes the updated track and appends the frame's on-off bit
 to the track's history. The ID decoder compares each history with the
 codebook and posts the LED ID to the lane, which merges it into the track.
 The result port then sends the camera's identified observations to the DSP,
-which solves P3P. Only then does the camera's next frame start its
-association, so no two steps of one camera touch its track table at once.
+which solves P3P. The camera's next frame starts its association once the
+last of those observation beats is presented at the result port, when
+every track-table read for them is done, so no two steps of one camera
+touch its track table at once.
 
 Poses enter on the north edge into the hypothesis queue. Every pose goes to
 all projection lanes at once. Lane k of N reprojects the model LEDs k,
@@ -173,7 +175,10 @@ The saturated squared distance is computed in a pipeline ahead of it, so the
 loop holds only a compare of two 25-bit distances and a select.
 
 A projection lane takes one model LED every four cycles, and all lanes
-share each hypothesis.
+share each hypothesis. A queued pose's reads follow the last read of the
+one before without a gap while the result port has room (interface
+specification, Pose scoring), so a stream of 48-LED poses keeps the times
+below. Poses of one read a lane are limited by the result port instead.
 
 .. list-table:: Hypothesis time for 48 LEDs
    :header-rows: 1
@@ -248,8 +253,8 @@ and one more register. The port handshake registers take their reset from
 the synchronizer, one cycle before the rest of the core, and reopen only
 after the initialization pass. ``aresetn`` is asserted and released on
 ``aclk`` edges and is used directly as the synchronous reset of the AXI
-domain. No register has an asynchronous reset, because ASAP7's scan
-flip-flops have none.
+slave's handshake, response and interrupt registers. No register has an
+asynchronous reset, because ASAP7's scan flip-flops have none.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +354,8 @@ Floorplan
 ---------
 
 The die is a rectangle 3:2 wide to high at 54% starting utilization of
-cells and macros over the core. Signals use M1 to M7 and the power grid M8
-and M9 above the rails and macro straps. The macros' signal pins all lie on
+cells and macros over the core. Signals use M1 to M7. The power grid is
+described in the Power section. The macros' signal pins all lie on
 M4 along one edge, so macros are placed unrotated or mirrored, never
 turned, with their pin edge facing the logic that drives them.
 
@@ -362,7 +367,7 @@ freeze.
 North band
    The hypothesis queue at the east end, unrotated, so that its pin edge
    (all 521 signal pins on its 46.8 um west edge, on M4) faces west into a
-   channel about 12 um wide. The pose pins sit on the north edge above that
+   channel 18 um wide. The pose pins sit on the north edge above that
    channel, and the channel holds the pose input registers and the queue's
    wrapper (BIST multiplexers, compare, read registers and hold buffers).
    The projection lanes and their model copies lie west of the channel,
@@ -394,14 +399,28 @@ pins fit above the queue channel and the result pins above the lanes.
 Power
 -----
 
-One supply (VDD, VSS). M1 and M2 rails, macro straps that cross each
-macro's M4 supply pins, and a mesh on M8 and M9 hold the static drop within
-3% per rail, with each macro taking 2 mW (3 mW for the 64x256) as if
-accessed every cycle. BIST reaches that case, because it accesses all
-macros every cycle. The SoC feeds the block through flip-chip bumps on the
-M9 straps at a 50 um pitch for each rail, and the drop is computed with
-feed points along the straps under each bump's footprint, as the
-integration notes state.
+One supply (VDD, VSS). The grid holds the static drop within 3% per rail,
+with each macro taking 2 mW (3 mW for the 64x256) as if accessed every
+cycle. BIST reaches that case, because it accesses all macros every cycle.
+The SoC feeds the block through flip-chip bumps on the M9 straps at a 50 um
+pitch for each rail, and the drop is computed with feed points along the
+straps under each bump's footprint, as the integration notes state.
+
+The grid has four parts:
+
+* M1 and M2 rails along every cell row, 18 nm wide.
+* M5 straps, 0.12 um wide, one of each rail in every 2.7 um over the whole
+  core, macros included. They tap the thin rails at every crossing, so that
+  no rail carries current far, and join the rails and the macros' M4
+  supply pins to the mesh above. At each crossing with an M8 strap they
+  connect by a via stack of at most four rows.
+* A mesh of M8 and M9 straps, 1.6 um wide, one of each rail in every 10 um.
+  The M9 straps are upright and are the block's supply pins.
+* At each macro, vias from its M4 supply pins to the M5 straps that cross
+  them. The macros add no straps of their own.
+
+The requirements put power on M8 and M9. The rails and the M5 straps
+below the mesh are the cells' and macros' connection to it.
 
 The grid is sized for the densest band, the west band of blob buffers: the
 eight buffers take 16 mW in about 64 x 130 um, about 1.9 W/mm2 from the

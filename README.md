@@ -78,7 +78,7 @@ F11's layout and sign-off's parasitics (`doc/timing/`).
 | Scan shift | 100 MHz | +1,185 ps setup; 16 of 16 chains shift on the final netlist | F11 |
 | Macro clock pins | at most 60 ps slew at TT, within the pin's limit at SS | 31 to 33 ps at TT, 45 to 47 ps at SS (limit 227 ps); 41 to 42 and 60 to 61 ps at the gates' outputs (10 to 90%) | F11 tables |
 | Outline and pins | release 1.2's | 238.302 x 159.030 um (37,897 um2); LEF abstract byte for byte release 1.2's | F11 goals, views |
-| Layers | signals M1 to M7, power M8 and M9 | met (routing, targets check) | F11, CI |
+| Layers | signals M1 to M7, power M8 and M9 | signals M1 to M7 (routing, targets check). Power: the M8 and M9 mesh, joined to the cells' M1 and M2 rails and the macros' M4 supply pins by 0.12 um M5 straps at a 2.7 um pitch over the whole core, which tap the thin rails at every crossing (specification, Power) | F11, CI, `flow/pdn.tcl` |
 | Static IR drop | 3% per rail | 0.64% on the worse rail | F11 |
 | SLVT share | at most 35% of cells | 3.6% | `make vt-share` in F11 |
 | Scan chains | 16, lengths within 5% | 16 of 941 to 942 (0.1%), with 58 spare flip-flops | `doc/pin_map.rst` |
@@ -166,9 +166,6 @@ F11's layout and sign-off's parasitics (`doc/timing/`).
   parts ran on the working tree (`make test` 97 passed, the flow through
   placement, the channel, macro gate, target and region checks, equivalence,
   the early sign-off and the bench groups of the compact level).
-- The burst probe checks the first three takes of a burst (T, T + 3,
-  T + 4), not the rest of the intake that the specification's queue
-  section describes.
 
 ## Derivative `maputo_cta_x2`
 

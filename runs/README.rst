@@ -480,3 +480,13 @@ of windows that its deck runs on (for example 77 of 384 in F6 and R1, 85 of
      - \-
      - \-
      - release_2_1.rst
+   * - F12
+     - 3274614
+     - make signoff-level of the three levels in a fresh clone on a new machine: SIGNOFF PASS, 30 passed each; own checks passed; release digests of maputo_cta and maputo_cta_x2 and the committed views of all three levels rebuilt
+     - +43.9; +36.6; +38.5
+     - 0
+     - +6.77; +6.08; +7.02
+     - \-
+     - 0
+     - 10,402; 10,499; 12,174
+     - release_2_1.rst

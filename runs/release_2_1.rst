@@ -278,6 +278,59 @@ c8e763af312b3ccd); the compact level's is K3's.
      - 65 min
      - ``SIGNOFF PASS maputo_cta_compact: 30 passed; not applicable: frozen, antenna, levels, faults``
 
-What was not run: ``make signoff`` of the three levels in a fresh clone of
-the release commit, and continuous integration end to end on it.
+What was not run at the release commit: ``make signoff`` of the three
+levels in a fresh clone, and continuous integration end to end. Run F12
+below made the first later, in a fresh clone of commit 3274614, and
+continuous integration passed on that commit.
+
+F12: make signoff in a fresh clone
+----------------------------------
+
+F12 cloned commit 3274614 onto a new machine whose build cache was empty
+and ran ``make signoff-level`` for each level (``THREADS=8
+SIGNOFF_JOBS=4``), ``maputo_cta`` and ``maputo_cta_compact`` side by side
+and ``maputo_cta_x2`` after ``maputo_cta``. Against release 2.1's commit
+f79eb8b, commit 3274614 changes run records, documents, the compact
+level's geometry comment and the content stamps of the floorplan and macro
+stages, none of which a layout reads. Each level built its layout, ECO and
+views from synthesis on, then ran ``signoff run signoff/LEVEL.toml`` and
+the project's own checks (scan shift, four-state runs, BIST paths, Vt
+share, the final-netlist proof and its refused case, the macro clock
+counts); every own check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Wall time
+     - Sign-off
+     - Setup, hold (ps)
+     - Standard cells, workload (mW)
+   * - ``maputo_cta``
+     - 90 min
+     - ``SIGNOFF PASS maputo_cta: 30 passed; not applicable: frozen, antenna, levels, faults``
+     - +43.9, +6.77
+     - 8.29, 49.14
+   * - ``maputo_cta_compact``
+     - 82 min
+     - ``SIGNOFF PASS maputo_cta_compact: 30 passed; not applicable: frozen, antenna, levels, faults``
+     - +36.6, +6.08
+     - 8.24, 49.09
+   * - ``maputo_cta_x2``
+     - 122 min
+     - ``SIGNOFF PASS maputo_cta_x2: 30 passed; not applicable: frozen, antenna, levels, faults``
+     - +38.5, +7.02
+     - 10.67, 53.71
+
+The rebuilt netlists, ECO DEF and ECO GDS of ``maputo_cta`` and
+``maputo_cta_x2`` carry release 2.0's digests (``make layout-digest``:
+eb84263c29c541af and e28e413127e55a9d, 2e69085ab65feb7a and
+63d296bffdaf1d43, 2aac85644ec029f1 and c8e763af312b3ccd). The compact
+level's digests were not recorded at K3; its sign-off figures equal K3's
+in every digit that the configuration records. The views that each level
+built (LEF, Liberty of the three modes at both corners, SDC and the pin
+map) equal the committed ones byte for byte, for all three levels.
+
+Not run in F12: the DRC draws at other seeds, the view read-back and the
+timing tables, which ``make signoff`` does not include.
 

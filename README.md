@@ -30,6 +30,18 @@ change to them rebuilds those stages), which changes no layout. Nothing is pendi
 does not apply because the kit has no antenna rules, and levels and faults
 have nothing to judge.
 
+Run F12 then ran `make signoff` of the three levels in a fresh clone of
+commit 3274614 on a new machine with an empty build cache: `SIGNOFF PASS`
+at every level (30 passed each), every own check passed, the layouts of
+`maputo_cta` and `maputo_cta_x2` rebuilt with release 2.0's digests, the
+compact level's figures equal K3's, and the views of all three levels
+equal the committed ones byte for byte (`runs/release_2_1.rst`).
+Continuous integration passed end to end on the same commit. Commit
+3274614 differs from the release commit only in records, documents, a
+comment and the flow's content stamps. Later commits correct the interface
+specification and the plan where they misdescribed the RTL, and change no
+design file.
+
 Release 2.0 (commit bc20af4) made the new layouts of both first levels from
 the RTL, with release 1.2's outline, pins and floorplan: each memory
 wrapper gates its macro's clock with the macro's chip enable, register
@@ -159,13 +171,6 @@ F11's layout and sign-off's parasitics (`doc/timing/`).
 - Sign-off's comparison of each final netlist with the RTL leaves the
   arithmetic registers to random cycles; the project's own proof of the
   final netlist against the RTL decides them (`make equivalence-final`).
-- Release 2.1 was built and signed off in the working tree, with `build`
-  a link to a cache folder; `make signoff` of the three levels in a fresh
-  clone was not run for it (release 2.0's two levels were, in F10).
-  Continuous integration was not run end to end on the release commit; its
-  parts ran on the working tree (`make test` 97 passed, the flow through
-  placement, the channel, macro gate, target and region checks, equivalence,
-  the early sign-off and the bench groups of the compact level).
 
 ## Derivative `maputo_cta_x2`
 
@@ -342,7 +347,7 @@ with their versions and steps. Every step pins its thread count.
 | `make equivalence-final` | proves the final netlist after the ECO equal to the RTL; `make equivalence-final-case` sees the proof refuse a netlist with its `irq` buffer made an inverter (both run in `make signoff`) |
 | `make drc-draws` | sign-off's DRC on three more window draws of the ECO layout, and the share of windows that the four draws cover |
 | `tests/proofs/*.sh` | each proves that a surviving mutant changes no output, and that the same proof fails on a change that does (20 s to a minute each) |
-| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups of both parts, the compact level's lock, design and bench groups, every mutant proof, the flow through global placement with the channel and macro gate checks and their refused cases, the compact level's region table and its refused case, equivalence, the early sign-off, the target check and the feed points of the three levels, the test command `make test`, the macro clock tests and the survivor cases. It was not run end to end on release 2.1's commit |
+| `bash .ci/run` | what continuous integration runs: sign-off's lock, design, bench, mutants and coverage groups of both parts, the compact level's lock, design and bench groups, every mutant proof, the flow through global placement with the channel and macro gate checks and their refused cases, the compact level's region table and its refused case, equivalence, the early sign-off, the target check and the feed points of the three levels, the test command `make test`, the macro clock tests and the survivor cases. It passed end to end on commit 3274614 (39 minutes) |
 
 The derivative `maputo_cta_x2` runs the same testbench from its own design
 file, `designs/maputo_cta_x2.json`, whose bench define makes the testbench

@@ -393,17 +393,35 @@ signed value rounds toward minus infinity):
 Results and latency: a lane issues one model read every 4 cycles, so a
 hypothesis of n LEDs takes ``4 * ceil(n / N)`` cycles of model reads, and
 the next pose's reads follow without a gap when it is queued and the result
-port has room: fewer than four poses are between their start and the
-presentation of their score beat, and for a refinement pass of n LEDs at
-least ``ceil(n / 5)`` of the 14 residual rows are free. A started
-refinement pass holds rows for its undecided LEDs and for its inliers'
-entries until their residual beats are presented. Poses of at most N LEDs
-are limited by the four poses, not by the reads. Latencies are counted in
-``clk`` edges. A model read is at the edge at which the lane's model copy
-samples it, and an inlier decision at the edge at which the result port
-takes the lane's result. A model LED's inlier decision comes at most 20
-cycles after its model read. The path around the lanes has two fixed
-latencies:
+port has room. The result port counts its room four edges late: a pose
+starts only while fewer than four poses are between their start and the
+fourth edge after the presentation of their score beat, and a refinement
+pass of n LEDs only while ``ceil(n / 5)`` of the 14 residual rows are free.
+A started refinement pass holds ``ceil(n / 5)`` rows while earlier poses
+take their lane results. From its own first result it holds one row for
+each closed row of its inliers' entries (five, or fewer in its last row)
+and ``ceil(m / 5)`` rows for the m LEDs that are undecided or are entries
+of its open row. A row is free from the fourth edge after the presentation
+of its residual beat, or after the outlier decision that freed it.
+
+A pose taken at the edge at which another pose starts delays the next
+start: the queue writes the taken pose before it reads the next head, so
+the next pose starts no earlier than 8 cycles after that start, which is 4
+cycles later than its reads allow when the starting pose makes one read a
+lane. For poses that are not refinement passes, with ``dsp_result_ready``
+high: the score beat of a pose of at most N LEDs (one read a lane) is
+presented 21, 22 or 23 cycles after its start at one, two or three lanes,
+so pose i + 4 of a stream of them starts 28 cycles after pose i at the
+earliest. Once a burst of such poses has been taken, they start 8, 8, 8
+and 4 cycles apart, repeating, which is 7 cycles a pose at one to three
+lanes. From two reads a lane up, poses start ``4 * ceil(n / N)`` cycles
+apart.
+
+Latencies are counted in ``clk`` edges. A model read is at the edge at
+which the lane's model copy samples it, and an inlier decision at the edge
+at which the result port takes the lane's result. A model LED's inlier
+decision comes at most 20 cycles after its model read. The path around the
+lanes has two fixed latencies:
 
 .. list-table:: Fixed latencies of the pose path
    :header-rows: 1
@@ -432,8 +450,11 @@ after a pose is taken into an empty queue, and the second pose's write
 cannot delay the first pose's head read. The first three poses of a burst
 into an empty queue are taken at edges T, T + 3 and T + 4. Later takes are
 free, because ready also falls in the cycle before each head read. No pose
-starts later for it: a second pose can start no earlier than 4 cycles after
-the first, by which time it is in the queue either way.
+starts later for these two cycles without ready: a second pose can start no
+earlier than 4 cycles after the first, by which time it is in the queue
+either way. A burst that is still being offered when the first pose starts
+has a pose taken at that edge, so its second pose starts no earlier than 8
+cycles after the first.
 
 Result port
 -----------

@@ -178,7 +178,10 @@ A projection lane takes one model LED every four cycles, and all lanes
 share each hypothesis. A queued pose's reads follow the last read of the
 one before without a gap while the result port has room (interface
 specification, Pose scoring), so a stream of 48-LED poses keeps the times
-below. Poses of one read a lane are limited by the result port instead.
+below. Poses of one read a lane are limited by the result port's room
+instead: it holds four poses until the fourth edge after their score beats
+are presented, so a burst of them starts a pose every 7 cycles on average
+at one to three lanes.
 
 .. list-table:: Hypothesis time for 48 LEDs
    :header-rows: 1

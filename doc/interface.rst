@@ -412,10 +412,14 @@ lane. For poses that are not refinement passes, with ``dsp_result_ready``
 high: the score beat of a pose of at most N LEDs (one read a lane) is
 presented 21, 22 or 23 cycles after its start at one, two or three lanes,
 so pose i + 4 of a stream of them starts 28 cycles after pose i at the
-earliest. Once a burst of such poses has been taken, they start 8, 8, 8
-and 4 cycles apart, repeating, which is 7 cycles a pose at one to three
-lanes. From two reads a lane up, poses start ``4 * ceil(n / N)`` cycles
-apart.
+earliest. Once a burst of such poses has been taken, each starts 4 cycles
+after the one before or 28 cycles after the fourth before, whichever is
+later. From the first start that is 28 cycles after the fourth before,
+every later start is too, so any four successive spacings add up to 28
+cycles, which is 7 cycles a pose in a long burst at one to three lanes.
+Which spacings repeat, such as 8, 8, 8 and 4 or 4, 4, 4 and 16, depends on
+the burst's length and slot phase. From two reads a lane up, poses start
+``4 * ceil(n / N)`` cycles apart.
 
 Latencies are counted in ``clk`` edges. A model read is at the edge at
 which the lane's model copy samples it, and an inlier decision at the edge

@@ -180,8 +180,8 @@ one before without a gap while the result port has room (interface
 specification, Pose scoring), so a stream of 48-LED poses keeps the times
 below. Poses of one read a lane are limited by the result port's room
 instead: it holds four poses until the fourth edge after their score beats
-are presented, so a burst of them starts a pose every 7 cycles on average
-at one to three lanes.
+are presented, so a long burst of them starts a pose every 7 cycles on
+average at one to three lanes.
 
 .. list-table:: Hypothesis time for 48 LEDs
    :header-rows: 1
